@@ -1,0 +1,34 @@
+// ===========================================================================
+// reset_sync.sv  Reset synchronizer with test bypass
+// ===========================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  input  logic test_mode,
+  input  logic test_rst_n,
+  output logic rst_n
+);
+
+  logic stage1;
+  logic stage2;
+  logic source_rst_n;
+
+  // scan shift must not reset the stages through a shifting control bit
+  assign source_rst_n = test_mode ? test_rst_n : async_rst_n;
+
+  // asserted at once, released on the second edge
+  always_ff @(posedge clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // scan shift runs every register under the reset pin
+  assign rst_n = test_mode ? test_rst_n : stage2;
+
+endmodule
