@@ -1,0 +1,271 @@
+// ===========================================================================
+// counter_pipe.sv  Counter memory with read, write and forwarding
+// ===========================================================================
+
+module counter_pipe #(
+  parameter int WORDS = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // reads, word j in cycle 1 + j
+  input  logic [WORDS-1:0]       read_issue,
+  input  logic [WORDS-1:0][7:0]  read_address,
+
+  // modify, cycles 3 and 4
+  input  logic                   prepare,
+  input  logic                   modify,
+  input  logic [WORDS-1:0][7:0]  modify_address,
+  output logic [WORDS-1:0][31:0] current_word,
+  input  logic [WORDS-1:0][31:0] next_word,
+  input  logic                   write_request,
+
+  // memory test and clear
+  input  logic                   bist_sel,
+  input  logic                   bist_port_b,
+  input  logic                   bist_write,
+  input  logic                   bist_read,
+  input  logic [7:0]             bist_addr,
+  input  logic                   bist_data,
+  input  logic                   bist_capture_a,
+  input  logic                   bist_capture_b,
+  input  logic                   bist_compare_b,
+  input  logic                   bist_check,
+  input  logic                   bist_expect,
+  output logic                   bist_fail
+);
+
+  // ------------------------------------------------------------------------
+  // Write slots, word j in cycle 5 + j
+  // ------------------------------------------------------------------------
+  logic [WORDS-1:0] write_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_slot[0] <= 1'b0;
+    else
+      write_slot[0] <= modify & write_request;
+  end
+
+  for (genvar j = 1; j < WORDS; j++) begin : g_write_slot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        write_slot[j] <= 1'b0;
+      else
+        write_slot[j] <= write_slot[j-1];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Forwarding history
+  // ------------------------------------------------------------------------
+  // Two entries written in turn, so that a modify loads one entry and never
+  // shifts the other. The entry named by next_entry is the older one.
+  logic                        next_entry;
+  logic [1:0]                  entry_valid;
+  logic [1:0][WORDS-1:0][7:0]  entry_address;
+  logic [1:0][WORDS-1:0][31:0] entry_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_entry  <= 1'b0;
+      entry_valid <= '0;
+    end else if (bist_sel) begin
+      entry_valid <= '0;
+    end else if (modify) begin
+      next_entry              <= ~next_entry;
+      entry_valid[next_entry] <= write_request;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_address[i] <= '0;
+        entry_word[i]    <= '0;
+      end else if (modify && next_entry == 1'(i)) begin
+        entry_address[i] <= modify_address;
+        entry_word[i]    <= next_word;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Forward select, decided the cycle before the modify
+  // ------------------------------------------------------------------------
+  logic [1:0][WORDS-1:0] match;
+  logic [1:0][WORDS-1:0] use_entry;
+  logic [WORDS-1:0]      use_read;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < WORDS; j++)
+        match[i][j] = entry_valid[i] & (entry_address[i][j] == modify_address[j]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      use_entry <= '0;
+      use_read  <= '0;
+    end else if (prepare) begin
+      use_entry[0] <= match[0] & ~(match[1] & {WORDS{~next_entry}});
+      use_entry[1] <= match[1] & ~(match[0] & {WORDS{next_entry}});
+      use_read     <= ~match[0] & ~match[1];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Read data registers at the macro pins
+  // ------------------------------------------------------------------------
+  logic [31:0]            port_a_read_data;
+  logic [31:0]            port_b_read_data;
+  logic [WORDS-1:0]       read_done;
+  logic [WORDS-1:0][31:0] read_word;
+  logic [31:0]            bist_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_done <= '0;
+    else
+      read_done <= read_issue;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_word[0] <= '0;
+    else if (read_done[0] | bist_capture_b)
+      read_word[0] <= port_b_read_data;
+  end
+
+  for (genvar j = 1; j < WORDS; j++) begin : g_read_word
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        read_word[j] <= '0;
+      else if (read_done[j])
+        read_word[j] <= port_b_read_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_word <= '0;
+    else if (bist_capture_a)
+      bist_word <= port_a_read_data;
+  end
+
+  // ------------------------------------------------------------------------
+  // Forward mux
+  // ------------------------------------------------------------------------
+  always_comb begin
+    for (int j = 0; j < WORDS; j++)
+      current_word[j] = ({32{use_entry[0][j]}} & entry_word[0][j])
+                      | ({32{use_entry[1][j]}} & entry_word[1][j])
+                      | ({32{use_read[j]}}     & read_word[j]);
+  end
+
+  // ------------------------------------------------------------------------
+  // Port accesses
+  // ------------------------------------------------------------------------
+  logic        write_access;
+  logic        read_access;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+  logic [7:0]  port_b_address;
+  logic        bist_access_a;
+  logic        bist_access_b;
+
+  assign write_access  = |write_slot;
+  assign read_access   = |read_issue;
+  assign bist_access_a = bist_sel & ~bist_port_b & (bist_write | bist_read);
+  assign bist_access_b = bist_sel & bist_port_b & (bist_write | bist_read);
+
+  // The entry written last is the one not named by next_entry.
+  always_comb begin
+    write_address  = entry_address[~next_entry][0];
+    write_data     = entry_word[~next_entry][0];
+    port_b_address = read_address[0];
+    for (int j = 1; j < WORDS; j++) begin
+      if (write_slot[j]) begin
+        write_address = entry_address[~next_entry][j];
+        write_data    = entry_word[~next_entry][j];
+      end
+      if (read_issue[j])
+        port_b_address = read_address[j];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Port clock gates
+  // ------------------------------------------------------------------------
+  logic port_a_enable;
+  logic port_b_enable;
+  logic port_a_clk;
+  logic port_b_clk;
+
+  assign port_a_enable = write_access | bist_access_a;
+  assign port_b_enable = read_access | bist_access_b;
+
+  clock_gate u_port_a_gate (
+    .clk         (clk),
+    .enable      (port_a_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_a_clk)
+  );
+
+  clock_gate u_port_b_gate (
+    .clk         (clk),
+    .enable      (port_b_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_b_clk)
+  );
+
+  // ------------------------------------------------------------------------
+  // Counter memory
+  // ------------------------------------------------------------------------
+  sram_2p_256x32 u_sram (
+    .a_clk                (port_a_clk),
+    .a_memory_enable      (write_access),
+    .a_write_enable       (write_access),
+    .a_read_enable        (1'b0),
+    .a_address            (write_address),
+    .a_write_data         (write_data),
+    .a_bit_mask           ('1),
+    .a_read_data          (port_a_read_data),
+    .a_bist_enable        (bist_sel),
+    .a_bist_memory_enable (bist_access_a),
+    .a_bist_write_enable  (bist_sel & ~bist_port_b & bist_write),
+    .a_bist_read_enable   (bist_sel & ~bist_port_b & bist_read),
+    .a_bist_address       (bist_addr),
+    .a_bist_write_data    ({32{bist_data}}),
+    .a_bist_bit_mask      ('1),
+    .b_clk                (port_b_clk),
+    .b_memory_enable      (read_access),
+    .b_write_enable       (1'b0),
+    .b_read_enable        (read_access),
+    .b_address            (port_b_address),
+    .b_write_data         ('0),
+    .b_bit_mask           ('1),
+    .b_read_data          (port_b_read_data),
+    .b_bist_enable        (bist_sel),
+    .b_bist_memory_enable (bist_access_b),
+    .b_bist_write_enable  (bist_sel & bist_port_b & bist_write),
+    .b_bist_read_enable   (bist_sel & bist_port_b & bist_read),
+    .b_bist_address       (bist_addr),
+    .b_bist_write_data    ({32{bist_data}}),
+    .b_bist_bit_mask      ('1)
+  );
+
+  // ------------------------------------------------------------------------
+  // Test compare
+  // ------------------------------------------------------------------------
+  // Both outcomes are formed from the registers alone, so that the expected
+  // value passes through one gate on its way back to the controller.
+  logic read_zeros;
+  logic read_ones;
+
+  assign read_zeros = bist_compare_b ? ~|read_word[0] : ~|bist_word;
+  assign read_ones  = bist_compare_b ? &read_word[0] : &bist_word;
+  assign bist_fail  = bist_check & (bist_expect ? ~read_ones : ~read_zeros);
+
+endmodule
