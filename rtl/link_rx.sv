@@ -1,0 +1,157 @@
+// ===========================================================================
+// link_rx.sv  Input link capture, framing and record FIFO write
+// ===========================================================================
+
+module link_rx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic        in_sop,
+  input  logic [15:0] in_data,
+  input  logic        fifo_in_reset,
+  input  logic        fifo_full,
+  output logic        fifo_push,
+  output logic [63:0] fifo_data,
+  output logic [15:0] malformed_gray,
+  output logic [15:0] reset_drops_gray,
+  output logic [15:0] overflow_gray
+);
+
+  localparam logic [3:0] OPCODE_FAIL   = 4'd1;
+  localparam logic [3:0] OPCODE_MARKER = 4'd2;
+
+  logic        beat_valid;
+  logic        beat_sop;
+  logic [15:0] beat_data;
+
+  logic [1:0]  beat_index;
+  logic        record_open;
+  logic        beat_start;
+  logic        beat_stray;
+  logic        beat_next;
+  logic        beat_last;
+  logic        record_gap;
+  logic        opcode_legal;
+  logic        record_complete;
+  logic        malformed_event;
+
+  logic [3:0][15:0] record;
+  logic        push_pending;
+  logic        reset_drop_event;
+  logic        overflow_event;
+
+  // ---------------------------------------------------------------------------
+  // Pad capture
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_sop   <= 1'b0;
+    end else begin
+      beat_valid <= in_valid;
+      beat_sop   <= in_sop;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      beat_data <= '0;
+    else if (in_valid)
+      beat_data <= in_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Framing
+  // ---------------------------------------------------------------------------
+
+  // beat_index is the slot of the next beat, and 0 means no record is open
+  assign record_open  = beat_index != 2'd0;
+  assign beat_start   = beat_valid & beat_sop;
+  assign beat_stray   = beat_valid & ~beat_sop & ~record_open;
+  assign beat_next    = beat_valid & ~beat_sop & record_open;
+  assign beat_last    = beat_next & (beat_index == 2'd3);
+  assign record_gap   = ~beat_valid & record_open;
+  assign opcode_legal = (record[0][3:0] == OPCODE_FAIL) | (record[0][3:0] == OPCODE_MARKER);
+
+  assign record_complete = beat_last & opcode_legal;
+
+  // the cases are exclusive, so at most one count per cycle
+  assign malformed_event = (beat_start & record_open)
+                         | beat_stray
+                         | record_gap
+                         | (beat_last & ~opcode_legal);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      beat_index <= 2'd0;
+    else if (beat_start)
+      beat_index <= 2'd1;
+    else if (beat_next)
+      beat_index <= beat_index + 2'd1;
+    else if (record_gap)
+      beat_index <= 2'd0;
+  end
+
+  // beat assembly
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic slot_write;
+
+    if (slot == 0) begin : g_header
+      assign slot_write = beat_start;
+    end else begin : g_body
+      assign slot_write = beat_next & (beat_index == 2'(slot));
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        record[slot] <= '0;
+      else if (slot_write)
+        record[slot] <= beat_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // FIFO push
+  // ---------------------------------------------------------------------------
+
+  // The record stays whole through the push cycle, because the next header
+  // can land in slot 0 only at the end of that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      push_pending <= 1'b0;
+    else
+      push_pending <= record_complete;
+  end
+
+  assign fifo_data        = record;
+  assign fifo_push        = push_pending & ~fifo_in_reset & ~fifo_full;
+  assign reset_drop_event = push_pending & fifo_in_reset;
+  assign overflow_event   = push_pending & ~fifo_in_reset & fifo_full;
+
+  // ---------------------------------------------------------------------------
+  // Status counters
+  // ---------------------------------------------------------------------------
+
+  gray_counter #(.WIDTH(16)) u_malformed_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (malformed_event),
+    .gray      (malformed_gray)
+  );
+
+  gray_counter #(.WIDTH(16)) u_reset_drops_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (reset_drop_event),
+    .gray      (reset_drops_gray)
+  );
+
+  gray_counter #(.WIDTH(16)) u_overflow_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (overflow_event),
+    .gray      (overflow_gray)
+  );
+
+endmodule

@@ -1,0 +1,16 @@
+// ===========================================================================
+// pad_in.sv  Input pad wrapper
+// ===========================================================================
+
+module pad_in (
+  input  wire  pad,
+  output logic p2c
+);
+
+  // supply pins stay open here and are joined by the pad ring
+  sg13g2_IOPadIn u_pad (
+    .pad (pad),
+    .p2c (p2c)
+  );
+
+endmodule

@@ -1,0 +1,348 @@
+// ===========================================================================
+// regs.sv  Register map, status counters and SPI request handshake
+// ===========================================================================
+
+module regs #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        por_rst_n,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic        req_toggle,
+  input  logic        req_write,
+  input  logic [6:0]  req_addr,
+  input  logic [31:0] req_wdata,
+  output logic        ack_toggle,
+  output logic [31:0] ack_rdata,
+  output logic        ctrl_core_rst,
+  output logic        ctrl_link_rst,
+  output logic [3:0]  lane_en,
+  output logic [23:0] thresh,
+  output logic [23:0] geom,
+  output logic        cmd_clear,
+  output logic        cmd_bist_start,
+  input  logic        clearing,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic [17:0] bist_result,
+  input  logic [3:0]  lane_active,
+  input  logic        link_ready,
+  input  logic        ev_record,
+  input  logic        ev_marker,
+  input  logic        ev_clear_drop,
+  input  logic        ev_lost_cell,
+  input  logic        ev_skipped_marker,
+  input  logic        ev_unit_entry,
+  input  logic        ev_cell_entry,
+  input  logic [2:0]  ev_unmapped,
+  input  logic [15:0] link_malformed_gray,
+  input  logic [15:0] link_reset_drops_gray,
+  input  logic [15:0] link_overflow_gray,
+  input  logic [15:0] link_sent_gray
+);
+
+  // ---------------------------------------------------------------------------
+  // Map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [6:0]  ADDRESS_ID               = 7'h00;
+  localparam logic [6:0]  ADDRESS_CTRL             = 7'h01;
+  localparam logic [6:0]  ADDRESS_LANE_EN          = 7'h02;
+  localparam logic [6:0]  ADDRESS_CMD              = 7'h03;
+  localparam logic [6:0]  ADDRESS_STATUS           = 7'h04;
+  localparam logic [6:0]  ADDRESS_BIST_RESULT      = 7'h05;
+  localparam logic [6:0]  ADDRESS_THRESH           = 7'h06;
+  localparam logic [6:0]  ADDRESS_GEOM             = 7'h07;
+  localparam logic [6:0]  ADDRESS_RECORDS          = 7'h08;
+  localparam logic [6:0]  ADDRESS_MARKERS          = 7'h09;
+  localparam logic [6:0]  ADDRESS_CLEAR_DROPS      = 7'h0A;
+  localparam logic [6:0]  ADDRESS_LOST_CELLS       = 7'h0B;
+  localparam logic [6:0]  ADDRESS_SKIPPED_MARKERS  = 7'h0C;
+  localparam logic [6:0]  ADDRESS_UNIT_ENTRIES     = 7'h0D;
+  localparam logic [6:0]  ADDRESS_CELL_ENTRIES     = 7'h0E;
+  localparam logic [6:0]  ADDRESS_UNMAPPED         = 7'h0F;
+  localparam logic [6:0]  ADDRESS_LINK_MALFORMED   = 7'h10;
+  localparam logic [6:0]  ADDRESS_LINK_RESET_DROPS = 7'h11;
+  localparam logic [6:0]  ADDRESS_LINK_OVERFLOW    = 7'h12;
+  localparam logic [6:0]  ADDRESS_ENTRIES_SENT     = 7'h13;
+
+  localparam logic [31:0] ID_VALUE       = {16'h5A52, 8'h00, 8'(LANES)};
+  localparam logic [23:0] THRESH_RESET   = 24'h04_0808;
+  localparam logic [23:0] GEOM_RESET     = 24'h55_3F6C;
+  localparam logic [3:0]  LANE_EN_MASK   = 4'((1 << LANES) - 1);
+
+  // ---------------------------------------------------------------------------
+  // Request handshake
+  // ---------------------------------------------------------------------------
+
+  logic request_sync;
+  logic request;
+  logic write_strobe;
+  logic read_strobe;
+  logic read_clk;
+
+  bit_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (por_rst_n),
+    .async_in (req_toggle),
+    .sync_out (request_sync)
+  );
+
+  // one access per toggle, answered by toggling back
+  assign request      = request_sync ^ ack_toggle;
+  assign write_strobe = request & req_write;
+  assign read_strobe  = request & ~req_write;
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n)
+      ack_toggle <= 1'b0;
+    else if (request)
+      ack_toggle <= request_sync;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      ctrl_core_rst <= 1'b0;
+      ctrl_link_rst <= 1'b0;
+    end else if (write_strobe && req_addr == ADDRESS_CTRL) begin
+      ctrl_core_rst <= req_wdata[0];
+      ctrl_link_rst <= req_wdata[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n)
+      lane_en <= '0;
+    else if (write_strobe && req_addr == ADDRESS_LANE_EN)
+      lane_en <= req_wdata[3:0] & LANE_EN_MASK;
+  end
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n)
+      thresh <= THRESH_RESET;
+    else if (write_strobe && req_addr == ADDRESS_THRESH)
+      thresh <= req_wdata[23:0];
+  end
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n)
+      geom <= GEOM_RESET;
+    else if (write_strobe && req_addr == ADDRESS_GEOM)
+      geom <= req_wdata[23:0];
+  end
+
+  // command pulses, one core cycle
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cmd_clear      <= 1'b0;
+      cmd_bist_start <= 1'b0;
+    end else begin
+      cmd_clear      <= write_strobe & (req_addr == ADDRESS_CMD) & req_wdata[0];
+      cmd_bist_start <= write_strobe & (req_addr == ADDRESS_CMD) & req_wdata[1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core counters
+  // ---------------------------------------------------------------------------
+
+  logic        record_event;
+  logic        marker_event;
+  logic        clear_drop_event;
+  logic        lost_cell_event;
+  logic        skipped_marker_event;
+  logic        unit_entry_event;
+  logic        cell_entry_event;
+  logic [2:0]  unmapped_events;
+  logic [31:0] records;
+  logic [15:0] markers;
+  logic [15:0] clear_drops;
+  logic [15:0] lost_cells;
+  logic [15:0] skipped_markers;
+  logic [15:0] unit_entries;
+  logic [15:0] cell_entries;
+  logic [15:0] unmapped;
+  logic [16:0] unmapped_sum;
+
+  // events registered first, so each count has a whole cycle
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      record_event         <= 1'b0;
+      marker_event         <= 1'b0;
+      clear_drop_event     <= 1'b0;
+      lost_cell_event      <= 1'b0;
+      skipped_marker_event <= 1'b0;
+      unit_entry_event     <= 1'b0;
+      cell_entry_event     <= 1'b0;
+      unmapped_events      <= 3'd0;
+    end else begin
+      record_event         <= ev_record;
+      marker_event         <= ev_marker;
+      clear_drop_event     <= ev_clear_drop;
+      lost_cell_event      <= ev_lost_cell;
+      skipped_marker_event <= ev_skipped_marker;
+      unit_entry_event     <= ev_unit_entry;
+      cell_entry_event     <= ev_cell_entry;
+      unmapped_events      <= ev_unmapped;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      records <= '0;
+    else if (record_event)
+      records <= records + 32'd1;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      markers <= '0;
+    else if (marker_event)
+      markers <= markers + 16'd1;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      unit_entries <= '0;
+    else if (unit_entry_event)
+      unit_entries <= unit_entries + 16'd1;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      cell_entries <= '0;
+    else if (cell_entry_event)
+      cell_entries <= cell_entries + 16'd1;
+  end
+
+  // saturating
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      clear_drops <= '0;
+    else if (clear_drop_event && clear_drops != 16'hFFFF)
+      clear_drops <= clear_drops + 16'd1;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      lost_cells <= '0;
+    else if (lost_cell_event && lost_cells != 16'hFFFF)
+      lost_cells <= lost_cells + 16'd1;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      skipped_markers <= '0;
+    else if (skipped_marker_event && skipped_markers != 16'hFFFF)
+      skipped_markers <= skipped_markers + 16'd1;
+  end
+
+  // up to four unmapped nibble records a cycle
+  assign unmapped_sum = {1'b0, unmapped} + {14'd0, unmapped_events};
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      unmapped <= '0;
+    else if (unmapped_events != 3'd0)
+      unmapped <= unmapped_sum[16] ? 16'hFFFF : unmapped_sum[15:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Link counters
+  // ---------------------------------------------------------------------------
+
+  // Kept under the configuration reset, so they stay readable through a core
+  // soft reset while the link side goes on counting.
+  logic [3:0][15:0] link_gray;
+  logic [3:0][15:0] link_gray_sync;
+  logic [3:0][15:0] link_count;
+
+  assign link_gray = {link_sent_gray, link_overflow_gray, link_reset_drops_gray, link_malformed_gray};
+
+  for (genvar counter = 0; counter < 4; counter++) begin : g_link_counter
+    for (genvar index = 0; index < 16; index++) begin : g_bit
+      bit_sync u_sync (
+        .clk      (clk),
+        .rst_n    (por_rst_n),
+        .async_in (link_gray[counter][index]),
+        .sync_out (link_gray_sync[counter][index])
+      );
+    end
+
+    // Gray to binary
+    always_comb begin
+      link_count[counter][15] = link_gray_sync[counter][15];
+      for (int index = 14; index >= 0; index--)
+        link_count[counter][index] = link_count[counter][index + 1] ^ link_gray_sync[counter][index];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  logic        core_running;
+  logic        core_ready;
+  logic [31:0] status;
+  logic [31:0] read_value;
+
+  // core reset seen through a register rather than read as data
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_running <= 1'b0;
+    else
+      core_running <= 1'b1;
+  end
+
+  assign core_ready = core_running & ~clearing & ~bist_busy;
+  assign status     = {20'd0, lane_active, 2'd0, link_ready, |bist_result, bist_done, bist_busy, clearing, core_ready};
+
+  always_comb begin
+    case (req_addr)
+      ADDRESS_ID:               read_value = ID_VALUE;
+      ADDRESS_CTRL:             read_value = {30'd0, ctrl_link_rst, ctrl_core_rst};
+      ADDRESS_LANE_EN:          read_value = {28'd0, lane_en};
+      ADDRESS_STATUS:           read_value = status;
+      ADDRESS_BIST_RESULT:      read_value = {14'd0, bist_result};
+      ADDRESS_THRESH:           read_value = {8'd0, thresh};
+      ADDRESS_GEOM:             read_value = {8'd0, geom};
+      ADDRESS_RECORDS:          read_value = records;
+      ADDRESS_MARKERS:          read_value = {16'd0, markers};
+      ADDRESS_CLEAR_DROPS:      read_value = {16'd0, clear_drops};
+      ADDRESS_LOST_CELLS:       read_value = {16'd0, lost_cells};
+      ADDRESS_SKIPPED_MARKERS:  read_value = {16'd0, skipped_markers};
+      ADDRESS_UNIT_ENTRIES:     read_value = {16'd0, unit_entries};
+      ADDRESS_CELL_ENTRIES:     read_value = {16'd0, cell_entries};
+      ADDRESS_UNMAPPED:         read_value = {16'd0, unmapped};
+      ADDRESS_LINK_MALFORMED:   read_value = {16'd0, link_count[0]};
+      ADDRESS_LINK_RESET_DROPS: read_value = {16'd0, link_count[1]};
+      ADDRESS_LINK_OVERFLOW:    read_value = {16'd0, link_count[2]};
+      ADDRESS_ENTRIES_SENT:     read_value = {16'd0, link_count[3]};
+      default:                  read_value = 32'd0;
+    endcase
+  end
+
+  // Held until the next read. Only this group sits behind a hand-placed
+  // gate, because its reset value is zero. A two-state simulation that
+  // starts in reset gives a closed gate's registers no reset edge, and zero
+  // is where they start there.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge por_rst_n) begin
+    if (!por_rst_n)
+      ack_rdata <= '0;
+    else if (read_strobe)
+      ack_rdata <= read_value;
+  end
+
+endmodule

@@ -1,0 +1,7 @@
+../../tb/models/kit_cells.sv
+../../rtl/bit_sync.sv
+../../rtl/reset_sync.sv
+../../rtl/clock_gate.sv
+../../rtl/spi_slave.sv
+../../rtl/regs.sv
+tb_spi_regs.sv
