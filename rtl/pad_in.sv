@@ -7,7 +7,9 @@ module pad_in (
   output logic p2c
 );
 
-  // supply pins stay open here and are joined by the pad ring
+  // Supply pins stay open here and are joined by the pad ring. Kept, since
+  // the scan inputs drive nothing until the chains are stitched.
+  (* keep *)
   sg13g2_IOPadIn u_pad (
     .pad (pad),
     .p2c (p2c)
