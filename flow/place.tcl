@@ -1,0 +1,189 @@
+# ===========================================================================
+# place.tcl  Placement, scan stitching and placed timing
+# ===========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+load_design 2_floorplan
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+
+global_placement -timing_driven -skip_io -density $place_density
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+proc pad_core_net {port pin} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set pad_pin [[$iterm getInst] findITerm $pin]
+    if {$pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL"} {
+      return [$pad_pin getNet]
+    }
+  }
+  error "place: no $pin net behind port $port"
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+# Each chain starts at its scan_in pad and ends at the B pin of the gate that
+# drives its scan_out pad.
+set chain_heads {}
+set chain_tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head_net [pad_core_net "scan_in\[$chain\]" p2c]
+  set out_net  [pad_core_net "scan_out\[$chain\]" c2p]
+  set tail_gate [[$out_net getFirstOutput] getInst]
+  if {![string match *scan_tail* [$tail_gate getName]]} {
+    error "place: scan_out\[$chain\] is driven by [$tail_gate getName], not by a scan tail gate"
+  }
+  set pad_x [lindex [[lindex [$head_net getITerms] 0] getAvgXY] 1]
+  lappend chain_heads [list $pad_x $chain $head_net [$tail_gate findITerm B]]
+}
+set chain_heads [lsort -real -index 0 $chain_heads]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set flop_count [llength $flops]
+puts "place: $flop_count scan flops in $scan_chains chains"
+
+# Columns of equal count from west to east, one a chain, in the order of the
+# scan_in pads. A chain runs south down the west half of its column in bands
+# and back north up the east half, so both ends lie near the north pads.
+set band [um 40.0]
+set first 0
+for {set column 0} {$column < $scan_chains} {incr column} {
+  set length [expr {$flop_count / $scan_chains + ($column < $flop_count % $scan_chains)}]
+  set members [lrange $flops $first [expr {$first + $length - 1}]]
+  incr first $length
+
+  set half [expr {$length / 2}]
+  set down {}
+  set up {}
+  foreach entry [lrange $members 0 [expr {$half - 1}]] {
+    lassign $entry x y inst
+    set row [expr {$y / $band}]
+    lappend down [list [expr {-$row}] [expr {$row % 2 ? $x : -$x}] $inst]
+  }
+  foreach entry [lrange $members $half end] {
+    lassign $entry x y inst
+    set row [expr {$y / $band}]
+    lappend up [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set down_sorted [lsort -command {apply {{a b} {
+    set c [expr {[lindex $a 0] - [lindex $b 0]}]
+    if {$c != 0} { return $c }
+    return [expr {[lindex $a 1] - [lindex $b 1]}]
+  }}} $down]
+  set up_sorted [lsort -command {apply {{a b} {
+    set c [expr {[lindex $a 0] - [lindex $b 0]}]
+    if {$c != 0} { return $c }
+    return [expr {[lindex $a 1] - [lindex $b 1]}]
+  }}} $up]
+  set order [lmap entry [concat $down_sorted $up_sorted] {lindex $entry 2}]
+
+  # No chain may end on a synchronizer's first stage, whose capture would
+  # then feed the scan_out pad; the nearest other flop takes the end.
+  set last [expr {[llength $order] - 1}]
+  for {set k $last} {$k >= 0} {incr k -1} {
+    if {![string match $scan_sync_pattern [[lindex $order $k] getName]]} {
+      break
+    }
+  }
+  if {$k < 0} {
+    error "place: chain $column holds only synchronizer stages"
+  }
+  if {$k != $last} {
+    set end_flop [lindex $order $k]
+    set order [linsert [lreplace $order $k $k] end $end_flop]
+  }
+
+  lassign [lindex $chain_heads $column] pad_x chain head_net tail_pin
+  set previous $head_net
+  foreach inst $order {
+    set scan_pin [$inst findITerm SCD]
+    if {[$scan_pin getNet] ne "NULL"} {
+      $scan_pin disconnect
+    }
+    $scan_pin connect $previous
+    set previous [output_net $inst Q]
+  }
+  set tie_net [$tail_pin getNet]
+  $tail_pin disconnect
+  $tail_pin connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie_cell [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$tie_cell getMaster] getName]]} {
+      odb::dbInst_destroy $tie_cell
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  puts "place: chain $chain holds [llength $order] flops, ends at [[lindex $order end] getName]"
+}
+
+# ---------------------------------------------------------------------------
+# Repair and legalization
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_dir $results/reports
+file mkdir $report_dir
+
+check_setup -verbose
+check_setup -verbose > $report_dir/3_place_check_setup.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_dir/3_place_setup.rpt
+report_design_area
+
+# Scan-in pins keep their setup checks while scan_en is held at 0, and a
+# chain that passes from one clock domain to the next shows them as paths
+# between the clocks. The second figure leaves those endpoints out.
+puts "place: worst setup slack per clock at the slow corner, all ends and functional ends"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set paths [find_timing_paths -path_group $name -path_delay max -sort_by_slack \
+               -group_path_count 2000 -endpoint_path_count 1]
+  set worst "none"
+  set functional "none"
+  foreach path $paths {
+    set slack [format %.3f [get_property $path slack]]
+    if {$worst eq "none"} {
+      set worst $slack
+    }
+    if {![string match */SCD [get_full_name [get_property $path endpoint]]]} {
+      set functional $slack
+      break
+    }
+  }
+  puts [format "  %-12s  %8s  %8s ns" $name $worst $functional]
+}
+
+write_verilog $results/3_place.v
+write_stage 3_place

@@ -1,0 +1,129 @@
+# ===========================================================================
+# setup.tcl  Libraries, design settings and shared layout steps
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Environment
+# ---------------------------------------------------------------------------
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_dir     [file dirname [file normalize [info script]]]
+set results      [env_or RESULTS build/zuera]
+set platform_dir [env_or PLATFORM [env_or FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2]
+set sram_dir     [env_or PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram
+set netlist      [env_or NETLIST $results/synth.v]
+set sdc_file     [env_or SDC [file join $flow_dir .. constraints func.sdc]]
+set top_rtl      [env_or TOP_RTL [file join $flow_dir .. rtl zuera.sv]]
+set threads      [env_or THREADS 4]
+
+file mkdir $results
+set_thread_count $threads
+
+# ---------------------------------------------------------------------------
+# Design settings
+# ---------------------------------------------------------------------------
+
+set top_module          zuera
+set core_utilization    0.53
+set core_aspect         1.5
+set core_aspect_max     1.6
+set keepout_fraction    0.25
+set keepout_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set macro_halo          40.0
+set south_strip         40.0                ;# core edge to the lower macros
+set middle_strip        120.0
+set lane_channel_min    80.0
+set lane_channel_share  0.37
+set pad_to_core         60.0
+set signal_layer_min    Metal2
+set signal_layer_max    Metal5
+set scan_chains         4
+set scan_sync_pattern   {*stage1*}
+set place_density       0.60
+
+set counter_macro       RM_IHPSG13_2P_256x32_c2_bm_bist
+set list_macro          RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $sram_dir/lef/$counter_macro.lef \
+  $sram_dir/lef/$list_macro.lef]
+
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $sram_dir/lib/${counter_macro}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${list_macro}_slow_1p08V_125C.lib]
+
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ---------------------------------------------------------------------------
+# Loading
+# ---------------------------------------------------------------------------
+
+# A stage starts from the netlist (floorplan) or from the previous stage's
+# database, which already holds the LEF views.
+proc load_design {source} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  if {$source eq "netlist"} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+      read_lef $lef
+    }
+    read_verilog $::netlist
+    link_design $::top_module
+  } else {
+    read_db $::results/$source.odb
+  }
+  read_sdc $::sdc_file
+  set_dont_use $::dont_use_cells
+  source $::platform_dir/setRC.tcl
+  if {$source ne "netlist"} {
+    set_routing_layers -signal $::signal_layer_min-$::signal_layer_max
+  }
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
+proc write_stage {name} {
+  write_db  $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+# ---------------------------------------------------------------------------
+# Tracks
+# ---------------------------------------------------------------------------
+
+# The cells' pins lie on a 0.48 um grid across and a 0.42 um grid up each row,
+# so every lower layer gets both pitches; the platform's own tracks miss them.
+proc make_core_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+  set_routing_layers -signal $::signal_layer_min-$::signal_layer_max
+}
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
