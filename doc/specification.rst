@@ -440,7 +440,9 @@ BIST overwrites the list memories, so when it starts both lists, the marker
 queues and the entry counts are emptied, and what they held is lost without
 being counted. When BIST ends, the enabled lanes are cleared (section 5.6),
 ``STATUS.BIST_DONE`` is set and ``BIST_RESULT`` holds one fail bit per port.
-A run takes 23,040 core cycles (165 us).
+A run takes 23,058 core cycles (165 us), which includes two idle cycles
+after each pass so that its last read is checked while its memories are
+still selected.
 
 7. Registers
 ============
@@ -462,8 +464,8 @@ Address   Name                  Type  Reset           Contents
 0x05      ``BIST_RESULT``       RO    0               fail bits, see below
 0x06      ``THRESH``            RW    0x0004_0808     [7:0] T_swd, [15:8] T_csl, [23:16] T_adj
 0x07      ``GEOM``              RW    0x0055_3F6C     mapper fields, see below
-0x08      ``RECORDS``           RO    0               fail records taken by the distributor
-0x09      ``MARKERS``           RO    0               step markers taken by the distributor
+0x08      ``RECORDS``           RO    0               fail records processed by the distributor
+0x09      ``MARKERS``           RO    0               step markers processed by the distributor
 0x0A      ``CLEAR_DROPS``       RO    0               records discarded in a clear or BIST (sat.)
 0x0B      ``LOST_CELLS``        RO    0               cell entries lost (sat.)
 0x0C      ``SKIPPED_MARKERS``   RO    0               markers not written (sat.)
@@ -476,7 +478,8 @@ Address   Name                  Type  Reset           Contents
 0x13      ``ENTRIES_SENT``      RO    0               link domain: entries sent
 ========= ===================== ===== =============== =======================================
 
-Counters at 0x08 are 32 bits, the others 16 bits. The link-domain counters
+``RECORDS`` is 32 bits wide and the other counters 16 bits. A record
+discarded during a clear or BIST counts in ``CLEAR_DROPS`` alone. The link-domain counters
 are Gray-coded and synchronized into the core, so a read can lag an event by
 up to four core cycles.
 

@@ -14,8 +14,15 @@ module reset_sync (
   logic stage2;
   logic source_rst_n;
 
-  // scan shift must not reset the stages through a shifting control bit
-  assign source_rst_n = test_mode ? test_rst_n : async_rst_n;
+  // Scan shift must not reset the stages through a shifting control bit.
+  // Both selections are kit multiplexers, so that synthesis cannot merge
+  // them with the stages and let the reset pin reach the registers.
+  sg13g2_mux2_1 u_source_mux (
+    .A0 (async_rst_n),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (source_rst_n)
+  );
 
   // asserted at once, released on the second edge
   always_ff @(posedge clk or negedge source_rst_n) begin
@@ -29,6 +36,11 @@ module reset_sync (
   end
 
   // scan shift runs every register under the reset pin
-  assign rst_n = test_mode ? test_rst_n : stage2;
+  sg13g2_mux2_1 u_bypass_mux (
+    .A0 (stage2),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

@@ -1,0 +1,156 @@
+.. ===========================================================================
+.. design_review.rst  Faults found in the plan and their fixes
+.. ===========================================================================
+
+=============
+Design review
+=============
+
+1. Scope
+========
+
+The plan was read by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported only faults that they
+could show. A second reading of the plan added cases S1 to S5. Each fault is
+listed below with its failing case, severity, the fix taken into the
+specification, and the bench run or script that covers it. Bench runs are
+named by their ``+test`` argument.
+
+2. Findings
+===========
+
+The table lists every finding of both readings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each counter memory decided on its own flag. After an SWD folded, a
+       later fail under it still counted its CSL up to the threshold, and the
+       CSL folded with no unit entry. Every later fail on that CSL was lost.
+     - serious
+     - One decision per nibble record on all three words before any write.
+       A fail under a folded structure changes no count and yields nothing.
+       Memory 1 reads the CSL word and then the stripe word, so a lane takes
+       one nibble record every two cycles.
+     - ``fold_interaction``, ``forward``
+   * - R2
+     - A marker written after the last record of a step overtook cell
+       entries still queued in the list, and unit entries of the next step
+       overtook the marker.
+     - serious
+     - The marker is a barrier in both lists. A step's entries go out before
+       its marker entry, and the marker entry before the next step's.
+     - ``marker_order``
+   * - R3
+     - The SPI reset was released by a synchronizer on ``spi_sclk``, which
+       idles between frames, so the first two bits after reset were lost.
+     - serious
+     - The SPI shift logic is reset while ``rst_n`` is low or ``spi_cs_n``
+       is high and released by the falling edge of ``spi_cs_n``.
+     - ``spi``
+   * - R4
+     - At two lanes two nibbles shared one nibble's counts, so two drivers
+       in different mats folded as one unit. The 512x32 macro misses the
+       clock.
+     - serious
+     - At two lanes each memory is split by nibble, with range checks on the
+       indices. The 256x32 macro stays.
+     - model unit test of the split; a two-lane synthesis if two lanes are
+       ever built
+   * - R5
+     - The output link carries one entry per two records, but the planned
+       full load made four entries per record, so the lists overflowed in
+       about 3 us. A lost unit entry left its structure folded and every
+       later fail under it unreported.
+     - serious
+     - One cell entry per record. A structure folds only while the merger
+       grants unit room, so unit entries are never lost. Full load follows
+       the tester's column-fastest order with reset thresholds.
+     - ``workload`` (``lost_entries`` 0), ``overflow``
+   * - R6
+     - Counter memories laid across a lane column blocked every north-south
+       route, left no halo, and put the planned root clock gates inside a
+       macro.
+     - serious
+     - Lanes in four quadrants with upright memories around a macro-free
+       cross. The clock trunk runs down the spine to root gates at the
+       centre.
+     - floorplan check script, placement picture, insertion-delay script
+   * - R7
+     - A lane was said to take one nibble record per cycle, but memory 1
+       needs two reads per nibble record on its one read port.
+     - moderate
+     - One nibble record every two cycles, paced by the distributor. The
+       record FIFO absorbs the 4-cycle closest spacing.
+     - ``workload`` (``dropped_records`` 0)
+   * - R8
+     - The record path runs at the full rate in the x4 workload too, so x4
+       within 45% of full load holds only if the shared units and the
+       ungated trunk stay under about a quarter of full-load power.
+     - moderate
+     - Gating per stage and per FIFO entry in the shared units, checked at
+       the first power estimate.
+     - power script on the full, x4 and idle workloads
+   * - R9
+     - Output-link hold at the fast corner was about 0.5 ns short with data
+       and the forwarded clock through equal pads.
+     - moderate
+     - Delay on the data paths, paid from the setup margin.
+     - sign-off timing at the fast corner
+   * - S1
+     - The streamer sent a step's cell entries only after the step's marker
+       arrived. A long step with 300 isolated fails and no unit lost the
+       last 45, with the output link idle.
+     - serious
+     - Cell entries go out whenever no unit entry of the step waits. The
+       marker entry goes out once both lists reach their barriers. Entries
+       carry their kind.
+     - ``long_step``
+   * - S2
+     - Nothing said when the counter memories are cleared, so fold flags
+       left from before a core reset or from the last device dropped new
+       fails.
+     - serious
+     - The enabled lanes are cleared when a core reset ends, when a lane is
+       enabled, on a host command and after BIST. Records taken during a
+       clear are discarded and counted. Step markers keep the counts.
+     - ``resets``, ``bist``
+   * - S3
+     - One reserved slot per list could not hold a second marker while the
+       cell list was full, so the lists lost step alignment.
+     - serious
+     - Barriers are held in a queue of four per list, outside the memories.
+       A marker that finds the queue full is skipped in both lists and
+       counted, and the next marker entry reports the skip.
+     - ``marker_order``
+   * - S4
+     - A stripe side count saturating at 255 equalled the fold code, so an
+       unfolded stripe dropped its fails.
+     - serious
+     - Side counts saturate at 254. A folded stripe has 255 in both side
+       bytes.
+     - ``stripe_saturation``
+   * - S5
+     - Raising ``spi_cs_n`` right after the last bit reset the SPI side of
+       the register handshake before the core had taken the write.
+     - serious
+     - The request toggle, address and data registers are reset by
+       ``rst_n`` only and held until the next frame. ``spi_cs_n`` resets
+       only the bit counter and shift registers.
+     - ``spi``
+
+3. Checked and not taken as faults
+==================================
+
+The pad count (64, with five core pairs per rail), the macro area
+(0.956 mm\ :sup:`2`), the core outline at 53% utilization, the two-deep
+forwarding window, the counter read cycle (about 6.1 ns of 7.142 ns with
+on-chip variation and setup), the 1.6% drop figure and launching
+``spi_miso`` on the rising edge were recomputed and hold.
