@@ -64,8 +64,9 @@ set_output_delay -clock lnk_out_clk -max 4.5 $link_outputs
 # SPI
 # ---------------------------------------------------------------------------
 
-set_input_delay -clock spi_sclk -min 0.0  [get_ports spi_mosi]
-set_input_delay -clock spi_sclk -max 20.0 [get_ports spi_mosi]
+# the host drives spi_mosi on the falling edge in mode 0
+set_input_delay -clock spi_sclk -clock_fall -min 0.0  [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -clock_fall -max 20.0 [get_ports spi_mosi]
 
 # spi_miso leaves on the rising edge and is sampled on the next one, a whole
 # period later, since the pad alone takes about 4 ns at 10 pF
@@ -87,7 +88,9 @@ set scan_data [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data]} {
   # scan hops between domains, timed in full by the shift mode
   set_max_delay $crossing_max -ignore_clock_latency -to $scan_data
-  # scan hops hold only while shifting, which the shift mode checks
+  # Scan hops hold only while shifting, which the shift mode checks. Here
+  # scan_en is 0 and every scan flop's enable is on the scan_en net, which
+  # the scan shift check confirms, so no scan data pin can load its flop.
   set_false_path -hold -to $scan_data
 }
 

@@ -39,19 +39,9 @@ set_load 10.0 [all_outputs]
 # Scan and data ports
 # ---------------------------------------------------------------------------
 
-set shift_inputs [get_ports {scan_in[*] lnk_in_valid lnk_in_sop lnk_in_data[*] spi_cs_n spi_mosi}]
+set shift_inputs [get_ports {scan_in[*] lnk_in_valid lnk_in_sop lnk_in_data[*] spi_cs_n spi_mosi rst_n}]
 set_input_delay -clock core_clk -min 0.0  $shift_inputs
 set_input_delay -clock core_clk -max 10.0 $shift_inputs
 
 set_output_delay -clock core_clk -min 0.0  [all_outputs]
 set_output_delay -clock core_clk -max 10.0 [all_outputs]
-
-# ---------------------------------------------------------------------------
-# Asynchronous input
-# ---------------------------------------------------------------------------
-
-# rst_n reaches every register's reset pin through the synchronizer bypass,
-# so it is bounded to one core period like in functional mode.
-set_max_delay $crossing_max -ignore_clock_latency -from [get_ports rst_n]
-# rst_n is asynchronous to the shift clock, so its hold is not checked
-set_false_path -hold -from [get_ports rst_n]

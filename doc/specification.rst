@@ -2,9 +2,9 @@
 .. specification.rst  Zuera-RA design specification
 .. ===========================================================================
 
-===================================
-Zuera-RA redundancy-analysis folder
-===================================
+=======================
+Zuera-RA specification
+=======================
 
 1. Design
 =========
@@ -26,7 +26,11 @@ The chip is one flat level, ``zuera``. The top module ``zuera`` holds the
 64-pad ring and the core module ``zuera_core``. The number of lanes is the
 parameter ``LANES`` of ``zuera_core``, built at 4. The value 2 is also
 accepted, in which case lane *i* serves nibbles 2\ *i* and 2\ *i*\ +1 with its
-memories split by nibble (section 5.5).
+memories split by nibble (section 3.5).
+
+The ports, the link formats, the registers and the SPI frame are given in
+the Zuera-RA interface. Pads, supplies and the use of the chip on the board
+are given in the Zuera-RA integration notes.
 
 2. Clocks, resets and modes
 ===========================
@@ -36,14 +40,14 @@ memories split by nibble (section 5.5).
 
 The clocks below are asynchronous to one another.
 
-============== =============== ============ ==========================================
-Clock          Source          Period       Logic
-============== =============== ============ ==========================================
-``core_clk``   north pad       7.142 ns     everything but the link and SPI logic
-``lnk_in_clk`` west pad        10 ns        link receiver and transmitter, FIFO sides
-``lnk_out_clk`` east pad       10 ns        forwarded copy of ``lnk_in_clk``, not inverted
-``spi_sclk``   south pad       50 ns        SPI shift logic
-============== =============== ============ ==========================================
+=============== =============== ============ ==============================================
+Clock           Source          Period       Logic
+=============== =============== ============ ==============================================
+``core_clk``    north pad       7.142 ns     everything but the link and SPI logic
+``lnk_in_clk``  west pad        10 ns        link receiver and transmitter, FIFO sides
+``lnk_out_clk`` east pad        10 ns        forwarded copy of ``lnk_in_clk``, not inverted
+``spi_sclk``    south pad       50 ns        SPI shift logic
+=============== =============== ============ ==============================================
 
 ``lnk_out_clk`` runs whenever ``lnk_in_clk`` runs, in reset too.
 
@@ -58,36 +62,14 @@ of ``spi_cs_n`` (``spi_sclk`` is low then in mode 0). A synchronizer on
 ``spi_sclk`` would lose the first bits, because that clock runs only inside
 transfers. The host keeps ``spi_cs_n`` high until ``rst_n`` has risen.
 
-Two soft reset bits in ``CTRL`` (section 7) reset the core and the link
-domains alone. Configuration registers are reset by ``rst_n`` only, so they
-stay readable and writable during a soft reset. A reset of either side of a
-crossing FIFO clears both sides. No port accepts a transfer while the logic
-behind it is in reset.
+Two soft reset bits in ``CTRL`` (Zuera-RA interface, section 5.2) reset the
+core and the link domains alone. Configuration registers are reset by
+``rst_n`` only, so they stay readable and writable during a soft reset. A
+reset of either side of a crossing FIFO clears both sides. No port accepts a
+transfer while the logic behind it is in reset.
 
-The table below states what each reset alone does.
-
-+-----------------------+------------------------------------------------------------------+
-| Reset                 | Effect                                                           |
-+=======================+==================================================================+
-| ``rst_n`` low         | Everything is reset, configuration included. ``LANE_EN`` is 0,   |
-|                       | so no lane is cleared or used until the host enables one.        |
-+-----------------------+------------------------------------------------------------------+
-| ``CTRL.CORE_RST``     | The core datapath, both list memories' pointers, the marker      |
-|                       | queues, the core status counters and both crossing FIFOs are     |
-|                       | reset. Configuration is kept. While it is set the link receiver  |
-|                       | discards every record and counts it in ``LINK_RESET_DROPS``, and |
-|                       | the transmitter sends nothing. When it is released, the counter  |
-|                       | memories of the enabled lanes are cleared (section 5.6).         |
-+-----------------------+------------------------------------------------------------------+
-| ``CTRL.LINK_RST``     | The link receiver and transmitter, the link status counters and  |
-|                       | both crossing FIFOs are reset. A beat or entry in progress is    |
-|                       | cut off, and entries waiting in the entry FIFO are lost. The     |
-|                       | core sees an empty record FIFO, and the streamer holds its       |
-|                       | entries in the lists until the entry FIFO accepts again.         |
-+-----------------------+------------------------------------------------------------------+
-| ``spi_cs_n`` high     | Only the SPI bit counter and shift registers are reset. A write  |
-|                       | request already launched (after bit 47) is completed.            |
-+-----------------------+------------------------------------------------------------------+
+What each reset alone does is given in the Zuera-RA interface, section 6,
+and its outcome in mid-traffic in section 8 of that document.
 
 2.3 Modes
 ---------
@@ -100,142 +82,10 @@ synchronizer is bypassed by ``rst_n``, so every register shifts on one clock
 and under one reset. Every clock gate takes ``scan_en`` on its test enable.
 ``scan_out`` is driven low while ``test_mode`` is 0.
 
-3. Ports
-========
-
-The ports of ``zuera`` are listed below. Every signal passes through a pad.
-
-================== ===== ====== ======= ==============================================
-Port               Dir   Width  Side    Use
-================== ===== ====== ======= ==============================================
-``lnk_in_clk``     in    1      west    forwarded input link clock
-``lnk_in_valid``   in    1      west    beat valid
-``lnk_in_sop``     in    1      west    first beat of a record
-``lnk_in_data``    in    16     west    beat data
-``lnk_out_clk``    out   1      east    forwarded output link clock
-``lnk_out_valid``  out   1      east    beat valid
-``lnk_out_sop``    out   1      east    first beat of an entry
-``lnk_out_data``   out   8      east    beat data
-``core_clk``       in    1      north   core clock
-``scan_in``        in    4      north   scan chain inputs
-``scan_out``       out   4      north   scan chain outputs, low outside test mode
-``spi_sclk``       in    1      south   SPI clock, mode 0
-``spi_cs_n``       in    1      south   SPI chip select, active low
-``spi_mosi``       in    1      south   SPI data in
-``spi_miso``       out   1      south   SPI data out
-``rst_n``          in    1      south   chip reset, active low
-``test_mode``      in    1      south   test mode
-``scan_en``        in    1      south   scan enable
-================== ===== ====== ======= ==============================================
-
-The pad ring has 64 pads. West: 19 signals and one I/O supply pair. East: 11
-signals, one I/O pair and two core pairs. North: 9 signals, one I/O pair and
-one core pair. South: 7 signals, one I/O pair and two core pairs.
-
-4. Link formats
-===============
-
-4.1 Input link
---------------
-
-A record is 64 bits, sent as four beats on consecutive ``lnk_in_clk`` cycles
-with ``lnk_in_valid`` high. ``lnk_in_sop`` marks the first beat. Beat *k*
-carries record bits [16\ *k*\ +15 : 16\ *k*], so the header comes first.
-
-=========== ========== =====================================================
-Bits        Field      Meaning
-=========== ========== =====================================================
-[3:0]       opcode     1 = fail record, 2 = step marker, others are illegal
-[7:4]       bank       bank address
-[15:8]      reserved   ignored
-[33:16]     row        physical row address
-[43:34]     column     column address
-[47:44]     reserved   ignored
-[63:48]     mask       DQ fail mask, bit *d* for DQ *d*; the step tag in a marker
-=========== ========== =====================================================
-
-The receiver keeps a beat index from 0 to 3. The rules are as follows.
-
-* A beat with ``lnk_in_sop`` high starts a record at index 0. If a record was
-  open, it is discarded and counted as malformed.
-* A beat with ``lnk_in_sop`` low at index 0 is discarded and counted as
-  malformed, one count per beat.
-* A cycle with ``lnk_in_valid`` low while a record is open discards the record
-  and counts it as malformed.
-* A complete record with an illegal opcode is discarded and counted as
-  malformed.
-* A complete legal record is written into the record FIFO. If the core is in
-  reset it is discarded and counted in ``LINK_RESET_DROPS``. If the FIFO is
-  full it is discarded and counted in ``LINK_OVERFLOW``.
-
-The record FIFO holds 8 records. At the closest spacing of 4 link cycles a
-record arrives every 5.6 core cycles on average, and the core takes one every
-4 core cycles, so the FIFO never fills in operation.
-
-4.2 Output link
----------------
-
-Each list entry is 64 bits, sent as eight beats on consecutive
-``lnk_out_clk`` cycles, least significant byte first, with ``lnk_out_sop``
-on the first beat and ``lnk_out_valid`` high on all eight. Entries may follow
-one another with no gap. The link carries one entry per 80 ns, which is half
-the record rate. Data changes on the rising edge of ``lnk_out_clk`` and is
-sampled by the receiver on the next rising edge.
-
-4.3 Entries
------------
-
-Bits [63:62] give the kind of an entry. Reserved bits are 0.
-
-Unit entry (kind 1), one structure set folded by one nibble record:
-
-=========== =================================================================
-Bits        Field
-=========== =================================================================
-[63:62]     2'b01
-[61:60]     nibble (the DQ nibble, 0 to 3, whatever ``LANES`` is)
-[59]        stripe folded
-[58]        CSL folded
-[57]        SWD folded
-[56:47]     SWD index
-[46:37]     CSL index
-[36:30]     stripe index
-[29:26]     bank
-[25:0]      reserved
-=========== =================================================================
-
-The three indices are those of the nibble record, whichever structures folded.
-
-Cell entry (kind 2), the residual fails of one record:
-
-=========== =================================================================
-Bits        Field
-=========== =================================================================
-[63:62]     2'b10
-[61:58]     bank
-[57:40]     row
-[39:30]     column
-[29:16]     reserved
-[15:0]      residual mask, DQ bit *d* at bit *d*
-=========== =================================================================
-
-Marker entry (kind 3), sent after every entry of its step:
-
-=========== =================================================================
-Bits        Field
-=========== =================================================================
-[63:62]     2'b11
-[61:56]     reserved
-[55:48]     markers skipped since the previous marker entry (saturates at 255)
-[47:32]     cell entries lost in this step (saturates at 65,535)
-[31:16]     unit entries lost in this step (always 0, kept for the format)
-[15:0]      step tag, from the marker record's mask field
-=========== =================================================================
-
-5. Operation
+3. Operation
 ============
 
-5.1 Distributor
+3.1 Distributor
 ---------------
 
 The distributor takes at most one record from the record FIFO every 4 core
@@ -251,12 +101,13 @@ cycle. At ``LANES`` = 2 lane *i* takes nibble 2\ *i* first and nibble
 in ``RECORDS`` and yields nothing. A step marker goes to the merger in record
 order.
 
-5.2 Mapper
+3.2 Mapper
 ----------
 
 The mapper turns the record's bank *b*, row *r* and column *c* into the
-indices below, with the fields of ``GEOM`` (section 7) and
-lowmask(*p*) = 2\ :sup:`p` - 1. Shifts and sums are exact (no bits are lost).
+indices below, with the fields of ``GEOM`` (Zuera-RA interface, section 5.2)
+and lowmask(*p*) = 2\ :sup:`p` - 1. Shifts and sums are exact (no bits are
+lost).
 
 * swd = (*b* << SWD_BANK_POS) | ((*r* >> SWD_ROW_SHIFT) & lowmask(SWD_BANK_POS))
 * mat = *r* >> MAT_SHIFT, and side = *c*\ [0]
@@ -271,7 +122,7 @@ below 1,024, csl not below 768 or stripe not below 128 (at ``LANES`` = 2: 512,
 are residual, and it counts in ``UNMAPPED``. The reset values of ``GEOM`` map
 16 banks onto 1,024 SWDs, 512 CSLs and 128 stripes.
 
-5.3 Counter memories
+3.3 Counter memories
 --------------------
 
 Counter memory 0 holds the 1,024 SWD counts, four to a word, SWD *s* in byte
@@ -285,11 +136,11 @@ A count byte is 0 to 254 while its structure is not folded. The code 255
 its side bytes. A side count saturates at 254, so an unfolded stripe never
 reads as folded.
 
-5.4 Fold decision
+3.4 Fold decision
 -----------------
 
 The thresholds are T\ :sub:`swd`, T\ :sub:`csl` and T\ :sub:`adj` from
-``THRESH``. A written value of 0 acts as 1 and 255 acts as 254. A mapped
+``THRESH``, as they act (Zuera-RA interface, section 5.2). A mapped
 nibble record with count *n* reads SWD count *s*, CSL count *k* and the
 stripe's side counts *a* (its own side) and *o* (the other side). It is
 decided as a whole:
@@ -317,7 +168,7 @@ Folding the previous nibble record's structures takes effect for the next
 nibble record of the lane, whatever the spacing: a fail under a structure
 folded by the record before is filtered.
 
-5.5 Lane pipeline
+3.5 Lane pipeline
 -----------------
 
 A lane takes one nibble record every two cycles. Cycle 0 is the cycle in
@@ -349,7 +200,7 @@ counts in words 0 to 95 and 64 stripes in words 96 to 127 of each half of
 memory 1. The 512x32 macro is not used, because its slow-corner
 clock-to-output of 6.6 ns leaves no room in the period.
 
-5.6 Counter clear
+3.6 Counter clear
 -----------------
 
 A clear writes zero into every word of the counter memories of a set of
@@ -363,11 +214,11 @@ lanes, on port A, in 256 cycles (1.83 us). It runs:
 
 A clear with no lane to clear takes no cycle. A request that arrives during
 a clear waits for it to end. Records taken during a clear are discarded and
-counted in ``CLEAR_DROPS`` (section 5.1). Step markers leave the counts as
+counted in ``CLEAR_DROPS`` (section 3.1). Step markers leave the counts as
 they are, so counts build up over the steps of one device, and the host
 clears them between devices.
 
-5.7 Merger and unit room
+3.7 Merger and unit room
 ------------------------
 
 The merger receives each lane's decision and collects those of one record.
@@ -384,7 +235,7 @@ slot and unit entries are never lost.
 If the cell list has no free slot, the cell entry is lost and counted in the
 current step's lost count and in ``LOST_CELLS``. Records are never stalled.
 
-5.8 Lists, steps and output order
+3.8 Lists, steps and output order
 ---------------------------------
 
 Each list is a ring of 256 entries in one 256x64 single-port memory. The
@@ -412,21 +263,21 @@ how unit and cell entries interleave depends on timing and is free. Cell
 entries leave while a step is still running, so a long step with few fails
 loses none.
 
-5.9 Output link rate
+3.9 Output link rate
 --------------------
 
 A record yields at most one cell entry and ``LANES``\ -many unit entries. The
 output link carries one entry every two records, so a workload that yields
 more than that on average fills the cell list and loses cell entries. Unit
-entries are protected by unit room (section 5.7).
+entries are protected by unit room (section 3.7).
 
-5.10 Latency
+3.10 Latency
 ------------
 
 Without contention a nibble record's entries are written into the lists at
 most ten core cycles after it enters its lane.
 
-6. Memory BIST
+4. Memory BIST
 ==============
 
 ``CMD.BIST_START`` starts memory BIST. It runs March C- through each macro
@@ -438,106 +289,16 @@ load. Each pass writes and reads whole words of all zeros and all ones.
 Records taken while BIST runs are discarded and counted in ``CLEAR_DROPS``.
 BIST overwrites the list memories, so when it starts both lists, the marker
 queues and the entry counts are emptied, and what they held is lost without
-being counted. When BIST ends, the enabled lanes are cleared (section 5.6),
+being counted. When BIST ends, the enabled lanes are cleared (section 3.6),
 ``STATUS.BIST_DONE`` is set and ``BIST_RESULT`` holds one fail bit per port.
 A run takes 23,058 core cycles (165 us), which includes two idle cycles
 after each pass so that its last read is checked while its memories are
 still selected.
 
-7. Registers
-============
-
-Registers are 32 bits wide and addressed by a 7-bit word address through the
-SPI slave. Reads of an unlisted address return 0, and writes to it or to a
-read-only register are ignored. Configuration registers are reset by
-``rst_n`` only. Status counters are reset by their domain's reset, and wrap
-unless marked as saturating.
-
-========= ===================== ===== =============== =======================================
-Address   Name                  Type  Reset           Contents
-========= ===================== ===== =============== =======================================
-0x00      ``ID``                RO    0x5A52_0004     [31:16] 0x5A52, [7:0] ``LANES``
-0x01      ``CTRL``              RW    0               [0] CORE_RST, [1] LINK_RST
-0x02      ``LANE_EN``           RW    0               [3:0] lane enables (lane *i*, bit *i*)
-0x03      ``CMD``               WO    0               [0] CLEAR, [1] BIST_START; reads 0
-0x04      ``STATUS``            RO    --              see below
-0x05      ``BIST_RESULT``       RO    0               fail bits, see below
-0x06      ``THRESH``            RW    0x0004_0808     [7:0] T_swd, [15:8] T_csl, [23:16] T_adj
-0x07      ``GEOM``              RW    0x0055_3F6C     mapper fields, see below
-0x08      ``RECORDS``           RO    0               fail records processed by the distributor
-0x09      ``MARKERS``           RO    0               step markers processed by the distributor
-0x0A      ``CLEAR_DROPS``       RO    0               records discarded in a clear or BIST (sat.)
-0x0B      ``LOST_CELLS``        RO    0               cell entries lost (sat.)
-0x0C      ``SKIPPED_MARKERS``   RO    0               markers not written (sat.)
-0x0D      ``UNIT_ENTRIES``      RO    0               unit entries written
-0x0E      ``CELL_ENTRIES``      RO    0               cell entries written
-0x0F      ``UNMAPPED``          RO    0               unmapped nibble records (sat.)
-0x10      ``LINK_MALFORMED``    RO    0               link domain: malformed beats and records
-0x11      ``LINK_RESET_DROPS``  RO    0               link domain: records discarded in core reset
-0x12      ``LINK_OVERFLOW``     RO    0               link domain: records lost to a full FIFO
-0x13      ``ENTRIES_SENT``      RO    0               link domain: entries sent
-========= ===================== ===== =============== =======================================
-
-``RECORDS`` is 32 bits wide and the other counters 16 bits. A record
-discarded during a clear or BIST counts in ``CLEAR_DROPS`` alone. The link-domain counters
-are Gray-coded and synchronized into the core, so a read can lag an event by
-up to four core cycles.
-
-``STATUS`` holds [0] CORE_READY (core out of reset, no clear, no BIST),
-[1] CLEARING, [2] BIST_BUSY, [3] BIST_DONE (cleared by BIST_START), [4]
-BIST_FAIL (any bit of ``BIST_RESULT``), [5] LINK_READY (link domain out of
-reset), and [11:8] the active lanes.
-
-``BIST_RESULT`` bit 4\ *i* is port A of lane *i*'s memory 0, 4\ *i*\ +1 its
-port B, 4\ *i*\ +2 port A of memory 1 and 4\ *i*\ +3 its port B. Bit 16 is
-the unit list and bit 17 the cell list.
-
-``GEOM`` holds [3:0] SWD_ROW_SHIFT, [7:4] SWD_BANK_POS, [11:8] MAT_SHIFT,
-[15:12] STRIPE_BANK_POS, [19:16] CSL_COL_SHIFT and [23:20] CSL_BANK_POS.
-Its reset value gives 12, 6, 15, 3, 5 and 5.
-
-Writes take effect from the core cycle in which the SPI request is taken.
-A record already past the mapper keeps the values it was mapped and decided
-with. No register is written both by the SPI slave and by the hardware, so an
-SPI write never meets a hardware update. A read of a counter that changes in
-the same cycle returns the old or the new value.
-
-8. SPI slave
-============
-
-The slave works in mode 0 (``spi_sclk`` idles low, the host drives
-``spi_mosi`` on the falling edge and samples ``spi_miso`` on the rising
-edge). One frame carries one register access of 48 bits, numbered from 0 in
-order of transfer.
-
-========= ==================================================================
-Bits      Contents
-========= ==================================================================
-0         1 for a write, 0 for a read
-1 to 7    register address, most significant bit first
-8 to 15   turnaround; ``spi_mosi`` is ignored and ``spi_miso`` is 0
-16 to 47  data, most significant bit first (``spi_mosi`` for a write,
-          ``spi_miso`` for a read)
-========= ==================================================================
-
-A read is requested when bit 7 is sampled. The slave changes ``spi_miso``
-just after each rising edge of ``spi_sclk`` and holds it for a full period:
-data bit 31 appears after the rising edge that samples bit 15 and is sampled
-by the host at the edge of bit 16. A write is requested when bit 47 is
-sampled. A frame that ends before bit 47 writes nothing, and bits after 47
-are ignored. ``spi_miso`` is 0 outside the data bits of a read.
-
-A request crosses into the core as a toggle with its address and data held
-in registers that only ``rst_n`` resets, so raising ``spi_cs_n`` right after
-bit 47 cannot disturb a write. The core answers with a toggle, which the
-slave synchronizes before it loads the read data at bit 15. Frames must be
-at least 8 ``spi_sclk`` periods apart, with ``spi_cs_n`` high for at least
-one period between them.
-
-9. Power management
+5. Power management
 ===================
 
-9.1 Clock gating
+5.1 Clock gating
 ----------------
 
 Clock gating has two levels, and every gate is ``sg13g2_slgcp_1`` with its
@@ -553,7 +314,7 @@ Each memory port has its own clock gate, and its clock, ``MEN``, ``REN`` and
 ``WEN`` are active only in cycles with an access. An inactive lane receives
 no nibble records and its memories see no edge and no enable change.
 
-9.2 Workloads
+5.2 Workloads
 -------------
 
 The three workloads below define every power figure.
@@ -578,33 +339,292 @@ runs at the full record rate in the x4 workload too, so the shared units and
 the ungated clock trunk must stay under about a quarter of full-load
 standard-cell power.
 
-10. Test
-========
+6. Test
+=======
 
 Scan has four chains of equal length (within one register), stitched by
 location after global placement and holding every register of every domain.
 Scan flops are ``sg13g2_sdfrbp`` or ``sg13g2_sdfrbpq``. No chain ends on a
-synchronizer's first stage. Memory BIST is described in section 6.
+synchronizer's first stage. Memory BIST is described in section 4, and the
+use of test mode on the board in the Zuera-RA integration notes, section 7.
 
-11. Timing
-==========
+7. Timing
+=========
 
 Every clock has 0.21 ns setup and 0.05 ns hold uncertainty. On-chip variation
 is 5% on cells and nets. Timing is signed off at slow (1.08 V, 125 C) and
-fast (1.32 V, -40 C). Port budgets count from the clock at its pin.
-
-=================== ============== ================= =================
-Ports               Clock          Input delay       Output delay
-=================== ============== ================= =================
-``lnk_in_*``        ``lnk_in_clk`` 0.8 ns to 4.5 ns
-``lnk_out_*``       ``lnk_out_clk``                  0 ns to 4.5 ns
-``spi_*``           ``spi_sclk``   0 ns to 20 ns     0 ns to 20 ns
-scan ports (shift)  ``core_clk``   0 ns to 10 ns     0 ns to 10 ns
-=================== ============== ================= =================
-
-Output ports carry 10 pF. Inputs get an input transition rather than a
-driving cell. ``spi_miso`` is launched on the rising edge and held for a full
-period, since the output pad alone takes about 4 ns at 10 pF. Every crossing
+fast (1.32 V, -40 C). The port budgets, the output load and the input
+transition are given in the Zuera-RA interface, section 7. Every crossing
 and the reset input are bounded by a maximum delay of one core period
-(7.142 ns) with hold not checked. Insertion delay from the ``core_clk`` pad
-is at most 3.5 ns.
+(7.142 ns) with hold not checked.
+
+8. Clocking
+===========
+
+``core_clk`` enters at the north pad, which stands above the spine channel
+(section 9.5). Its trunk runs south down the spine channel to the root clock
+gates, which are placed together at the middle of the core's width in the
+middle strip, halfway between the lower and the upper counter memories.
+Each root gate drives one gated branch: one for each lane, one for the
+merger with the lists, and one each for the streamer, the distributor and
+BIST (section 5.1). The lanes stand at the four corners of the core, so
+their branches are balanced from that common point. The leaf gates and the
+memory port gates lie on the branches of their units. The insertion delay
+from the ``core_clk`` pad to any clock pin is at most 3.5 ns.
+
+``lnk_in_clk`` enters at the west pad and passes a clock multiplexer, which
+selects ``core_clk`` in test mode, to the link receiver and transmitter and
+the link sides of both crossing FIFOs. The same net leaves through the east
+pad as ``lnk_out_clk``, not inverted, and the output link is timed from that
+pin. ``spi_sclk`` enters at the south pad and reaches the SPI shift logic
+through its own multiplexer.
+
+9. Floorplan
+============
+
+9.1 Core size
+-------------
+
+The core is sized by the floorplan script from the synthesized netlist at
+53% utilization, with cells and macros counted as synthesized (before the
+scan flops and the placement repairs). The figures below are those of the
+first placement. Its netlist held 411,178 um\ :sup:`2` of standard cells
+and 956,494 um\ :sup:`2` of macros, so the core must cover
+(411,178 + 956,494) / 0.53 = 2,580,512 um\ :sup:`2`. The scan flops raise
+the utilization to 55.7%, and the placement repairs to 57.6%.
+
+A core of 3:2 at that area would be 1,311.6 um wide and 1,967.4 um tall. It
+cannot hold the upper-east lane below the monitor keep-out. With the middle
+strip at mid-height, the north-east quadrant has 1,967.4 / 2 - 60 - 327.9 =
+595.8 um below the keep-out, against 782.8 um for an upright counter memory
+(702.83 um) and its two halos. The middle strip is therefore moved down to
+rest on the lower lanes, and the core is made slightly taller at the same
+area.
+
+The height is a fixed stack plus the keep-out, whose side is a quarter of
+the core width. The stack is listed below from the south edge.
+
+===================================== ============
+Part                                  Height (um)
+===================================== ============
+Core edge to the lower macros (halo)  40.00
+Lower counter memories                702.83
+Halo                                  40.00
+Middle strip                          120.40
+Halo                                  40.00
+Upper counter memories                702.83
+Halo below the keep-out               40.00
+Monitor keep-out (W / 4)              321.12
+Core height                           2,007.18
+===================================== ============
+
+With a stack of C = 1,685.66 um (a middle strip of 120 um) and the area A
+held, the width W solves W\ :sup:`2` / 4 + C W = A, which gives
+W = 2 (sqrt(C\ :sup:`2` + A) - C) = 1,285.70 um, rounded up to the
+0.48 um site grid as 1,285.92 um. The height C + W / 4 = 2,007.14 um is
+rounded up to the 3.78 um row grid as 2,007.18 um, an aspect of 1.561. The
+0.40 um gained by the rounding widens the middle strip. Beyond an aspect of
+1.6 the core would be widened instead, at a lower utilization. With a larger
+netlist the aspect falls back to 1.5 and the height left over widens the
+middle strip. At the 0.55 mm\ :sup:`2` of cells first estimated, the core
+would be 1,376.64 by 2,067.66 um with a middle strip of 157.84 um.
+
+9.2 Columns
+-----------
+
+The core width is split into the columns below, from west to east across the
+north half. Each macro width is rounded up to the 0.48 um site grid. Memory 1
+of each west lane and the unit list, and the cell list and memory 0 of each
+east lane, stand back to back without a halo.
+
+===================================== ============
+Column                                Width (um)
+===================================== ============
+Lane 1 memory 0 (R90)                 137.28
+Halo, lane 1 channel, halo            175.52
+Lane 1 memory 1 (R270)                137.28
+Unit list (R90)                       119.04
+Halo, spine channel, halo             147.68
+Cell list (R270)                      119.04
+Lane 3 memory 0 (R90)                 137.28
+Halo, lane 3 channel, halo            175.52
+Lane 3 memory 1 (R270)                137.28
+Core width                            1,285.92
+===================================== ============
+
+The 258.72 um left after macros and halos is shared 37%, 37% and 26% among
+the two lane channels and the spine channel, which gives 95.52 um for each
+lane channel and 67.68 um for the spine channel. The script keeps at least
+240 um for the three channels together, so the core is never narrower than
+1,265.44 um. The south half uses the same columns for lanes 0 and 2, and the
+spine there holds no macro.
+
+The macros' pins lie along one long edge. R90 turns that edge east and R270
+turns it west, so the two memories of a lane face each other across the
+lane channel and the two lists face each other across the spine. The lane
+channels open onto the middle strip. The list memories (784.48 um tall)
+stand on the middle strip like the upper counter memories and end
+279.47 um below the north edge. Rows are cut 40 um around every macro.
+
+9.3 Regions
+-----------
+
+The regions of the core are listed below with their height above the south
+edge of the core.
+
+====================== ======================= ===============================================
+Region                 Height (um)             Contents
+====================== ======================= ===============================================
+South margin           0 to 40                 halos of the lower macros
+Lower quadrants        40 to 782.83            lanes 0 and 2 and, in the spine, ``spi_slave``,
+                                               ``regs``, ``mbist`` and the root clock gates
+Middle strip           782.83 to 903.23        ``link_rx`` and ``record_fifo`` at the west end,
+                                               ``distributor`` and ``merger`` in the centre,
+                                               ``entry_fifo`` and ``link_tx`` at the east end
+Upper quadrants        903.23 to 1,686.06      lanes 1 and 3, ``list_store`` and ``streamer``
+                                               between the list memories
+Monitor keep-out       1,686.06 to 2,007.18    nothing below TopMetal1, east 321.12 um
+====================== ======================= ===============================================
+
+The quadrants include the halos at both ends of their memories. The middle
+strip is centred 843 um above the south edge, at 42% of the core height.
+The south strip of the plan lies in the spine between lanes 0 and 2, next to
+the south pads, since the lower memories reach down to the south halo. North
+of lane 1 the upper-west quadrant has 321 um of rows beside the keep-out's
+height, which lane 1 and the link logic can use.
+
+9.4 Monitor keep-out
+--------------------
+
+The keep-out is a square of 321.12 um (a quarter of the core width, rounded
+down to the site grid) in the north-east corner of the core. It carries a
+placement blockage and routing blockages on Metal1 to Metal5. The rows are
+shortened at its west edge, so no Metal1 rail enters it, and only the
+TopMetal1 and TopMetal2 straps of the grid cross it.
+
+9.5 Die and pad ring
+--------------------
+
+The margin from the core to the die edge is about 380 um on each side. It
+holds the seal ring gap and the bond pads (140 um), the pads (180 um) and
+60 um for the core ring and the pad connections. The core's corner is set
+on the site and row grid at (379.68, 378.00) um, and the die is 2,046 by
+2,766 um. Each side spreads its pads evenly in the order of the top module,
+so no supply pad abuts another pad. The longest side, the west with 21 pads,
+uses 1,680 um of the 2,126 um between its corner cells. The ``core_clk`` pad
+stands above the spine channel.
+
+9.6 Power grid
+--------------
+
+The grid is listed below.
+
+======================= ========= ============ ==========================================
+Layer                   Width     Pitch        Use
+======================= ========= ============ ==========================================
+TopMetal1 and TopMetal2 12 um     ring         core ring, strapped to the pads' core pins
+TopMetal1 (vertical)    8 um      50 um        straps over the whole core
+TopMetal2 (horizontal)  8 um      50 um        straps over the whole core
+Metal1                  0.44 um   3.78 um      cell rails
+Metal5 (counters)       6.0 um    17.68 um     over the counter memories' supply bars
+Metal5 (lists)          5.1 um    11.24 um     over the list memories' supply bars
+======================= ========= ============ ==========================================
+
+The upright macros' Metal4 supply bars run east to west. Each Metal5 strap
+lies along one bar of each array half, whose bar patterns are offset by
+part of a pitch, and is joined to the bars below by Via4 and to the
+TopMetal1 straps above.
+
+10. Verification
+================
+
+10.1 Reference model and cases
+------------------------------
+
+A reference model computes, for a configuration and a record stream, the
+entries of every step and the core status counters. The model writes the
+bench's cases (``make cases``). Each case holds the records with their idle
+gaps, the values of ``LANE_EN``, ``THRESH`` and ``GEOM``, the expected
+entries and the expected counters. Before a case is written, the generator
+checks that it exercises its purpose, for instance that a pipeline without
+forwarding would give other entries for ``forward``. The model has its own
+unit tests (``make model-test``).
+
+10.2 Bench runs
+---------------
+
+The testbench drives the input link, the SPI port and the resets of
+``zuera`` and collects the output link. It compares the entries step by step
+with the case and the counters with the model. Throughout every run it also
+checks that ``lnk_out_clk`` follows ``lnk_in_clk``, that ``scan_out`` stays
+low outside test mode and that ``spi_miso`` is low while ``spi_cs_n`` is
+high. Runs are named by their ``+test`` argument, and ``resets`` and ``spi``
+are run together. The runs are listed below.
+
+===================== =======================================================================
+Run                   What it shows
+===================== =======================================================================
+``workload``          The full-load workload (section 5.2) of 4,000 records gives the model's
+                      entries and counters. The run reports the figures ``dropped_records``,
+                      ``lost_entries`` and ``link_cycles_per_record``, whose limits are 0, 0
+                      and 4.0.
+``x4``                The x4 workload with lane 0 alone gives the model's entries and
+                      counters.
+``idle``              With all lanes enabled and no records, no beat leaves in 30 us, every
+                      counter stays 0 and ``STATUS`` reads 0xF21.
+``forward``           Hits on neighbouring bytes of the same counter words in consecutive
+                      records are counted exactly (Zuera-RA interface, section 8.1).
+``fold_interaction``  A fail under a folded SWD leaves its CSL count alone, the CSL folds
+                      under other SWDs, and both units then filter.
+``marker_order``      Every entry of a step leaves before its marker entry, and that before
+                      the next step, for a step that opens with a fold, a short step queued
+                      behind a backlog, a slow step and an empty one.
+``overflow``          With more cell entries than the link carries, unit entries are exact,
+                      cell entries arrive in order with gaps, and the lost counts add up in
+                      the marker entries and ``LOST_CELLS``. Six markers behind a backlog then
+                      give two skipped markers, reported by the next marker entry.
+``long_step``         A slow step of 300 isolated fails sends all 300 cell entries before its
+                      marker and loses none.
+``stripe_saturation`` 320 fails on one side of one stripe stop its count at 254, and the
+                      stripe does not fold.
+``random``            3,000 records with lanes 0, 2 and 3, drawn thresholds and geometry, an
+                      unmapped bank, noise in reserved fields and two markers back to back
+                      give the model's entries, with all three kinds of fold.
+``resets``            ``rst_n``, ``CTRL.CORE_RST``, ``CTRL.LINK_RST`` and ``spi_cs_n``, each in
+                      mid-traffic, with an access right after each (Zuera-RA interface,
+                      sections 8.11 to 8.14).
+``spi``               Reset values, writes and reads of every register, read-only and
+                      unlisted addresses, frames cut before bit 47, longer than 48 bits or
+                      ended half a period after bit 47, and the link framing rules.
+``bist``              BIST with records arriving (all counted in ``CLEAR_DROPS``, no entry),
+                      its duration, a clean ``BIST_RESULT`` and the clear after it, then a
+                      second BIST that empties a backlog of cell entries.
+===================== =======================================================================
+
+10.3 Own checks
+---------------
+
+The checks below complete the bench. The floorplan check is in use, and the
+others are planned as the project's own scripts.
+
+====================== ========= ==============================================================
+Check                  State     What it shows
+====================== ========= ==============================================================
+Floorplan              in use    Utilization, outline, keep-out, pad sides, macro orientation,
+                                 chain lengths and signal layers of the placed design
+                                 (section 9)
+Scan shift             planned   A pattern shifts through the four chains of the placed
+                                 netlist in test mode
+Four-state             planned   The bench in four-state simulation leaves no unknown value at
+                                 a port or in a status register after reset
+BIST on the netlist    planned   March C- on the synthesized netlist passes with sound
+                                 memories and flags the port of a memory with an injected
+                                 fault
+Insertion delay        planned   No ``core_clk`` pin lies more than 3.5 ns from the pad
+                                 (section 8)
+Power workloads        planned   Standard-cell power of the full, x4 and idle workloads, with
+                                 idle at most 15% and x4 at most 45% of full load
+                                 (section 5.2)
+Unused-lane enables    planned   The memory ports of a lane whose ``LANE_EN`` bit is clear see
+                                 no clock edge and no enable change (section 5.1)
+====================== ========= ==============================================================
