@@ -17,7 +17,9 @@ module counter_pipe #(
   input  logic                   prepare,
   input  logic                   modify,
   input  logic [WORDS-1:0][7:0]  modify_address,
+  input  logic [3:0]             first_select,
   output logic [WORDS-1:0][31:0] current_word,
+  output logic [7:0]             first_count,
   input  logic [WORDS-1:0][31:0] next_word,
   input  logic                   write_request,
 
@@ -92,30 +94,6 @@ module counter_pipe #(
   end
 
   // ------------------------------------------------------------------------
-  // Forward select, decided the cycle before the modify
-  // ------------------------------------------------------------------------
-  logic [1:0][WORDS-1:0] match;
-  logic [1:0][WORDS-1:0] use_entry;
-  logic [WORDS-1:0]      use_read;
-
-  always_comb begin
-    for (int i = 0; i < 2; i++)
-      for (int j = 0; j < WORDS; j++)
-        match[i][j] = entry_valid[i] & (entry_address[i][j] == modify_address[j]);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      use_entry <= '0;
-      use_read  <= '0;
-    end else if (prepare) begin
-      use_entry[0] <= match[0] & ~(match[1] & {WORDS{~next_entry}});
-      use_entry[1] <= match[1] & ~(match[0] & {WORDS{next_entry}});
-      use_read     <= ~match[0] & ~match[1];
-    end
-  end
-
-  // ------------------------------------------------------------------------
   // Read data registers at the macro pins
   // ------------------------------------------------------------------------
   logic [31:0]            port_a_read_data;
@@ -155,13 +133,100 @@ module counter_pipe #(
   end
 
   // ------------------------------------------------------------------------
-  // Forward mux
+  // Forward select, made the cycle before the modify
   // ------------------------------------------------------------------------
+  // Between the prepare and the modify no entry is written, so the newest
+  // matching entry is picked in the prepare cycle and registered. Word 0 is
+  // read in cycle 1 and is already in its register then, so its current
+  // word is registered whole. Later words reach their registers at the end
+  // of the prepare cycle and only choose between the read and the entry in
+  // the modify cycle, on a select held once per byte.
+  //
+  // The address compare runs one cycle earlier still, against the entry
+  // addresses as they will stand after that cycle's modify. The read
+  // addresses hold their record's words until the end of that cycle.
+  logic [1:0][WORDS-1:0][7:0] address_after;
+  logic [1:0][WORDS-1:0]      address_match;
+  logic [1:0][WORDS-1:0]      match;
+  logic [1:0][WORDS-1:0]      use_entry;
+  logic [WORDS-1:0]           use_read;
+
+  always_comb begin
+    address_after = entry_address;
+    if (modify)
+      address_after[next_entry] = modify_address;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_match <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++)
+        for (int j = 0; j < WORDS; j++)
+          address_match[i][j] <= address_after[i][j] == read_address[j];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      match[i] = address_match[i] & {WORDS{entry_valid[i]}};
+  end
+
+  assign use_entry[0] = match[0] & ~(match[1] & {WORDS{~next_entry}});
+  assign use_entry[1] = match[1] & ~(match[0] & {WORDS{next_entry}});
+  assign use_read     = ~match[0] & ~match[1];
+
+  logic [WORDS-1:0][31:0] forward_word;
+
   always_comb begin
     for (int j = 0; j < WORDS; j++)
-      current_word[j] = ({32{use_entry[0][j]}} & entry_word[0][j])
-                      | ({32{use_entry[1][j]}} & entry_word[1][j])
-                      | ({32{use_read[j]}}     & read_word[j]);
+      forward_word[j] = ({32{use_entry[0][j]}} & entry_word[0][j])
+                      | ({32{use_entry[1][j]}} & entry_word[1][j]);
+  end
+
+  // The count byte of word 0 is picked here as well, so the modify cycle
+  // starts from it.
+  logic [31:0] first_next;
+  logic [7:0]  first_pick;
+  logic [31:0] first_word;
+
+  assign first_next = use_read[0] ? read_word[0] : forward_word[0];
+
+  always_comb begin
+    first_pick = '0;
+    for (int b = 0; b < 4; b++)
+      first_pick = first_pick | ({8{first_select[b]}} & first_next[8*b +: 8]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_word  <= '0;
+      first_count <= '0;
+    end else if (prepare) begin
+      first_word  <= first_next;
+      first_count <= first_pick;
+    end
+  end
+
+  assign current_word[0] = first_word;
+
+  for (genvar j = 1; j < WORDS; j++) begin : g_late_word
+    logic [31:0] entry_pick;
+    logic [3:0]  read_pick;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_pick <= '0;
+        read_pick  <= '0;
+      end else if (prepare) begin
+        entry_pick <= forward_word[j];
+        read_pick  <= {4{use_read[j]}};
+      end
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      assign current_word[j][8*b +: 8] = read_pick[b] ? read_word[j][8*b +: 8] : entry_pick[8*b +: 8];
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -259,13 +324,19 @@ module counter_pipe #(
   // ------------------------------------------------------------------------
   // Test compare
   // ------------------------------------------------------------------------
-  // Both outcomes are formed from the registers alone, so that the expected
-  // value passes through one gate on its way back to the controller.
+  // The outcome is registered here, beside the words, and the controller
+  // gathers it one cycle after the check.
   logic read_zeros;
   logic read_ones;
 
   assign read_zeros = bist_compare_b ? ~|read_word[0] : ~|bist_word;
   assign read_ones  = bist_compare_b ? &read_word[0] : &bist_word;
-  assign bist_fail  = bist_check & (bist_expect ? ~read_ones : ~read_zeros);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_fail <= 1'b0;
+    else
+      bist_fail <= bist_check & (bist_expect ? ~read_ones : ~read_zeros);
+  end
 
 endmodule

@@ -107,6 +107,9 @@ module distributor #(
   // Lane inputs
   // ---------------------------------------------------------------------------
 
+  // The wide groups load on every record taken, whether it is held or not.
+  // Their words are read only under a valid, which hold and the live nibbles
+  // still decide, so neither reaches the enables of more than a few flops.
   logic load_address;
 
   assign load_address = accept_fail & any_live;
@@ -116,7 +119,7 @@ module distributor #(
       lane_bank <= 4'd0;
       lane_row  <= 18'd0;
       lane_col  <= 10'd0;
-    end else if (load_address) begin
+    end else if (take) begin
       lane_bank <= fifo_data[7:4];
       lane_row  <= fifo_data[33:16];
       lane_col  <= fifo_data[43:34];
@@ -142,7 +145,7 @@ module distributor #(
         if (!rst_n) begin
           lane_nibble[2*lane +: 2] <= 2'd0;
           lane_mask[4*lane +: 4]   <= 4'd0;
-        end else if (load) begin
+        end else if (take) begin
           lane_nibble[2*lane +: 2] <= 2'(lane);
           lane_mask[4*lane +: 4]   <= fail_mask[4*lane +: 4];
         end
@@ -164,13 +167,17 @@ module distributor #(
     assign second_pending = |second_delay;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
+      if (!rst_n)
         second_live <= 2'd0;
-        second_mask <= 8'd0;
-      end else if (load_address) begin
+      else if (load_address)
         second_live <= {nibble_live[3], nibble_live[1]};
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n)
+        second_mask <= 8'd0;
+      else if (take)
         second_mask <= {fail_mask[15:12], fail_mask[7:4]};
-      end
     end
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -191,7 +198,7 @@ module distributor #(
         if (!rst_n) begin
           lane_nibble[2*lane +: 2] <= 2'd0;
           lane_mask[4*lane +: 4]   <= 4'd0;
-        end else if (first) begin
+        end else if (take) begin
           lane_nibble[2*lane +: 2] <= 2'(2 * lane);
           lane_mask[4*lane +: 4]   <= fail_mask[8*lane +: 4];
         end else if (second) begin
@@ -207,7 +214,9 @@ module distributor #(
   // ---------------------------------------------------------------------------
 
   // Records are at least four cycles apart and the delay is five, so two
-  // descriptor slots used in turn hold every record in flight.
+  // descriptor slots used in turn hold every record in flight. The slot
+  // named by write_slot was last pushed two pushes ago and has left, so a
+  // record taken but not pushed may load it too.
   logic        push_desc;
   logic        write_slot;
   logic [1:0]  slot_marker;
@@ -228,7 +237,7 @@ module distributor #(
       if (!rst_n) begin
         slot_marker[slot]  <= 1'b0;
         slot_payload[slot] <= 32'd0;
-      end else if (push_desc && write_slot == slot) begin
+      end else if (take && write_slot == slot) begin
         slot_marker[slot]  <= is_marker;
         slot_payload[slot] <= is_marker ? {16'd0, fail_mask} : {fifo_data[7:4], fifo_data[33:16], fifo_data[43:34]};
       end

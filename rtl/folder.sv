@@ -8,10 +8,12 @@ module folder (
   input  logic [2:0]  count,
   input  logic        unit_room,
 
-  // current words
+  // current words, and the SWD and CSL counts picked from them
   input  logic [31:0] swd_word,
   input  logic [31:0] csl_word,
   input  logic [31:0] stripe_word,
+  input  logic [7:0]  swd_count,
+  input  logic [7:0]  csl_count,
   input  logic [3:0]  swd_select,
   input  logic [3:0]  csl_select,
   input  logic [3:0]  own_select,
@@ -53,13 +55,9 @@ module folder (
     return result;
   endfunction
 
-  logic [7:0] swd_count;
-  logic [7:0] csl_count;
   logic [7:0] own_count;
   logic [7:0] other_count;
 
-  assign swd_count   = pick(swd_word, swd_select);
-  assign csl_count   = pick(csl_word, csl_select);
   assign own_count   = pick(stripe_word, own_select);
   assign other_count = pick(stripe_word, other_select);
 

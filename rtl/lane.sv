@@ -90,7 +90,8 @@ module lane #(
   // ------------------------------------------------------------------------
   logic lane_busy;
 
-  assign lane_busy = in_valid | (|stage) | bist_sel | bist_capture_a | bist_capture_b;
+  // a held test fail takes one more edge to clear
+  assign lane_busy = in_valid | (|stage) | bist_sel | bist_capture_a | bist_capture_b | (|bist_fail);
 
   clock_gate u_root_gate (
     .clk         (clk),
@@ -250,6 +251,8 @@ module lane #(
   logic [1:0][7:0]  csl_modify_address;
   logic [0:0][31:0] swd_current;
   logic [1:0][31:0] csl_current;
+  logic [7:0]       swd_count;
+  logic [7:0]       csl_count;
   logic [0:0][31:0] swd_next;
   logic [1:0][31:0] csl_next;
   logic             write_request;
@@ -278,7 +281,9 @@ module lane #(
     .prepare        (stage[3]),
     .modify         (stage[4]),
     .modify_address (swd_modify_address),
+    .first_select   (modify_swd_select),
     .current_word   (swd_current),
+    .first_count    (swd_count),
     .next_word      (swd_next),
     .write_request  (write_request),
     .bist_sel       (bist_sel),
@@ -306,7 +311,9 @@ module lane #(
     .prepare        (stage[3]),
     .modify         (stage[4]),
     .modify_address (csl_modify_address),
+    .first_select   (modify_csl_select),
     .current_word   (csl_current),
+    .first_count    (csl_count),
     .next_word      (csl_next),
     .write_request  (write_request),
     .bist_sel       (bist_sel),
@@ -336,6 +343,8 @@ module lane #(
     .swd_word       (swd_current[0]),
     .csl_word       (csl_current[0]),
     .stripe_word    (csl_current[1]),
+    .swd_count      (swd_count),
+    .csl_count      (csl_count),
     .swd_select     (modify_swd_select),
     .csl_select     (modify_csl_select),
     .own_select     (modify_own_select),

@@ -273,9 +273,16 @@ module list_store (
   // Test compare and clock demand
   // ---------------------------------------------------------------------------
 
-  assign list_bist_fail[0] = list_bist_check & (unit_entry != {64{list_bist_expect}});
-  assign list_bist_fail[1] = list_bist_check & (cell_entry != {64{list_bist_expect}});
+  // registered beside the words, gathered by the controller a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      list_bist_fail <= 2'd0;
+    else
+      list_bist_fail <= {list_bist_check & (cell_entry != {64{list_bist_expect}}),
+                         list_bist_check & (unit_entry != {64{list_bist_expect}})};
+  end
 
-  assign busy = unit_read | cell_read | marker_pop | unit_read_pending | cell_read_pending | flush | list_bist_sel;
+  assign busy = unit_read | cell_read | marker_pop | unit_read_pending | cell_read_pending | flush | list_bist_sel
+              | (|list_bist_fail);
 
 endmodule

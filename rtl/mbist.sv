@@ -15,6 +15,7 @@ module mbist #(
 
   output logic                 hold,
   output logic                 busy,
+  output logic [2:0]           flush,
   output logic                 clearing,
   output logic                 done,
   output logic [17:0]          result,
@@ -57,14 +58,14 @@ module mbist #(
   logic [LANES-1:0] active;
   logic             pending_bist;
   logic             clear_wanted;
-  logic [1:0]       check_valid;
+  logic [2:0]       check_valid;
+  logic             march_done;
   logic             gated_clk;
 
   assign enabled      = lane_en[LANES-1:0];
   assign clear_wanted = |(pending_clear & enabled);
 
   assign hold     = (state != IDLE) | pending_bist | clear_wanted;
-  assign busy     = (state == MARCH) | (pending_bist & (state != CLEAR));
   assign clearing = hold & ~busy;
 
   // ---------------------------------------------------------------------------
@@ -73,7 +74,7 @@ module mbist #(
 
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (start | clear_request | (lane_en != seen_lane_en) | hold | (|check_valid)),
+    .enable      (start | clear_request | (lane_en != seen_lane_en) | hold | (|check_valid) | march_done),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -134,18 +135,90 @@ module mbist #(
     end
   end
 
+  logic pending_bist_next;
+
+  always_comb begin
+    pending_bist_next = pending_bist;
+    if (start_taken)
+      pending_bist_next = 1'b1;
+    else if (march_begin)
+      pending_bist_next = 1'b0;
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
       pending_bist <= 1'b0;
-    else if (start_taken)
-      pending_bist <= 1'b1;
-    else if (march_begin)
-      pending_bist <= 1'b0;
+    else
+      pending_bist <= pending_bist_next;
   end
 
   // ---------------------------------------------------------------------------
   // Control
   // ---------------------------------------------------------------------------
+
+  // The next values feed the memory bus registers below as well.
+  state_t           state_next;
+  logic [LANES-1:0] clear_set_next;
+  logic [3:0]       pass_next;
+  logic [2:0]       element_next;
+  logic             second_op_next;
+  logic [7:0]       address_next;
+  logic             drain_next;
+
+  always_comb begin
+    state_next     = state;
+    clear_set_next = clear_set;
+    pass_next      = pass;
+    element_next   = element;
+    second_op_next = second_op;
+    address_next   = address;
+    drain_next     = drain;
+    case (state)
+      IDLE: begin
+        if (pending_bist | clear_wanted)
+          state_next = WAIT_IDLE;
+      end
+      WAIT_IDLE: begin
+        address_next   = 8'd0;
+        element_next   = 3'd0;
+        second_op_next = 1'b0;
+        pass_next      = 4'd0;
+        drain_next     = 1'b0;
+        if (march_begin) begin
+          state_next = MARCH;
+        end else if (clear_begin) begin
+          state_next     = CLEAR;
+          clear_set_next = pending_clear & enabled;
+        end else if (!(pending_bist | clear_wanted)) begin
+          state_next = IDLE;
+        end
+      end
+      CLEAR: begin
+        address_next = address + 8'd1;
+        if (clear_end)
+          state_next = IDLE;
+      end
+      MARCH: begin
+        if (element == 3'd6) begin
+          drain_next = 1'b1;
+          if (march_end) begin
+            state_next = IDLE;
+          end else if (pass_end) begin
+            pass_next    = pass + 4'd1;
+            element_next = 3'd0;
+            drain_next   = 1'b0;
+          end
+        end else begin
+          second_op_next = ~single_op & ~second_op;
+          if (single_op | second_op)
+            address_next = address + 8'd1;
+          if (element_end)
+            element_next = element + 3'd1;
+        end
+      end
+      default: state_next = IDLE;
+    endcase
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,51 +230,29 @@ module mbist #(
       address   <= 8'd0;
       drain     <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (pending_bist | clear_wanted)
-            state <= WAIT_IDLE;
-        end
-        WAIT_IDLE: begin
-          address   <= 8'd0;
-          element   <= 3'd0;
-          second_op <= 1'b0;
-          pass      <= 4'd0;
-          drain     <= 1'b0;
-          if (march_begin) begin
-            state <= MARCH;
-          end else if (clear_begin) begin
-            state     <= CLEAR;
-            clear_set <= pending_clear & enabled;
-          end else if (!(pending_bist | clear_wanted)) begin
-            state <= IDLE;
-          end
-        end
-        CLEAR: begin
-          address <= address + 8'd1;
-          if (clear_end)
-            state <= IDLE;
-        end
-        MARCH: begin
-          if (element == 3'd6) begin
-            drain <= 1'b1;
-            if (march_end) begin
-              state <= IDLE;
-            end else if (pass_end) begin
-              pass    <= pass + 4'd1;
-              element <= 3'd0;
-              drain   <= 1'b0;
-            end
-          end else begin
-            second_op <= ~single_op & ~second_op;
-            if (single_op | second_op)
-              address <= address + 8'd1;
-            if (element_end)
-              element <= element + 3'd1;
-          end
-        end
-        default: state <= IDLE;
-      endcase
+      state     <= state_next;
+      clear_set <= clear_set_next;
+      pass      <= pass_next;
+      element   <= element_next;
+      second_op <= second_op_next;
+      address   <= address_next;
+      drain     <= drain_next;
+    end
+  end
+
+  // Busy and three copies of it, which flush the merger, the lists and the
+  // streamer, each from a register of its own.
+  logic busy_next;
+
+  assign busy_next = (state_next == MARCH) | (pending_bist_next & (state_next != CLEAR));
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy  <= 1'b0;
+      flush <= 3'd0;
+    end else begin
+      busy  <= busy_next;
+      flush <= {3{busy_next}};
     end
   end
 
@@ -222,69 +273,110 @@ module mbist #(
   // Memory bus
   // ---------------------------------------------------------------------------
 
-  logic march_access;
-  logic on_lists;
-  logic bus_write;
-  logic bus_read;
-  logic bus_data;
-  logic [7:0] bus_addr;
+  // The bus reaches every macro of the core, so it leaves from registers.
+  // They are loaded from the next control values, which keeps each access
+  // in the cycle of its control state. The lanes and the lists get their
+  // own copies.
+  logic             march_access;
+  logic             single_op_next;
+  logic             on_lists_next;
+  logic             bus_write;
+  logic             bus_read;
+  logic             bus_data;
+  logic [7:0]       bus_addr;
+  logic [LANES-1:0] lane_select;
 
-  assign march_access = (state == MARCH) & (element != 3'd6);
-  assign on_lists     = pass == 4'(LIST_PASS);
+  assign march_access   = (state_next == MARCH) & (element_next != 3'd6);
+  assign single_op_next = (element_next == 3'd0) | (element_next == 3'd5);
+  assign on_lists_next  = pass_next == 4'(LIST_PASS);
 
-  assign bus_write = (state == CLEAR) | (march_access & (single_op ? (element == 3'd0) : second_op));
-  assign bus_read  = march_access & (element != 3'd0) & ~second_op;
-  assign bus_data  = march_access & element[0];
-  assign bus_addr  = (march_access & (element == 3'd3 || element == 3'd4)) ? ~address : address;
+  assign bus_write = (state_next == CLEAR) | (march_access & (single_op_next ? (element_next == 3'd0) : second_op_next));
+  assign bus_read  = march_access & (element_next != 3'd0) & ~second_op_next;
+  assign bus_data  = march_access & element_next[0];
+  assign bus_addr  = (march_access & (element_next == 3'd3 || element_next == 3'd4)) ? ~address_next : address_next;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-    assign lane_bist_sel[lane] = ((state == CLEAR) & clear_set[lane])
-                               | ((state == MARCH) & ~on_lists & (pass[3:1] == lane));
+    assign lane_select[lane] = ((state_next == CLEAR) & clear_set_next[lane])
+                             | ((state_next == MARCH) & ~on_lists_next & (pass_next[3:1] == lane));
   end
 
-  assign bist_port_b = (state == MARCH) & pass[0];
-  assign bist_write  = bus_write & ~on_lists;
-  assign bist_read   = bus_read & ~on_lists;
-  assign bist_addr   = bus_addr;
-  assign bist_data   = bus_data;
-
-  assign list_bist_sel   = (state == MARCH) & on_lists;
-  assign list_bist_write = bus_write & on_lists & (state == MARCH);
-  assign list_bist_read  = bus_read & on_lists;
-  assign list_bist_addr  = bus_addr;
-  assign list_bist_data  = bus_data;
-
-  // ---------------------------------------------------------------------------
-  // Read checks, two cycles after each read
-  // ---------------------------------------------------------------------------
-
-  logic [1:0]      check_expect;
-  logic [1:0][3:0] check_pass;
-
+  // lane copy
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_valid  <= 2'd0;
-      check_expect <= 2'd0;
-      check_pass   <= '0;
+      lane_bist_sel <= '0;
+      bist_port_b   <= 1'b0;
+      bist_write    <= 1'b0;
+      bist_read     <= 1'b0;
+      bist_addr     <= 8'd0;
+      bist_data     <= 1'b0;
     end else begin
-      check_valid  <= {check_valid[0], bus_read};
-      check_expect <= {check_expect[0], ~element[0]};
-      check_pass   <= {check_pass[0], pass};
+      lane_bist_sel <= lane_select;
+      bist_port_b   <= (state_next == MARCH) & pass_next[0];
+      bist_write    <= bus_write & ~on_lists_next;
+      bist_read     <= bus_read & ~on_lists_next;
+      bist_addr     <= bus_addr;
+      bist_data     <= bus_data;
     end
   end
 
-  logic [3:0] checked_pass;
-  logic       checking_lists;
+  // list copy
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_bist_sel   <= 1'b0;
+      list_bist_write <= 1'b0;
+      list_bist_read  <= 1'b0;
+      list_bist_addr  <= 8'd0;
+      list_bist_data  <= 1'b0;
+    end else begin
+      list_bist_sel   <= (state_next == MARCH) & on_lists_next;
+      list_bist_write <= bus_write & on_lists_next & (state_next == MARCH);
+      list_bist_read  <= bus_read & on_lists_next;
+      list_bist_addr  <= bus_addr;
+      list_bist_data  <= bus_data;
+    end
+  end
 
-  assign checked_pass   = check_pass[1];
-  assign checking_lists = checked_pass == 4'(LIST_PASS);
+  // ---------------------------------------------------------------------------
+  // Read checks
+  // ---------------------------------------------------------------------------
 
-  assign bist_check       = check_valid[1] & ~checking_lists;
+  // A read is compared two cycles after it, where its memories hold the
+  // word, and the memories register the outcome. It is gathered here in
+  // the third cycle, so neither long wire carries logic on both ends.
+  logic [1:0]      check_expect;
+  logic [2:0][3:0] check_pass;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid  <= 3'd0;
+      check_expect <= 2'd0;
+      check_pass   <= '0;
+    end else begin
+      check_valid  <= {check_valid[1:0], bist_read | list_bist_read};
+      check_expect <= {check_expect[0], ~element[0]};
+      check_pass   <= {check_pass[1:0], pass};
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_check       <= 1'b0;
+      list_bist_check  <= 1'b0;
+    end else begin
+      bist_check       <= check_valid[0] & (check_pass[0] != 4'(LIST_PASS));
+      list_bist_check  <= check_valid[0] & (check_pass[0] == 4'(LIST_PASS));
+    end
+  end
+
   assign bist_expect      = check_expect[1];
-  assign list_bist_check  = check_valid[1] & checking_lists;
   assign list_bist_expect = check_expect[1];
 
+  logic [3:0]  checked_pass;
+  logic        checking_lists;
   logic [17:0] fail_bits;
+
+  assign checked_pass   = check_pass[2];
+  assign checking_lists = checked_pass == 4'(LIST_PASS);
 
   always_comb begin
     fail_bits = 18'd0;
@@ -301,6 +393,14 @@ module mbist #(
     end
   end
 
+  // the last check of the run lands one cycle after the march ends
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n)
+      march_done <= 1'b0;
+    else
+      march_done <= march_end;
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= 18'd0;
@@ -309,9 +409,9 @@ module mbist #(
       result <= 18'd0;
       done   <= 1'b0;
     end else begin
-      if (check_valid[1])
+      if (check_valid[2])
         result <= result | fail_bits;
-      if (march_end)
+      if (march_done)
         done <= 1'b1;
     end
   end

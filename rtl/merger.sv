@@ -87,6 +87,8 @@ module merger #(
   // ---------------------------------------------------------------------------
 
   logic [3:0] slot_valid;
+  logic [3:0] slot_marked;
+  logic [3:0] slot_folded;
   logic [2:0] slot_fold [4];
   logic [9:0] slot_swd [4];
   logic [9:0] slot_csl [4];
@@ -109,6 +111,17 @@ module merger #(
         slot_valid[nibble] <= 1'b0;
       else if (capture)
         slot_valid[nibble] <= lane_valid[LANE];
+    end
+
+    // valid slots with residual bits or a fold, so the writes need no compare
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_marked[nibble] <= 1'b0;
+        slot_folded[nibble] <= 1'b0;
+      end else if (capture) begin
+        slot_marked[nibble] <= lane_valid[LANE] & (lane_residual[4*LANE +: 4] != 4'd0);
+        slot_folded[nibble] <= lane_valid[LANE] & (lane_fold[3*LANE +: 3] != 3'd0);
+      end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -141,7 +154,7 @@ module merger #(
   assign unit_turn = phase[UNIT_PHASE +: 4];
 
   for (genvar nibble = 0; nibble < 4; nibble++) begin : g_unit_due
-    assign unit_due[nibble] = unit_turn[nibble] & slot_valid[nibble] & (slot_fold[nibble] != 3'd0);
+    assign unit_due[nibble] = unit_turn[nibble] & slot_folded[nibble];
   end
 
   always_comb begin
@@ -180,7 +193,7 @@ module merger #(
     assign residual_mask[4*nibble +: 4] = slot_valid[nibble] ? slot_residual[nibble] : 4'd0;
   end
 
-  assign cell_due   = record_due & ~record_marker & (residual_mask != 16'd0) & ~flush;
+  assign cell_due   = record_due & ~record_marker & (|slot_marked) & ~flush;
   assign marker_due = record_due & record_marker & ~flush;
 
   assign cell_write = cell_due & ~cell_full;

@@ -192,12 +192,35 @@ module regs #(
     end
   end
 
+  // Two 16-bit halves. The carry into the upper half is a register that
+  // tells whether the lower half is all ones, so both halves step in the
+  // same cycle and a read never sees one half ahead of the other.
+  logic [15:0] records_low;
+  logic [15:0] records_high;
+  logic        records_low_full;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
-      records <= '0;
+      records_low <= '0;
     else if (record_event)
-      records <= records + 32'd1;
+      records_low <= records_low + 16'd1;
   end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      records_low_full <= 1'b0;
+    else if (record_event)
+      records_low_full <= records_low == 16'hFFFE;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      records_high <= '0;
+    else if (record_event && records_low_full)
+      records_high <= records_high + 16'd1;
+  end
+
+  assign records = {records_high, records_low};
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
@@ -274,11 +297,35 @@ module regs #(
       );
     end
 
-    // Gray to binary
+    // Gray to binary, bit i the parity of bits 15 to i. Synthesis builds
+    // these parities as one chain of 15 gates, which is too slow once
+    // placed, so a register is put inside the decode. It holds the parities
+    // of four-bit windows, and four windows make each bit.
+    logic [18:0] gray_wide;
+    logic [15:0] window_next;
+    logic [15:0] window;
+    logic [27:0] window_wide;
+
+    assign gray_wide = {3'd0, link_gray_sync[counter]};
+
     always_comb begin
-      link_count[counter][15] = link_gray_sync[counter][15];
-      for (int index = 14; index >= 0; index--)
-        link_count[counter][index] = link_count[counter][index + 1] ^ link_gray_sync[counter][index];
+      for (int index = 0; index < 16; index++)
+        window_next[index] = ^gray_wide[index +: 4];
+    end
+
+    always_ff @(posedge clk or negedge por_rst_n) begin
+      if (!por_rst_n)
+        window <= '0;
+      else
+        window <= window_next;
+    end
+
+    assign window_wide = {12'd0, window};
+
+    always_comb begin
+      for (int index = 0; index < 16; index++)
+        link_count[counter][index] = window_wide[index] ^ window_wide[index + 4]
+                                   ^ window_wide[index + 8] ^ window_wide[index + 12];
     end
   end
 

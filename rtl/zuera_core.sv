@@ -175,6 +175,7 @@ module zuera_core #(
   logic        cmd_bist_start;
   logic        hold;
   logic        bist_busy;
+  logic [2:0]  bist_flush;
   logic        clearing;
   logic        bist_done;
   logic [17:0] bist_result;
@@ -403,7 +404,7 @@ module zuera_core #(
   ) u_merger (
     .clk               (list_clk),
     .rst_n             (core_rst_n),
-    .flush             (bist_busy),
+    .flush             (bist_flush[0]),
     .desc_valid        (desc_valid),
     .desc_marker       (desc_marker),
     .desc_payload      (desc_payload),
@@ -439,7 +440,7 @@ module zuera_core #(
     .clk              (list_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .flush            (bist_busy),
+    .flush            (bist_flush[1]),
     .unit_write       (unit_write),
     .unit_data        (unit_data),
     .cell_write       (cell_write),
@@ -489,7 +490,7 @@ module zuera_core #(
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .flush         (bist_busy),
+    .flush         (bist_flush[2]),
     .unit_ready    (unit_ready),
     .cell_ready    (cell_ready),
     .marker_ready  (marker_ready),
@@ -549,6 +550,7 @@ module zuera_core #(
     .lanes_idle       (lanes_idle),
     .hold             (hold),
     .busy             (bist_busy),
+    .flush            (bist_flush),
     .clearing         (clearing),
     .done             (bist_done),
     .result           (bist_result),

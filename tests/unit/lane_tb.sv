@@ -449,13 +449,14 @@ module lane_tb;
     next_cycle();
   endtask
 
-  // A read issued now is compared two cycles later.
+  // A read issued now is compared two cycles later, and the outcome is out
+  // one cycle after the compare.
   task automatic bist_read_word(input logic port_b, input logic [7:0] address, input logic [1:0] fails);
     bist_sel    = 1'b1;
     bist_port_b = port_b;
     bist_read   = 1'b1;
     bist_addr   = address;
-    fail_at[now + 2] = fails;
+    fail_at[now + 3] = fails;
     if (port_b) begin
       expect_b0++;
       expect_b1++;

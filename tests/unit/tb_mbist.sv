@@ -123,8 +123,11 @@ module tb_mbist;
       end
     end
 
-    assign lane_bist_fail[2*lane]     = bist_check & (captured[lane][0] != {32{bist_expect}});
-    assign lane_bist_fail[2*lane + 1] = bist_check & (captured[lane][1] != {32{bist_expect}});
+    // the lanes register the outcome of a check
+    always @(posedge clk) begin
+      lane_bist_fail[2*lane]     <= bist_check & (captured[lane][0] != {32{bist_expect}});
+      lane_bist_fail[2*lane + 1] <= bist_check & (captured[lane][1] != {32{bist_expect}});
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -247,7 +250,7 @@ module tb_mbist;
     // memory test, with a fault in the cell list
     fork
       begin
-        wait (u_mbist.on_lists && u_mbist.state == 2'd3 && u_mbist.element == 3'd2);
+        wait (u_mbist.pass == 4'(2 * LANES) && u_mbist.state == 2'd3 && u_mbist.element == 3'd2);
         @(negedge clk);
         u_list_store.u_list_cell.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[200][17] = 1'b0;
       end
