@@ -145,6 +145,12 @@ for {set column 0} {$column < $scan_chains} {incr column} {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Synthesis maps to the smallest drives, so stretched nets cost up to 1.9 ns
+# a gate once placed; sizing them here keeps the placed figure steady.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
