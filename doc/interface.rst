@@ -365,7 +365,8 @@ section 2.2.
 |                       | Configuration is kept, and a ``CMD`` write has no effect. While  |
 |                       | the bit is set the link receiver discards every record and       |
 |                       | counts it in ``LINK_RESET_DROPS``, and the entry FIFO is held    |
-|                       | empty. When the bit is released, the counter memories of the     |
+|                       | empty. An entry already taken by the transmitter is sent to its  |
+|                       | last beat. When the bit is released, the counter memories of the |
 |                       | enabled lanes are cleared.                                       |
 +-----------------------+------------------------------------------------------------------+
 | ``CTRL.LINK_RST``     | The link receiver and transmitter, the link status counters and  |

@@ -179,17 +179,20 @@ Cycle   Work
 ======= ===============================================================================
 0       mapper computes the indices and the count; result registered
 1       port B of memory 0 reads the SWD word, port B of memory 1 the CSL word
-2       both words registered at the macro pins; port B of memory 1 reads the stripe word
-3       stripe word registered at the macro pins
-4       modify: forwarding, byte select, add, saturate, compare, decision; registered
+2       both words registered at the macro pins; port B of memory 1 reads the stripe word;
+        word addresses compared with the two writes ahead
+3       stripe word registered at the macro pins; newest SWD and CSL words and their count
+        bytes selected and registered
+4       modify: stripe forwarding, byte select, add, saturate, compare, decision; registered
 5       port A writes the SWD word (memory 0) and the CSL word (memory 1); result to merger
 6       port A of memory 1 writes the stripe word
 ======= ===============================================================================
 
 Every write is a whole word. A nibble record's reads are issued before the
-writes of the two nibble records ahead of it have reached the memory, so the
-modify cycle compares each word address with the words written by those two
-and takes the newest match. Port B of memory 1 is busy every cycle and so is
+writes of the two nibble records ahead of it have reached the memory, so each
+word address is compared with the words written by those two and the newest
+match is taken. The SWD and CSL words are chosen a cycle early, so the loop
+through the modify cycle holds only a two-way choice for the stripe word. Port B of memory 1 is busy every cycle and so is
 its port A, each at one read-modify-write a cycle. The macros' read data
 leaves 1.9 ns of the period at the slow corner, so it is registered at the
 macro pins and nothing else is put in that cycle.
@@ -287,9 +290,10 @@ only two macros are active at once and the supply current stays below full
 load. Each pass writes and reads whole words of all zeros and all ones.
 
 Records taken while BIST runs are discarded and counted in ``CLEAR_DROPS``.
-BIST overwrites the list memories, so when it starts both lists, the marker
-queues and the entry counts are emptied, and what they held is lost without
-being counted. When BIST ends, the enabled lanes are cleared (section 3.6),
+BIST overwrites the list memories, so when it starts both lists and the
+marker queues are emptied, and what they held is lost without being counted.
+The lost and skipped counts of the step in progress are kept and reported in
+its marker entry. When BIST ends, the enabled lanes are cleared (section 3.6),
 ``STATUS.BIST_DONE`` is set and ``BIST_RESULT`` holds one fail bit per port.
 A run takes 23,058 core cycles (165 us), which includes two idle cycles
 after each pass so that its last read is checked while its memories are
