@@ -55,6 +55,7 @@ synth_SETTINGS       = $(TOP) $(PLATFORM) $(PDK_ROOT)
 6_finish_INPUTS      = $(RESULTS)/$(ROUTED_DB) flow/finish.tcl $(FLOW_SHARED) $(FUNC_SDC)
 
 include tools/tools.mk
+include tools/checks.mk
 
 synth_INPUTS = $(SYNTH_INPUTS)
 
@@ -96,7 +97,7 @@ early: $(RESULTS)/$(PLACED_DB)
 	signoff run $(CONFIG) --early $(RESULTS)/$(PLACED_DB:.odb=.def)
 
 signoff-sources:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 # ---------------------------------------------------------------------------
 # Continuous integration
