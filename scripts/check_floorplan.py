@@ -96,6 +96,13 @@ def read_def(path):
         if match:
             layer = match.group(2) or "PLACEMENT"
             layout["blockages"].append((layer, tuple(int(v) for v in match.groups()[2:])))
+    # metal fill of a finished layout
+    layout["fills"] = []
+    section = re.search(r"^FILLS \d+ ;(.*?)^END FILLS", text, re.M | re.S)
+    for match in re.finditer(r"- LAYER (\S+)[^;]*?((?:RECT \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)\s*)+)", section.group(1) if section else ""):
+        for rect in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2)):
+            x1, y1, x2, y2 = (int(v) for v in rect.groups())
+            layout["fills"].append((match.group(1), (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
     layout["def_vias"] = {}
     section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
     for match in re.finditer(r"- (\S+)(.*?);", section.group(1) if section else "", re.S):
@@ -254,6 +261,7 @@ def main():
             layers = via_layers.get(layer, {layer})
             if layers & set(LOWER_LAYERS) and overlaps(box, inner):
                 intruders.append((layer, box))
+    intruders += [(layer, box) for layer, box in layout["fills"] if layer in LOWER_LAYERS and overlaps(box, inner)]
     report.check("keepout shapes", not intruders, f"{len(intruders)} shapes on Metal1 to Metal5 inside"
                  + (f", such as {intruders[0][0]} at {intruders[0][1][:2]}" if intruders else ""))
 
@@ -308,8 +316,11 @@ def main():
                   if master_name.startswith("sg13g2_sdfrbp")}
     plain = [name for name, (master_name, *_rest) in components.items()
              if re.match(r"sg13g2_dfrbp", master_name)]
-    buffers = {name for name, (master_name, *_rest) in components.items()
+    # timing repair may put buffers or inverter pairs on a scan hop
+    buffers = {name: "X" for name, (master_name, *_rest) in components.items()
                if re.match(r"sg13g2_(buf|dlygate)", master_name)}
+    buffers |= {name: "Y" for name, (master_name, *_rest) in components.items()
+                if re.match(r"sg13g2_inv_", master_name)}
     net_of = {}
     for net_name, net in layout["nets"].items():
         for inst, pin in net["pins"]:
@@ -319,7 +330,7 @@ def main():
         found = []
         for inst, pin in layout["nets"][net_name]["pins"]:
             if inst in buffers and pin == "A":
-                found += loads(net_of[(inst, "X")], wanted)
+                found += loads(net_of[(inst, buffers[inst])], wanted)
             elif (inst, pin) in wanted or (pin in wanted and inst in scan_flops):
                 found.append((inst, pin))
         return found
