@@ -10,3 +10,4 @@ rtl-r9,f880fc5+rtl,place,0.097,0.000,-0.447,,,1529939,merger slot flags; worst p
 rtl-r10,f880fc5+rtl,place,-1.112,-39.793,-0.524,,,1529991,final RTL; stripe modify path swings with placement
 rtl-r0x,f880fc5,place,0.431,0.000,-0.525,,,1482487,baseline netlist with repair_timing added in a copy of the placement script
 rtl-r10x,f880fc5+rtl,place,0.452,0.000,-0.524,,,1524087,final netlist with repair_timing added in a copy of the placement script
+synth-r0,d5a9b90,synth,,,,,,401207,first synthesis: 23145 cells without buffers and ties; LANES stays 4
