@@ -1,0 +1,177 @@
+# ===========================================================================
+# checks.mk  Own checks of netlist, layout and power
+# ===========================================================================
+
+CHECKS        = build/checks
+CHECK_THREADS = 4
+CHECK_TIMEOUT = 300
+
+# inputs, moved to the final layout once it exists
+CHECK_NETLIST ?= $(RESULTS)/$(PLACED_DB:.odb=.v)
+CHECK_DB      ?= $(RESULTS)/$(PLACED_DB)
+CHECK_SPEF    ?=
+CHECK_DEF     ?= $(RESULTS)/$(FINAL_DB:.odb=.def)
+CHECK_RTL     ?= $(RTL)
+
+CORE_CLK_INSERTION_NS = 3.5
+
+CHECK_SIM    = $(SIMULATE) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) +define+FUNCTIONAL
+CHECK_PNR    = laypnr -exit -no_splash -threads $(CHECK_THREADS)
+CHECK_PYTHON = python3 -B
+
+STDCELL_LIB  = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TYPICAL_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+               $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+               $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+MACROS       = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+LIBERTY_CELLS = $(CHECKS)/cells/liberty_cells.v
+NETLIST_CELLS = $(LIBERTY_CELLS) tests/checks/netlist_cells.sv
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+CHECK_STEPS = check-scan check-known check-bist check-clock check-floorplan-final check-power check-x4-quiet
+
+.PHONY: checks $(CHECK_STEPS)
+
+# ---------------------------------------------------------------------------
+# Shared steps
+# ---------------------------------------------------------------------------
+
+# Runs $(3) with a time limit into the log $(2); $(1) names the check.
+check_run = timeout $(CHECK_TIMEOUT) $(3) > $(2) 2>&1; status=$$?; \
+  if [ $$status -eq 124 ]; then echo "$(1): timed out after $(CHECK_TIMEOUT) s, see $(2)"; exit 1; fi; \
+  if [ $$status -ne 0 ]; then tail -n 15 $(2); echo "$(1): exit $$status, see $(2)"; exit 1; fi
+
+# $(1) check, $(2) file that must exist
+check_input = test -s $(2) || { echo "$(1): cannot run, $(2) is missing or empty"; exit 1; }
+
+# Standard cells are modelled from their Liberty functions, as sign-off
+# does. The clock gate, pads and fillers come from netlist_cells.sv.
+$(LIBERTY_CELLS): $(STDCELL_LIB)
+	@mkdir -p $(@D)
+	@$(call check_input,cells,$(STDCELL_LIB))
+	@$(call check_run,cells,$(@D)/liberty_cells.log,yosys -q -p "read_liberty -ignore_miss_func $(STDCELL_LIB); write_verilog -noattr $@.part")
+	@mv $@.part $@
+
+# netlist and bench sums, so that the workload dumps are only rebuilt on a change
+$(CHECKS)/netlist.sum: FORCE
+	@mkdir -p $(@D)
+	@$(call check_input,checks,$(CHECK_NETLIST))
+	@sha256sum $(CHECK_NETLIST) $(CHECK_DB) $(CHECK_SPEF) $(filter-out $(LIBERTY_CELLS),$(NETLIST_CELLS)) $(BENCH_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ---------------------------------------------------------------------------
+# 1. Scan shift through every chain
+# ---------------------------------------------------------------------------
+
+check-scan: $(LIBERTY_CELLS)
+	@mkdir -p $(CHECKS)/scan
+	@$(call check_input,$@,$(CHECK_NETLIST))
+	@$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --cells $(NETLIST_CELLS) \
+	  --table $(CHECKS)/scan/chains.tsv --plusargs $(CHECKS)/scan/chains.args
+	@$(call check_run,$@,$(CHECKS)/scan/shift.log,$(CHECK_SIM) $(CHECK_NETLIST) $(NETLIST_CELLS) $(SRAM_MODELS) \
+	  tests/checks/scan_shift_tb.sv --top scan_shift_tb -f $(CHECKS)/scan/chains.args)
+	@grep -E "^chain|^SCAN" $(CHECKS)/scan/shift.log
+	@grep -q "^SCAN PASS" $(CHECKS)/scan/shift.log || { echo "$@: failed, see $(CHECKS)/scan/shift.log"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# 2. Control outputs and status known in four states
+# ---------------------------------------------------------------------------
+
+check-known:
+	@mkdir -p $(CHECKS)/known
+	@$(call check_run,$@,$(CHECKS)/known/known.log,$(CHECK_SIM) $(CHECK_RTL) tb/models/kit_cells.sv $(SRAM_MODELS) \
+	  tests/checks/known_outputs_tb.sv --top known_outputs_tb)
+	@grep -E "^[0-9.]+ ns:|: 0x|reads|^KNOWN" $(CHECKS)/known/known.log
+	@grep -q "^KNOWN PASS" $(CHECKS)/known/known.log || { echo "$@: failed, see $(CHECKS)/known/known.log"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# 3. Memory BIST on the netlist
+# ---------------------------------------------------------------------------
+
+check-bist: $(LIBERTY_CELLS)
+	@mkdir -p $(CHECKS)/bist
+	@$(call check_input,$@,$(CHECK_NETLIST))
+	@$(call check_run,$@,$(CHECKS)/bist/bist.log,$(CHECK_SIM) $(CHECK_NETLIST) $(NETLIST_CELLS) $(SRAM_MODELS) \
+	  $(BENCH_FILES) --top zuera_tb +test=bist)
+	@grep -E "BIST|BENCH" $(CHECKS)/bist/bist.log
+	@! grep -q "BENCH FAIL" $(CHECKS)/bist/bist.log && tail -n 1 $(CHECKS)/bist/bist.log | grep -q "^BENCH PASS" \
+	  && test $$(grep -c "BIST: done after" $(CHECKS)/bist/bist.log) -eq 2 \
+	  || { echo "$@: BIST did not end with BIST_DONE and BIST_RESULT 0"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# 4. Clock insertion delay and skew at the slow corner
+# ---------------------------------------------------------------------------
+
+check-clock:
+	@mkdir -p $(CHECKS)/clock
+	@$(call check_input,$@,$(CHECK_DB))
+	@$(call check_run,$@,$(CHECKS)/clock/clock.log,env DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) LIBS="$(SLOW_LIBS)" \
+	  SDC=$(FUNC_SDC) LIMITS="core_clk $(CORE_CLK_INSERTION_NS)" $(CHECK_PNR) scripts/clock_insertion.tcl)
+	@sed -n '/^clock_insertion:/,$$p' $(CHECKS)/clock/clock.log
+	@grep -q "^CLOCK PASS" $(CHECKS)/clock/clock.log || { echo "$@: failed, see $(CHECKS)/clock/clock.log"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# 5. Utilization and keep-out of the final layout
+# ---------------------------------------------------------------------------
+
+check-floorplan-final:
+	@$(call check_input,$@,$(CHECK_DEF))
+	@$(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF)
+
+# ---------------------------------------------------------------------------
+# 6. Standard-cell power of the three workloads
+# ---------------------------------------------------------------------------
+
+# Each workload runs on the netlist from the top bench; the window is the
+# longest stretch after configuration without SPI frames, cut to the records.
+$(CHECKS)/power/%.vcd: $(CHECKS)/netlist.sum $(LIBERTY_CELLS)
+	@mkdir -p $(@D)
+	@$(call check_run,power $*,$(@D)/$*_sim.log,$(CHECK_SIM) $(CHECK_NETLIST) $(NETLIST_CELLS) $(SRAM_MODELS) \
+	  $(BENCH_FILES) --top zuera_tb +test=$* -vcd $@.part)
+	@tail -n 1 $(@D)/$*_sim.log | grep -q "^BENCH PASS" || { echo "power $*: the bench run failed, see $(@D)/$*_sim.log"; exit 1; }
+	@mv $@.part $@
+
+$(CHECKS)/power/%.window: $(CHECKS)/power/%.vcd scripts/vcd_activity.py
+	@$(CHECK_PYTHON) scripts/vcd_activity.py $< --window $@.part > $(@D)/$*_window.log; status=$$?; \
+	  sed 's/^/$* /' $(@D)/$*_window.log; exit $$status
+	@mv $@.part $@
+
+$(CHECKS)/power/%.tsv: $(CHECKS)/power/%.window scripts/power_instances.tcl
+	@$(call check_input,power $*,$(CHECK_DB))
+	@$(call check_run,power $*,$(@D)/$*_power.log,env DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) LIBS="$(TYPICAL_LIBS)" \
+	  SDC=$(FUNC_SDC) VCD=$(@D)/$*.vcd SCOPE=zuera_tb/dut BEGIN=$$(cut -d' ' -f1 $<) END=$$(cut -d' ' -f2 $<) \
+	  OUT=$@.part $(CHECK_PNR) scripts/power_instances.tcl)
+	@mv $@.part $@
+
+POWER_FILES = $(foreach run,workload x4 idle,$(addprefix $(CHECKS)/power/$(run),.vcd .window .tsv))
+.SECONDARY: $(POWER_FILES)
+
+check-power: $(CHECKS)/power/workload.tsv $(CHECKS)/power/x4.tsv $(CHECKS)/power/idle.tsv
+	@$(CHECK_PYTHON) scripts/power_report.py --netlist $(CHECK_NETLIST) --cells $(NETLIST_CELLS) --macros $(MACROS) \
+	  --full $(CHECKS)/power/workload.tsv --x4 $(CHECKS)/power/x4.tsv --idle $(CHECKS)/power/idle.tsv \
+	  > $(CHECKS)/power/report.txt; status=$$?; cat $(CHECKS)/power/report.txt; exit $$status
+
+# ---------------------------------------------------------------------------
+# 7. Lanes 1 to 3 memories quiet in the x4 workload
+# ---------------------------------------------------------------------------
+
+LANE_MACRO_PINS = zuera_tb/dut/u_core\.g_lane\[[123]\]\.u_lane\.u_count[01]\.u_sram\.u_macro/[AB]_(BIST_)?(CLK|MEN|WEN|REN|EN)
+
+check-x4-quiet: $(CHECKS)/power/x4.vcd
+	@$(CHECK_PYTHON) scripts/vcd_activity.py $< --window $(CHECKS)/power/x4_quiet.window --quiet '$(LANE_MACRO_PINS)'
+
+# ---------------------------------------------------------------------------
+# All checks
+# ---------------------------------------------------------------------------
+
+checks:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
