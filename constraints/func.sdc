@@ -89,8 +89,8 @@ if {[llength $scan_data]} {
   # scan hops between domains, timed in full by the shift mode
   set_max_delay $crossing_max -ignore_clock_latency -to $scan_data
   # Scan hops hold only while shifting, which the shift mode checks. Here
-  # scan_en is 0 and every scan flop's enable is on the scan_en net, which
-  # the scan shift check confirms, so no scan data pin can load its flop.
+  # scan_en is 0 and every scan flop's enable is on the scan_en net (the
+  # scan shift simulation fails otherwise), so no scan data pin is loaded.
   set_false_path -hold -to $scan_data
 }
 

@@ -608,27 +608,56 @@ Run                   What it shows
 10.3 Own checks
 ---------------
 
-The checks below complete the bench. The floorplan check is in use, and the
-others are planned as the project's own scripts.
+The checks below complete the bench and the sign-off command (``make
+checks``). Each fails when its input is missing, and each was seen to fail
+on a deliberately altered copy of its input.
 
-====================== ========= ==============================================================
-Check                  State     What it shows
-====================== ========= ==============================================================
-Floorplan              in use    Utilization, outline, keep-out, pad sides, macro orientation,
-                                 chain lengths and signal layers of the placed design
-                                 (section 9)
-Scan shift             planned   A pattern shifts through the four chains of the placed
-                                 netlist in test mode
-Four-state             planned   The bench in four-state simulation leaves no unknown value at
-                                 a port or in a status register after reset
-BIST on the netlist    planned   March C- on the synthesized netlist passes with sound
-                                 memories and flags the port of a memory with an injected
-                                 fault
-Insertion delay        planned   No ``core_clk`` pin lies more than 3.5 ns from the pad
-                                 (section 8)
-Power workloads        planned   Standard-cell power of the full, x4 and idle workloads, with
-                                 idle at most 15% and x4 at most 45% of full load
-                                 (section 5.2)
-Unused-lane enables    planned   The memory ports of a lane whose ``LANE_EN`` bit is clear see
-                                 no clock edge and no enable change (section 5.1)
-====================== ========= ==============================================================
+====================== ==============================================================
+Check                  What it shows
+====================== ==============================================================
+Floorplan              Utilization, outline, keep-out, pad sides, macro orientation,
+                       chain lengths and signal layers of the placed or final design
+                       (section 9)
+Scan shift             A known pattern shifts through each of the four chains of the
+                       netlist in test mode and leaves ``scan_out`` after exactly the
+                       chain's length, so a scan flop whose enable is not on
+                       ``scan_en`` fails it
+Four-state             In a four-state simulation of the RTL no control output is
+                       unknown once reset has acted, and the status registers read
+                       known values
+BIST on the netlist    The bench's ``bist`` run passes on the netlist with the kit's
+                       cell functions and memory models
+Insertion delay        Insertion delay and skew per clock and per root-gate branch at
+                       the slow corner; ``core_clk`` at most 3.5 ns from its pad
+                       (section 8)
+Power workloads        Standard-cell power of the full, x4 and idle workloads, with
+                       idle at most 15% and x4 at most 45% of full load (section 5.2)
+Unused-lane enables    No clock, enable, read or write pin of the memories of lanes 1
+                       to 3 changes during the x4 run (section 5.1)
+====================== ==============================================================
+
+10.4 Mutants that survive
+-------------------------
+
+The sign-off command draws mutants from the RTL and runs the bench on each.
+The survivors of the last draw are listed below with the reason that no
+bench run reaches them.
+
+============================================ ==================================================
+Mutant                                       Reason
+============================================ ==================================================
+``UNIT_ENTRIES`` bit 15 stuck at 0           The counter must pass 32,767 unit entries; no run
+                                             of the bench's length writes that many.
+``scan_tail`` gate input inverted            The gate's other input is tied low in the RTL, so
+                                             the output stays 0 either way until the chains are
+                                             stitched; the scan shift check covers the netlist.
+Counter read capture enable stuck at 1       The macro holds its last read word, so capturing
+                                             it every cycle changes no value, only power.
+Lane modify-stage load condition inverted    The stage then loads from the mapper's register
+                                             in the cycles between records, which holds the same
+                                             record while the distributor spaces a lane's nibble
+                                             records four cycles apart.
+Mapper threshold capture enable stuck at 1   The threshold is then taken in every cycle, which
+                                             differs only when ``THRESH`` changes within the
+                                             four cycles in which a record crosses the mapper.
+============================================ ==================================================
