@@ -6,6 +6,7 @@ module async_fifo #(
   parameter int ADDR_WIDTH = 3,
   parameter int WIDTH      = 64
 ) (
+  input  logic             scan_en,
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_push,
@@ -41,7 +42,7 @@ module async_fifo #(
   logic [POINTER_WIDTH-1:0] rd_gray;
   logic [POINTER_WIDTH-1:0] wr_gray_sync;
 
-  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [WIDTH-1:0]         entry_word [DEPTH];
 
   // ---------------------------------------------------------------------------
   // Write side
@@ -63,24 +64,49 @@ module async_fifo #(
 
   assign wr_binary_next = wr_binary + 1'b1;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  logic write_pointer_clk;
+
+  clock_gate u_write_pointer_gate (
+    .clk         (wr_clk),
+    .enable      (wr_accept),
+    .test_enable (scan_en),
+    .gated_clk   (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_binary <= '0;
       wr_gray   <= '0;
-    end else if (wr_accept) begin
+    end else begin
       wr_binary <= wr_binary_next;
       wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
     end
   end
 
-  // storage, one enable per entry
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  // Storage, one clock gate per entry. The block keeps the name storage,
+  // which the crossing constraints match.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : storage
+    logic             entry_write;
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    assign entry_write = wr_accept & (wr_binary[ADDR_WIDTH-1:0] == ADDR_WIDTH'(entry));
+
+    clock_gate u_entry_gate (
+      .clk         (wr_clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge wr_rst_n) begin
       if (!wr_rst_n)
-        storage[entry] <= '0;
-      else if (wr_accept && wr_binary[ADDR_WIDTH-1:0] == ADDR_WIDTH'(entry))
-        storage[entry] <= wr_data;
+        word <= '0;
+      else
+        word <= wr_data;
     end
+
+    assign entry_word[entry] = word;
   end
 
   // read pointer into the write domain
@@ -119,21 +145,39 @@ module async_fifo #(
   assign rd_fetch_binary_next = rd_fetch_binary + 1'b1;
   assign rd_binary_next       = rd_binary + 1'b1;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  // the fetch pointer and the head word load together
+  logic head_clk;
+  logic release_clk;
+
+  clock_gate u_head_gate (
+    .clk         (rd_clk),
+    .enable      (rd_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_fetch_binary <= '0;
       rd_fetch_gray   <= '0;
-    end else if (rd_load) begin
+    end else begin
       rd_fetch_binary <= rd_fetch_binary_next;
       rd_fetch_gray   <= rd_fetch_binary_next ^ (rd_fetch_binary_next >> 1);
     end
   end
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  clock_gate u_release_gate (
+    .clk         (rd_clk),
+    .enable      (rd_release),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_binary <= '0;
       rd_gray   <= '0;
-    end else if (rd_release) begin
+    end else begin
       rd_binary <= rd_binary_next;
       rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
     end
@@ -149,11 +193,11 @@ module async_fifo #(
       rd_valid <= 1'b0;
   end
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  always_ff @(posedge head_clk or negedge rd_rst_n) begin
     if (!rd_rst_n)
       rd_data <= '0;
-    else if (rd_load)
-      rd_data <= storage[rd_fetch_binary[ADDR_WIDTH-1:0]];
+    else
+      rd_data <= entry_word[rd_fetch_binary[ADDR_WIDTH-1:0]];
   end
 
 endmodule

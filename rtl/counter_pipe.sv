@@ -82,15 +82,32 @@ module counter_pipe #(
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic                   entry_load;
+    logic                   entry_clk;
+    logic [WORDS-1:0][7:0]  address;
+    logic [WORDS-1:0][31:0] word;
+
+    assign entry_load = modify & (next_entry == 1'(i));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_address[i] <= '0;
-        entry_word[i]    <= '0;
-      end else if (modify && next_entry == 1'(i)) begin
-        entry_address[i] <= modify_address;
-        entry_word[i]    <= next_word;
+        address <= '0;
+        word    <= '0;
+      end else begin
+        address <= modify_address;
+        word    <= next_word;
       end
     end
+
+    assign entry_address[i] = address;
+    assign entry_word[i]    = word;
   end
 
   // ------------------------------------------------------------------------
@@ -101,6 +118,7 @@ module counter_pipe #(
   logic [WORDS-1:0]       read_done;
   logic [WORDS-1:0][31:0] read_word;
   logic [31:0]            bist_word;
+  logic                   bist_word_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -109,26 +127,46 @@ module counter_pipe #(
       read_done <= read_issue;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      read_word[0] <= '0;
-    else if (read_done[0] | bist_capture_b)
-      read_word[0] <= port_b_read_data;
-  end
+  // word 0 also takes the port B reads of the memory test
+  for (genvar j = 0; j < WORDS; j++) begin : g_read_word
+    logic        load;
+    logic        read_clk;
+    logic [31:0] word;
 
-  for (genvar j = 1; j < WORDS; j++) begin : g_read_word
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        read_word[j] <= '0;
-      else if (read_done[j])
-        read_word[j] <= port_b_read_data;
+    if (j == 0) begin : g_first
+      assign load = read_done[0] | bist_capture_b;
+    end else begin : g_later
+      assign load = read_done[j];
     end
+
+    clock_gate u_read_word_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n)
+        word <= '0;
+      else
+        word <= port_b_read_data;
+    end
+
+    assign read_word[j] = word;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_bist_word_gate (
+    .clk         (clk),
+    .enable      (bist_capture_a),
+    .test_enable (scan_en),
+    .gated_clk   (bist_word_clk)
+  );
+
+  always_ff @(posedge bist_word_clk or negedge rst_n) begin
     if (!rst_n)
       bist_word <= '0;
-    else if (bist_capture_a)
+    else
       bist_word <= port_a_read_data;
   end
 
@@ -189,6 +227,7 @@ module counter_pipe #(
   logic [31:0] first_next;
   logic [7:0]  first_pick;
   logic [31:0] first_word;
+  logic        prepare_clk;
 
   assign first_next = use_read[0] ? read_word[0] : forward_word[0];
 
@@ -198,11 +237,19 @@ module counter_pipe #(
       first_pick = first_pick | ({8{first_select[b]}} & first_next[8*b +: 8]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // registers of the prepare cycle
+  clock_gate u_prepare_gate (
+    .clk         (clk),
+    .enable      (prepare),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_word  <= '0;
       first_count <= '0;
-    end else if (prepare) begin
+    end else begin
       first_word  <= first_next;
       first_count <= first_pick;
     end
@@ -214,11 +261,11 @@ module counter_pipe #(
     logic [31:0] entry_pick;
     logic [3:0]  read_pick;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge prepare_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_pick <= '0;
         read_pick  <= '0;
-      end else if (prepare) begin
+      end else begin
         entry_pick <= forward_word[j];
         read_pick  <= {4{use_read[j]}};
       end

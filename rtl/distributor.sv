@@ -111,15 +111,23 @@ module distributor #(
   // Their words are read only under a valid, which hold and the live nibbles
   // still decide, so neither reaches the enables of more than a few flops.
   logic load_address;
+  logic output_clk;
 
   assign load_address = accept_fail & any_live;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  clock_gate u_output_gate (
+    .clk         (gated_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_bank <= 4'd0;
       lane_row  <= 18'd0;
       lane_col  <= 10'd0;
-    end else if (take) begin
+    end else begin
       lane_bank <= fifo_data[7:4];
       lane_row  <= fifo_data[33:16];
       lane_col  <= fifo_data[43:34];
@@ -141,11 +149,11 @@ module distributor #(
           lane_valid[lane] <= load;
       end
 
-      always_ff @(posedge gated_clk or negedge rst_n) begin
+      always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
           lane_nibble[2*lane +: 2] <= 2'd0;
           lane_mask[4*lane +: 4]   <= 4'd0;
-        end else if (take) begin
+        end else begin
           lane_nibble[2*lane +: 2] <= 2'(lane);
           lane_mask[4*lane +: 4]   <= fail_mask[4*lane +: 4];
         end
@@ -173,10 +181,10 @@ module distributor #(
         second_live <= {nibble_live[3], nibble_live[1]};
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge output_clk or negedge rst_n) begin
       if (!rst_n)
         second_mask <= 8'd0;
-      else if (take)
+      else
         second_mask <= {fail_mask[15:12], fail_mask[7:4]};
     end
 
@@ -233,15 +241,32 @@ module distributor #(
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_desc_slot
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    logic        slot_load;
+    logic        slot_clk;
+    logic        marker;
+    logic [31:0] payload;
+
+    assign slot_load = take & (write_slot == 1'(slot));
+
+    clock_gate u_slot_gate (
+      .clk         (gated_clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_marker[slot]  <= 1'b0;
-        slot_payload[slot] <= 32'd0;
-      end else if (take && write_slot == slot) begin
-        slot_marker[slot]  <= is_marker;
-        slot_payload[slot] <= is_marker ? {16'd0, fail_mask} : {fifo_data[7:4], fifo_data[33:16], fifo_data[43:34]};
+        marker  <= 1'b0;
+        payload <= 32'd0;
+      end else begin
+        marker  <= is_marker;
+        payload <= is_marker ? {16'd0, fail_mask} : {fifo_data[7:4], fifo_data[33:16], fifo_data[43:34]};
       end
     end
+
+    assign slot_marker[slot]  = marker;
+    assign slot_payload[slot] = payload;
   end
 
   // The two tail stages cover the last lane write (cycle 6) and, with two

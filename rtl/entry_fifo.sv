@@ -3,6 +3,7 @@
 // ===========================================================================
 
 module entry_fifo (
+  input  logic        scan_en,
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_push,
@@ -20,6 +21,7 @@ module entry_fifo (
     .ADDR_WIDTH (2),
     .WIDTH      (64)
   ) u_fifo (
+    .scan_en     (scan_en),
     .wr_clk      (wr_clk),
     .wr_rst_n    (wr_rst_n),
     .wr_push     (wr_push),

@@ -7,6 +7,7 @@ module gray_counter #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             increment,
   output logic [WIDTH-1:0] gray
 );
@@ -23,12 +24,21 @@ module gray_counter #(
 
   assign binary_next = binary + 1'b1;
 
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (increment),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   // Only the Gray word is stored, so the value crossing to the core changes
   // by one bit per count.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n)
       gray <= '0;
-    else if (increment)
+    else
       gray <= binary_next ^ (binary_next >> 1);
   end
 

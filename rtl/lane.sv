@@ -121,6 +121,7 @@ module lane #(
   ) u_mapper (
     .clk                (lane_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .thresh             (thresh),
     .geom               (geom),
     .in_valid           (in_valid),
@@ -205,7 +206,16 @@ module lane #(
       return 8'd0;
   endfunction
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  logic modify_clk;
+
+  clock_gate u_modify_gate (
+    .clk         (lane_clk),
+    .enable      (stage[2]),
+    .test_enable (scan_en),
+    .gated_clk   (modify_clk)
+  );
+
+  always_ff @(posedge modify_clk or negedge rst_n) begin
     if (!rst_n) begin
       modify_mapped         <= 1'b0;
       modify_swd            <= '0;
@@ -225,7 +235,7 @@ module lane #(
       modify_csl_select     <= '0;
       modify_own_select     <= '0;
       modify_other_select   <= '0;
-    end else if (stage[2]) begin
+    end else begin
       modify_mapped         <= map_mapped;
       modify_swd            <= map_swd;
       modify_csl            <= map_csl;
@@ -367,7 +377,16 @@ module lane #(
   // ------------------------------------------------------------------------
   // Cycle 5: result to the merger
   // ------------------------------------------------------------------------
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (lane_clk),
+    .enable      (stage[4]),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_nibble   <= '0;
       out_filtered <= 1'b0;
@@ -378,7 +397,7 @@ module lane #(
       out_stripe   <= '0;
       out_residual <= '0;
       out_bank     <= '0;
-    end else if (stage[4]) begin
+    end else begin
       out_nibble   <= modify_nibble;
       out_filtered <= filtered;
       out_unmapped <= ~modify_mapped;

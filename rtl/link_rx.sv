@@ -5,6 +5,7 @@
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_sop,
   input  logic [15:0] in_data,
@@ -95,7 +96,9 @@ module link_rx (
 
   // beat assembly
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    logic slot_write;
+    logic        slot_write;
+    logic        slot_clk;
+    logic [15:0] slot_word;
 
     if (slot == 0) begin : g_header
       assign slot_write = beat_start;
@@ -103,12 +106,21 @@ module link_rx (
       assign slot_write = beat_next & (beat_index == 2'(slot));
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n)
-        record[slot] <= '0;
-      else if (slot_write)
-        record[slot] <= beat_data;
+        slot_word <= '0;
+      else
+        slot_word <= beat_data;
     end
+
+    assign record[slot] = slot_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -136,6 +148,7 @@ module link_rx (
   gray_counter #(.WIDTH(16)) u_malformed_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .increment (malformed_event),
     .gray      (malformed_gray)
   );
@@ -143,6 +156,7 @@ module link_rx (
   gray_counter #(.WIDTH(16)) u_reset_drops_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .increment (reset_drop_event),
     .gray      (reset_drops_gray)
   );
@@ -150,6 +164,7 @@ module link_rx (
   gray_counter #(.WIDTH(16)) u_overflow_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .increment (overflow_event),
     .gray      (overflow_gray)
   );

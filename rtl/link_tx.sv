@@ -5,6 +5,7 @@
 module link_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fifo_valid,
   output logic        fifo_pop,
   input  logic [63:0] fifo_data,
@@ -18,24 +19,35 @@ module link_tx (
   logic            beat_active;
   logic [6:0][7:0] entry_upper;
   logic            entry_sent;
+  logic            shift;
+  logic            upper_clk;
+  logic            shift_clk;
 
   // beat is the byte to send next, 0 when no entry is in flight
   assign beat_active = beat != 3'd0;
   assign fifo_pop    = fifo_valid & ~beat_active;
   assign entry_sent  = beat == 3'd7;
+  assign shift       = fifo_pop | beat_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       beat <= 3'd0;
-    else if (fifo_pop || beat_active)
+    else if (shift)
       beat <= beat + 3'd1;
   end
 
   // bytes 1 to 7 wait here
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk or negedge rst_n) begin
     if (!rst_n)
       entry_upper <= '0;
-    else if (fifo_pop)
+    else
       entry_upper <= fifo_data[63:8];
   end
 
@@ -50,18 +62,26 @@ module link_tx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n)
       out_data <= '0;
     else if (fifo_pop)
       out_data <= fifo_data[7:0];
-    else if (beat_active)
+    else
       out_data <= entry_upper[beat - 3'd1];
   end
 
   gray_counter #(.WIDTH(16)) u_sent_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .increment (entry_sent),
     .gray      (sent_gray)
   );

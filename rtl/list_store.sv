@@ -62,6 +62,7 @@ module list_store (
   logic [8:0] cell_write_step;
   logic [8:0] unit_write_next;
   logic [8:0] cell_write_next;
+  logic       pointer_clk;
 
   assign unit_count = unit_write_ptr - unit_read_ptr;
   assign unit_empty = unit_write_ptr == unit_read_ptr;
@@ -81,7 +82,14 @@ module list_store (
   assign unit_grant = unit_read & ~unit_write & ~flush & ~unit_empty;
   assign cell_grant = cell_read & ~cell_write & ~flush & ~cell_empty;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (flush | unit_accept | cell_accept | unit_grant | cell_grant),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_write_ptr <= 9'd0;
       unit_read_ptr  <= 9'd0;
@@ -142,21 +150,44 @@ module list_store (
 
   // queue slots, each written only by its own push
   for (genvar slot = 0; slot < 4; slot++) begin : g_marker_slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        slot_push;
+    logic        slot_clk;
+    logic [8:0]  unit_mark;
+    logic [8:0]  cell_mark;
+    logic [15:0] tag;
+    logic [15:0] lost;
+    logic [7:0]  skipped;
+
+    assign slot_push = marker_accept & (marker_tail[1:0] == slot);
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_push),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
-        unit_barrier[slot]   <= 9'd0;
-        cell_barrier[slot]   <= 9'd0;
-        queued_tag[slot]     <= 16'd0;
-        queued_lost[slot]    <= 16'd0;
-        queued_skipped[slot] <= 8'd0;
-      end else if (marker_accept && marker_tail[1:0] == slot) begin
-        unit_barrier[slot]   <= unit_write_ptr;
-        cell_barrier[slot]   <= cell_write_ptr;
-        queued_tag[slot]     <= marker_tag;
-        queued_lost[slot]    <= marker_lost;
-        queued_skipped[slot] <= marker_skipped;
+        unit_mark <= 9'd0;
+        cell_mark <= 9'd0;
+        tag       <= 16'd0;
+        lost      <= 16'd0;
+        skipped   <= 8'd0;
+      end else begin
+        unit_mark <= unit_write_ptr;
+        cell_mark <= cell_write_ptr;
+        tag       <= marker_tag;
+        lost      <= marker_lost;
+        skipped   <= marker_skipped;
       end
     end
+
+    assign unit_barrier[slot]   = unit_mark;
+    assign cell_barrier[slot]   = cell_mark;
+    assign queued_tag[slot]     = tag;
+    assign queued_lost[slot]    = lost;
+    assign queued_skipped[slot] = skipped;
   end
 
   // ---------------------------------------------------------------------------
@@ -193,6 +224,8 @@ module list_store (
   logic [63:0] cell_dout;
   logic        unit_read_pending;
   logic        cell_read_pending;
+  logic        unit_entry_clk;
+  logic        cell_entry_clk;
 
   assign bist_access = list_bist_sel & (list_bist_write | list_bist_read);
   assign unit_access = unit_accept | unit_grant;
@@ -255,17 +288,31 @@ module list_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_unit_entry_gate (
+    .clk         (clk),
+    .enable      (unit_read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (unit_entry_clk)
+  );
+
+  always_ff @(posedge unit_entry_clk or negedge rst_n) begin
     if (!rst_n)
       unit_entry <= 64'd0;
-    else if (unit_read_pending)
+    else
       unit_entry <= unit_dout;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_cell_entry_gate (
+    .clk         (clk),
+    .enable      (cell_read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (cell_entry_clk)
+  );
+
+  always_ff @(posedge cell_entry_clk or negedge rst_n) begin
     if (!rst_n)
       cell_entry <= 64'd0;
-    else if (cell_read_pending)
+    else
       cell_entry <= cell_dout;
   end
 

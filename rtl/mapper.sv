@@ -7,6 +7,7 @@ module mapper #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [23:0] thresh,
   input  logic [23:0] geom,
@@ -120,7 +121,16 @@ module mapper #(
   // ------------------------------------------------------------------------
   // Result register
   // ------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       mapped             <= 1'b0;
       swd                <= '0;
@@ -134,7 +144,7 @@ module mapper #(
       swd_threshold      <= '0;
       csl_threshold      <= '0;
       adjacent_threshold <= '0;
-    end else if (in_valid) begin
+    end else begin
       mapped             <= swd_in_range & csl_in_range & stripe_in_range;
       swd                <= swd_wide[9:0];
       csl                <= csl_wide[9:0];

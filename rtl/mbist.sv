@@ -402,18 +402,30 @@ module mbist #(
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
+      done <= 1'b0;
+    else if (start_taken)
+      done <= 1'b0;
+    else if (march_done)
+      done <= 1'b1;
+  end
+
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (gated_clk),
+    .enable      (start_taken | check_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n)
       result <= 18'd0;
-      done   <= 1'b0;
-    end else if (start_taken) begin
+    else if (start_taken)
       result <= 18'd0;
-      done   <= 1'b0;
-    end else begin
-      if (check_valid[2])
-        result <= result | fail_bits;
-      if (march_done)
-        done <= 1'b1;
-    end
+    else
+      result <= result | fail_bits;
   end
 
 endmodule

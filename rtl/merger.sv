@@ -7,6 +7,7 @@ module merger #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 flush,
 
   input  logic                 desc_valid,
@@ -71,12 +72,20 @@ module merger #(
   // descriptor
   logic        record_marker;
   logic [31:0] record_payload;
+  logic        record_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (desc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_marker  <= 1'b0;
       record_payload <= 32'd0;
-    end else if (desc_valid) begin
+    end else begin
       record_marker  <= desc_marker;
       record_payload <= desc_payload;
     end
@@ -100,8 +109,15 @@ module merger #(
     localparam int LANE    = (LANES == 4) ? nibble : nibble / 2;
     localparam int CAPTURE = (nibble % 2 == 1) ? ODD_PHASE : 0;
 
-    logic capture;
-    logic load;
+    logic       capture;
+    logic       load;
+    logic       slot_clk;
+    logic [2:0] fold;
+    logic [9:0] swd;
+    logic [9:0] csl;
+    logic [6:0] stripe;
+    logic [3:0] bank;
+    logic [3:0] residual;
 
     assign capture = phase[CAPTURE];
     assign load    = capture & lane_valid[LANE];
@@ -124,23 +140,37 @@ module merger #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_fold[nibble]     <= 3'd0;
-        slot_swd[nibble]      <= 10'd0;
-        slot_csl[nibble]      <= 10'd0;
-        slot_stripe[nibble]   <= 7'd0;
-        slot_bank[nibble]     <= 4'd0;
-        slot_residual[nibble] <= 4'd0;
-      end else if (load) begin
-        slot_fold[nibble]     <= lane_fold[3*LANE +: 3];
-        slot_swd[nibble]      <= lane_swd[10*LANE +: 10];
-        slot_csl[nibble]      <= lane_csl[10*LANE +: 10];
-        slot_stripe[nibble]   <= lane_stripe[7*LANE +: 7];
-        slot_bank[nibble]     <= lane_bank[4*LANE +: 4];
-        slot_residual[nibble] <= lane_residual[4*LANE +: 4];
+        fold     <= 3'd0;
+        swd      <= 10'd0;
+        csl      <= 10'd0;
+        stripe   <= 7'd0;
+        bank     <= 4'd0;
+        residual <= 4'd0;
+      end else begin
+        fold     <= lane_fold[3*LANE +: 3];
+        swd      <= lane_swd[10*LANE +: 10];
+        csl      <= lane_csl[10*LANE +: 10];
+        stripe   <= lane_stripe[7*LANE +: 7];
+        bank     <= lane_bank[4*LANE +: 4];
+        residual <= lane_residual[4*LANE +: 4];
       end
     end
+
+    assign slot_fold[nibble]     = fold;
+    assign slot_swd[nibble]      = swd;
+    assign slot_csl[nibble]      = csl;
+    assign slot_stripe[nibble]   = stripe;
+    assign slot_bank[nibble]     = bank;
+    assign slot_residual[nibble] = residual;
   end
 
   // ---------------------------------------------------------------------------
@@ -212,7 +242,16 @@ module merger #(
   assign marker_skipped = skipped_count;
 
   // step counters, restarted by each marker that is queued
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (marker_write | lost | skipped),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_count    <= 16'd0;
       skipped_count <= 8'd0;

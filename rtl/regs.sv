@@ -105,36 +105,54 @@ module regs #(
   // Configuration
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge por_rst_n) begin
+  // Thresholds and geometry are held as their change from the reset value,
+  // so that every gated register resets to zero. A two-state simulation
+  // that starts in reset gives a closed gate no edge, and its registers
+  // start at zero.
+  logic        config_clk;
+  logic [23:0] thresh_change;
+  logic [23:0] geom_change;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge por_rst_n) begin
     if (!por_rst_n) begin
       ctrl_core_rst <= 1'b0;
       ctrl_link_rst <= 1'b0;
-    end else if (write_strobe && req_addr == ADDRESS_CTRL) begin
+    end else if (req_addr == ADDRESS_CTRL) begin
       ctrl_core_rst <= req_wdata[0];
       ctrl_link_rst <= req_wdata[1];
     end
   end
 
-  always_ff @(posedge clk or negedge por_rst_n) begin
+  always_ff @(posedge config_clk or negedge por_rst_n) begin
     if (!por_rst_n)
       lane_en <= '0;
-    else if (write_strobe && req_addr == ADDRESS_LANE_EN)
+    else if (req_addr == ADDRESS_LANE_EN)
       lane_en <= req_wdata[3:0] & LANE_EN_MASK;
   end
 
-  always_ff @(posedge clk or negedge por_rst_n) begin
+  always_ff @(posedge config_clk or negedge por_rst_n) begin
     if (!por_rst_n)
-      thresh <= THRESH_RESET;
-    else if (write_strobe && req_addr == ADDRESS_THRESH)
-      thresh <= req_wdata[23:0];
+      thresh_change <= '0;
+    else if (req_addr == ADDRESS_THRESH)
+      thresh_change <= req_wdata[23:0] ^ THRESH_RESET;
   end
 
-  always_ff @(posedge clk or negedge por_rst_n) begin
+  always_ff @(posedge config_clk or negedge por_rst_n) begin
     if (!por_rst_n)
-      geom <= GEOM_RESET;
-    else if (write_strobe && req_addr == ADDRESS_GEOM)
-      geom <= req_wdata[23:0];
+      geom_change <= '0;
+    else if (req_addr == ADDRESS_GEOM)
+      geom_change <= req_wdata[23:0] ^ GEOM_RESET;
   end
+
+  assign thresh = thresh_change ^ THRESH_RESET;
+  assign geom   = geom_change ^ GEOM_RESET;
 
   // command pulses, one core cycle
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -168,6 +186,18 @@ module regs #(
   logic [15:0] cell_entries;
   logic [15:0] unmapped;
   logic [16:0] unmapped_sum;
+  logic        records_clk;
+  logic        records_high_clk;
+  logic        markers_clk;
+  logic        unit_entries_clk;
+  logic        cell_entries_clk;
+  logic        clear_drops_clk;
+  logic        lost_cells_clk;
+  logic        skipped_markers_clk;
+  logic        unmapped_clk;
+  logic        clear_drop_step;
+  logic        lost_cell_step;
+  logic        skipped_marker_step;
 
   // events registered first, so each count has a whole cycle
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -198,80 +228,150 @@ module regs #(
   logic [15:0] records_low;
   logic [15:0] records_high;
   logic        records_low_full;
+  logic        records_carry;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  assign records_carry = record_event & records_low_full;
+
+  clock_gate u_records_gate (
+    .clk         (clk),
+    .enable      (record_event),
+    .test_enable (scan_en),
+    .gated_clk   (records_clk)
+  );
+
+  always_ff @(posedge records_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       records_low <= '0;
-    else if (record_event)
+    else
       records_low <= records_low + 16'd1;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge records_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       records_low_full <= 1'b0;
-    else if (record_event)
+    else
       records_low_full <= records_low == 16'hFFFE;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_records_high_gate (
+    .clk         (clk),
+    .enable      (records_carry),
+    .test_enable (scan_en),
+    .gated_clk   (records_high_clk)
+  );
+
+  always_ff @(posedge records_high_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       records_high <= '0;
-    else if (record_event && records_low_full)
+    else
       records_high <= records_high + 16'd1;
   end
 
   assign records = {records_high, records_low};
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_markers_gate (
+    .clk         (clk),
+    .enable      (marker_event),
+    .test_enable (scan_en),
+    .gated_clk   (markers_clk)
+  );
+
+  always_ff @(posedge markers_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       markers <= '0;
-    else if (marker_event)
+    else
       markers <= markers + 16'd1;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_unit_entries_gate (
+    .clk         (clk),
+    .enable      (unit_entry_event),
+    .test_enable (scan_en),
+    .gated_clk   (unit_entries_clk)
+  );
+
+  always_ff @(posedge unit_entries_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       unit_entries <= '0;
-    else if (unit_entry_event)
+    else
       unit_entries <= unit_entries + 16'd1;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_cell_entries_gate (
+    .clk         (clk),
+    .enable      (cell_entry_event),
+    .test_enable (scan_en),
+    .gated_clk   (cell_entries_clk)
+  );
+
+  always_ff @(posedge cell_entries_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       cell_entries <= '0;
-    else if (cell_entry_event)
+    else
       cell_entries <= cell_entries + 16'd1;
   end
 
   // saturating
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  assign clear_drop_step     = clear_drop_event & (clear_drops != 16'hFFFF);
+  assign lost_cell_step      = lost_cell_event & (lost_cells != 16'hFFFF);
+  assign skipped_marker_step = skipped_marker_event & (skipped_markers != 16'hFFFF);
+
+  clock_gate u_clear_drops_gate (
+    .clk         (clk),
+    .enable      (clear_drop_step),
+    .test_enable (scan_en),
+    .gated_clk   (clear_drops_clk)
+  );
+
+  always_ff @(posedge clear_drops_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       clear_drops <= '0;
-    else if (clear_drop_event && clear_drops != 16'hFFFF)
+    else
       clear_drops <= clear_drops + 16'd1;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_lost_cells_gate (
+    .clk         (clk),
+    .enable      (lost_cell_step),
+    .test_enable (scan_en),
+    .gated_clk   (lost_cells_clk)
+  );
+
+  always_ff @(posedge lost_cells_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       lost_cells <= '0;
-    else if (lost_cell_event && lost_cells != 16'hFFFF)
+    else
       lost_cells <= lost_cells + 16'd1;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_skipped_markers_gate (
+    .clk         (clk),
+    .enable      (skipped_marker_step),
+    .test_enable (scan_en),
+    .gated_clk   (skipped_markers_clk)
+  );
+
+  always_ff @(posedge skipped_markers_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       skipped_markers <= '0;
-    else if (skipped_marker_event && skipped_markers != 16'hFFFF)
+    else
       skipped_markers <= skipped_markers + 16'd1;
   end
 
   // up to four unmapped nibble records a cycle
   assign unmapped_sum = {1'b0, unmapped} + {14'd0, unmapped_events};
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_unmapped_gate (
+    .clk         (clk),
+    .enable      (unmapped_events != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (unmapped_clk)
+  );
+
+  always_ff @(posedge unmapped_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       unmapped <= '0;
-    else if (unmapped_events != 3'd0)
+    else
       unmapped <= unmapped_sum[16] ? 16'hFFFF : unmapped_sum[15:0];
   end
 
@@ -305,6 +405,7 @@ module regs #(
     logic [15:0] window_next;
     logic [15:0] window;
     logic [27:0] window_wide;
+    logic        window_clk;
 
     assign gray_wide = {3'd0, link_gray_sync[counter]};
 
@@ -313,7 +414,15 @@ module regs #(
         window_next[index] = ^gray_wide[index +: 4];
     end
 
-    always_ff @(posedge clk or negedge por_rst_n) begin
+    // clocked only when a count arrives
+    clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (window_next != window),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge por_rst_n) begin
       if (!por_rst_n)
         window <= '0;
       else
@@ -374,10 +483,7 @@ module regs #(
     endcase
   end
 
-  // Held until the next read. Only this group sits behind a hand-placed
-  // gate, because its reset value is zero. A two-state simulation that
-  // starts in reset gives a closed gate's registers no reset edge, and zero
-  // is where they start there.
+  // held until the next read
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_strobe),
@@ -388,7 +494,7 @@ module regs #(
   always_ff @(posedge read_clk or negedge por_rst_n) begin
     if (!por_rst_n)
       ack_rdata <= '0;
-    else if (read_strobe)
+    else
       ack_rdata <= read_value;
   end
 

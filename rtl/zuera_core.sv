@@ -132,6 +132,7 @@ module zuera_core #(
   link_rx u_link_rx (
     .clk              (lnk_clk),
     .rst_n            (link_rst_n),
+    .scan_en          (scan_en),
     .in_valid         (lnk_in_valid),
     .in_sop           (lnk_in_sop),
     .in_data          (lnk_in_data),
@@ -145,6 +146,7 @@ module zuera_core #(
   );
 
   record_fifo u_record_fifo (
+    .scan_en     (scan_en),
     .wr_clk      (lnk_clk),
     .wr_rst_n    (fifo_link_rst_n),
     .wr_push     (rx_push),
@@ -404,6 +406,7 @@ module zuera_core #(
   ) u_merger (
     .clk               (list_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .flush             (bist_flush[0]),
     .desc_valid        (desc_valid),
     .desc_marker       (desc_marker),
@@ -509,6 +512,7 @@ module zuera_core #(
   );
 
   entry_fifo u_entry_fifo (
+    .scan_en     (scan_en),
     .wr_clk      (core_clk),
     .wr_rst_n    (fifo_core_rst_n),
     .wr_push     (entry_push),
@@ -525,6 +529,7 @@ module zuera_core #(
   link_tx u_link_tx (
     .clk        (lnk_clk),
     .rst_n      (link_rst_n),
+    .scan_en    (scan_en),
     .fifo_valid (tx_valid),
     .fifo_pop   (tx_pop),
     .fifo_data  (tx_data),

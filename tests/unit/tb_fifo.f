@@ -1,3 +1,5 @@
+../../tb/models/kit_cells.sv
+../../rtl/clock_gate.sv
 ../../rtl/bit_sync.sv
 ../../rtl/reset_sync.sv
 ../../rtl/async_fifo.sv

@@ -15,6 +15,7 @@ module fifo_check #(
   output int   transfers
 );
 
+  logic        scan_en = 1'b0;
   logic        wr_clk = 1'b0;
   logic        rd_clk = 1'b0;
   logic        wr_rst_n;

@@ -6,6 +6,7 @@ module tb_link_rx;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        in_valid = 1'b0;
   logic        in_sop = 1'b0;
   logic [15:0] in_data = '0;

@@ -51,6 +51,7 @@ module tb_link_tx;
   );
 
   entry_fifo u_fifo (
+    .scan_en     (1'b0),
     .wr_clk      (core_clk),
     .wr_rst_n    (core_rst_n),
     .wr_push     (wr_push),
@@ -67,6 +68,7 @@ module tb_link_tx;
   link_tx u_dut (
     .clk        (link_clk),
     .rst_n      (link_rst_n),
+    .scan_en    (1'b0),
     .fifo_valid (fifo_valid),
     .fifo_pop   (fifo_pop),
     .fifo_data  (fifo_data),

@@ -74,7 +74,7 @@ module tb_list_path;
   );
 
   merger #(.LANES(LANES)) u_merger (
-    .clk (list_clk), .rst_n (rst_n), .flush (1'b0),
+    .clk (list_clk), .rst_n (rst_n), .scan_en (1'b0), .flush (1'b0),
     .desc_valid (desc_valid), .desc_marker (desc_marker), .desc_payload (desc_payload),
     .lane_valid (lane_valid), .lane_unmapped (lane_unmapped), .lane_fold (lane_fold),
     .lane_swd (lane_swd), .lane_csl (lane_csl), .lane_stripe (lane_stripe),
