@@ -28,6 +28,7 @@
     "rtl/record_fifo.sv",
     "rtl/entry_fifo.sv",
     "rtl/link_tx.sv",
+    "rtl/link_snapshot.sv",
     "rtl/spi_slave.sv",
     "rtl/regs.sv",
     "rtl/scan_tail.sv",

@@ -115,15 +115,16 @@ set_false_path -hold -from [get_ports spi_cs_n]
 # ---------------------------------------------------------------------------
 
 set link_to_core [get_cells [list \
-  *u_link_rx.u_*_count.gray* \
-  *u_link_tx.u_sent_count.gray* \
+  *u_link_snapshot.answer* \
+  *u_link_snapshot.held* \
   *u_record_fifo.u_fifo.wr_gray* \
   *u_record_fifo.u_fifo.storage* \
   *u_entry_fifo.u_fifo.rd_gray* \
   *u_link_reset.stage2*]]
 
-# Gray counters and pointers, the link reset and record words cross into the
-# core by synchronizers, or held until a synchronized pointer covers them.
+# The snapshot answer, Gray pointers and the link reset cross into the core by
+# synchronizers. Record words and counter copies are held until a
+# synchronized pointer or answer covers them.
 set_max_delay $crossing_max -ignore_clock_latency -from $link_to_core -to [get_clocks core_clk]
 # crossing into core_clk, captured by synchronizers or held words
 set_false_path -hold -from $link_to_core -to [get_clocks core_clk]
@@ -136,11 +137,12 @@ set core_to_link [get_cells [list \
   *u_record_fifo.u_fifo.rd_gray* \
   *u_entry_fifo.u_fifo.wr_gray* \
   *u_entry_fifo.u_fifo.storage* \
+  *u_regs.snapshot_request* \
   *u_regs.ctrl_core_rst* \
   *u_regs.ctrl_link_rst*]]
 
-# Gray pointers and entry words cross into the link domain as above. The soft
-# reset bits assert the link reset synchronizers asynchronously.
+# Gray pointers, entry words and the snapshot request cross into the link
+# domain as above. The soft reset bits assert the link reset synchronizers asynchronously.
 set_max_delay $crossing_max -ignore_clock_latency -from $core_to_link -to [get_clocks lnk_in_clk]
 # crossing into lnk_in_clk, captured by synchronizers or held words
 set_false_path -hold -from $core_to_link -to [get_clocks lnk_in_clk]

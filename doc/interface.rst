@@ -212,6 +212,11 @@ in registers that only ``rst_n`` resets, so raising ``spi_cs_n`` right after
 bit 47 cannot disturb a write. The core takes the request about three core
 cycles after the edge that raised it and answers with a toggle, which the
 slave synchronizes on ``spi_sclk`` before it loads the read data at bit 15.
+A read of a link counter (0x10 to 0x13) is answered once the link domain has
+copied the link counters, about ten core cycles after the core takes the
+request. If no copy has come back within 24 core cycles, as when
+``lnk_in_clk`` is stopped, the core answers with the last copy taken. Both
+answers reach the slave before bit 15 with ``spi_sclk`` at up to 20 MHz.
 A read whose answer has not come back by bit 15, as when ``core_clk`` is
 stopped, returns 0. Frames must be at least 8 ``spi_sclk`` periods apart,
 with ``spi_cs_n`` high for at least one period between them.
@@ -313,9 +318,12 @@ follows it.
 -------------------
 
 The status counters are listed below. Every counter is read-only and
-resets to 0. Core counters count in the core domain. Link counters count in the link domain and are Gray-coded and
-synchronized into the core, so a read can lag an event by up to four core
-cycles.
+resets to 0. Core counters count in the core domain. Link counters count in
+the link domain, and a read of one of them has the link domain copy all four
+(section 4.2). The copy is taken in a link cycle between the core taking the
+request and its answer, so the value read can include events up to about
+70 ns after the request was taken. While the link domain is in reset the
+link counters read 0.
 
 ===================== ====== ========== ==================================================
 Name                  Width  At the top Counts
@@ -344,7 +352,8 @@ skipped marker counts in ``MARKERS`` and in ``SKIPPED_MARKERS``.
 A write takes effect when the core takes the request. A record already past
 the mapper keeps the ``THRESH`` and ``GEOM`` values it was mapped and
 decided with. A read returns the whole register as it stands in the core
-cycle in which the core takes the request.
+cycle in which the core takes the request, except a link counter, which is
+read from the copy described in section 5.3.
 
 6. Resets
 =========
@@ -475,8 +484,8 @@ a clear or BIST in progress is handled as in sections 8.8 and 8.9.
 
 The read takes all 32 bits in one core cycle. A counter that changes in
 that cycle reads as its old or its new value, never a mix of the two, and
-which of the two is free. ``RECORDS`` is read whole. A link counter can
-lag its event as given in section 5.3.
+which of the two is free. ``RECORDS`` is read whole. A link counter is
+read from a copy of all 16 bits, taken as given in section 5.3.
 
 8.8 BIST started during traffic
 -------------------------------

@@ -48,8 +48,20 @@ module async_fifo #(
   // Write side
   // ---------------------------------------------------------------------------
 
+  // Each side has its own gate, open only for a push, a head load or a
+  // release. The pointer synchronizers stay on the free clocks.
+  logic wr_side_clk;
+  logic rd_side_clk;
+
+  clock_gate u_write_side_gate (
+    .clk         (wr_clk),
+    .enable      (wr_push | ~wr_ready),
+    .test_enable (scan_en),
+    .gated_clk   (wr_side_clk)
+  );
+
   // ready from the first edge after reset release
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  always_ff @(posedge wr_side_clk or negedge wr_rst_n) begin
     if (!wr_rst_n)
       wr_ready <= 1'b0;
     else
@@ -67,7 +79,7 @@ module async_fifo #(
   logic write_pointer_clk;
 
   clock_gate u_write_pointer_gate (
-    .clk         (wr_clk),
+    .clk         (wr_side_clk),
     .enable      (wr_accept),
     .test_enable (scan_en),
     .gated_clk   (write_pointer_clk)
@@ -93,7 +105,7 @@ module async_fifo #(
     assign entry_write = wr_accept & (wr_binary[ADDR_WIDTH-1:0] == ADDR_WIDTH'(entry));
 
     clock_gate u_entry_gate (
-      .clk         (wr_clk),
+      .clk         (wr_side_clk),
       .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -149,8 +161,15 @@ module async_fifo #(
   logic head_clk;
   logic release_clk;
 
-  clock_gate u_head_gate (
+  clock_gate u_read_side_gate (
     .clk         (rd_clk),
+    .enable      (rd_load | rd_release),
+    .test_enable (scan_en),
+    .gated_clk   (rd_side_clk)
+  );
+
+  clock_gate u_head_gate (
+    .clk         (rd_side_clk),
     .enable      (rd_load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
@@ -167,7 +186,7 @@ module async_fifo #(
   end
 
   clock_gate u_release_gate (
-    .clk         (rd_clk),
+    .clk         (rd_side_clk),
     .enable      (rd_release),
     .test_enable (scan_en),
     .gated_clk   (release_clk)
@@ -184,7 +203,7 @@ module async_fifo #(
   end
 
   // show-ahead head entry
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  always_ff @(posedge rd_side_clk or negedge rd_rst_n) begin
     if (!rd_rst_n)
       rd_valid <= 1'b0;
     else if (rd_load)

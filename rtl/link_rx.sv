@@ -23,9 +23,9 @@ module link_rx (
 
   logic        beat_valid;
   logic        beat_sop;
-  logic [15:0] beat_data;
 
   logic [1:0]  beat_index;
+  logic [1:0]  index_next;
   logic        record_open;
   logic        beat_start;
   logic        beat_stray;
@@ -37,7 +37,6 @@ module link_rx (
   logic        malformed_event;
 
   logic [3:0][15:0] record;
-  logic        push_pending;
   logic        reset_drop_event;
   logic        overflow_event;
 
@@ -55,12 +54,15 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      beat_data <= '0;
-    else if (in_valid)
-      beat_data <= in_data;
-  end
+  // framing gate, open while a beat is captured or a record is open
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (beat_valid | record_open),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Framing
@@ -83,27 +85,36 @@ module link_rx (
                          | record_gap
                          | (beat_last & ~opcode_legal);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      beat_index <= 2'd0;
-    else if (beat_start)
-      beat_index <= 2'd1;
+  always_comb begin
+    if (beat_start)
+      index_next = 2'd1;
     else if (beat_next)
-      beat_index <= beat_index + 2'd1;
+      index_next = beat_index + 2'd1;
     else if (record_gap)
-      beat_index <= 2'd0;
+      index_next = 2'd0;
+    else
+      index_next = beat_index;
   end
 
-  // beat assembly
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n)
+      beat_index <= 2'd0;
+    else
+      beat_index <= index_next;
+  end
+
+  // Beat assembly straight from the pads. A beat lands in the slot that the
+  // framing gives it a cycle later, so the record is whole in the cycle in
+  // which its last beat is framed.
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic        slot_write;
     logic        slot_clk;
     logic [15:0] slot_word;
 
     if (slot == 0) begin : g_header
-      assign slot_write = beat_start;
+      assign slot_write = in_valid & in_sop;
     end else begin : g_body
-      assign slot_write = beat_next & (beat_index == 2'(slot));
+      assign slot_write = in_valid & ~in_sop & (index_next == 2'(slot));
     end
 
     clock_gate u_slot_gate (
@@ -117,7 +128,7 @@ module link_rx (
       if (!rst_n)
         slot_word <= '0;
       else
-        slot_word <= beat_data;
+        slot_word <= in_data;
     end
 
     assign record[slot] = slot_word;
@@ -127,26 +138,18 @@ module link_rx (
   // FIFO push
   // ---------------------------------------------------------------------------
 
-  // The record stays whole through the push cycle, because the next header
-  // can land in slot 0 only at the end of that cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      push_pending <= 1'b0;
-    else
-      push_pending <= record_complete;
-  end
-
+  // pushed in the cycle of the last beat, before the next header can land
   assign fifo_data        = record;
-  assign fifo_push        = push_pending & ~fifo_in_reset & ~fifo_full;
-  assign reset_drop_event = push_pending & fifo_in_reset;
-  assign overflow_event   = push_pending & ~fifo_in_reset & fifo_full;
+  assign fifo_push        = record_complete & ~fifo_in_reset & ~fifo_full;
+  assign reset_drop_event = record_complete & fifo_in_reset;
+  assign overflow_event   = record_complete & ~fifo_in_reset & fifo_full;
 
   // ---------------------------------------------------------------------------
   // Status counters
   // ---------------------------------------------------------------------------
 
   gray_counter #(.WIDTH(16)) u_malformed_count (
-    .clk       (clk),
+    .clk       (frame_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .increment (malformed_event),
@@ -154,7 +157,7 @@ module link_rx (
   );
 
   gray_counter #(.WIDTH(16)) u_reset_drops_count (
-    .clk       (clk),
+    .clk       (frame_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .increment (reset_drop_event),
@@ -162,7 +165,7 @@ module link_rx (
   );
 
   gray_counter #(.WIDTH(16)) u_overflow_count (
-    .clk       (clk),
+    .clk       (frame_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .increment (overflow_event),

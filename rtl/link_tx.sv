@@ -23,13 +23,23 @@ module link_tx (
   logic            upper_clk;
   logic            shift_clk;
 
+  // open while an entry waits or is sent
+  logic send_clk;
+
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (fifo_valid | beat_active | out_valid),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
   // beat is the byte to send next, 0 when no entry is in flight
   assign beat_active = beat != 3'd0;
   assign fifo_pop    = fifo_valid & ~beat_active;
   assign entry_sent  = beat == 3'd7;
   assign shift       = fifo_pop | beat_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n)
       beat <= 3'd0;
     else if (shift)
@@ -38,7 +48,7 @@ module link_tx (
 
   // bytes 1 to 7 wait here
   clock_gate u_upper_gate (
-    .clk         (clk),
+    .clk         (send_clk),
     .enable      (fifo_pop),
     .test_enable (scan_en),
     .gated_clk   (upper_clk)
@@ -52,7 +62,7 @@ module link_tx (
   end
 
   // output registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_sop   <= 1'b0;
@@ -63,7 +73,7 @@ module link_tx (
   end
 
   clock_gate u_shift_gate (
-    .clk         (clk),
+    .clk         (send_clk),
     .enable      (shift),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
@@ -79,7 +89,7 @@ module link_tx (
   end
 
   gray_counter #(.WIDTH(16)) u_sent_count (
-    .clk       (clk),
+    .clk       (send_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .increment (entry_sent),

@@ -59,8 +59,25 @@ module merger #(
 
   logic [5:0] phase;
   logic [5:1] phase_line;
+  logic       record_start;
 
-  assign phase = {phase_line, desc_valid};
+  // With four lanes every result of a record arrives in phase 0, so a record
+  // that yields no entry and no marker starts no phases and leaves the
+  // clock off. Its slots keep the last record's words, which no phase reads.
+  if (LANES == 4) begin : g_start_on_work
+    logic [3:0] lane_work;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane_work
+      assign lane_work[lane] = lane_valid[lane]
+                             & ((lane_residual[4*lane +: 4] != 4'd0) | (lane_fold[3*lane +: 3] != 3'd0));
+    end
+
+    assign record_start = desc_valid & (desc_marker | (|lane_work));
+  end else begin : g_start_always
+    assign record_start = desc_valid;
+  end
+
+  assign phase = {phase_line, record_start};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -76,7 +93,7 @@ module merger #(
 
   clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (desc_valid),
+    .enable      (record_start),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
@@ -296,6 +313,10 @@ module merger #(
   assign ev_lost_cell      = lost;
   assign ev_skipped_marker = skipped;
 
-  assign busy = desc_valid | (|lane_valid) | (|phase_line) | (room_next != unit_room);
+  if (LANES == 4) begin : g_busy_on_work
+    assign busy = record_start | (|phase_line) | (room_next != unit_room);
+  end else begin : g_busy_always
+    assign busy = desc_valid | (|lane_valid) | (|phase_line) | (room_next != unit_room);
+  end
 
 endmodule

@@ -36,10 +36,9 @@ module regs #(
   input  logic        ev_unit_entry,
   input  logic        ev_cell_entry,
   input  logic [2:0]  ev_unmapped,
-  input  logic [15:0] link_malformed_gray,
-  input  logic [15:0] link_reset_drops_gray,
-  input  logic [15:0] link_overflow_gray,
-  input  logic [15:0] link_sent_gray
+  output logic        snapshot_request,
+  input  logic        snapshot_answer,
+  input  logic [3:0][15:0] link_held
 );
 
   // ---------------------------------------------------------------------------
@@ -72,6 +71,10 @@ module regs #(
   localparam logic [23:0] GEOM_RESET     = 24'h55_3F6C;
   localparam logic [3:0]  LANE_EN_MASK   = 4'((1 << LANES) - 1);
 
+  // A link counter read gives up on the copy after this many cycles, which
+  // keeps the answer ahead of bit 15 of the frame when lnk_in_clk is stopped.
+  localparam logic [4:0]  SNAPSHOT_WAIT_LIMIT = 5'd23;
+
   // ---------------------------------------------------------------------------
   // Request handshake
   // ---------------------------------------------------------------------------
@@ -80,7 +83,13 @@ module regs #(
   logic request;
   logic write_strobe;
   logic read_strobe;
+  logic read_take;
   logic read_clk;
+  logic regs_clk;
+  logic regs_demand;
+  logic events_in;
+  logic events_held;
+  logic core_running;
 
   bit_sync u_request_sync (
     .clk      (clk),
@@ -94,11 +103,84 @@ module regs #(
   assign write_strobe = request & req_write;
   assign read_strobe  = request & ~req_write;
 
-  always_ff @(posedge clk or negedge por_rst_n) begin
+  // root gate, open while a request, a command pulse or an event is in hand
+  assign regs_demand = request | cmd_clear | cmd_bist_start | ~core_running | events_in | events_held;
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (regs_demand),
+    .test_enable (scan_en),
+    .gated_clk   (regs_clk)
+  );
+
+  always_ff @(posedge regs_clk or negedge por_rst_n) begin
     if (!por_rst_n)
       ack_toggle <= 1'b0;
-    else if (request)
+    else if (write_strobe | read_take)
       ack_toggle <= request_sync;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Link counter snapshot
+  // ---------------------------------------------------------------------------
+
+  // A read of a link counter first asks the link domain for a copy of all
+  // four and answers once the copy is back. The held words do not change
+  // while the answer toggle is synchronized.
+  logic       link_address;
+  logic       answer_sync;
+  logic       snapshot_pending;
+  logic       snapshot_wait;
+  logic       snapshot_timeout;
+  logic       snapshot_done;
+  logic [4:0] wait_cycles;
+  logic       wait_clk;
+
+  bit_sync u_answer_sync (
+    .clk      (clk),
+    .rst_n    (por_rst_n),
+    .async_in (snapshot_answer),
+    .sync_out (answer_sync)
+  );
+
+  assign link_address     = req_addr[6:2] == ADDRESS_LINK_MALFORMED[6:2];
+  assign snapshot_pending = snapshot_request ^ answer_sync;
+  assign snapshot_timeout = wait_cycles == SNAPSHOT_WAIT_LIMIT;
+  assign snapshot_done    = snapshot_wait & (~snapshot_pending | ~link_ready | snapshot_timeout);
+  assign read_take        = read_strobe & (~link_address | snapshot_done);
+
+  // A copy still on its way after a timeout or a link reset serves the next
+  // read, so a second request never overtakes it.
+  always_ff @(posedge regs_clk or negedge por_rst_n) begin
+    if (!por_rst_n)
+      snapshot_request <= 1'b0;
+    else if (read_strobe & link_address & ~snapshot_wait & ~snapshot_pending & link_ready)
+      snapshot_request <= ~snapshot_request;
+  end
+
+  always_ff @(posedge regs_clk or negedge por_rst_n) begin
+    if (!por_rst_n)
+      snapshot_wait <= 1'b0;
+    else if (read_take)
+      snapshot_wait <= 1'b0;
+    else if (read_strobe & link_address)
+      snapshot_wait <= 1'b1;
+  end
+
+  clock_gate u_wait_gate (
+    .clk         (regs_clk),
+    .enable      (snapshot_wait),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk or negedge por_rst_n) begin
+    if (!por_rst_n)
+      wait_cycles <= 5'd0;
+    else if (snapshot_done)
+      wait_cycles <= 5'd0;
+    else
+      wait_cycles <= wait_cycles + 5'd1;
   end
 
   // ---------------------------------------------------------------------------
@@ -114,7 +196,7 @@ module regs #(
   logic [23:0] geom_change;
 
   clock_gate u_config_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (write_strobe),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
@@ -155,7 +237,7 @@ module regs #(
   assign geom   = geom_change ^ GEOM_RESET;
 
   // command pulses, one core cycle
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge regs_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cmd_clear      <= 1'b0;
       cmd_bist_start <= 1'b0;
@@ -199,8 +281,13 @@ module regs #(
   logic        lost_cell_step;
   logic        skipped_marker_step;
 
+  assign events_in   = ev_record | ev_marker | ev_clear_drop | ev_lost_cell | ev_skipped_marker
+                     | ev_unit_entry | ev_cell_entry | (ev_unmapped != 3'd0);
+  assign events_held = record_event | marker_event | clear_drop_event | lost_cell_event
+                     | skipped_marker_event | unit_entry_event | cell_entry_event | (unmapped_events != 3'd0);
+
   // events registered first, so each count has a whole cycle
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge regs_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       record_event         <= 1'b0;
       marker_event         <= 1'b0;
@@ -233,7 +320,7 @@ module regs #(
   assign records_carry = record_event & records_low_full;
 
   clock_gate u_records_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (record_event),
     .test_enable (scan_en),
     .gated_clk   (records_clk)
@@ -254,7 +341,7 @@ module regs #(
   end
 
   clock_gate u_records_high_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (records_carry),
     .test_enable (scan_en),
     .gated_clk   (records_high_clk)
@@ -270,7 +357,7 @@ module regs #(
   assign records = {records_high, records_low};
 
   clock_gate u_markers_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (marker_event),
     .test_enable (scan_en),
     .gated_clk   (markers_clk)
@@ -284,7 +371,7 @@ module regs #(
   end
 
   clock_gate u_unit_entries_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (unit_entry_event),
     .test_enable (scan_en),
     .gated_clk   (unit_entries_clk)
@@ -298,7 +385,7 @@ module regs #(
   end
 
   clock_gate u_cell_entries_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (cell_entry_event),
     .test_enable (scan_en),
     .gated_clk   (cell_entries_clk)
@@ -317,7 +404,7 @@ module regs #(
   assign skipped_marker_step = skipped_marker_event & (skipped_markers != 16'hFFFF);
 
   clock_gate u_clear_drops_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (clear_drop_step),
     .test_enable (scan_en),
     .gated_clk   (clear_drops_clk)
@@ -331,7 +418,7 @@ module regs #(
   end
 
   clock_gate u_lost_cells_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (lost_cell_step),
     .test_enable (scan_en),
     .gated_clk   (lost_cells_clk)
@@ -345,7 +432,7 @@ module regs #(
   end
 
   clock_gate u_skipped_markers_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (skipped_marker_step),
     .test_enable (scan_en),
     .gated_clk   (skipped_markers_clk)
@@ -362,7 +449,7 @@ module regs #(
   assign unmapped_sum = {1'b0, unmapped} + {14'd0, unmapped_events};
 
   clock_gate u_unmapped_gate (
-    .clk         (clk),
+    .clk         (regs_clk),
     .enable      (unmapped_events != 3'd0),
     .test_enable (scan_en),
     .gated_clk   (unmapped_clk)
@@ -376,79 +463,15 @@ module regs #(
   end
 
   // ---------------------------------------------------------------------------
-  // Link counters
-  // ---------------------------------------------------------------------------
-
-  // Kept under the configuration reset, so they stay readable through a core
-  // soft reset while the link side goes on counting.
-  logic [3:0][15:0] link_gray;
-  logic [3:0][15:0] link_gray_sync;
-  logic [3:0][15:0] link_count;
-
-  assign link_gray = {link_sent_gray, link_overflow_gray, link_reset_drops_gray, link_malformed_gray};
-
-  for (genvar counter = 0; counter < 4; counter++) begin : g_link_counter
-    for (genvar index = 0; index < 16; index++) begin : g_bit
-      bit_sync u_sync (
-        .clk      (clk),
-        .rst_n    (por_rst_n),
-        .async_in (link_gray[counter][index]),
-        .sync_out (link_gray_sync[counter][index])
-      );
-    end
-
-    // Gray to binary, bit i the parity of bits 15 to i. Synthesis builds
-    // these parities as one chain of 15 gates, which is too slow once
-    // placed, so a register is put inside the decode. It holds the parities
-    // of four-bit windows, and four windows make each bit.
-    logic [18:0] gray_wide;
-    logic [15:0] window_next;
-    logic [15:0] window;
-    logic [27:0] window_wide;
-    logic        window_clk;
-
-    assign gray_wide = {3'd0, link_gray_sync[counter]};
-
-    always_comb begin
-      for (int index = 0; index < 16; index++)
-        window_next[index] = ^gray_wide[index +: 4];
-    end
-
-    // clocked only when a count arrives
-    clock_gate u_window_gate (
-      .clk         (clk),
-      .enable      (window_next != window),
-      .test_enable (scan_en),
-      .gated_clk   (window_clk)
-    );
-
-    always_ff @(posedge window_clk or negedge por_rst_n) begin
-      if (!por_rst_n)
-        window <= '0;
-      else
-        window <= window_next;
-    end
-
-    assign window_wide = {12'd0, window};
-
-    always_comb begin
-      for (int index = 0; index < 16; index++)
-        link_count[counter][index] = window_wide[index] ^ window_wide[index + 4]
-                                   ^ window_wide[index + 8] ^ window_wide[index + 12];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
 
-  logic        core_running;
   logic        core_ready;
   logic [31:0] status;
   logic [31:0] read_value;
 
   // core reset seen through a register rather than read as data
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge regs_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       core_running <= 1'b0;
     else
@@ -475,18 +498,18 @@ module regs #(
       ADDRESS_UNIT_ENTRIES:     read_value = {16'd0, unit_entries};
       ADDRESS_CELL_ENTRIES:     read_value = {16'd0, cell_entries};
       ADDRESS_UNMAPPED:         read_value = {16'd0, unmapped};
-      ADDRESS_LINK_MALFORMED:   read_value = {16'd0, link_count[0]};
-      ADDRESS_LINK_RESET_DROPS: read_value = {16'd0, link_count[1]};
-      ADDRESS_LINK_OVERFLOW:    read_value = {16'd0, link_count[2]};
-      ADDRESS_ENTRIES_SENT:     read_value = {16'd0, link_count[3]};
+      ADDRESS_LINK_MALFORMED:   read_value = {16'd0, link_held[0]};
+      ADDRESS_LINK_RESET_DROPS: read_value = {16'd0, link_held[1]};
+      ADDRESS_LINK_OVERFLOW:    read_value = {16'd0, link_held[2]};
+      ADDRESS_ENTRIES_SENT:     read_value = {16'd0, link_held[3]};
       default:                  read_value = 32'd0;
     endcase
   end
 
   // held until the next read
   clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_strobe),
+    .clk         (regs_clk),
+    .enable      (read_take),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

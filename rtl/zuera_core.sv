@@ -191,6 +191,9 @@ module zuera_core #(
   logic        ev_cell_entry;
   logic [2:0]  ev_unmapped;
   logic [15:0] link_sent_gray;
+  logic        snapshot_request;
+  logic        snapshot_answer;
+  logic [3:0][15:0] link_held;
 
   spi_slave u_spi_slave (
     .sclk       (spi_clk),
@@ -241,10 +244,20 @@ module zuera_core #(
     .ev_unit_entry         (ev_unit_entry),
     .ev_cell_entry         (ev_cell_entry),
     .ev_unmapped           (ev_unmapped),
-    .link_malformed_gray   (link_malformed_gray),
-    .link_reset_drops_gray (link_reset_drops_gray),
-    .link_overflow_gray    (link_overflow_gray),
-    .link_sent_gray        (link_sent_gray)
+    .snapshot_request      (snapshot_request),
+    .snapshot_answer       (snapshot_answer),
+    .link_held             (link_held)
+  );
+
+  // link counters copied for the core on request
+  link_snapshot u_link_snapshot (
+    .clk        (lnk_clk),
+    .rst_n      (link_rst_n),
+    .scan_en    (scan_en),
+    .request    (snapshot_request),
+    .answer     (snapshot_answer),
+    .count_gray ({link_sent_gray, link_overflow_gray, link_reset_drops_gray, link_malformed_gray}),
+    .held       (link_held)
   );
 
   // ---------------------------------------------------------------------------

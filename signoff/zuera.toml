@@ -108,13 +108,13 @@ reason = "Gray-coded FIFO pointers, one bit change per step."
 
 [[crossing]]
 scheme = "synchroniser"
-from = [
-  "u_core.u_link_rx.u_malformed_count.gray",
-  "u_core.u_link_rx.u_reset_drops_count.gray",
-  "u_core.u_link_rx.u_overflow_count.gray",
-  "u_core.u_link_tx.u_sent_count.gray",
-]
-reason = "Gray-coded link status counters, one bit change per count."
+from = ["u_core.u_regs.snapshot_request", "u_core.u_link_snapshot.answer"]
+reason = "Link counter snapshot request and answer toggles."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_snapshot.held*"]
+reason = "Link counter copies, loaded with the answer toggle and read only once it is synchronized."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -4,4 +4,5 @@
 ../../rtl/clock_gate.sv
 ../../rtl/spi_slave.sv
 ../../rtl/regs.sv
+../../rtl/link_snapshot.sv
 tb_spi_regs.sv

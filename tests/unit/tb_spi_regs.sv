@@ -52,6 +52,14 @@ module tb_spi_regs;
   logic [15:0] link_overflow_gray = '0;
   logic [15:0] link_sent_gray = '0;
 
+  real         link_half = 5.0;
+  logic        lnk_clk = 1'b0;
+  logic        link_running = 1'b1;
+  logic        link_soft_rst = 1'b0;
+  logic        snapshot_request;
+  logic        snapshot_answer;
+  logic [3:0][15:0] link_held;
+
   int          failures = 0;
   int          checks = 0;
   int          clear_pulses = 0;
@@ -60,6 +68,12 @@ module tb_spi_regs;
   always begin
     #(core_half);
     core_clk = ~core_clk;
+  end
+
+  always begin
+    #(link_half);
+    if (link_running)
+      lnk_clk = ~lnk_clk;
   end
 
   // ---------------------------------------------------------------------------
@@ -101,6 +115,16 @@ module tb_spi_regs;
     .clk     (core_clk),
     .scan_en (1'b0),
     .*
+  );
+
+  link_snapshot u_snapshot (
+    .clk        (lnk_clk),
+    .rst_n      (rst_n & ~link_soft_rst),
+    .scan_en    (1'b0),
+    .request    (snapshot_request),
+    .answer     (snapshot_answer),
+    .count_gray ({link_sent_gray, link_overflow_gray, link_reset_drops_gray, link_malformed_gray}),
+    .held       (link_held)
   );
 
   // ---------------------------------------------------------------------------
@@ -324,6 +348,34 @@ module tb_spi_regs;
     expect_register(7'h11, 32'd65535, "LINK_RESET_DROPS");
     expect_register(7'h12, 32'd7, "LINK_OVERFLOW");
     expect_register(7'h13, 32'd40000, "ENTRIES_SENT");
+
+    // each read takes a fresh copy
+    link_sent_gray = to_gray(40001);
+    expect_register(7'h13, 32'd40001, "ENTRIES_SENT after one more count");
+
+    // a stopped link clock: the read gives up on the copy in time and
+    // returns the last one, and the next frames are served as usual
+    link_running   = 1'b0;
+    link_sent_gray = to_gray(40002);
+    expect_register(7'h13, 32'd40001, "ENTRIES_SENT with the link clock stopped");
+    expect_register(7'h12, 32'd7, "LINK_OVERFLOW with the link clock stopped");
+    write_register(7'h06, 32'h0000_0C0D);
+    expect_register(7'h06, 32'h0000_0C0D, "THRESH written with the link clock stopped");
+    link_running = 1'b1;
+    #100;
+    expect_register(7'h13, 32'd40002, "ENTRIES_SENT once the link clock runs");
+
+    // link reset: counters read 0 without waiting for the link domain
+    link_soft_rst = 1'b1;
+    link_ready    = 1'b0;
+    link_running  = 1'b0;
+    expect_register(7'h10, 32'd0, "LINK_MALFORMED in link reset");
+    link_running  = 1'b1;
+    link_soft_rst = 1'b0;
+    #50;
+    link_ready    = 1'b1;
+    expect_register(7'h10, 32'd1234, "LINK_MALFORMED after link reset");
+    write_register(7'h06, 32'h0001_0203);
 
     // core soft reset clears core counters, keeps configuration
     core_soft_rst = 1'b1;

@@ -14,6 +14,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_
 ../../rtl/entry_fifo.sv
 ../../rtl/link_rx.sv
 ../../rtl/link_tx.sv
+../../rtl/link_snapshot.sv
 ../../rtl/spi_slave.sv
 ../../rtl/regs.sv
 ../../rtl/sram_2p_256x32.sv
