@@ -310,9 +310,25 @@ test enable on ``scan_en``. Root gates near the core centre gate each lane,
 the merger with the lists, the streamer, the distributor and BIST. A root
 gate opens only while its unit has work in flight, is being cleared, or is
 under BIST, so it closes between pattern steps. A lane's root gate also
-stays closed while the lane is inactive. Leaf gates inside each unit gate
-pipeline stages by their valid bits and register groups by their enables,
-each FIFO entry included.
+stays closed while the lane is inactive. The merger's gate opens only for a
+record that brings residual bits, a fold or a marker. The shared units have
+gates of the same kind: the registers (opened by an SPI request, a command,
+an event or a counter snapshot), each side of each crossing FIFO (opened by
+a push, a pop or a pointer change), the link receiver's framing (opened
+while a beat arrives) and the link transmitter (opened while an entry
+waits). Leaf gates inside each unit gate pipeline stages by their valid bits
+and register groups by their enables, each FIFO entry included. Only
+synchronizer stages, the link receiver's capture of the pads and a few
+control flops stay on the free clocks.
+
+The leaf gates are written in the RTL through the clock-gate wrapper, as the
+root gates are. Synthesis does not infer them here, because every
+register's clear passes through the test-mode bypass of its reset
+synchronizer.
+
+The link status counters are not synchronized into the core in every cycle.
+An SPI read of one of them requests a copy from the link domain, which
+answers within the SPI turnaround (Zuera-RA interface, section 5.3).
 
 Each memory port has its own clock gate, and its clock, ``MEN``, ``REN`` and
 ``WEN`` are active only in cycles with an access. An inactive lane receives
