@@ -8,6 +8,87 @@ load_design 2_floorplan
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Free clock sinks
+# ---------------------------------------------------------------------------
+
+# The registers and gates on the ungated clocks are held in three boxes of
+# the middle strip, so that the free trunks stay short: the core clock's
+# beside the root gates on the spine, the link clock's at the west and east
+# ends, where the link units meet their pads.
+set lower_top    {}
+set upper_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $counter_macro} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yCenter] < [[$block getCoreArea] yCenter]} {
+    lappend lower_top [microns [$box yMax]]
+  } else {
+    lappend upper_bottom [microns [$box yMin]]
+  }
+}
+set strip_y0 [expr {[tcl::mathfunc::max {*}$lower_top] + $macro_halo}]
+set strip_y1 [expr {[tcl::mathfunc::min {*}$upper_bottom] - $macro_halo}]
+
+set core_box    [$block getCoreArea]
+set core_left   [microns [$core_box xMin]]
+set core_right  [microns [$core_box xMax]]
+set core_middle [microns [$core_box xCenter]]
+set sink_width  180.0
+set spine_width 110.0
+
+set free_sinks [dict create \
+  core_sinks [list [expr {$core_middle - $spine_width / 2}] [expr {$core_middle + $spine_width / 2}] {
+    u_core.u_entry_fifo.u_fifo.u_write_side_gate.*
+    u_core.u_entry_fifo.u_fifo.g_rd_pointer_sync*
+    u_core.u_record_fifo.u_fifo.u_read_side_gate.*
+    u_core.u_record_fifo.u_fifo.g_wr_pointer_sync*
+    u_core.u_por_reset.stage*
+    u_core.u_core_reset.stage*
+    u_core.u_fifo_core_reset.stage*
+    u_core.u_link_ready_sync.*
+    u_core.u_regs.u_request_sync.*
+    u_core.u_regs.u_answer_sync.*}] \
+  link_west_sinks [list $core_left [expr {$core_left + $sink_width}] {
+    u_core.u_lnk_clock_mux.u_mux
+    u_core.u_link_rx.u_frame_gate.*
+    u_core.u_link_rx.g_slot*.u_slot_gate.*
+    u_core.u_link_rx.beat_*
+    u_core.u_record_fifo.u_fifo.u_write_side_gate.*
+    u_core.u_record_fifo.u_fifo.g_rd_pointer_sync*
+    u_core.u_link_reset.stage*
+    u_core.u_fifo_link_reset.stage*
+    u_core.u_link_snapshot.u_request_sync.*
+    u_core.u_link_snapshot.u_copy_gate.*}] \
+  link_east_sinks [list [expr {$core_right - $sink_width}] $core_right {
+    u_core.u_entry_fifo.u_fifo.u_read_side_gate.*
+    u_core.u_entry_fifo.u_fifo.g_wr_pointer_sync*
+    u_core.u_link_tx.u_send_gate.*}]]
+
+dict for {name spec} $free_sinks {
+  lassign $spec x0 x1 patterns
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [um $x0] [um $strip_y0] [um $x1] [um $strip_y1]
+  set members 0
+  foreach pattern $patterns {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr matched
+      }
+    }
+    if {$matched == 0} {
+      error "place: no instance matches $pattern of $name"
+    }
+    incr members $matched
+  }
+  puts [format "place: %d cells held in %s, x %.1f to %.1f, y %.1f to %.1f um" \
+    $members $name $x0 $x1 $strip_y0 $strip_y1]
+}
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 

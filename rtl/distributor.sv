@@ -39,13 +39,22 @@ module distributor #(
   // Root clock gate
   // ---------------------------------------------------------------------------
 
-  logic       gated_clk;
-  logic [1:0] pace;
-  logic       second_pending;
+  // The root gate opens for a take and for the cycle that clears its
+  // pulses. The pace counter and the descriptor delay line run on their own
+  // gate, which stays open while a record is in flight.
+  logic             gated_clk;
+  logic             track_clk;
+  logic [1:0]       pace;
+  logic             second_pending;
   logic [DELAY+2:0] flight;
-  logic       work;
+  logic             take;
+  logic             pulses;
+  logic             work;
+  logic             tracking;
 
-  assign work = fifo_valid | (pace != 2'd0) | second_pending | (|flight);
+  assign pulses   = (|lane_valid) | ev_record | ev_marker | ev_clear_drop;
+  assign work     = take | pulses | second_pending;
+  assign tracking = take | (pace != 2'd0) | (|flight);
 
   clock_gate u_root_gate (
     .clk         (clk),
@@ -54,11 +63,17 @@ module distributor #(
     .gated_clk   (gated_clk)
   );
 
+  clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (tracking),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Intake, one record per four cycles
   // ---------------------------------------------------------------------------
 
-  logic        take;
   logic        is_marker;
   logic        accept_fail;
   logic        accept_marker;
@@ -82,7 +97,7 @@ module distributor #(
 
   assign any_live = |nibble_live;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n)
       pace <= 2'd0;
     else if (take)
@@ -271,7 +286,7 @@ module distributor #(
 
   // The two tail stages cover the last lane write (cycle 6) and, with two
   // lanes, the odd nibble two cycles behind.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       flight      <= '0;
       flight_slot <= '0;

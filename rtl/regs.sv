@@ -103,10 +103,11 @@ module regs #(
   assign write_strobe = request & req_write;
   assign read_strobe  = request & ~req_write;
 
-  // root gate, open while a request, a command pulse or an event is in hand
+  // Open while a request, a command pulse or an event is in hand. The gate
+  // is placed beside the registers, not on the spine with the root gates.
   assign regs_demand = request | cmd_clear | cmd_bist_start | ~core_running | events_in | events_held;
 
-  clock_gate u_root_gate (
+  clock_gate u_demand_gate (
     .clk         (clk),
     .enable      (regs_demand),
     .test_enable (scan_en),

@@ -39,6 +39,7 @@ module zuera_core #(
     .func_clk    (lnk_in_clk),
     .test_clk    (core_clk),
     .select_test (test_mode),
+    .scan_en     (scan_en),
     .clk         (lnk_clk)
   );
 
@@ -46,6 +47,7 @@ module zuera_core #(
     .func_clk    (spi_sclk),
     .test_clk    (core_clk),
     .select_test (test_mode),
+    .scan_en     (scan_en),
     .clk         (spi_clk)
   );
 
