@@ -44,15 +44,16 @@ $(RESULTS)/stamps/%.sum: $$($$*_INPUTS) FORCE
 	@{ sha256sum $($*_INPUTS); echo '$($*_SETTINGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
-STAGE_SCRIPTS = flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl
+STAGE_SCRIPTS = flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl \
+                flow/eco.tcl flow/views.tcl flow/picture.tcl
 FLOW_SHARED   = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
 
 synth_SETTINGS       = $(TOP) $(PLATFORM) $(PDK_ROOT)
 2_floorplan_INPUTS   = $(NETLIST) flow/floorplan.tcl $(FLOW_SHARED) $(FUNC_SDC) rtl/zuera.sv
 3_place_INPUTS       = $(RESULTS)/$(FLOORPLAN_DB) flow/place.tcl $(FLOW_SHARED) $(FUNC_SDC)
-4_cts_INPUTS         = $(RESULTS)/$(PLACED_DB) flow/cts.tcl $(FLOW_SHARED) $(FUNC_SDC)
-5_route_INPUTS       = $(RESULTS)/$(CTS_DB) flow/route.tcl $(FLOW_SHARED) $(FUNC_SDC)
-6_finish_INPUTS      = $(RESULTS)/$(ROUTED_DB) flow/finish.tcl $(FLOW_SHARED) $(FUNC_SDC)
+4_cts_INPUTS         = $(RESULTS)/$(PLACED_DB) flow/cts.tcl $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC)
+5_route_INPUTS       = $(RESULTS)/$(CTS_DB) flow/route.tcl $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC)
+6_finish_INPUTS      = $(RESULTS)/$(ROUTED_DB) flow/finish.tcl flow/fill.py $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC)
 
 include tools/tools.mk
 include tools/checks.mk
@@ -90,7 +91,9 @@ floorplan-check: $(RESULTS)/$(PLACED_DB)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-signoff:
+# everything from a clean checkout: GDS, hand-off views, own checks, sign-off
+signoff: finish views
+	-$(MAKE) --no-print-directory checks
 	signoff run $(CONFIG)
 
 early: $(RESULTS)/$(PLACED_DB)

@@ -151,6 +151,31 @@ place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} \
   [concat $pads(n) $pads(e) $pads(s) $pads(w)]
 remove_io_rows
 
+# Signal ports are labelled on the bond pads' Metal5, which the bond pad
+# holds as well as its top metal, so that no signal pin lies above the
+# signal layers. Supply ports stay on TopMetal2.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  if {![llength $boxes]} {
+    error "floorplan: port [$bterm getName] has no pin at a bond pad"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    odb::dbBox_create $bpin $port_layer {*}$box
+  }
+  $bpin setPlacementStatus FIRM
+}
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
