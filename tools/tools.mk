@@ -50,6 +50,21 @@ $(eval $(call pnr_stage,4_cts,flow/cts.tcl,$(CTS_DB)))
 $(eval $(call pnr_stage,5_route,flow/route.tcl,$(ROUTED_DB)))
 $(eval $(call pnr_stage,6_finish,flow/finish.tcl,$(FINAL_DB)))
 
+# Hand-off views, one corner a session, since a timing view written with
+# several corners loaded takes the slow corner's clock-to-output.
+VIEW_CORNERS = slow typ fast
+
+.PHONY: views
+views: $(RESULTS)/views/stamp
+
+$(RESULTS)/views/stamp: $(RESULTS)/$(FINAL_DB) flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(RESULTS)/views $(RESULTS)/logs
+	for corner in $(VIEW_CORNERS); do \
+	  $(PNR_ENV) CORNER=$$corner $(PLACE_ROUTE) -log $(RESULTS)/logs/7_views_$$corner.log flow/views.tcl > /dev/null \
+	    || { tail -30 $(RESULTS)/logs/7_views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
 # the placement writes its netlist beside its database
 $(RESULTS)/$(PLACED_DB:.odb=.v): $(RESULTS)/$(PLACED_DB)
 	@test -s $@ || { echo "the placement left no $@"; exit 1; }
