@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -24,6 +25,7 @@ LIST_DEPTH = 256
 MARKER_QUEUE = 4
 FILL_LIMIT = 200
 WRITE_LATENCY = 12
+ROOM_FREE = 32
 
 FLAG_EXACT = 1
 
@@ -63,6 +65,7 @@ class Case:
         self.exact = exact
         self.result = None
         self.queue = None
+        self.replay = None
 
 
 # ---------------------------------------------------------------------------
@@ -78,6 +81,8 @@ class QueueReport:
         self.lost_cells = 0
         self.skipped_markers = 0
         self.cells_at_marker = []
+        self.room_low = 0
+        self.lanes_at_marker = []
 
 
 def drain(stream, outputs):
@@ -131,6 +136,63 @@ def drain(stream, outputs):
                 busy_until = cycle + ENTRY_CYCLES
         cycle += 1
     return report
+
+
+def room_replay(case):
+    """Run the model with unit room taken from the queue model, one decision at a time."""
+    cfg = case.cfg
+    model = Model(cfg)
+    starts = []
+    time = 0
+    for idle, _ in case.stream.items:
+        time += idle
+        starts.append(time + RECORD_CYCLES + WRITE_LATENCY)
+        time += RECORD_CYCLES
+
+    report = QueueReport()
+    unit_list = deque()
+    cell_list = deque()
+    barriers = deque()
+    written_steps = 0
+    sent_steps = 0
+    busy_until = 0
+    cycle = 0
+    position = 0
+    records = case.stream.words()
+    while position < len(records) or unit_list or cell_list or barriers:
+        while position < len(records) and starts[position] == cycle:
+            room = len(unit_list) <= LIST_DEPTH - ROOM_FREE
+            units, cell, entry = model.take(records[position], room)
+            if not room:
+                report.room_low += 1
+            for _ in units:
+                unit_list.append(written_steps)
+            if cell is not None:
+                if len(cell_list) < LIST_DEPTH:
+                    cell_list.append(written_steps)
+                else:
+                    report.lost_cells += 1
+            if entry is not None:
+                report.lanes_at_marker.append(copy.deepcopy(model.lanes))
+                barriers.append(written_steps)
+                written_steps += 1
+            position += 1
+        report.peak_units = max(report.peak_units, len(unit_list))
+        report.peak_cells = max(report.peak_cells, len(cell_list))
+
+        if cycle >= busy_until:
+            if unit_list and unit_list[0] == sent_steps:
+                unit_list.popleft()
+                busy_until = cycle + ENTRY_CYCLES
+            elif cell_list and cell_list[0] == sent_steps:
+                cell_list.popleft()
+                busy_until = cycle + ENTRY_CYCLES
+            elif barriers:
+                barriers.popleft()
+                sent_steps += 1
+                busy_until = cycle + ENTRY_CYCLES
+        cycle += 1
+    return model, report
 
 
 # ---------------------------------------------------------------------------
@@ -421,6 +483,84 @@ def case_random():
     return case
 
 
+def case_unit_room():
+    # Four fails on a fresh SWD reach T_swd, while T_csl is reached only by
+    # the 63rd hit on a pumped CSL. The burst fails on even columns alone, so
+    # no stripe folds before the odd columns of bank 7 after the gap.
+    swd_threshold, csl_threshold = 4, 252
+    cfg = Config(lane_en=0xF, thresh=thresh(swd_threshold, csl_threshold, 1))
+    background_banks = range(8)
+    background_swds = 40
+    pump_banks = (12, 13, 14, 15)
+    pump_csl = 17
+    pump_reach = (0.55, 0.68, 0.81, 0.94)
+
+    # Back-to-back burst on fresh SWDs, even columns only
+    placed = []
+    for swd in range(background_swds):
+        for bank in background_banks:
+            csl = (swd + 3 * bank) % 32
+            column = csl << 5 | (2 * swd) % 32
+            placed.append((len(placed), fail(bank, swd << 12 | bank, column, 0xFFFF)))
+    length = len(placed) + 64 * len(pump_banks)
+    scale = length / len(placed)
+    placed = [(order * scale, word) for order, word in placed]
+
+    # Pumped CSLs get 62 hits spread out, then the reaching hit and one more
+    for bank, reach in zip(pump_banks, pump_reach):
+        reach_order = reach * length
+        for swd in range(64):
+            if swd < 62:
+                order = swd * reach_order / 62
+            else:
+                order = reach_order + 2.5 * (swd - 61)
+            column = pump_csl << 5 | (2 * swd) % 32
+            placed.append((order + 0.25, fail(bank, swd << 12 | bank, column, 0xFFFF)))
+    placed.sort(key=lambda item: item[0])
+
+    stream = Stream()
+    for _, word in placed:
+        stream.add(word)
+
+    # Quiet gap, long enough to drain both lists
+    stream.add(marker(0x0600), idle=6000)
+
+    # One more fail on each burst SWD, paced to keep unit room high
+    for swd in range(background_swds):
+        for bank in background_banks:
+            csl = (swd + 3 * bank) % 32
+            side = 1 if bank == 7 else 0
+            column = csl << 5 | (2 * swd) % 32 | side
+            stream.add(fail(bank, swd << 12 | 0x800 | bank, column, 0x1111), idle=36)
+    for swd in range(8):
+        for bank in pump_banks:
+            column = pump_csl << 5 | (2 * swd) % 32
+            stream.add(fail(bank, swd << 12 | 0x800 | bank, column, 0x1111), idle=36)
+    stream.add(marker(0x0601))
+    case = Case("unit_room", cfg, stream, exact=False)
+    run_case_model(case)
+
+    # Replay with unit room from the queue model
+    model, report = room_replay(case)
+    result = model.result()
+    burst, rehit = result.steps
+    burst_cells = [decode_entry(entry) for entry in burst if decode_entry(entry)["kind"] == "cell"]
+    rehit_kinds = [decode_entry(entry)["kind"] for entry in rehit]
+    assert report.peak_units <= LIST_DEPTH, "unit_room: %d unit entries queued" % report.peak_units
+    assert report.room_low > 100 and len(burst_cells) > 100, \
+        "unit_room: room low for %d records, %d cell entries" % (report.room_low, len(burst_cells))
+    assert "cell" not in rehit_kinds and rehit_kinds.count("unit") > 100, \
+        "unit_room: after the gap %d units, %d cells" % (rehit_kinds.count("unit"), rehit_kinds.count("cell"))
+    held = 0
+    for bank in pump_banks:
+        csl = bank << cfg.csl_bank_pos | pump_csl
+        for nibble, lane in enumerate(report.lanes_at_marker[0]):
+            held += lane.csl_count(nibble, csl) == csl_threshold - 1
+    assert held > 0, "unit_room: no pumped CSL is held at its threshold less one"
+    case.replay = report
+    return case
+
+
 CASES = (
     case_workload,
     case_x4,
@@ -431,6 +571,7 @@ CASES = (
     case_long_step,
     case_stripe_saturation,
     case_random,
+    case_unit_room,
 )
 
 
@@ -474,7 +615,7 @@ def write_case(case, directory):
 
 
 def check_queue(case):
-    report = drain(case.stream, case.result.outputs)
+    report = case.replay or drain(case.stream, case.result.outputs)
     case.queue = report
     if case.exact:
         assert report.peak_units <= FILL_LIMIT and report.peak_cells <= FILL_LIMIT, \

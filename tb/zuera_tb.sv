@@ -675,6 +675,248 @@ module zuera_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Unit room: no fail vanishes while folds are refused
+  // --------------------------------------------------------------------------
+  localparam int SWD_COUNT    = 1024;
+  localparam int CSL_COUNT    = 768;
+  localparam int STRIPE_COUNT = 128;
+
+  int          swd_listed    [0:3][0:SWD_COUNT-1];
+  int          csl_listed    [0:3][0:CSL_COUNT-1];
+  int          stripe_listed [0:3][0:STRIPE_COUNT-1];
+  bit          places_hit    [logic [63:0]];
+  logic [15:0] record_bits   [logic [63:0]];
+  int          record_hits   [logic [63:0]];
+  logic [15:0] cell_bits     [logic [63:0]];
+  int          cell_hits     [logic [63:0]];
+
+  // mapper rules on GEOM, exact before the range check
+  function automatic bit map_place(input logic [31:0] geom, input logic [3:0] bank, input logic [17:0] row,
+                                   input logic [9:0] column, output int swd, output int csl, output int stripe);
+    int mat;
+    swd    = (int'(bank) << geom[7:4]) | ((int'(row) >> geom[3:0]) & ((1 << geom[7:4]) - 1));
+    mat    = int'(row) >> geom[11:8];
+    stripe = (int'(bank) << geom[15:12]) | ((mat + int'(column[0])) & ((1 << geom[15:12]) - 1));
+    csl    = (int'(bank) << geom[23:20]) | ((int'(column) >> geom[19:16]) & ((1 << geom[23:20]) - 1));
+    return swd < SWD_COUNT && csl < CSL_COUNT && stripe < STRIPE_COUNT;
+  endfunction
+
+  function automatic logic [63:0] place_key(input int step, input int nibble, input int swd, input int csl,
+                                            input int stripe, input logic [3:0] bank);
+    return {15'h0, 16'(step), 2'(nibble), 10'(swd), 10'(csl), 7'(stripe), bank};
+  endfunction
+
+  function automatic logic [63:0] cell_key(input int step, input logic [3:0] bank, input logic [17:0] row, input logic [9:0] column);
+    return {16'h0, 16'(step), bank, row, column};
+  endfunction
+
+  // earliest step that listed one of the nibble's structures, or -1
+  function automatic int listed_step(input int nibble, input int swd, input int csl, input int stripe);
+    int first;
+    first = swd_listed[nibble][swd];
+    if (csl_listed[nibble][csl] >= 0 && (first < 0 || csl_listed[nibble][csl] < first))
+      first = csl_listed[nibble][csl];
+    if (stripe_listed[nibble][stripe] >= 0 && (first < 0 || stripe_listed[nibble][stripe] < first))
+      first = stripe_listed[nibble][stripe];
+    return first;
+  endfunction
+
+  task automatic unit_room_step(input string name);
+    entry_steps  want;
+    entry_steps  got;
+    logic [63:0] received [$];
+    logic [63:0] entry;
+    logic [63:0] record;
+    logic [63:0] key;
+    logic [31:0] geom;
+    logic [3:0]  nibble_mask;
+    logic [3:0]  missing;
+    int          step;
+    int          nibble;
+    int          swd;
+    int          csl;
+    int          stripe;
+    int          first;
+    int          units;
+    int          cells;
+    int          lost_total;
+    int          unaccounted;
+    int          residual_nibbles;
+    string       first_unaccounted;
+
+    prepare_case(name);
+    send_records(0, case_records);
+    u_source.wait_idle();
+    want = new();
+    want.build(expected);
+    wait_entries(want.markers(), case_entries, 1'b0);
+    read_counters();
+    if (u_source.records_sent != case_records)
+      fail($sformatf("%s: %0d records sent of %0d", name, u_source.records_sent, case_records));
+
+    received = u_sink.entries;
+    got      = new();
+    got.build(received);
+    geom     = case_cfg[2];
+    if (got.steps() != want.steps() || got.markers() != want.markers())
+      fail($sformatf("%s: %0d steps and %0d marker entries received, expected %0d and %0d",
+                     name, got.steps(), got.markers(), want.steps(), want.markers()));
+
+    // places reached and addresses failed, per step
+    places_hit.delete();
+    record_bits.delete();
+    record_hits.delete();
+    cell_bits.delete();
+    cell_hits.delete();
+    step = 0;
+    for (int r = 0; r < case_records; r++) begin
+      record = case_rec[r][63:0];
+      if (record[3:0] == 4'h2) begin
+        step++;
+        continue;
+      end
+      key = cell_key(step, record[7:4], record[33:16], record[43:34]);
+      record_bits[key] = (record_bits.exists(key) ? record_bits[key] : 16'h0) | record[63:48];
+      record_hits[key] = (record_hits.exists(key) ? record_hits[key] : 0) + 1;
+      for (nibble = 0; nibble < 4; nibble++)
+        if (record[48 + 4*nibble +: 4] != 4'h0 && map_place(geom, record[7:4], record[33:16], record[43:34], swd, csl, stripe))
+          places_hit[place_key(step, nibble, swd, csl, stripe, record[7:4])] = 1'b1;
+    end
+
+    // unit entries: reached places, each structure listed once
+    foreach (swd_listed[n, i])
+      swd_listed[n][i] = -1;
+    foreach (csl_listed[n, i])
+      csl_listed[n][i] = -1;
+    foreach (stripe_listed[n, i])
+      stripe_listed[n][i] = -1;
+    units = 0;
+    for (step = 0; step < got.steps(); step++)
+      for (int i = 0; i < got.unit_count[step]; i++) begin
+        entry  = got.unit_at(step, i);
+        nibble = int'(entry[61:60]);
+        swd    = int'(entry[56:47]);
+        csl    = int'(entry[46:37]);
+        stripe = int'(entry[36:30]);
+        if (!places_hit.exists(place_key(step, nibble, swd, csl, stripe, entry[29:26])))
+          fail($sformatf("%s: step %0d unit entry %0d %s lists a place that no fail of the step reached", name, step, i, entry_text(entry)));
+        if (entry[57]) begin
+          if (swd_listed[nibble][swd] >= 0)
+            fail($sformatf("%s: step %0d unit entry %0d %s lists nibble %0d SWD %0d again", name, step, i, entry_text(entry), nibble, swd));
+          swd_listed[nibble][swd] = step;
+        end
+        if (entry[58]) begin
+          if (csl_listed[nibble][csl] >= 0)
+            fail($sformatf("%s: step %0d unit entry %0d %s lists nibble %0d CSL %0d again", name, step, i, entry_text(entry), nibble, csl));
+          csl_listed[nibble][csl] = step;
+        end
+        if (entry[59]) begin
+          if (stripe_listed[nibble][stripe] >= 0)
+            fail($sformatf("%s: step %0d unit entry %0d %s lists nibble %0d stripe %0d again", name, step, i, entry_text(entry), nibble, stripe));
+          stripe_listed[nibble][stripe] = step;
+        end
+        units++;
+      end
+
+    // cell entries: failed bits of the step, none under a unit listed before the step
+    cells = 0;
+    for (step = 0; step < got.steps(); step++)
+      for (int i = 0; i < got.cell_count[step]; i++) begin
+        entry = got.cell_at(step, i);
+        key   = cell_key(step, entry[61:58], entry[57:40], entry[39:30]);
+        if (!record_bits.exists(key) || (entry[15:0] & ~record_bits[key]) != 16'h0)
+          fail($sformatf("%s: step %0d cell entry %0d %s holds bits that no record of the step failed", name, step, i, entry_text(entry)));
+        cell_hits[key] = (cell_hits.exists(key) ? cell_hits[key] : 0) + 1;
+        if (cell_hits[key] > record_hits[key])
+          fail($sformatf("%s: step %0d cell entry %0d %s repeats its record", name, step, i, entry_text(entry)));
+        cell_bits[key] = (cell_bits.exists(key) ? cell_bits[key] : 16'h0) | entry[15:0];
+        for (nibble = 0; nibble < 4; nibble++)
+          if (entry[4*nibble +: 4] != 4'h0 && map_place(geom, entry[61:58], entry[57:40], entry[39:30], swd, csl, stripe)) begin
+            first = listed_step(nibble, swd, csl, stripe);
+            if (first >= 0 && first < step)
+              fail($sformatf("%s: step %0d cell entry %0d %s has residual bits in nibble %0d under a unit listed in step %0d",
+                             name, step, i, entry_text(entry), nibble, first));
+          end
+        cells++;
+      end
+
+    // every failed bit: residual, under a listed unit, or in a lost cell entry
+    lost_total        = 0;
+    residual_nibbles  = 0;
+    step              = 0;
+    unaccounted       = 0;
+    first_unaccounted = "";
+    for (int r = 0; r < case_records; r++) begin
+      record = case_rec[r][63:0];
+      if (record[3:0] == 4'h2) begin
+        entry = got.marker[step];
+        if (entry[15:0] !== record[63:48] || entry[55:48] !== 8'h0)
+          fail($sformatf("%s: step %0d marker is %s, expected tag 0x%04h and no skip", name, step, entry_text(entry), record[63:48]));
+        $display("%s: step %0d, %0d unit and %0d cell entries, %0d lost, %0d records unaccounted",
+                 name, step, got.unit_count[step], got.cell_count[step], entry[47:32], unaccounted);
+        if (unaccounted > int'(entry[47:32]))
+          fail($sformatf("%s: step %0d has %0d records with fail bits in no entry and %0d lost cell entries, first %s",
+                         name, step, unaccounted, entry[47:32], first_unaccounted));
+        lost_total += int'(entry[47:32]);
+        step++;
+        unaccounted       = 0;
+        first_unaccounted = "";
+        continue;
+      end
+      key     = cell_key(step, record[7:4], record[33:16], record[43:34]);
+      missing = 4'h0;
+      for (nibble = 0; nibble < 4; nibble++) begin
+        nibble_mask = record[48 + 4*nibble +: 4];
+        if (nibble_mask == 4'h0 || !case_cfg[0][nibble])
+          continue;
+        if (cell_bits.exists(key) && (cell_bits[key][4*nibble +: 4] & nibble_mask) == nibble_mask) begin
+          if (step == 0)
+            residual_nibbles++;
+          continue;
+        end
+        if (map_place(geom, record[7:4], record[33:16], record[43:34], swd, csl, stripe)) begin
+          first = listed_step(nibble, swd, csl, stripe);
+          if (first >= 0 && first <= step)
+            continue;
+        end
+        missing[nibble] = 1'b1;
+      end
+      if (missing != 4'h0) begin
+        if (unaccounted == 0)
+          first_unaccounted = $sformatf("record %0d 0x%016h nibbles %b", r, record, missing);
+        unaccounted++;
+      end
+    end
+    if (step != got.steps())
+      fail($sformatf("%s: the records end %0d steps in, %0d received", name, step, got.steps()));
+
+    // folds refused while room was low, all taken once it returned
+    $display("%s: %0d residual nibble records in the burst, %0d unit entries after the gap",
+             name, residual_nibbles, got.unit_count[got.steps() - 1]);
+    if (residual_nibbles == 0)
+      fail($sformatf("%s: no fail of the burst came out residual, so unit room never fell", name));
+    if (got.cell_count[got.steps() - 1] != 0 || got.marker[got.steps() - 1][47:32] != 16'h0)
+      fail($sformatf("%s: %0d cell entries and %0d lost after the gap, where every fail folds or is filtered",
+                     name, got.cell_count[got.steps() - 1], got.marker[got.steps() - 1][47:32]));
+    if (got.unit_count[got.steps() - 1] == 0)
+      fail($sformatf("%s: no structure held one short folded after the gap", name));
+
+    expect_delta(REG_UNIT_ENTRIES, 32'(units), {name, " (unit entries received)"});
+    expect_delta(REG_CELL_ENTRIES, 32'(cells), {name, " (cell entries received)"});
+    expect_delta(REG_LOST_CELLS, 32'(lost_total), {name, " (sum of marker lost counts)"});
+    expect_delta(REG_RECORDS, case_cnt[0], name);
+    expect_delta(REG_MARKERS, case_cnt[1], name);
+    expect_delta(REG_UNMAPPED, case_cnt[4], name);
+    expect_delta(REG_SKIPPED_MARKERS, case_cnt[6], name);
+    expect_delta(REG_CLEAR_DROPS, case_cnt[7], name);
+    expect_delta(REG_LINK_MALFORMED, 0, name);
+    expect_delta(REG_LINK_RESET_DROPS, 0, name);
+    expect_delta(REG_LINK_OVERFLOW, 0, name);
+    expect_delta(REG_ENTRIES_SENT, 32'(received.size()), name);
+    $display("case %s: passed", name);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Step server
   // --------------------------------------------------------------------------
   // The simulator copies a task with delays into every caller, so the long
@@ -684,7 +926,8 @@ module zuera_tb;
     STEP_CASE,
     STEP_REGISTER,
     STEP_CONFIGURE,
-    STEP_READY
+    STEP_READY,
+    STEP_UNIT_ROOM
   } step_kind_t;
 
   step_kind_t  step_kind;
@@ -706,6 +949,7 @@ module zuera_tb;
         STEP_CASE:      case_step(step_text, step_word[0][0]);
         STEP_REGISTER:  register_step(step_word[0][6:0], step_word[1], step_word[2], step_text);
         STEP_CONFIGURE: configure_step(step_word[0], step_word[1], step_word[2], step_text);
+        STEP_UNIT_ROOM: unit_room_step(step_text);
         default:        ready_step(step_word[0][3:0], step_text);
       endcase
       steps_completed++;
@@ -738,6 +982,11 @@ module zuera_tb;
     step_text    = what;
     step_word[0] = {28'h0, lanes};
     post_step(STEP_READY);
+  endtask
+
+  task automatic run_unit_room(input string name);
+    step_text = name;
+    post_step(STEP_UNIT_ROOM);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1279,6 +1528,7 @@ module zuera_tb;
         u_source.idle_noise = 1'b1;
         run_case("overflow");
         test_marker_skip();
+        run_unit_room("unit_room");
       end
       "idle":   test_idle();
       "spi":    test_spi();
