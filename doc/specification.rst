@@ -602,7 +602,10 @@ Run                   What it shows
 ``overflow``          With more cell entries than the link carries, unit entries are exact,
                       cell entries arrive in order with gaps, and the lost counts add up in
                       the marker entries and ``LOST_CELLS``. Six markers behind a backlog then
-                      give two skipped markers, reported by the next marker entry.
+                      give two skipped markers, reported by the next marker entry. A burst that
+                      folds faster than the link drains lowers unit room: no fail bit may then
+                      vanish (each is in a cell entry, under a listed unit or counted as lost),
+                      and the structures held one short fold once room returns.
 ``long_step``         A slow step of 300 isolated fails sends all 300 cell entries before its
                       marker and loses none.
 ``stripe_saturation`` 320 fails on one side of one stripe stop its count at 254, and the
@@ -667,13 +670,6 @@ Mutant                                       Reason
 ``scan_tail`` gate input inverted            The gate's other input is tied low in the RTL, so
                                              the output stays 0 either way until the chains are
                                              stitched; the scan shift check covers the netlist.
-Counter read capture enable stuck at 1       The macro holds its last read word, so capturing
-                                             it every cycle changes no value, only power.
-Lane modify-stage load condition inverted    The stage then loads from the mapper's register
-                                             in the cycles between records, which holds the same
-                                             record while the distributor spaces a lane's nibble
-                                             records four cycles apart.
-Mapper threshold capture enable stuck at 1   The threshold is then taken in every cycle, which
-                                             differs only when ``THRESH`` changes within the
-                                             four cycles in which a record crosses the mapper.
+Register root gate enable stuck at 1         The gate of the registers then stays open, which
+                                             changes power and no value.
 ============================================ ==================================================

@@ -59,6 +59,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = ["u_pad_e_lnk_out_*.u_pad/pad", "u_pad_n_scan_out_*.u_pad/pad", "u_pad_s_spi_miso.u_pad/pad"]
 reason = "The board's 10 pF lies above the output pads' Liberty limit of 0.7 to 2.6 pF, within their tables."
 
+# The kit's extra rules are left out over 10,000 cells, as at a release;
+# the main rules and the density rules run.
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
