@@ -27,7 +27,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: all cases model-test synth floorplan place cts route finish placed-checks floorplan-check equivalence \
+.PHONY: all cases model-test synth floorplan place cts route finish picture placed-checks floorplan-check equivalence \
         signoff signoff-sources early ci clean FORCE
 
 all: synth
@@ -86,6 +86,11 @@ placed-checks: $(RESULTS)/reports/placed_checks.txt
 
 floorplan-check: $(RESULTS)/$(PLACED_DB)
 	python3 scripts/check_floorplan.py --def $(RESULTS)/$(PLACED_DB:.odb=.def)
+
+# the README's picture of the final layout, drawn by OpenROAD
+picture: $(RESULTS)/$(FINAL_DB)
+	DEF=$(RESULTS)/6_final.def IMAGE=doc/layout.png RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(RESULTS)/logs/picture.log 2>&1
 
 # ---------------------------------------------------------------------------
 # Sign-off

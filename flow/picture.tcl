@@ -17,4 +17,4 @@ read_def $::env(DEF)
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution 2.0 $::env(IMAGE)
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}] $::env(IMAGE)
