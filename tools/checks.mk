@@ -6,10 +6,10 @@ CHECKS        = build/checks
 CHECK_THREADS = 4
 CHECK_TIMEOUT = 300
 
-# inputs, moved to the final layout once it exists
-CHECK_NETLIST ?= $(RESULTS)/$(PLACED_DB:.odb=.v)
-CHECK_DB      ?= $(RESULTS)/$(PLACED_DB)
-CHECK_SPEF    ?=
+# inputs: the final layout and its extracted wires
+CHECK_NETLIST ?= $(RESULTS)/$(FINAL_DB:.odb=.v)
+CHECK_DB      ?= $(RESULTS)/$(FINAL_DB)
+CHECK_SPEF    ?= $(RESULTS)/$(FINAL_DB:.odb=.spef)
 CHECK_DEF     ?= $(RESULTS)/$(FINAL_DB:.odb=.def)
 CHECK_RTL     ?= $(RTL)
 
