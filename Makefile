@@ -105,7 +105,7 @@ early: $(RESULTS)/$(PLACED_DB)
 	signoff run $(CONFIG) --early $(RESULTS)/$(PLACED_DB:.odb=.def)
 
 signoff-sources:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # ---------------------------------------------------------------------------
 # Continuous integration
