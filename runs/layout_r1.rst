@@ -15,7 +15,7 @@ gates on the spine halfway between the lower and upper lanes, a tree from
 the ``core_clk`` pad down the spine, repair in four scenes (``func`` and
 ``shift``, slow and fast), a capacity reserve of 0.65, 0.5 and 0.15 on
 Metal2, Metal3 and Metal4 to Metal5. Run r1 used the RTL and constraints of
-9f30fbf (with RTL edits in the work tree), run r2 those of 789047a (with
+534e30b (with RTL edits in the work tree), run r2 those of dcb8883 (with
 RTL edits in the work tree), in which ``shift.sdc`` times ``rst_n`` as an
 input.
 
@@ -52,7 +52,7 @@ Setup passed with +0.351 ns and the electrical checks passed. Removal in
 The layout had been repaired against a ``shift.sdc`` that bounded ``rst_n``
 by ``set_max_delay`` and left its hold unchecked, while sign-off's port
 limits time every input in ``shift`` from the pin. The reset arrives 0.58 ns
-after the pad, and the clock 1.90 ns. Commit f880fc5 put ``rst_n`` among the
+after the pad, and the clock 1.90 ns. Commit 7c81ec7 put ``rst_n`` among the
 shift inputs. The stages read the constraint files from the project, so r2
 repaired removal with no change to the scripts.
 
@@ -85,5 +85,5 @@ reserve.
 The floorplan check's scan-chain trace stopped in the routed r1 design,
 because setup repair had put inverter pairs on some scan hops. All 5,387
 scan inputs were reached from a scan flop or pad through buffers and an
-even number of inversions. Commit ae188bd made the check follow inverter
+even number of inversions. Commit 99a581e made the check follow inverter
 pairs.

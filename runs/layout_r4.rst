@@ -1,15 +1,15 @@
 .. ===========================================================================
-.. layout_r4.rst  Back half on the gated netlists of f7f7243 and 7ada450
+.. layout_r4.rst  Back half on the gated netlists of 6f08504 and 0b05e57
 .. ===========================================================================
 
 =============================================================
-Back half on the gated netlists of f7f7243 and 7ada450 (r4-r6)
+Back half on the gated netlists of 6f08504 and 0b05e57 (r4-r6)
 =============================================================
 
 1. Runs
 =======
 
-Both runs took commit f7f7243 (leaf and shared-path clock gates, link
+Both runs took commit 6f08504 (leaf and shared-path clock gates, link
 counter snapshot) from synthesis to GDS, in an export of the commit with
 the layout scripts of this record beside it. Run r4 used the scripts of r3
 with two changes: the stages read the shift constraints from beside
@@ -75,7 +75,7 @@ runs; its other groups were not run.
 6. Run r6
 =========
 
-Run r6 took commit 7ada450, whose placement holds the free clock sinks in
+Run r6 took commit 0b05e57, whose placement holds the free clock sinks in
 boxes of the middle strip, through the scripts of r5 unchanged. Sign-off's
 ``slack`` and ``electrical`` groups passed with +0.355 ns of setup and
 +0.047 ns of hold (fast corner); the output link kept +0.302 ns of hold at
@@ -87,6 +87,6 @@ GDS.
 The insertion delay of ``core_clk`` rose to 2.64 to 3.19 ns, within the
 3.5 ns allowed but 0.59 ns later than in r5. The tree builder's own figure
 went from 2.41 to 2.58 ns over 16 levels in r5 to 2.93 to 3.09 ns over 18
-levels in r6. The cause was not traced. The gates that 68bc613 added, such
+levels in r6. The cause was not traced. The gates that 8937f6a added, such
 as ``u_distributor.u_track_gate``, may deepen the longest branch, to which
 the tree builder balances every other one.

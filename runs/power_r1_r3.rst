@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =========================================
-Power rounds 1 to 3 (commits 3c47e2b on)
+Power rounds 1 to 3 (commits f7982a7 on)
 =========================================
 
 1. Starting point

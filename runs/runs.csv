@@ -1,23 +1,23 @@
 run,commit,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
-rtl-r0,f880fc5,place,-3.294,-79.327,-0.525,,,1485960,baseline RTL; Gray decode of the link counters in front of the read multiplexer
-rtl-r1,f880fc5+rtl,place,-4.518,-71.205,-0.468,,,1518423,decode registered but rebuilt as a 15-gate chain and stretched by placement
-rtl-r2,f880fc5+rtl,place,0.116,0.000,-0.470,,,1526635,BIST bus and outcome registered; forwarding selected in the prepare cycle
-rtl-r3,f880fc5+rtl,place,-2.044,-150.408,-0.448,,,1527288,early address compare; hold into the distributor enables now worst
-rtl-r4,f880fc5+rtl,place,-3.491,-58.966,-0.533,,,1527881,distributor loads on take; decode chain and flush fan-out worst
-rtl-r5,f880fc5+rtl,place,-0.060,-0.109,-0.499,,,1528881,window decode; flush copies; address-only early compare
-rtl-r7,f880fc5+rtl,place,-0.514,-0.646,-0.463,,,1529540,same logic as r5; merger to cell list write path worst
-rtl-r9,f880fc5+rtl,place,0.097,0.000,-0.447,,,1529939,merger slot flags; worst paths are the macro reads
-rtl-r10,f880fc5+rtl,place,-1.112,-39.793,-0.524,,,1529991,final RTL; stripe modify path swings with placement
-rtl-r0x,f880fc5,place,0.431,0.000,-0.525,,,1482487,baseline netlist with repair_timing added in a copy of the placement script
-rtl-r10x,f880fc5+rtl,place,0.452,0.000,-0.524,,,1524087,final netlist with repair_timing added in a copy of the placement script
+rtl-r0,7c81ec7,place,-3.294,-79.327,-0.525,,,1485960,baseline RTL; Gray decode of the link counters in front of the read multiplexer
+rtl-r1,7c81ec7+rtl,place,-4.518,-71.205,-0.468,,,1518423,decode registered but rebuilt as a 15-gate chain and stretched by placement
+rtl-r2,7c81ec7+rtl,place,0.116,0.000,-0.470,,,1526635,BIST bus and outcome registered; forwarding selected in the prepare cycle
+rtl-r3,7c81ec7+rtl,place,-2.044,-150.408,-0.448,,,1527288,early address compare; hold into the distributor enables now worst
+rtl-r4,7c81ec7+rtl,place,-3.491,-58.966,-0.533,,,1527881,distributor loads on take; decode chain and flush fan-out worst
+rtl-r5,7c81ec7+rtl,place,-0.060,-0.109,-0.499,,,1528881,window decode; flush copies; address-only early compare
+rtl-r7,7c81ec7+rtl,place,-0.514,-0.646,-0.463,,,1529540,same logic as r5; merger to cell list write path worst
+rtl-r9,7c81ec7+rtl,place,0.097,0.000,-0.447,,,1529939,merger slot flags; worst paths are the macro reads
+rtl-r10,7c81ec7+rtl,place,-1.112,-39.793,-0.524,,,1529991,final RTL; stripe modify path swings with placement
+rtl-r0x,7c81ec7,place,0.431,0.000,-0.525,,,1482487,baseline netlist with repair_timing added in a copy of the placement script
+rtl-r10x,7c81ec7+rtl,place,0.452,0.000,-0.524,,,1524087,final netlist with repair_timing added in a copy of the placement script
 synth-r0,d5a9b90,synth,,,,,,401207,first synthesis: 23145 cells without buffers and ties; LANES stays 4
-layout-r1,9f30fbf+rtl,route,0.290,0.000,0.078,1885,0,1509989,first tree and route; sign-off removal in shift -1.179 ns from rst_n (constraints then left its hold unchecked); area after the tree
-layout-r2,789047a+rtl,finish,0.466,0.000,0.093,3209,0,1566724,rst_n timed in shift; sign-off slack and electrical pass at +0.325 and +0.047 ns; overflow counts edges over the reserve with free tracks
-layout-r3,789047a+rtl,finish,0.499,0.000,0.091,7,0,1570614,reserve 0.45 0.35 0.1; sign-off slack and electrical pass at +0.457 and +0.062 ns; output link hold at fast +0.361 ns
-layout-r4,f7f7243,finish,0.221,0.000,0.050,1,0,1486215,gated netlist; sign-off slack and electrical pass at +0.371 and +0.036 ns; estimates without the extraction rules
-layout-r5,f7f7243,finish,0.181,0.000,0.081,1,0,1486885,hold margin 0.15 on global routes; sign-off pass at +0.330 and +0.062 ns; insertion 2.60 ns; fill on Metal2 to Metal5 gaps
-power-r0,c691380,place,,,,,,,placed estimate before leaf gates: idle 21.0% x4 50.3%
-power-r1,3c47e2b,cts,,,,,,,leaf gates: full 8.86 mW x4 4.94 idle 2.24 (idle 25.3% x4 55.7%)
-power-r2,HEAD~1,cts,,,,,,,shared-unit gates: full 6.87 x4 3.20 idle 1.10 (15.9% 46.5%)
-power-r3,HEAD,cts,0.538,,,,,,free sinks boxed: full 6.60 x4 2.89 idle 0.71 (10.7% 43.9%)
-layout-r6,7ada450,finish,0.330,0.000,0.066,29,0,1490430,scripts of r5 on boxed free sinks; sign-off pass at +0.355 and +0.047 ns; insertion 3.19 ns with 18 tree levels
+layout-r1,534e30b+rtl,route,0.290,0.000,0.078,1885,0,1509989,first tree and route; sign-off removal in shift -1.179 ns from rst_n (constraints then left its hold unchecked); area after the tree
+layout-r2,dcb8883+rtl,finish,0.466,0.000,0.093,3209,0,1566724,rst_n timed in shift; sign-off slack and electrical pass at +0.325 and +0.047 ns; overflow counts edges over the reserve with free tracks
+layout-r3,dcb8883+rtl,finish,0.499,0.000,0.091,7,0,1570614,reserve 0.45 0.35 0.1; sign-off slack and electrical pass at +0.457 and +0.062 ns; output link hold at fast +0.361 ns
+layout-r4,6f08504,finish,0.221,0.000,0.050,1,0,1486215,gated netlist; sign-off slack and electrical pass at +0.371 and +0.036 ns; estimates without the extraction rules
+layout-r5,6f08504,finish,0.181,0.000,0.081,1,0,1486885,hold margin 0.15 on global routes; sign-off pass at +0.330 and +0.062 ns; insertion 2.60 ns; fill on Metal2 to Metal5 gaps
+power-r0,fcd12f1,place,,,,,,,placed estimate before leaf gates: idle 21.0% x4 50.3%
+power-r1,f7982a7,cts,,,,,,,leaf gates: full 8.86 mW x4 4.94 idle 2.24 (idle 25.3% x4 55.7%)
+power-r2,6f08504,cts,,,,,,,shared-unit gates: full 6.87 x4 3.20 idle 1.10 (15.9% 46.5%)
+power-r3,8937f6a,cts,0.538,,,,,,free sinks boxed: full 6.60 x4 2.89 idle 0.71 (10.7% 43.9%)
+layout-r6,0b05e57,finish,0.330,0.000,0.066,29,0,1490430,scripts of r5 on boxed free sinks; sign-off pass at +0.355 and +0.047 ns; insertion 3.19 ns with 18 tree levels
