@@ -455,26 +455,31 @@ would be 1,376.64 by 2,067.66 um with a middle strip of 157.84 um.
 The core width is split into the columns below, from west to east across the
 north half. Each macro width is rounded up to the 0.48 um site grid. Memory 1
 of each west lane and the unit list, and the cell list and memory 0 of each
-east lane, stand back to back without a halo.
+east lane, stand back to back without a halo. The wells of both macros reach
+their back edges, and sign-off reads the two wells as different nets, so each
+pair keeps at least 1.8 um between them (NW.b1). Rounded to the site grid,
+this gives 2.23 um behind the counter memory and 2.18 um behind the cell list,
+which the back-to-back columns below include. The rows cut for the halos
+keep both gaps free of cells.
 
 ===================================== ============
 Column                                Width (um)
 ===================================== ============
 Lane 1 memory 0 (R90)                 137.28
-Halo, lane 1 channel, halo            175.52
-Lane 1 memory 1 (R270)                137.28
+Halo, lane 1 channel, halo            174.08
+Lane 1 memory 1 (R270)                139.20
 Unit list (R90)                       119.04
-Halo, spine channel, halo             147.68
-Cell list (R270)                      119.04
+Halo, spine channel, halo             146.72
+Cell list (R270)                      120.96
 Lane 3 memory 0 (R90)                 137.28
-Halo, lane 3 channel, halo            175.52
+Halo, lane 3 channel, halo            174.08
 Lane 3 memory 1 (R270)                137.28
 Core width                            1,285.92
 ===================================== ============
 
-The 258.72 um left after macros and halos is shared 37%, 37% and 26% among
-the two lane channels and the spine channel, which gives 95.52 um for each
-lane channel and 67.68 um for the spine channel. The script keeps at least
+The 254.88 um left after macros, gaps and halos is shared 37%, 37% and 26%
+among the two lane channels and the spine channel, which gives 94.08 um for
+each lane channel and 66.72 um for the spine channel. The script keeps at least
 240 um for the three channels together, so the core is never narrower than
 1,265.44 um. The south half uses the same columns for lanes 0 and 2, and the
 spine there holds no macro.

@@ -200,18 +200,23 @@ if {[lsort [array names lane_memories]] ne {0 1 2 3} || [llength $list_memories]
 # Columns from west to east: lane memory 0, lane channel, lane memory 1, the
 # list memories across the spine, then the same for the east lanes. Lane
 # memory 1 and the list memory beside it stand back to back, without a halo.
-set channels [expr {$core_width - 4 * ceil($counter_short / $site_width) * $site_width \
-                    - 2 * ceil($list_short / $site_width) * $site_width - 6 * $macro_halo}]
+# Both wells reach the back edges and sign-off reads them as different nets,
+# so each such pair is kept the NW.b1 space apart. The rows cut for the halos
+# keep that gap free of cells.
+set counter_pitch [expr {ceil($counter_short / $site_width) * $site_width}]
+set list_pitch    [expr {ceil($list_short / $site_width) * $site_width}]
+set counter_back  [expr {ceil(($counter_short + $macro_back_gap) / $site_width) * $site_width}]
+set list_back     [expr {ceil(($list_short + $macro_back_gap) / $site_width) * $site_width}]
+set channels [expr {$core_width - 3 * $counter_pitch - $counter_back - $list_pitch - $list_back \
+                    - 6 * $macro_halo}]
 set lane_channel  [expr {floor($lane_channel_share * $channels / $site_width) * $site_width}]
 set spine_channel [expr {$channels - 2 * $lane_channel}]
 
-set counter_pitch [expr {ceil($counter_short / $site_width) * $site_width}]
-set list_pitch    [expr {ceil($list_short / $site_width) * $site_width}]
 set column_west_0 0.0
 set column_west_1 [expr {$counter_pitch + 2 * $macro_halo + $lane_channel}]
-set column_list_0 [expr {$column_west_1 + $counter_pitch}]
+set column_list_0 [expr {$column_west_1 + $counter_back}]
 set column_list_1 [expr {$column_list_0 + $list_pitch + 2 * $macro_halo + $spine_channel}]
-set column_east_0 [expr {$column_list_1 + $list_pitch}]
+set column_east_0 [expr {$column_list_1 + $list_back}]
 set column_east_1 [expr {$core_width - $counter_pitch}]
 
 # Rows: lower lanes on the south strip, upper lanes above the middle strip.

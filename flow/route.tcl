@@ -92,10 +92,55 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
+# Macro pin edges
+# ---------------------------------------------------------------------------
+
+# The SRAMs' LEF pins on the pin edge end 0.26 um into the macro, where the
+# GDS carries the same metal on to the obstruction at 0.52 um. A wire that
+# ends past the LEF pin then leaves a Metal2 notch against a neighbouring pin
+# of its own net that only the GDS shows. Each pin is therefore lengthened by
+# 0.05 um of its own net for the router, which keeps the 0.21 um space to
+# the obstruction. The stubs are taken out again after the detailed route,
+# since the GDS has that metal and the placement check reads a special wire
+# over a macro as a blocked layer.
+set metal2     [[ord::get_db_tech] findLayer Metal2]
+set pin_stubs  {}
+set pin_reach  [um 0.05]
+set pin_length [um 0.26]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $counter_macro $list_macro]} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set orient  [$inst getOrient]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {$orient eq "R90" && [$pin xMax] == [$outline xMax] && [$pin dx] == $pin_length} {
+      set box [list [expr {[$pin xMin] - $pin_reach}] [$pin yMin] [$pin xMin] [$pin yMax]]
+    } elseif {$orient eq "R270" && [$pin xMin] == [$outline xMin] && [$pin dx] == $pin_length} {
+      set box [list [$pin xMax] [$pin yMin] [expr {[$pin xMax] + $pin_reach}] [$pin yMax]]
+    } else {
+      continue
+    }
+    set stub [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $stub $metal2 {*}$box NONE
+    lappend pin_stubs $stub
+  }
+}
+puts "route: [llength $pin_stubs] macro pins lengthened on Metal2"
+
+# ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
 
 detailed_route -output_drc $report_dir/5_route_drc.rpt
+foreach stub $pin_stubs {
+  odb::dbSWire_destroy $stub
+}
 check_antennas
 
 write_verilog $results/5_route.v

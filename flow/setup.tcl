@@ -36,6 +36,7 @@ set core_aspect_max     1.6
 set keepout_fraction    0.25
 set keepout_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_halo          40.0
+set macro_back_gap      1.8                 ;# NW.b1, wells of different nets
 set south_strip         40.0                ;# core edge to the lower macros
 set middle_strip        120.0
 set lane_channel_min    80.0
