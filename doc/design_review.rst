@@ -11,7 +11,8 @@ Design review
 
 The plan was read by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only faults that they
-could show. A second reading of the plan added cases S1 to S5. Each fault is
+could show. A second reading of the plan added cases S1 to S5, and the
+first floorplan and sign-off runs found F1 and F2. Each fault is
 listed below with its failing case, severity, the fix taken into the
 specification, and the bench run or script that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -145,6 +146,21 @@ The table lists every finding of both readings.
        ``rst_n`` only and held until the next frame. ``spi_cs_n`` resets
        only the bit counter and shift registers.
      - ``spi``
+   * - F1
+     - With the middle strip at mid-height the north-east quadrant had
+       about 600 um below the monitor keep-out, against 783 um for an
+       upright counter memory and its halos, so lane 3 did not fit.
+     - serious
+     - The middle strip rests on the lower lanes, below mid-height, and
+       the core is a little taller than 3:2 at the same area.
+     - floorplan check script
+   * - F2
+     - A list memory standing back to back with a counter memory left
+       0.3 um between their edge wells, which the kit's well rule reads as
+       wells of different nets.
+     - moderate
+     - 1.8 um between the two memories, taken from the channels.
+     - sign-off drc
 
 3. Checked and not taken as faults
 ==================================

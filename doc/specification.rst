@@ -32,6 +32,11 @@ The ports, the link formats, the registers and the SPI frame are given in
 the Zuera-RA interface. Pads, supplies and the use of the chip on the board
 are given in the Zuera-RA integration notes.
 
+The RTL that this specification describes is frozen. A later change to it
+needs a reason from a report, a review or a failing test, and the outline
+of section 9 is fixed with it. A two-lane build is accepted by the RTL but
+has not been synthesized.
+
 2. Clocks, resets and modes
 ===========================
 

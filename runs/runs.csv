@@ -22,3 +22,5 @@ power-r2,6f08504,cts,,,,,,,shared-unit gates: full 6.87 x4 3.20 idle 1.10 (15.9%
 power-r3,8937f6a,cts,0.538,,,,,,free sinks boxed: full 6.60 x4 2.89 idle 0.71 (10.7% 43.9%)
 layout-r6,0b05e57,finish,0.330,0.000,0.066,29,0,1490430,scripts of r5 on boxed free sinks; sign-off pass at +0.355 and +0.047 ns; insertion 3.19 ns with 18 tree levels
 layout-r7,7dd9ed5+flow,finish,0.053,0.000,0.056,2,0,1492833,list memories 1.8 um from the counters behind them (NW.b1); SRAM pin stubs for the detailed route (M2.b); sign-off pass at +0.081 and +0.025 ns
+signoff-r1,5348e04,signoff,0.330,0.000,0.060,19,523,537710,first whole run: drc (M2.b 4, NW.b1 519) and record fail
+signoff-r2,4cc9614,signoff,0.081,0.000,0.025,2,0,536338,SIGNOFF PASS with --record; insertion 3.11 ns; IR 0.067%
