@@ -98,8 +98,10 @@ picture: $(RESULTS)/$(FINAL_DB)
 
 # everything from a clean checkout: GDS, hand-off views, own checks, sign-off
 signoff: finish views
-	-$(MAKE) --no-print-directory checks
-	signoff run $(CONFIG)
+	@status=0; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run $(CONFIG) || status=1; \
+	exit $$status
 
 early: $(RESULTS)/$(PLACED_DB)
 	signoff run $(CONFIG) --early $(RESULTS)/$(PLACED_DB:.odb=.def)
