@@ -24,3 +24,4 @@ layout-r6,0b05e57,finish,0.330,0.000,0.066,29,0,1490430,scripts of r5 on boxed f
 layout-r7,7dd9ed5+flow,finish,0.053,0.000,0.056,2,0,1492833,list memories 1.8 um from the counters behind them (NW.b1); SRAM pin stubs for the detailed route (M2.b); sign-off pass at +0.081 and +0.025 ns
 signoff-r1,5348e04,signoff,0.330,0.000,0.060,19,523,537710,first whole run: drc (M2.b 4, NW.b1 519) and record fail
 signoff-r2,4cc9614,signoff,0.081,0.000,0.025,2,0,536338,SIGNOFF PASS with --record; insertion 3.11 ns; IR 0.067%
+signoff-r3,3cf40b7,signoff,0.081,0.000,0.025,2,0,536338,SIGNOFF PASS 30 passed with record compared; own checks pass

@@ -53,6 +53,9 @@ The setup and hold margins fell with the new columns; both still pass at
 every corner. The power figure holds pads (15.9 mW) and macros; the
 standard-cell figures of the three workloads come from the own power check.
 
+A third run on the same layout, after the figures were committed, also
+passed with the record check compared: ``SIGNOFF PASS zuera: 30 passed``.
+
 4. Not run
 ==========
 
