@@ -89,3 +89,9 @@ max = 0
 [[goal]]
 figure = "bench_link_cycles_per_record"
 max = 4.0
+
+# Outline, fixed at RTL freeze: die 2,026 x 2,762 um around a
+# 1,265.76 x 2,003.40 um core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5596000
