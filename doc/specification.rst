@@ -410,24 +410,21 @@ through its own multiplexer.
 9.1 Core size
 -------------
 
-The core is sized by the floorplan script from the synthesized netlist at
-53% utilization, with cells and macros counted as synthesized (before the
-scan flops and the placement repairs). The figures below are those of the
-first placement. Its netlist held 411,178 um\ :sup:`2` of standard cells
-and 956,494 um\ :sup:`2` of macros, so the core must cover
-(411,178 + 956,494) / 0.53 = 2,580,512 um\ :sup:`2`. The scan flops raise
-the utilization to 55.7%, and the placement repairs to 57.6%.
+The outline was fixed at RTL freeze, and the floorplan script places it as
+fixed figures, so that a later netlist keeps it. The core is 1,265.76 by
+2,003.40 um (2,535,824 um\ :sup:`2`) and the die 2,026 by 2,762 um
+(5,595,812 um\ :sup:`2`). The derivation below, from the frozen netlist, is
+the reason for these figures.
 
-A core of 3:2 at that area would be 1,311.6 um wide and 1,967.4 um tall. It
-cannot hold the upper-east lane below the monitor keep-out. With the middle
-strip at mid-height, the north-east quadrant has 1,967.4 / 2 - 60 - 327.9 =
-595.8 um below the keep-out, against 782.8 um for an upright counter memory
-(702.83 um) and its two halos. The middle strip is therefore moved down to
-rest on the lower lanes, and the core is made slightly taller at the same
-area.
+The frozen netlist holds 367,592 um\ :sup:`2` of standard cells and
+956,494 um\ :sup:`2` of macros, counted as synthesized (before the scan flops
+and the placement repairs). At the starting utilization of 53% the core must
+cover (367,592 + 956,494) / 0.53 = 2,498,275 um\ :sup:`2`.
 
-The height is a fixed stack plus the keep-out, whose side is a quarter of
-the core width. The stack is listed below from the south edge.
+A core of 3:2 at that area cannot hold the upper-east lane below the monitor
+keep-out, so the middle strip rests on the lower lanes and the height is a
+fixed stack plus the keep-out, whose side is a quarter of the core width.
+The stack is listed below from the south edge.
 
 ===================================== ============
 Part                                  Height (um)
@@ -435,24 +432,31 @@ Part                                  Height (um)
 Core edge to the lower macros (halo)  40.00
 Lower counter memories                702.83
 Halo                                  40.00
-Middle strip                          120.40
+Middle strip                          121.42
 Halo                                  40.00
 Upper counter memories                702.83
 Halo below the keep-out               40.00
-Monitor keep-out (W / 4)              321.12
-Core height                           2,007.18
+Monitor keep-out (W / 4)              316.32
+Core height                           2,003.40
 ===================================== ============
 
 With a stack of C = 1,685.66 um (a middle strip of 120 um) and the area A
-held, the width W solves W\ :sup:`2` / 4 + C W = A, which gives
-W = 2 (sqrt(C\ :sup:`2` + A) - C) = 1,285.70 um, rounded up to the
-0.48 um site grid as 1,285.92 um. The height C + W / 4 = 2,007.14 um is
-rounded up to the 3.78 um row grid as 2,007.18 um, an aspect of 1.561. The
-0.40 um gained by the rounding widens the middle strip. Beyond an aspect of
-1.6 the core would be widened instead, at a lower utilization. With a larger
-netlist the aspect falls back to 1.5 and the height left over widens the
-middle strip. At the 0.55 mm\ :sup:`2` of cells first estimated, the core
-would be 1,376.64 by 2,067.66 um with a middle strip of 157.84 um.
+held, the width W would solve W\ :sup:`2` / 4 + C W = A, which gives
+W = 2 (sqrt(C\ :sup:`2` + A) - C) = 1,250.25 um. The columns need more: four
+counter memories (136.97 um each), two list memories (118.78 um), six halos
+of 40 um and at least 80 um for each of the three channels make 1,265.44 um,
+rounded up to the 0.48 um site grid as 1,265.76 um. The height is then the
+larger of A / W = 1,973.74 um and C + W / 4 = 2,002.10 um, rounded up to the
+3.78 um row grid as 2,003.40 um (530 rows), an aspect of 1.583. The 1.02 um
+left by the rounding widens the middle strip. The pad ring needs 380 um
+between the core and the die edge, which gives the die.
+
+The utilization as synthesized is 52.2%, a little under 53%, because the
+keep-out stack sets the height. The scan flops raise it to 55.3%, and the
+tree and the repairs to about 59% on the routed layout. The floorplan script
+stops with a message when a netlist's cells and macros as synthesized would
+fill more than 56% of the fixed core, which leaves about 62% after scan and
+repairs.
 
 9.2 Columns
 -----------
@@ -471,30 +475,28 @@ keep both gaps free of cells.
 Column                                Width (um)
 ===================================== ============
 Lane 1 memory 0 (R90)                 137.28
-Halo, lane 1 channel, halo            174.08
+Halo, lane 1 channel, halo            166.40
 Lane 1 memory 1 (R270)                139.20
 Unit list (R90)                       119.04
-Halo, spine channel, halo             146.72
+Halo, spine channel, halo             141.92
 Cell list (R270)                      120.96
 Lane 3 memory 0 (R90)                 137.28
-Halo, lane 3 channel, halo            174.08
+Halo, lane 3 channel, halo            166.40
 Lane 3 memory 1 (R270)                137.28
-Core width                            1,285.92
+Core width                            1,265.76
 ===================================== ============
 
-The 254.88 um left after macros, gaps and halos is shared 37%, 37% and 26%
-among the two lane channels and the spine channel, which gives 94.08 um for
-each lane channel and 66.72 um for the spine channel. The script keeps at least
-240 um for the three channels together, so the core is never narrower than
-1,265.44 um. The south half uses the same columns for lanes 0 and 2, and the
-spine there holds no macro.
+The 234.72 um left after macros, gaps and halos is shared 37%, 37% and 26%
+among the two lane channels and the spine channel, which gives 86.40 um for
+each lane channel and 61.92 um for the spine channel. The south half uses the
+same columns for lanes 0 and 2, and the spine there holds no macro.
 
 The macros' pins lie along one long edge. R90 turns that edge east and R270
 turns it west, so the two memories of a lane face each other across the
 lane channel and the two lists face each other across the spine. The lane
 channels open onto the middle strip. The list memories (784.48 um tall)
 stand on the middle strip like the upper counter memories and end
-279.47 um below the north edge. Rows are cut 40 um around every macro.
+274.67 um below the north edge. Rows are cut 40 um around every macro.
 
 9.3 Regions
 -----------
@@ -508,25 +510,25 @@ Region                 Height (um)             Contents
 South margin           0 to 40                 halos of the lower macros
 Lower quadrants        40 to 782.83            lanes 0 and 2 and, in the spine, ``spi_slave``,
                                                ``regs``, ``mbist`` and the root clock gates
-Middle strip           782.83 to 903.23        ``link_rx`` and ``record_fifo`` at the west end,
+Middle strip           782.83 to 904.25        ``link_rx`` and ``record_fifo`` at the west end,
                                                ``distributor`` and ``merger`` in the centre,
                                                ``entry_fifo`` and ``link_tx`` at the east end
-Upper quadrants        903.23 to 1,686.06      lanes 1 and 3, ``list_store`` and ``streamer``
+Upper quadrants        904.25 to 1,687.08      lanes 1 and 3, ``list_store`` and ``streamer``
                                                between the list memories
-Monitor keep-out       1,686.06 to 2,007.18    nothing below TopMetal1, east 321.12 um
+Monitor keep-out       1,687.08 to 2,003.40    nothing below TopMetal1, east 316.32 um
 ====================== ======================= ===============================================
 
 The quadrants include the halos at both ends of their memories. The middle
-strip is centred 843 um above the south edge, at 42% of the core height.
+strip is centred 844 um above the south edge, at 42% of the core height.
 The south strip of the plan lies in the spine between lanes 0 and 2, next to
 the south pads, since the lower memories reach down to the south halo. North
-of lane 1 the upper-west quadrant has 321 um of rows beside the keep-out's
+of lane 1 the upper-west quadrant has 316 um of rows beside the keep-out's
 height, which lane 1 and the link logic can use.
 
 9.4 Monitor keep-out
 --------------------
 
-The keep-out is a square of 321.12 um (a quarter of the core width, rounded
+The keep-out is a square of 316.32 um (a quarter of the core width, rounded
 down to the site grid) in the north-east corner of the core. It carries a
 placement blockage and routing blockages on Metal1 to Metal5. The rows are
 shortened at its west edge, so no Metal1 rail enters it, and only the

@@ -8,7 +8,7 @@ load_design netlist
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
-# Area from the netlist
+# Utilization of the fixed outline
 # ---------------------------------------------------------------------------
 
 set cell_area  0.0
@@ -21,9 +21,19 @@ foreach inst [$block getInsts] {
     BLOCK*  { set macro_area [expr {$macro_area + $area}] }
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2" \
-  $cell_area $macro_area $core_target]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%% of the fixed core" \
+  $cell_area $macro_area [expr {100.0 * $utilization}]]
+
+# A larger netlist keeps the frozen outline only up to the ceiling. Scan, the
+# clock tree and repairs add about six points after this count.
+if {$utilization > $utilization_ceiling} {
+  puts [format "floorplan: the netlist fills %.1f%% of the fixed %.2f x %.2f um core, over the\
+    ceiling of %.0f%%. The outline is frozen, so the netlist must shrink or the outline be\
+    derived again." [expr {100.0 * $utilization}] $core_width $core_height \
+    [expr {100.0 * $utilization_ceiling}]]
+  exit 1
+}
 
 # ---------------------------------------------------------------------------
 # Core outline
@@ -40,26 +50,16 @@ set list_short     [microns [$list_master getHeight]]
 # keep-out above the upper-east lane, with a halo at each macro end that faces
 # a strip or the keep-out.
 set stack_fixed [expr {$south_strip + 2 * $counter_long + 3 * $macro_halo + $middle_strip}]
-set width_min   [expr {4 * $counter_short + 2 * $list_short + 6 * $macro_halo \
-                       + 3 * $lane_channel_min}]
-
-set core_width  [expr {sqrt($core_target / $core_aspect)}]
-if {$core_aspect * $core_width < $stack_fixed + $keepout_fraction * $core_width} {
-  set core_width [expr {2.0 * (sqrt($stack_fixed ** 2 + $core_target) - $stack_fixed)}]
+if {$core_height < $stack_fixed + $keepout_fraction * $core_width} {
+  error "floorplan: the fixed core height $core_height um does not hold the macro stack and keep-out"
 }
-if {$core_target / $core_width ** 2 > $core_aspect_max} {
-  set core_width [expr {$stack_fixed / ($core_aspect_max - $keepout_fraction)}]
-}
-if {$core_width < $width_min} {
-  set core_width $width_min
-}
-set core_height [expr {max($core_target / $core_width, \
-                           $stack_fixed + $keepout_fraction * $core_width)}]
 
 set site_width 0.48
 set row_height 3.78
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {abs(round($core_width / $site_width) * $site_width - $core_width) > 0.001
+    || abs(round($core_height / $row_height) * $row_height - $core_height) > 0.001} {
+  error "floorplan: the fixed core $core_width x $core_height um is off the site and row grid"
+}
 
 # The core corner lies on the site and row grid, which the 0.48 um and
 # 0.42 um track pitches divide, so tracks, rows and cell pins share one grid.
@@ -70,8 +70,11 @@ set core_x0 [expr {floor($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {floor($core_margin / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {ceil($core_x1 + $core_margin)}]
-set die_y1  [expr {ceil($core_y1 + $core_margin)}]
+set die_x1  $die_width
+set die_y1  $die_height
+if {$die_x1 < $core_x1 + $core_margin || $die_y1 < $core_y1 + $core_margin} {
+  error "floorplan: the fixed die $die_width x $die_height um leaves no room for the pad ring"
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_x1 $die_y1] \

@@ -232,8 +232,13 @@ def main():
                  f"{100 * utilization:.1f}% placed (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), "
                  f"sized at {100 * target:.0f}%")
     aspect = core_height / core_width
-    report.check("outline", 1.4 <= aspect <= float(settings["core_aspect_max"]),
-                 f"core {core_width:.2f} x {core_height:.2f} um, height over width {aspect:.3f}")
+    fixed = (float(settings["core_width"]), float(settings["core_height"]),
+             float(settings["die_width"]), float(settings["die_height"]))
+    measured = (core_width, core_height, (die[2] - die[0]) / units, (die[3] - die[1]) / units)
+    report.check("outline", 1.4 <= aspect <= float(settings["core_aspect_max"])
+                 and all(abs(a - b) < 0.005 for a, b in zip(fixed, measured)),
+                 f"core {core_width:.2f} x {core_height:.2f} um, die {measured[2]:.0f} x {measured[3]:.0f} um, "
+                 f"height over width {aspect:.3f}, fixed {fixed[0]:.2f} x {fixed[1]:.2f} in {fixed[2]:.0f} x {fixed[3]:.0f}")
 
     # keep-out
     side = float(settings["keepout_fraction"]) * core_width
