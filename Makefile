@@ -18,6 +18,7 @@ FLOORPLAN_DB = 2_floorplan.odb
 PLACED_DB    = 3_place.odb
 CTS_DB       = 4_cts.odb
 ROUTED_DB    = 5_route.odb
+ECO_DB       = 5_eco.odb
 FINAL_DB     = 6_final.odb
 
 export PDK_ROOT
@@ -27,7 +28,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: all cases model-test synth floorplan place cts route finish picture placed-checks floorplan-check equivalence \
+.PHONY: all cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
         signoff signoff-sources early ci clean FORCE
 
 all: synth
@@ -53,7 +54,8 @@ synth_SETTINGS       = $(TOP) $(PLATFORM) $(PDK_ROOT)
 3_place_INPUTS       = $(RESULTS)/$(FLOORPLAN_DB) flow/place.tcl $(FLOW_SHARED) $(FUNC_SDC)
 4_cts_INPUTS         = $(RESULTS)/$(PLACED_DB) flow/cts.tcl $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC)
 5_route_INPUTS       = $(RESULTS)/$(CTS_DB) flow/route.tcl $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC)
-6_finish_INPUTS      = $(RESULTS)/$(ROUTED_DB) flow/finish.tcl flow/fill.py $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC)
+5_eco_INPUTS         = $(RESULTS)/$(ROUTED_DB) flow/eco.tcl $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC)
+6_finish_INPUTS      = $(RESULTS)/$(ECO_DB) flow/finish.tcl flow/fill.py $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC)
 
 include tools/tools.mk
 include tools/checks.mk
@@ -79,6 +81,7 @@ floorplan: $(RESULTS)/$(FLOORPLAN_DB)
 place:     $(RESULTS)/$(PLACED_DB)
 cts:       $(RESULTS)/$(CTS_DB)
 route:     $(RESULTS)/$(ROUTED_DB)
+eco:       $(RESULTS)/$(ECO_DB)
 finish:    $(RESULTS)/$(FINAL_DB)
 equivalence:   $(EQ_DIR)/pass
 

@@ -13,15 +13,6 @@ set block [ord::get_db_block]
 
 # Hold is repaired at the fast corner too, and in both modes: scan shift
 # paths cross clock domains in func but run on one clock in shift.
-set fast_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $sram_dir/lib/${counter_macro}_fast_1p32V_m55C.lib \
-  $sram_dir/lib/${list_macro}_fast_1p32V_m55C.lib]
-set mode_sdc [dict create \
-  func  $sdc_file \
-  shift [file join [file dirname $sdc_file] shift.sdc]]
-
 foreach lib $fast_libs {
   read_liberty $lib
 }
@@ -121,10 +112,7 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts [format "cts: %-10s  setup %8.3f  hold %8.3f ns" $scene \
-    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-}
+report_scenes cts
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \

@@ -3,37 +3,10 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-load_design 5_route
+load_design 5_eco
+load_scenes
 
 set block [ord::get_db_block]
-
-# ---------------------------------------------------------------------------
-# Modes and corners
-# ---------------------------------------------------------------------------
-
-set fast_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $sram_dir/lib/${counter_macro}_fast_1p32V_m55C.lib \
-  $sram_dir/lib/${list_macro}_fast_1p32V_m55C.lib]
-set mode_sdc [dict create \
-  func  $sdc_file \
-  shift [file join [file dirname $sdc_file] shift.sdc]]
-
-foreach lib $fast_libs {
-  read_liberty $lib
-}
-set ::clock_tree_built 1
-dict for {mode sdc} $mode_sdc {
-  set_mode $mode
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-}
-foreach mode [dict keys $mode_sdc] {
-  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-}
-source $platform_dir/setRC.tcl
 
 set report_dir $results/reports
 file mkdir $report_dir
@@ -54,13 +27,8 @@ write_stage 6_final
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts [format "finish: %-10s  setup %8.3f  hold %8.3f ns" $scene \
-    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-}
+extract_stage 6_final
+report_scenes finish
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \

@@ -30,16 +30,22 @@ set_thread_count $threads
 # ---------------------------------------------------------------------------
 
 set top_module          zuera
+
+# Outline, fixed at RTL freeze. The specification's floorplan section derives
+# it from the frozen netlist at 53% utilization.
 set core_utilization    0.53
-set core_aspect         1.5
 set core_aspect_max     1.6
+set core_width          1265.76
+set core_height         2003.40
+set die_width           2026.0
+set die_height          2762.0
+set utilization_ceiling 0.56                ;# cells and macros as synthesized
 set keepout_fraction    0.25
 set keepout_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_halo          40.0
 set macro_back_gap      1.8                 ;# NW.b1, wells of different nets
 set south_strip         40.0                ;# core edge to the lower macros
 set middle_strip        120.0
-set lane_channel_min    80.0
 set lane_channel_share  0.37
 set pad_to_core         60.0
 set signal_layer_min    Metal2
@@ -128,3 +134,113 @@ proc um {value} {
 proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
+
+# ---------------------------------------------------------------------------
+# Modes and corners after the tree
+# ---------------------------------------------------------------------------
+
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $sram_dir/lib/${counter_macro}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${list_macro}_fast_1p32V_m55C.lib]
+set mode_sdc [dict create \
+  func  $sdc_file \
+  shift [file join [file dirname $sdc_file] shift.sdc]]
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+# Both modes at the slow and the fast corner, with every clock propagated.
+proc load_scenes {} {
+  foreach lib $::fast_libs {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+  dict for {mode sdc} $::mode_sdc {
+    set_mode $mode
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
+  foreach mode [dict keys $::mode_sdc] {
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+  }
+  source $::platform_dir/setRC.tcl
+}
+
+proc report_scenes {stage} {
+  foreach scene $::scenes {
+    puts [format "%s: %-10s  setup %8.3f  hold %8.3f ns" $stage $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+
+# Cut resistances in ohms, as the sign-off extraction sets them. The
+# platform's own figures are a tenth of these on Via1 to Via4.
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc extract_stage {name} {
+  dict for {layer ohms} $::cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::results/$name.spef
+  read_spef $::results/$name.spef
+}
+
+# ---------------------------------------------------------------------------
+# SRAM pin stubs for the router
+# ---------------------------------------------------------------------------
+
+# The SRAMs' LEF pins on the pin edge end 0.26 um into the macro, where the
+# GDS carries the same metal on to the obstruction at 0.52 um. A wire that
+# ends past the LEF pin then leaves a Metal2 notch against a neighbouring pin
+# of its own net that only the GDS shows. Each pin is therefore lengthened by
+# 0.05 um of its own net for the router, which keeps the 0.21 um space to
+# the obstruction. The stubs are taken out again after the detailed route,
+# since the GDS has that metal and the placement check reads a special wire
+# over a macro as a blocked layer.
+proc add_pin_stubs {} {
+  set block  [ord::get_db_block]
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set stubs  {}
+  set reach  [um 0.05]
+  set length [um 0.26]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $::counter_macro $::list_macro]} {
+      continue
+    }
+    set outline [$inst getBBox]
+    set orient  [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {$orient eq "R90" && [$pin xMax] == [$outline xMax] && [$pin dx] == $length} {
+        set box [list [expr {[$pin xMin] - $reach}] [$pin yMin] [$pin xMin] [$pin yMax]]
+      } elseif {$orient eq "R270" && [$pin xMin] == [$outline xMin] && [$pin dx] == $length} {
+        set box [list [$pin xMax] [$pin yMin] [expr {[$pin xMax] + $reach}] [$pin yMax]]
+      } else {
+        continue
+      }
+      set stub [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $stub $metal2 {*}$box NONE
+      lappend stubs $stub
+    }
+  }
+  puts "route: [llength $stubs] macro pins lengthened on Metal2"
+  return $stubs
+}
+
+proc remove_pin_stubs {stubs} {
+  foreach stub $stubs {
+    odb::dbSWire_destroy $stub
+  }
+}
+
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
