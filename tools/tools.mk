@@ -48,6 +48,7 @@ $(eval $(call pnr_stage,2_floorplan,flow/floorplan.tcl,$(FLOORPLAN_DB)))
 $(eval $(call pnr_stage,3_place,flow/place.tcl,$(PLACED_DB)))
 $(eval $(call pnr_stage,4_cts,flow/cts.tcl,$(CTS_DB)))
 $(eval $(call pnr_stage,5_route,flow/route.tcl,$(ROUTED_DB)))
+$(eval $(call pnr_stage,5_eco,flow/eco.tcl,$(ECO_DB)))
 $(eval $(call pnr_stage,6_finish,flow/finish.tcl,$(FINAL_DB)))
 
 # Hand-off views, one corner a session, since a timing view written with
