@@ -383,6 +383,22 @@ transition are given in the Zuera-RA interface, section 7. Every crossing
 and the reset input are bounded by a maximum delay of one core period
 (7.142 ns) with hold not checked.
 
+In the functional mode the scan data pins (``SCD``) of all scan flops carry
+a false path for hold, inside ``core_clk`` as well as between domains. It is
+true because ``scan_en`` is 0 in that mode and every scan flop's enable pin
+(``SCE``) is on the ``scan_en`` net, so no scan data pin is selected. Two
+own checks hold that structure: the floorplan check finds every register
+in a chain and no plain flop, and the scan shift simulation on the final
+netlist shifts every chain end to end with ``scan_en``, which fails for a
+flop whose enable is on another net. The shift mode times those paths in
+full, hold included.
+
+In the shift mode every input is timed against ``core_clk`` with a minimum
+delay of 0 ns, as the specification's shift-mode port budget asks. The link
+and SPI inputs therefore carry hold padding for about 1.3 ns of core clock
+insertion at the fast corner, which bounds their setup in the functional
+mode.
+
 8. Clocking
 ===========
 
