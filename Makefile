@@ -92,16 +92,22 @@ floorplan-check: $(RESULTS)/$(PLACED_DB)
 
 # the README's picture of the final layout, drawn by OpenROAD
 picture: $(RESULTS)/$(FINAL_DB)
-	DEF=$(RESULTS)/6_final.def IMAGE=doc/layout.png RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+	@mkdir -p $(RESULTS)/logs && rm -f $(RESULTS)/layout.png
+	DEF=$(RESULTS)/6_final.def IMAGE=$(RESULTS)/layout.png WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(RESULTS)/logs/picture.log 2>&1
+	@test -s $(RESULTS)/layout.png || { tail -5 $(RESULTS)/logs/picture.log; echo "picture: no image drawn"; exit 1; }
+	cp $(RESULTS)/layout.png doc/layout.png
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
 # everything from a clean checkout: GDS, hand-off views, own checks, sign-off
-signoff: finish views
+# The views are built first; their checks, the own checks and the sign-off
+# run all run even when one of them fails.
+signoff: finish $(RESULTS)/views/stamp
 	@status=0; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(CONFIG) || status=1; \
 	exit $$status

@@ -14,7 +14,16 @@ foreach lef [list $platform_dir/lef/sg13g2_stdcell.lef $platform_dir/lef/sg13g2_
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}] $::env(IMAGE)
+# The display controls only act inside the viewer, so the picture is drawn
+# there. Wires, the power grid and the fill cells are hidden, because at the
+# README's size the TopMetal grid otherwise covers the macros, the
+# standard-cell areas and the monitor keep-out.
+proc draw_picture {} {
+  gui::fit
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  gui::set_display_controls "Misc/Instances/names" visible false
+  save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 600}] $::env(IMAGE)
+}
+
+gui::show draw_picture false
