@@ -151,14 +151,47 @@ as differences from one device to the next.
 6. BIST
 =======
 
-BIST runs at speed in functional mode. Because it empties the lists, the
-host runs it with the records held back and after the last marker entry has
-been received. The host writes ``CMD.BIST_START`` and polls ``STATUS`` until
-``BIST_DONE`` is 1, which takes about 165 us at 140 MHz. ``BIST_RESULT`` then
-holds one fail bit per memory port, and 0 is a pass (Zuera-RA interface,
-section 5.2). The enabled lanes are cleared after BIST, so the host waits for
-``STATUS.CORE_READY`` before the next record. The result is kept until the
-next ``CMD.BIST_START`` or core reset.
+BIST runs a March C- test over all ten memories at speed, in functional mode
+on ``core_clk``. Because it empties the lists, the host runs it between
+devices, in the steps below.
+
+1. The host waits until the marker entry of the last step has been
+   received, and the FPGA holds back the next records.
+2. The host writes ``CMD`` with ``BIST_START`` (bit 1) set.
+   ``STATUS.BIST_BUSY`` rises and ``STATUS.CORE_READY`` falls.
+3. The host polls ``STATUS`` until ``BIST_DONE`` (bit 3) is 1. The test
+   takes 23,058 core cycles once the lanes are idle, about 165 us at
+   140 MHz.
+4. The host reads ``BIST_RESULT``. A value of 0 is a pass, and
+   ``STATUS.BIST_FAIL`` (bit 4) is set when any of its bits is set.
+5. The host polls ``STATUS`` until ``CORE_READY`` is 1 again. The enabled
+   lanes are cleared after BIST, which takes another 256 core cycles.
+6. The FPGA sends records again.
+
+Records and markers that arrive during BIST are discarded and counted in
+``CLEAR_DROPS``. A ``CMD.BIST_START`` written while BIST runs is ignored.
+The result is kept until the next ``CMD.BIST_START`` or core reset.
+
+Each bit of ``BIST_RESULT`` reports one memory port, as listed below
+(Zuera-RA interface, section 5.2). Lane *i* is 0 to 3.
+
+=============== ================================= ==============================================
+Bit             Memory and port                   Instance
+=============== ================================= ==============================================
+4i              lane *i*, counter memory 0, A     ``u_core.g_lane[i].u_lane.u_count0.u_sram.u_macro``
+4i + 1          lane *i*, counter memory 0, B
+4i + 2          lane *i*, counter memory 1, A     ``u_core.g_lane[i].u_lane.u_count1.u_sram.u_macro``
+4i + 3          lane *i*, counter memory 1, B
+16              unit list                         ``u_core.u_list_store.u_list_unit.u_macro``
+17              cell list                         ``u_core.u_list_store.u_list_cell.u_macro``
+=============== ================================= ==============================================
+
+Lanes 0 and 1 lie in the west half of the core, lane 0 to the south, and
+lanes 2 and 3 in the east half, lane 2 to the south. The two list memories
+stand side by side north of the centre, the unit list to the west. In the
+bench's BIST run on the final netlist (``make check-bist``), ``BIST_DONE``
+is set between 22,761 and 23,157 core cycles after ``CMD.BIST_START``, and
+``BIST_RESULT`` reads 0.
 
 7. Test mode and scan
 =====================
@@ -173,6 +206,21 @@ ports timed as in the Zuera-RA interface, section 7. Chain *i* runs from
 every domain, in lengths equal within one register. Only shift is timed by
 the sign-off, and capture cycles with ``scan_en`` low are not.
 
+The chains of the final netlist are listed below, as ``make check-scan``
+traces them from pad to pad. None of them inverts, and together they hold
+all 5,353 scan flops. A full load takes 1,339 shift cycles, 53.6 us at
+25 MHz. In the check's shift simulation of the netlist, each chain's first
+bit reaches its ``scan_out`` after exactly its length.
+
+===== ============== =============== =======
+Chain Input          Output          Flops
+===== ============== =============== =======
+0     ``scan_in[0]`` ``scan_out[0]`` 1,339
+1     ``scan_in[1]`` ``scan_out[1]`` 1,338
+2     ``scan_in[2]`` ``scan_out[2]`` 1,338
+3     ``scan_in[3]`` ``scan_out[3]`` 1,338
+===== ============== =============== =======
+
 8. Monitor keep-out
 ===================
 
@@ -184,3 +232,169 @@ cell, no macro and no shape of Zuera-RA on Metal1 to Metal5. Only the
 TopMetal1 and TopMetal2 straps of the power grid cross it, at a pitch of
 50 um, and anything placed there shares those layers with them. The square
 grows and moves with the core (Zuera-RA specification, section 9.4).
+
+9. Hand-off views
+=================
+
+The views of the final layout are written by ``make views`` into the folder
+``views`` of the build (``build/zuera`` unless ``RESULTS`` is set), and
+``make signoff`` builds them too. The same target then checks each view
+once against its source (``make check-views``) and fails on a mismatch.
+The figures in this section come from the final layout of commit fd0560e,
+whose DEF and GDS the whole sign-off run read.
+
+9.1 Views
+---------
+
+The views and the check of each are listed below. CORNER stands for the
+corner names of section 9.2.
+
+=================== ============================= ======================= ==========================
+View                File                          Checked against         Check
+=================== ============================= ======================= ==========================
+GDS with seal ring  ``zuera.gds``                 not checked again       sign-off DRC and LVS
+and fill
+LEF abstract        ``zuera.lef``                 final DEF               ``check-views-lef``
+Liberty             ``zuera_CORNER.lib``          flat timing             ``check-views-liberty``
+Netlist             ``zuera.v``                   RTL                     ``check-views-netlist``
+Netlist with        ``zuera_pg.v``                not checked
+supply pins
+SPEF                ``zuera_CORNER.spef``         not checked by make
+SDC, two modes      ``zuera_func.sdc``,           constraints             ``check-views-sdc``
+                    ``zuera_shift.sdc``
+=================== ============================= ======================= ==========================
+
+The GDS is the finish stage's own, copied, and the sign-off's DRC (the
+kit's deck without its extra rules) and LVS passed on it. The netlist with
+supply pins is written from the same database as the plain one. The SPEF
+files come from one extraction with the kit's rules file, made as the
+sign-off extracts, and were compared once with the sign-off run's own
+files, from which they differ only in the header.
+
+9.2 Corners and parasitics
+--------------------------
+
+Each Liberty view is written in a session of its own with one corner
+loaded, because with several corners loaded the fast view takes the slow
+corner's clock-to-output. The corners are listed below.
+
+================= ================ ========== =================================
+Corner            Core supply,     Pad supply SPEF capacitance
+                  temperature
+================= ================ ========== =================================
+slow_1p08V_125C   1.08 V, 125 C    3.0 V      1.12 of nominal
+typ_1p20V_25C     1.20 V, 25 C     3.3 V      nominal
+fast_1p32V_m40C   1.32 V, -40 C    3.6 V      0.88 of nominal
+================= ================ ========== =================================
+
+The SRAMs' fast view is characterized at -55 C and stands for the fast
+corner. The kit's rules file holds one nominal model, so the slow and fast
+SPEF scale its capacitance through their ``C_UNIT``. The nets from each pad
+cell to its bond pad carry no parasitics, as in the sign-off. The router's
+own extraction puts 1.62 pF on each of these nets and, with them, reads the
+slow setup slack as -0.121 ns instead of +0.081 ns, on the SPI input path.
+
+9.3 Timing views
+----------------
+
+Each Liberty view is compared with flat timing of the final database at the
+same corner, with the functional constraints and that corner's SPEF. Every
+link and SPI data port is compared, together with the forwarded
+``lnk_out_clk``. The asynchronous ``rst_n`` and ``spi_cs_n`` are not. Setup
+and hold are the data delay from the pin to the register, less the clock's
+insertion delay, plus the register's own check. They include the 5% derates
+of the constraints but no clock uncertainty, which is left to the user.
+Delay arcs carry no derate, since the timing that uses the view applies its
+own, and they are compared with flat timing without derate. The tables are
+read at the constraints' 0.5 ns input transition and 10 pF load, and every
+arc must agree within 20 ps.
+
+The results are listed below, with the slacks that each view's session
+reads on the layout in the functional mode.
+
+================= ============== ============= ====== ===========================
+Corner            Setup slack    Hold slack    Arcs   Largest difference
+================= ============== ============= ====== ===========================
+slow_1p08V_125C   +0.082 ns      +0.215 ns     122    +12.6 ps, ``lnk_out_sop``
+typ_1p20V_25C     +1.712 ns      +0.140 ns     122    +2.6 ps, ``lnk_out_data[1]``
+fast_1p32V_m40C   +2.632 ns      +0.024 ns     122    +0.8 ps, ``lnk_out_valid``
+================= ============== ============= ====== ===========================
+
+The largest differences fall on the output delays, whose tables step from
+6 pF to 14 pF around the 10 pF load. The port figures of the views are
+listed below, in ns. Setup and hold are the worst over the ports and both
+edges of the data. Output delays count from the rising clock at its pin and
+carry no derate.
+
+=========================== ============= ============= =============
+Figure                      slow          typ           fast
+=========================== ============= ============= =============
+``lnk_in_*`` setup          5.07          3.28          2.30
+``lnk_in_*`` hold           -1.51         -0.90         -0.61
+``spi_mosi`` setup          4.71          3.08          2.16
+``spi_mosi`` hold           -2.99         -1.88         -1.28
+``lnk_in_clk`` to           8.96 to 9.59  5.34 to 5.95  3.50 to 4.07
+``lnk_out_*``
+``lnk_in_clk`` to           6.50          4.02          2.80
+``lnk_out_clk``
+``spi_sclk`` to             5.60 to 6.06  3.25 to 3.74  2.15 to 2.60
+``spi_miso``
+=========================== ============= ============= =============
+
+9.4 Abstract, netlist and constraints
+-------------------------------------
+
+The LEF's outline of 2,026 x 2,762 um equals the die. Its 50 pins match the
+DEF's in name, direction, use and all 64 shapes, which are the bond pads,
+on Metal5 for signals and on TopMetal2 for the supplies. Each layer that
+the layout uses is obstructed whole, Metal5 over the bond pads' extent, and
+the check finds every one of the 1.8 million shapes of wires, vias, cells,
+macros, pads and the keep-out on Metal1 to TopMetal2 under an obstruction.
+The pins therefore lie under obstructions of their own layer, so the LEF
+serves for placement and bonding, not for routing to the pins.
+
+The netlist without supply pins is proved equivalent to the RTL as the
+placed netlist is, with ``scan_en`` held at 0, the scan outputs taken off
+and the bond pads dropped. The check passes and leaves out 41,780
+instances without logic, such as fill cells, and compares the ten SRAMs
+and the pads at their pins.
+
+Each SDC view is timed at the slow corner against the constraint file of
+its mode. In the functional mode all 131 slacks of path groups and ports
+and 122 port times agree within 1 ps, and in shift mode all 36 slacks and
+32 port times.
+
+10. Board power
+===============
+
+The chip draws from two supplies. VDD feeds the standard cells, the SRAMs
+and the core side of the pads, and IOVDD feeds the pad drivers. The mean
+power and current of each supply in the three workloads of the Zuera-RA
+specification, section 5.2, are listed below at the typical corner (VDD
+1.20 V, IOVDD 3.3 V, 25 C) and the slow corner (1.08 V, 3.0 V, 125 C). The
+figures come from the final layout at commit fd0560e, with ``core_clk`` at
+140 MHz, ``lnk_in_clk`` at 100 MHz and 10 pF on every output. VDD holds the
+SRAMs' power, which rests on their abstract Liberty views, so the VDD
+figures and the totals are estimates (Zuera-RA specification, section 5.3).
+The wires are taken at nominal capacitance, and with the slow timing
+corner's capacitance the standard cells draw 2.5% more at the slow corner.
+
+========= ======== ========= ========= =========== =========== ==========
+Workload  Corner   VDD (mW)  VDD (mA)  IOVDD (mW)  IOVDD (mA)  Total (mW)
+========= ======== ========= ========= =========== =========== ==========
+Full      typical  7.955     6.63      17.429      5.28        25.383
+x4        typical  3.355     2.80      17.405      5.27        20.760
+Idle      typical  0.740     0.62      17.395      5.27        18.135
+Full      slow     6.396     5.92      14.050      4.68        20.447
+x4        slow     2.715     2.51      14.031      4.68        16.746
+Idle      slow     0.616     0.57      14.023      4.67        14.639
+========= ======== ========= ========= =========== =========== ==========
+
+Almost all of IOVDD is taken by ``lnk_out_clk``, which toggles at 100 MHz
+into its load in every workload (17.40 mW of the 17.43 mW at the typical
+corner). Its switching power follows the load on the board, at about
+1.09 mW per pF at 3.3 V and 100 MHz. The workloads send few entries (six in
+the full-load run), so the other link outputs barely switch in them. A
+stream of entries switches them too, and each output that toggles in every
+link cycle into 10 pF adds about 5.4 mW at 3.3 V. That case, and the power
+during BIST, clears and configuration, were not simulated.

@@ -359,10 +359,134 @@ The three workloads below define every power figure.
 +-----------+-------------------------------------------------------------------+
 
 Standard-cell power leaves out macros and pads. Idle must be at most 15% of
-full load and x4 at most 45%. The record path (receiver, FIFO, distributor)
-runs at the full record rate in the x4 workload too, so the shared units and
-the ungated clock trunk must stay under about a quarter of full-load
-standard-cell power.
+full load and x4 at most 45%, at the typical and at the slow corner. The
+record path (receiver, FIFO, distributor) runs at the full record rate in the
+x4 workload too, so the x4 ratio is set mostly by the shared units and the
+ungated clock trunk (section 5.4).
+
+5.3 Figures
+-----------
+
+The figures are taken from the routed netlist of the final layout at commit
+fd0560e, with its extracted wires. That layout is the one signed off on
+commit 4cc9614. Each workload is simulated on that netlist by its bench run
+(``workload``, ``x4`` or ``idle``) with ``core_clk`` at 140 MHz and
+``lnk_in_clk`` at 100 MHz. A figure is the mean over a window of the run,
+which is the 160 us in which records arrive or, for idle, the 29 us without
+SPI frames after configuration. Both corners use the same activity and the
+same extracted wires at nominal capacitance, and only the Liberty views
+change. With the 1.12 times nominal capacitance of the slow timing corner,
+standard-cell power at the slow corner rises by 2.5% and its ratios move by
+less than 0.05 points. The simulation has no delays, so glitches are not
+counted. Every output is loaded with 10 pF, the load it is timed into.
+
+Standard-cell power is split into the clock tree (its buffers and the two
+clock multiplexers), the clock gates, the registers and the other logic,
+each without leakage, and the leakage of all standard cells. The SRAM
+figures come from the kit's Liberty views of the two macros at each corner,
+which give a fixed energy per access and pin and one leakage figure per
+macro rather than tables over load and slew. They are estimates, and so are
+the chip totals that hold them. The pads are the 64 pads of the ring, each
+with its own Liberty view.
+
+The figures of both corners are listed below in mW. The ratios are those of
+standard-cell power to full load.
+
+====================== ======== ======== ========== ======== ======== ==========
+Corner                 Typical, 1.20 V, 25 C        Slow, 1.08 V, 125 C
+---------------------- ---------------------------- ----------------------------
+Group                  Full     x4       Idle       Full     x4       Idle
+====================== ======== ======== ========== ======== ======== ==========
+Clock tree             3.536    1.594    0.534      2.776    1.252    0.420
+Clock gates            0.402    0.184    0.043      0.305    0.139    0.032
+Registers              2.353    0.969    0.125      1.928    0.799    0.100
+Other logic            0.754    0.334    0.000      0.595    0.264    0.000
+Leakage                0.007    0.007    0.007      0.031    0.031    0.030
+Standard cells         7.052    3.088    0.709      5.634    2.484    0.582
+Ratio to full load              43.8%    10.1%               44.1%    10.3%
+SRAMs (estimate)       0.799    0.201    0.002      0.678    0.177    0.010
+Pads                   17.533   17.472   17.424     14.134   14.085   14.046
+Chip (estimate)        25.383   20.760   18.135     20.447   16.746   14.639
+====================== ======== ======== ========== ======== ======== ==========
+
+Leakage is the same in every workload and is four times higher at the slow
+corner, which puts the slow ratios 0.2 and 0.3 points above the typical ones.
+The pads draw almost the same in every workload, because ``lnk_out_clk``
+toggles at 100 MHz into its 10 pF throughout. Its pad alone takes 17.40 mW at
+the typical corner and 14.03 mW at the slow one. The supplies that the board
+must provide are given in the Zuera-RA integration notes, section 10. The
+sign-off run reports 22.42 mW for the full-load run, which is the mean over
+the whole run of 241 us, configuration included, and is therefore lower.
+
+5.4 Margin of the x4 ratio
+--------------------------
+
+At the slow corner x4 stands 0.9 points below its limit. The units that
+carry it at that corner are listed below in mW. A buffer of the clock tree
+counts to the unit whose sinks it alone drives, and the trunk is the part
+that drives several units. The link holds the receiver, the transmitter,
+both crossing FIFOs and the counter copy, and the registers hold the SPI
+slave.
+
+============== ======== ======== ======== ==========
+Unit           Full     x4       Idle     x4 / full
+============== ======== ======== ======== ==========
+Lane 0         0.981    0.980    0.009    100%
+Lanes 1 to 3   3.042    0.022    0.018    1%
+Link           0.747    0.649    0.144    87%
+Clock trunk    0.320    0.320    0.320    100%
+Distributor    0.304    0.284    0.004    93%
+Registers      0.162    0.162    0.033    100%
+Other units    0.077    0.067    0.055    87%
+All            5.634    2.484    0.582    44.1%
+============== ======== ======== ======== ==========
+
+Lane 0 draws a quarter of the four lanes' power, as intended, and lanes 1
+to 3 draw almost nothing. The remaining 1.48 mW of x4 is the shared path,
+which sees every record whatever its mask.
+It consists of the link units with the record FIFO, the ungated trunk of
+``core_clk`` and ``lnk_in_clk``, the distributor, and the registers, whose
+demand gate opens for every record so that ``RECORDS`` counts it. The shared
+units draw 28.6% of full-load power and keep 92% of it in x4. Each 0.1 mW
+taken off them in both workloads raises the x4 margin by about one point.
+
+The ratio also moves with the layout. The layouts of the runs since the RTL
+of commit 8937f6a are listed below with their x4 ratios. The routed ones were
+rebuilt from their commits and measured by the own power check. The rebuilt
+signoff-r1 layout has the 19 overflow tracks of its record, and the rebuild
+of commit 4cc9614 equals the final layout file for file. The layouts of
+layout-r6 and of the earlier power rounds came from scripts that the history
+does not hold, and were not rebuilt. Layout-r7 and signoff-r3 used the
+layout of signoff-r2.
+
+=========== ======== =========================== ======== ======== ======== ========
+Run         Commit   Layout                      Full     x4       x4/full  x4/full
+                                                 (mW)     (mW)     typical  slow
+=========== ======== =========================== ======== ======== ======== ========
+power-r3    8937f6a  after the clock tree,       6.60     2.89     43.9%    not run
+                     estimated wires (recorded)
+signoff-r1  5348e04  routed, extracted wires     7.205    3.062    42.5%    42.8%
+signoff-r2  4cc9614  routed, extracted wires     7.052    3.088    43.8%    44.1%
+=========== ======== =========================== ======== ======== ======== ========
+
+The full and x4 figures are those of the typical corner. Between the two
+routed layouts x4 moved by 1.3 points at both corners, not by the half point
+assumed before. The x4 power hardly changed, but the lanes' clock trees drew
+0.23 mW less at full load while the shared units drew 0.08 mW more, so
+cheaper lanes raised the ratio. A spread of 1.3 points is wider
+than the margin at the slow corner, so a later layout can miss the limit
+without any change to the design. Every layout must therefore pass the own
+power check, which fails when either ratio is over its limit at either
+corner.
+
+The registers are the cheapest place to win margin back. If ``RECORDS``
+counted in a four-bit prescaler on the distributor's clock, which runs for
+every record anyway, and the registers' demand gate opened only when the
+prescaler carries or a read needs its count, the registers would draw about
+their idle 0.033 mW plus the prescaler. That saves about 0.12 mW in both
+workloads at the slow corner and moves x4 to about 42.9%, an estimate from
+the figures above, not from a build. The change touches the frozen RTL and
+is left to a later revision.
 
 6. Test
 =======

@@ -119,6 +119,13 @@ def window(changes, reset_code, select_code, valid_code, guard):
     return begin, end, bool(records)
 
 
+def mean_period(changes, begin, end):
+    rises = [time for time, value in changes if value == "1" and begin <= time <= end]
+    if len(rises) < 2:
+        return None
+    return (rises[-1] - rises[0]) / (len(rises) - 1)
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -131,7 +138,18 @@ def main():
     parser.add_argument("--quiet", nargs="*", default=[],
                         help="regular expressions of signals that must not change within the window")
     parser.add_argument("--guard-ns", type=float, default=500.0)
+    parser.add_argument("--period", nargs="*", default=[], metavar="CLOCK=NS",
+                        help="bench clocks that must run at this period within 1%% in the window")
     args = parser.parse_args()
+
+    try:
+        periods = {}
+        for item in args.period:
+            clock, _, value = item.partition("=")
+            periods[clock] = float(value)
+    except ValueError:
+        print(f"VCD FAIL  unparsed period: {' '.join(args.period)}")
+        return 1
 
     try:
         with open(args.vcd) as dump:
@@ -147,7 +165,9 @@ def main():
                     watched[code] = matched
             if args.quiet and not watched:
                 raise DumpError(f"no signal matches {' '.join(args.quiet)}")
-            changes, toggles, _ = read_changes(dump, {reset_code, select_code, valid_code}, watched)
+            clock_codes = {clock: find_code(names, f"{args.bench}/{clock}") for clock in periods}
+            codes = {reset_code, select_code, valid_code} | set(clock_codes.values())
+            changes, toggles, _ = read_changes(dump, codes, watched)
         begin, end, records = window(changes, reset_code, select_code, valid_code,
                                      round(args.guard_ns * 1000.0 / timescale))
         released = [time for time, value in changes[reset_code] if value == "1"][-1]
@@ -160,6 +180,22 @@ def main():
         out.write(f"{begin} {end} {step_ns}\n")
     print(f"window {begin * step_ns:.1f} ns to {end * step_ns:.1f} ns ({(end - begin) * step_ns / 1000.0:.2f} us), "
           f"{'records flowing' if records else 'no records'}")
+
+    off_period = 0
+    for clock, expected in periods.items():
+        period = mean_period(changes[clock_codes[clock]], begin, end)
+        if period is None:
+            print(f"{clock} does not run in the window")
+            off_period += 1
+            continue
+        period_ns = period * step_ns
+        print(f"{clock} mean period {period_ns:.3f} ns, {1000.0 / period_ns:.1f} MHz")
+        if abs(period_ns - expected) > 0.01 * expected:
+            print(f"{clock} runs {100 * (period_ns / expected - 1):+.1f}% off its period of {expected} ns")
+            off_period += 1
+    if off_period:
+        print(f"VCD FAIL  {off_period} clocks off their period in the window")
+        return 1
 
     if not args.quiet:
         return 0
