@@ -121,8 +121,21 @@ check-floorplan-final:
 	@$(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF)
 
 # ---------------------------------------------------------------------------
-# 6. Standard-cell power of the three workloads
+# 6. Power of the three workloads at two corners
 # ---------------------------------------------------------------------------
+
+POWER_RUNS         = workload x4 idle
+POWER_CORNERS      = typical slow
+POWER_LIBS_typical = $(TYPICAL_LIBS)
+POWER_LIBS_slow    = $(SLOW_LIBS)
+POWER_IO_SUPPLY    = iovdd
+POWER_IDLE_LIMIT   = 0.15
+POWER_X4_LIMIT     = 0.45
+
+# the figures hold at the clocks' periods, so the bench must run them there;
+# spi_sclk stops between frames
+POWER_PERIODS := $(shell python3 -c 'import json; print(" ".join("%s=%s" % (c["port"], c["period_ns"]) \
+                   for c in json.load(open("design.json"))["clocks"] if c["port"] != "spi_sclk"))')
 
 # Each workload runs on the netlist from the top bench; the window is the
 # longest stretch after configuration without SPI frames, cut to the records.
@@ -134,24 +147,35 @@ $(CHECKS)/power/%.vcd: $(CHECKS)/netlist.sum $(LIBERTY_CELLS)
 	@mv $@.part $@
 
 $(CHECKS)/power/%.window: $(CHECKS)/power/%.vcd scripts/vcd_activity.py
-	@$(CHECK_PYTHON) scripts/vcd_activity.py $< --window $@.part > $(@D)/$*_window.log; status=$$?; \
-	  sed 's/^/$* /' $(@D)/$*_window.log; exit $$status
+	@$(CHECK_PYTHON) scripts/vcd_activity.py $< --window $@.part --period $(POWER_PERIODS) > $(@D)/$*_window.log; \
+	  status=$$?; sed 's/^/$* /' $(@D)/$*_window.log; exit $$status
 	@mv $@.part $@
 
-$(CHECKS)/power/%.tsv: $(CHECKS)/power/%.window scripts/power_instances.tcl
+# RUN.CORNER.tsv holds every instance; RUN.CORNER.io.tsv holds the pads
+# again, counting only what their Liberty books to the I/O supply.
+power_corner = $(patsubst .%,%,$(suffix $*))
+power_env    = DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) LIBS="$(POWER_LIBS_$(power_corner))" \
+               PAD_LIB=$(filter $(PLATFORM)/lib/sg13g2_io_%,$(POWER_LIBS_$(power_corner))) \
+               VCD=$(@D)/$(basename $*).vcd SCOPE=zuera_tb/dut BEGIN=$$(cut -d' ' -f1 $<) END=$$(cut -d' ' -f2 $<)
+
+$(CHECKS)/power/%.tsv: $$(CHECKS)/power/$$(basename $$*).window scripts/power_instances.tcl
 	@$(call check_input,power $*,$(CHECK_DB))
-	@$(call check_run,power $*,$(@D)/$*_power.log,env DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) LIBS="$(TYPICAL_LIBS)" \
-	  SDC=$(FUNC_SDC) VCD=$(@D)/$*.vcd SCOPE=zuera_tb/dut BEGIN=$$(cut -d' ' -f1 $<) END=$$(cut -d' ' -f2 $<) \
-	  OUT=$@.part $(CHECK_PNR) scripts/power_instances.tcl)
+	@$(call check_run,power $*,$(@D)/$*_power.log,env $(power_env) OUT=$@.part $(CHECK_PNR) scripts/power_instances.tcl)
+	@$(call check_run,power $*,$(@D)/$*_io_power.log,env $(power_env) SUPPLY=$(POWER_IO_SUPPLY) OUT=$(@:.tsv=.io.tsv) \
+	  $(CHECK_PNR) scripts/power_instances.tcl)
 	@mv $@.part $@
 
-POWER_FILES = $(foreach run,workload x4 idle,$(addprefix $(CHECKS)/power/$(run),.vcd .window .tsv))
+power_tables = $(foreach run,$(POWER_RUNS),$(CHECKS)/power/$(run).$(1).tsv)
+POWER_FILES  = $(foreach run,$(POWER_RUNS),$(addprefix $(CHECKS)/power/$(run),.vcd .window)) \
+               $(foreach corner,$(POWER_CORNERS),$(call power_tables,$(corner)))
 .SECONDARY: $(POWER_FILES)
 
-check-power: $(CHECKS)/power/workload.tsv $(CHECKS)/power/x4.tsv $(CHECKS)/power/idle.tsv
+check-power: $(POWER_FILES)
 	@$(CHECK_PYTHON) scripts/power_report.py --netlist $(CHECK_NETLIST) --cells $(NETLIST_CELLS) --macros $(MACROS) \
-	  --full $(CHECKS)/power/workload.tsv --x4 $(CHECKS)/power/x4.tsv --idle $(CHECKS)/power/idle.tsv \
-	  > $(CHECKS)/power/report.txt; status=$$?; cat $(CHECKS)/power/report.txt; exit $$status
+	  $(foreach corner,$(POWER_CORNERS),--corner $(corner) $(call power_tables,$(corner))) \
+	  --io-supply $(POWER_IO_SUPPLY) --idle-limit $(POWER_IDLE_LIMIT) --x4-limit $(POWER_X4_LIMIT) \
+	  --summary $(CHECKS)/power/summary.tsv > $(CHECKS)/power/report.txt; status=$$?; \
+	  cat $(CHECKS)/power/report.txt; exit $$status
 
 # ---------------------------------------------------------------------------
 # 7. Lanes 1 to 3 memories quiet in the x4 workload
