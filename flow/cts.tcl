@@ -73,8 +73,12 @@ foreach gate $root_gates {
 
 estimate_parasitics -placement
 # The slew limit at register clock pins is 150 ps at the typical corner,
-# which is about 0.24 ns at the slow corner that the tree is built at.
-clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 -max_sink_slew 0.2 \
+# which is about 0.24 ns at the slow corner that the tree is built at. A
+# leaf cluster is at most 100 um across: a register of a lane placed 350 um
+# from its cluster had 161 ps on extracted wires at the typical corner,
+# where the estimate after the tree showed 85 ps.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -root_buf sg13g2_buf_16 -max_sink_slew 0.2 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 detailed_placement
 
