@@ -11,8 +11,9 @@ Design review
 
 The plan was read by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only faults that they
-could show. A second reading of the plan added cases S1 to S5, and the
-first floorplan and sign-off runs found F1 and F2. Each fault is
+could show. A second reading of the plan added cases S1 to S5, the
+first floorplan and sign-off runs found F1 and F2, and the power figures of
+the signed-off layout at two corners found F3. Each fault is
 listed below with its failing case, severity, the fix taken into the
 specification, and the bench run or script that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -161,6 +162,18 @@ The table lists every finding of both readings.
      - moderate
      - 1.8 um between the two memories, taken from the channels.
      - sign-off drc
+   * - F3
+     - Power at the slow corner put the x4 workload at 44.1% of full load,
+       0.9 points under its 45% limit, and two routed layouts of the same
+       RTL differed by 1.3 points. The registers' demand gate opened for
+       every record (two cycles each) to count ``RECORDS``, 0.16 mW in every
+       workload.
+     - moderate
+     - ``RECORDS`` counts in a four-bit prescaler on a gate of its own, and
+       its upper 28 bits step on the prescaler's carry at the same edge. A
+       record no longer opens the registers' demand gate.
+     - own power check at both corners, unit bench ``tb_spi_regs``
+       (``RECORDS`` at 31 and 32), ``workload``
 
 3. Checked and not taken as faults
 ==================================

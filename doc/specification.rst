@@ -318,7 +318,8 @@ under BIST, so it closes between pattern steps. A lane's root gate also
 stays closed while the lane is inactive. The merger's gate opens only for a
 record that brings residual bits, a fold or a marker. The shared units have
 gates of the same kind: the registers (opened by an SPI request, a command,
-an event or a counter snapshot), each side of each crossing FIFO (opened by
+an event or a counter snapshot), ``RECORDS`` (a four-bit prescaler opened by
+each record, and its upper 28 bits opened by the prescaler's carry), each side of each crossing FIFO (opened by
 a push, a pop or a pointer change), the link receiver's framing (opened
 while a beat arrives) and the link transmitter (opened while an entry
 waits). Leaf gates inside each unit gate pipeline stages by their valid bits

@@ -252,7 +252,6 @@ module regs #(
   // Core counters
   // ---------------------------------------------------------------------------
 
-  logic        record_event;
   logic        marker_event;
   logic        clear_drop_event;
   logic        lost_cell_event;
@@ -282,15 +281,16 @@ module regs #(
   logic        lost_cell_step;
   logic        skipped_marker_step;
 
-  assign events_in   = ev_record | ev_marker | ev_clear_drop | ev_lost_cell | ev_skipped_marker
+  // RECORDS counts on gates of its own, so a record does not open the
+  // registers' demand gate.
+  assign events_in   = ev_marker | ev_clear_drop | ev_lost_cell | ev_skipped_marker
                      | ev_unit_entry | ev_cell_entry | (ev_unmapped != 3'd0);
-  assign events_held = record_event | marker_event | clear_drop_event | lost_cell_event
+  assign events_held = marker_event | clear_drop_event | lost_cell_event
                      | skipped_marker_event | unit_entry_event | cell_entry_event | (unmapped_events != 3'd0);
 
   // events registered first, so each count has a whole cycle
   always_ff @(posedge regs_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      record_event         <= 1'b0;
       marker_event         <= 1'b0;
       clear_drop_event     <= 1'b0;
       lost_cell_event      <= 1'b0;
@@ -299,7 +299,6 @@ module regs #(
       cell_entry_event     <= 1'b0;
       unmapped_events      <= 3'd0;
     end else begin
-      record_event         <= ev_record;
       marker_event         <= ev_marker;
       clear_drop_event     <= ev_clear_drop;
       lost_cell_event      <= ev_lost_cell;
@@ -310,19 +309,20 @@ module regs #(
     end
   end
 
-  // Two 16-bit halves. The carry into the upper half is a register that
-  // tells whether the lower half is all ones, so both halves step in the
-  // same cycle and a read never sees one half ahead of the other.
-  logic [15:0] records_low;
-  logic [15:0] records_high;
-  logic        records_low_full;
+  // A four-bit prescaler counts each record on its own gate from the core
+  // clock, and the upper 28 bits step on its carry at the same edge, so a
+  // read never sees one part ahead of the other. Counting there, rather than
+  // behind the registers' demand gate, keeps that gate closed for records,
+  // which arrive at the full record rate in every workload.
+  logic [3:0]  records_low;
+  logic [27:0] records_high;
   logic        records_carry;
 
-  assign records_carry = record_event & records_low_full;
+  assign records_carry = ev_record & (records_low == 4'hF);
 
   clock_gate u_records_gate (
-    .clk         (regs_clk),
-    .enable      (record_event),
+    .clk         (clk),
+    .enable      (ev_record),
     .test_enable (scan_en),
     .gated_clk   (records_clk)
   );
@@ -331,18 +331,11 @@ module regs #(
     if (!core_rst_n)
       records_low <= '0;
     else
-      records_low <= records_low + 16'd1;
-  end
-
-  always_ff @(posedge records_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      records_low_full <= 1'b0;
-    else
-      records_low_full <= records_low == 16'hFFFE;
+      records_low <= records_low + 4'd1;
   end
 
   clock_gate u_records_high_gate (
-    .clk         (regs_clk),
+    .clk         (clk),
     .enable      (records_carry),
     .test_enable (scan_en),
     .gated_clk   (records_high_clk)
@@ -352,7 +345,7 @@ module regs #(
     if (!core_rst_n)
       records_high <= '0;
     else
-      records_high <= records_high + 16'd1;
+      records_high <= records_high + 28'd1;
   end
 
   assign records = {records_high, records_low};

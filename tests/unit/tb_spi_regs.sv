@@ -310,6 +310,22 @@ module tb_spi_regs;
     core_half = 3.571;
     core_cycles(2);
 
+    // RECORDS at 15 and 16 past a multiple of 16, where its low four bits
+    // carry into the upper part
+    @(negedge core_clk);
+    ev_record = 1'b1;
+    repeat (31) @(negedge core_clk);
+    ev_record = 1'b0;
+    expect_register(7'h08, 32'd31, "RECORDS before a carry");
+    ev_record = 1'b1;
+    @(negedge core_clk);
+    ev_record = 1'b0;
+    expect_register(7'h08, 32'd32, "RECORDS after a carry");
+    core_soft_rst = 1'b1;
+    core_cycles(4);
+    core_soft_rst = 1'b0;
+    core_cycles(4);
+
     // core counters and saturation
     @(negedge core_clk);
     ev_record     = 1'b1;
