@@ -225,13 +225,13 @@ Chain Input          Output          Flops
 ===================
 
 The north-east corner of the core is kept free for the monitor. The
-keep-out is a square of a quarter of the core width. In the first placement
-it measures 321.12 um and spans x = 1,344.48 um to 1,665.60 um and
-y = 2,064.06 um to 2,385.18 um from the die's south-west corner. It holds no
-cell, no macro and no shape of Zuera-RA on Metal1 to Metal5. Only the
-TopMetal1 and TopMetal2 straps of the power grid cross it, at a pitch of
-50 um, and anything placed there shares those layers with them. The square
-grows and moves with the core (Zuera-RA specification, section 9.4).
+keep-out is a square of a quarter of the core width. It measures 316.32 um
+and spans x = 1,329.12 um to 1,645.44 um and y = 2,065.08 um to
+2,381.40 um from the die's south-west corner. It holds no cell, no macro and
+no shape of Zuera-RA on Metal1 to Metal5. Only the TopMetal1 and TopMetal2
+straps of the power grid cross it, at a pitch of 50 um, and anything placed
+there shares those layers with them. The outline, and with it the square,
+is fixed (Zuera-RA specification, sections 9.1 and 9.4).
 
 9. Hand-off views
 =================
