@@ -29,7 +29,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: all cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
-        signoff signoff-sources early ci clean FORCE
+        signoff signoff-sources probes early ci clean FORCE
 
 all: synth
 
@@ -122,7 +122,14 @@ signoff-sources:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_STEPS = signoff-sources model-test synth place placed-checks equivalence early floorplan-check
+# Runs whose checks sit inside the design, which the sign-off bench cannot
+# reach: the list-write latency, the registers' gate and BIST naming a stuck
+# bit in each memory.
+PROBE_RUNS = workload x4 idle,lone_events bist_faults
+
+probes: $(addprefix sim-,$(PROBE_RUNS))
+
+CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check
 
 ci:
 	@passed=0; failed=0; \

@@ -74,13 +74,13 @@
     "plusargs": [
       "+test=workload",
       "+test=x4",
-      "+test=idle",
+      "+test=idle,lone_events",
       "+test=forward",
       "+test=fold_interaction",
       "+test=marker_order",
       "+test=overflow",
       "+test=long_step",
-      "+test=stripe_saturation",
+      "+test=stripe_saturation,unit_top",
       "+test=random",
       "+test=resets,spi",
       "+test=bist"

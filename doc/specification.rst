@@ -777,6 +777,63 @@ Run                   What it shows
                       second BIST that empties a backlog of cell entries.
 ===================== =======================================================================
 
+The sign-off command allows twelve runs, so two parts run behind others,
+``lone_events`` after ``idle`` and ``unit_top`` after ``stripe_saturation``.
+They are listed below.
+
+===================== =======================================================================
+Part                  What it shows
+===================== =======================================================================
+``lone_events``       A cell entry, a marker and the four unit entries of one record, each
+                      with no later event, are counted before the next access. Each counter
+                      is read first after its event, because any register access opens the
+                      registers' gate and would count an event still held behind it.
+``unit_top``          With T\ :sub:`swd` at 1, each of 8,193 records folds a fresh SWD in all
+                      four lanes, with a clear after every 1,024 records. The 32,772 unit
+                      entries arrive in order, and ``UNIT_ENTRIES`` and ``ENTRIES_SENT`` read
+                      0x8004, so both 16-bit counters set their top bit and count past it.
+                      The output link carries one entry per 80 ns, so this part alone
+                      simulates 2.7 ms.
+===================== =======================================================================
+
+The sign-off command builds the bench from its ports alone, because its
+netlist and mutant runs keep no RTL hierarchy. The project's simulator rule
+(``make sim-NAME``) builds the same bench with probes bound into the RTL and
+with a fault injector for the memories. The probes act in every run, and a
+build without them prints that latency was not measured. They are listed
+below.
+
+===================== =======================================================================
+Probe or run          What it shows
+===================== =======================================================================
+Latency               Every entry is written into its list at most ten core cycles after its
+                      nibble record entered its lane (section 3.10). The count runs from the
+                      ``core_clk`` edge that loads the nibble record into the lane's input
+                      register to the edge at which the list memory takes the entry, and each
+                      run prints the largest count. Contention means a full cell list, which
+                      loses the cell entry, or BIST or a core reset, which discard entries in
+                      flight. Such entries are left out. Nothing else delays a list write,
+                      because the merger's writes take priority over the streamer's reads.
+                      The RTL gives 7 for cell entries and for nibble 0, and 10 for the unit
+                      entry of nibble 3.
+Register gate         The registers' root gate opens only for an SPI request, a command
+                      pulse, the cycles after a core reset, or an event of the same or the
+                      previous cycle. A gate held open changes power and no value, so no port
+                      shows it.
+``bist_faults``       One read-data bit of one port is stuck in each memory in turn, on port A
+                      or B by lane and memory so that every kind of result bit occurs.
+                      ``BIST_RESULT`` must name that port alone in each of the ten BIST runs,
+                      and a last BIST with the bits released reads 0. The run forces the
+                      macros' pins by name, so it is not a sign-off run.
+===================== =======================================================================
+
+Each was seen to fail on a deliberately altered copy. A list store that
+takes every write one cycle late gives 11 cycles for the unit entry of
+nibble 3, and sign-off plants that copy as a fault of the project. A
+register gate enable held high fails the gate probe in the ``idle`` run. A
+wrong expected ``BIST_RESULT`` fails ``bist_faults`` on the RTL and on the
+netlist.
+
 10.3 Own checks
 ---------------
 
@@ -797,8 +854,9 @@ Scan shift             A known pattern shifts through each of the four chains of
 Four-state             In a four-state simulation of the RTL no control output is
                        unknown once reset has acted, and the status registers read
                        known values
-BIST on the netlist    The bench's ``bist`` run passes on the netlist with the kit's
-                       cell functions and memory models
+BIST on the netlist    The bench's ``bist`` and ``bist_faults`` runs pass on the netlist
+                       at the functional clock with the kit's cell functions and memory
+                       models, so BIST names each memory with a stuck read-data bit
 Insertion delay        Insertion delay and skew per clock and per root-gate branch at
                        the slow corner; ``core_clk`` at most 3.5 ns from its pad
                        (section 8)
@@ -811,18 +869,38 @@ Unused-lane enables    No clock, enable, read or write pin of the memories of la
 10.4 Mutants that survive
 -------------------------
 
-The sign-off command draws mutants from the RTL and runs the bench on each.
-The survivors of the last draw are listed below with the reason that no
-bench run reaches them.
+The sign-off command draws mutants from the RTL and runs the sign-off bench
+on each. The default draw gave the figures below.
+
+========= ======= ========== =============================== ======== =====
+Draw      Scored  Caught     Replaced                        Survived Bar
+========= ======= ========== =============================== ======== =====
+All       30      29 (96.7%) 2 proved equivalent             1        85%
+Control   20      20 (100%)  1 set aside (a RAM's idle pins) 0        70%
+========= ======= ========== =============================== ======== =====
+
+The ``UNIT_ENTRIES`` counter with bit 15 stuck at 0 in its increment fails
+``unit_top``. A term of the registers' held events inverted, which leaves a
+lone cell entry uncounted until the next access, fails ``lone_events``.
+The one survivor is listed below with the reason that no sign-off run
+reaches it.
 
 ============================================ ==================================================
 Mutant                                       Reason
 ============================================ ==================================================
-``UNIT_ENTRIES`` bit 15 stuck at 0           The counter must pass 32,767 unit entries; no run
-                                             of the bench's length writes that many.
-``scan_tail`` gate input inverted            The gate's other input is tied low in the RTL, so
-                                             the output stays 0 either way until the chains are
-                                             stitched; the scan shift check covers the netlist.
-Register root gate enable stuck at 1         The gate of the registers then stays open, which
-                                             changes power and no value.
+``scan_tail`` gate input inverted at pin A   Pin B, the chain end, is tied low in the RTL, so
+(``test_mode``)                              the gate's output is 0 for either polarity of
+                                             ``test_mode``, and no input can show the change.
+                                             The prover leaves it open because it cuts the kit
+                                             cell out. The scan shift check drives pin A high
+                                             on the netlist, where pin B is the chain's end.
 ============================================ ==================================================
+
+A mutant that holds the registers' root gate open changes power and no
+value. Only the register-gate probe of the own RTL runs fails on it, and the
+sign-off command's mutant runs hold no probes, so such a mutant survives
+when it is drawn.
+
+The bench holds ``test_mode`` and ``scan_en`` low. A bench that drives them
+makes the sign-off simulator keep the scan paths of the final netlist, and
+every netlist run then took about 20 times longer.

@@ -154,3 +154,14 @@ from = [
   "u_core.u_regs.ack_rdata",
 ]
 reason = "SPI request and answer words, held until the toggle that follows them is synchronized."
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The latency probe is bound into the RTL by the project's own simulation
+# rules, since sign-off builds the bench from its ports alone.
+[[fault]]
+patch = "tests/faults/late_list_write.patch"
+command = "make sim-workload RESULTS=build/fault_late_list_write"
+says = "not written within 10 core cycles"

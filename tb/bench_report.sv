@@ -12,6 +12,36 @@ package bench_report;
     $finish;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Internal probes
+  // --------------------------------------------------------------------------
+  // Sign-off builds the bench from its ports alone. The project's own
+  // simulations bind probes and a fault injector into the design, which
+  // report through these variables.
+  localparam int LATENCY_LIMIT = 10;
+
+  bit          latency_probed    = 1'b0;
+  int          latency_measured  = 0;
+  int          latency_set_aside = 0;
+  int          latency_max       = 0;
+  bit          injector_present  = 1'b0;
+  logic [17:0] stuck_ports       = '0;
+
+  function automatic void latency_summary();
+    if (!latency_probed) begin
+      $display("latency: not measured, this build has no probes inside the design");
+      return;
+    end
+    if (latency_measured == 0) begin
+      $display("latency: no entry written, %0d set aside", latency_set_aside);
+      return;
+    end
+    $display("latency: %0d entries measured, %0d set aside, at most %0d core cycles from lane entry to list write (limit %0d)",
+             latency_measured, latency_set_aside, latency_max, LATENCY_LIMIT);
+    if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("a nibble record took %0d core cycles from lane entry to list write", latency_max));
+  endfunction
+
   function automatic string kind_name(input logic [63:0] entry);
     case (entry[63:62])
       2'd1:    return "unit";

@@ -1437,7 +1437,7 @@ module zuera_tb;
 
   realtime bist_start_time = 0.0;
 
-  task automatic run_bist(input string what);
+  task automatic run_bist(input string what, input logic [17:0] expected = '0);
     realtime     start_time;
     realtime     previous_read;
     logic [31:0] status;
@@ -1469,11 +1469,12 @@ module zuera_tb;
     $display("%s: done after %0.0f to %0.0f core cycles", what, cycles_low, cycles_high);
     if (cycles_high < BIST_CYCLES * 0.97 || cycles_low > BIST_CYCLES * 1.03)
       fail($sformatf("%s: BIST took %0.0f to %0.0f core cycles, not about %0d", what, cycles_low, cycles_high, BIST_CYCLES));
-    if (status[BIST_FAIL] || status[BIST_BUSY])
+    if (status[BIST_FAIL] !== (expected != '0) || status[BIST_BUSY])
       fail($sformatf("%s: STATUS 0x%08h after BIST", what, status));
-    expect_reg(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, what);
+    expect_reg(REG_BIST_RESULT, {14'h0, expected}, 32'hFFFF_FFFF, what);
+    $display("%s: BIST_RESULT 0x%05h", what, expected);
     wait_core_ready(lane_enable, {what, ": clear after BIST"});
-    expect_status(12'h008, 12'h01C, {what, ": STATUS after BIST"});
+    expect_status({7'h0, expected != '0, 4'h8}, 12'h01C, {what, ": STATUS after BIST"});
   endtask
 
   task automatic test_bist();
@@ -1509,6 +1510,127 @@ module zuera_tb;
     run_case(SHORT_CASE);
   endtask
 
+  function automatic string port_name(input int bit_index);
+    if (bit_index >= 16)
+      return bit_index == 16 ? "unit list" : "cell list";
+    return $sformatf("lane %0d memory %0d port %s", bit_index / 4, (bit_index / 2) % 2, bit_index % 2 ? "B" : "A");
+  endfunction
+
+  // One memory at a time with a stuck read-data bit on one port. The port
+  // alternates with lane and memory, so each kind of BIST_RESULT bit is named.
+  task automatic test_bist_faults();
+    int          bit_index;
+    logic [17:0] ports;
+    chip_reset();
+    if (!injector_present)
+      fail("bist_faults: this build has no fault injector, so no memory can be made faulty");
+    configure(32'hF, THRESH_RESET, GEOM_RESET, "bist faults");
+    for (int memory = 0; memory < 10; memory++) begin
+      bit_index   = memory < 8 ? 2 * memory + (memory / 2 + memory) % 2 : memory + 8;
+      ports       = 18'h1 << bit_index;
+      stuck_ports = ports;
+      run_bist({"BIST with a stuck bit on ", port_name(bit_index)}, ports);
+    end
+    stuck_ports = '0;
+    run_bist("BIST with the stuck bits removed");
+    run_case(SHORT_CASE);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lone events
+  // --------------------------------------------------------------------------
+  // Each counter is read first after its event, because any register access
+  // opens the registers' gate and would count an event still held there.
+  task automatic lone_event(input logic [63:0] record, input logic [6:0] address, input int count, input string what);
+    logic [31:0] old_count;
+    logic [31:0] new_count;
+    spi_read(address, old_count);
+    u_source.push_record(0, record);
+    u_source.wait_idle();
+    #2000.0;
+    spi_read(address, new_count);
+    $display("lone events: %s, %s rose by %0d", what, reg_name(address), new_count - old_count);
+    if (new_count - old_count != 32'(count))
+      fail($sformatf("lone events: %s raised %s by %0d, expected %0d", what, reg_name(address), new_count - old_count, count));
+  endtask
+
+  task automatic test_lone_events();
+    chip_reset();
+    configure(32'hF, 32'h00FF_FFFF, GEOM_RESET, "lone events");
+    lone_event(fail_record(4'h3, 18'h0_1234, 10'h155, 16'h0001), REG_CELL_ENTRIES, 1, "a cell entry");
+    lone_event(marker_record(16'h0042), REG_MARKERS, 1, "a marker");
+    configure(32'hF, 32'h00FF_FF01, GEOM_RESET, "lone events");
+    lone_event(fail_record(4'h5, 18'h0_3000, 10'h020, 16'hFFFF), REG_UNIT_ENTRIES, 4, "four unit entries");
+    wait_output_quiet(2000.0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // UNIT_ENTRIES past its top bit
+  // --------------------------------------------------------------------------
+  // Each record folds a fresh SWD in all four lanes and yields four unit
+  // entries, paced to the output link's one entry per 80 ns. A round of
+  // 1,024 records folds every SWD, and a clear starts the next round.
+  localparam int UNIT_ROUNDS       = 8;
+  localparam int UNIT_ROUND_LENGTH = 1024;
+
+  function automatic logic [63:0] unit_top_record(input int index);
+    return fail_record(4'(index % 16), 18'(index / 16) << 12, 10'((index / 16) % 32) << 5, 16'hFFFF);
+  endfunction
+
+  // the SWD folds alone
+  function automatic logic [63:0] unit_top_entry(input int index, input int nibble);
+    logic [63:0] record;
+    int          swd;
+    int          csl;
+    int          stripe;
+    record = unit_top_record(index);
+    void'(map_place(GEOM_RESET, record[7:4], record[33:16], record[43:34], swd, csl, stripe));
+    return {2'b01, 2'(nibble), 3'b001, 10'(swd), 10'(csl), 7'(stripe), record[7:4], 26'd0};
+  endfunction
+
+  task automatic test_unit_top();
+    int          records;
+    int          count;
+    logic [63:0] want;
+
+    chip_reset();
+    extend_watchdog(4.0e6);
+    configure(32'hF, 32'h00FF_FF01, GEOM_RESET, "unit top");
+    mark_counters();
+    u_sink.clear();
+    records = 0;
+    for (int round = 0; round <= UNIT_ROUNDS; round++) begin
+      count = round < UNIT_ROUNDS ? UNIT_ROUND_LENGTH : 1;
+      for (int i = 0; i < count; i++)
+        u_source.push_record(28, unit_top_record(i));
+      u_source.wait_idle();
+      records += count;
+      wait_entries(0, 4 * records, 1'b1);
+      if (round < UNIT_ROUNDS) begin
+        spi_write(REG_CMD, 32'h1);
+        wait_core_ready(4'hF, "unit top: clear between rounds");
+      end
+    end
+    read_counters();
+
+    if (u_sink.entries.size() != 4 * records)
+      fail($sformatf("unit top: %0d entries received, expected %0d", u_sink.entries.size(), 4 * records));
+    foreach (u_sink.entries[i]) begin
+      want = unit_top_entry((i / 4) % UNIT_ROUND_LENGTH, i % 4);
+      if (u_sink.entries[i] !== want)
+        fail($sformatf("unit top: entry %0d is %s, expected %s", i, entry_text(u_sink.entries[i]), entry_text(want)));
+    end
+    $display("unit top: %0d records, UNIT_ENTRIES 0x%04h, ENTRIES_SENT 0x%04h",
+             records, counters_now[REG_UNIT_ENTRIES], counters_now[REG_ENTRIES_SENT]);
+    expect_delta(REG_UNIT_ENTRIES, 32'(4 * records), "unit top");
+    expect_delta(REG_ENTRIES_SENT, 32'(4 * records), "unit top");
+    expect_delta(REG_RECORDS, 32'(records), "unit top");
+    expect_delta(REG_CELL_ENTRIES, 0, "unit top");
+    expect_delta(REG_LOST_CELLS, 0, "unit top");
+    expect_delta(REG_CLEAR_DROPS, 0, "unit top");
+    expect_delta(REG_UNMAPPED, 0, "unit top");
+  endtask
+
   // --------------------------------------------------------------------------
   // Run selection
   // --------------------------------------------------------------------------
@@ -1530,10 +1652,13 @@ module zuera_tb;
         test_marker_skip();
         run_unit_room("unit_room");
       end
-      "idle":   test_idle();
-      "spi":    test_spi();
-      "resets": test_resets();
-      "bist":   test_bist();
+      "idle":        test_idle();
+      "spi":         test_spi();
+      "resets":      test_resets();
+      "bist":        test_bist();
+      "bist_faults": test_bist_faults();
+      "unit_top":    test_unit_top();
+      "lone_events": test_lone_events();
       default: begin
         chip_reset();
         u_source.idle_noise = 1'b1;
@@ -1559,6 +1684,7 @@ module zuera_tb;
         name = {name, string'(list[i])};
       end
     end
+    latency_summary();
     $display("BENCH PASS");
     $finish;
   end
