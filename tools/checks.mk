@@ -90,15 +90,28 @@ check-known:
 # 3. Memory BIST on the netlist
 # ---------------------------------------------------------------------------
 
+# The clean run, then one stuck read-data bit in each memory in turn, which
+# BIST_RESULT must name alone. The fault injector reaches the macros by
+# their escaped netlist names.
+BIST_FAULTS = tests/checks/bist_faults.sv
+
 check-bist: $(LIBERTY_CELLS)
 	@mkdir -p $(CHECKS)/bist
 	@$(call check_input,$@,$(CHECK_NETLIST))
+	@$(call check_input,$@,$(BIST_FAULTS))
 	@$(call check_run,$@,$(CHECKS)/bist/bist.log,$(CHECK_SIM) $(CHECK_NETLIST) $(NETLIST_CELLS) $(SRAM_MODELS) \
 	  $(BENCH_FILES) --top zuera_tb +test=bist)
 	@grep -E "BIST|BENCH" $(CHECKS)/bist/bist.log
 	@! grep -q "BENCH FAIL" $(CHECKS)/bist/bist.log && tail -n 1 $(CHECKS)/bist/bist.log | grep -q "^BENCH PASS" \
 	  && test $$(grep -c "BIST: done after" $(CHECKS)/bist/bist.log) -eq 2 \
 	  || { echo "$@: BIST did not end with BIST_DONE and BIST_RESULT 0"; exit 1; }
+	@$(call check_run,$@,$(CHECKS)/bist/faults.log,$(CHECK_SIM) +define+FAULTS_IN_NETLIST $(CHECK_NETLIST) $(NETLIST_CELLS) \
+	  $(SRAM_MODELS) $(BENCH_FILES) $(BIST_FAULTS) --top zuera_tb +test=bist_faults)
+	@grep -E "BIST_RESULT|BENCH" $(CHECKS)/bist/faults.log
+	@! grep -q "BENCH FAIL" $(CHECKS)/bist/faults.log && tail -n 1 $(CHECKS)/bist/faults.log | grep -q "^BENCH PASS" \
+	  && test $$(grep -c "stuck bit on .*: BIST_RESULT 0x" $(CHECKS)/bist/faults.log) -eq 10 \
+	  && test $$(grep -c "removed: BIST_RESULT 0x00000" $(CHECKS)/bist/faults.log) -eq 1 \
+	  || { echo "$@: BIST_RESULT did not name exactly the memory with the stuck bit in each of the ten runs"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # 4. Clock insertion delay and skew at the slow corner
