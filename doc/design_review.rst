@@ -99,7 +99,8 @@ The table lists every finding of both readings.
      - moderate
      - Gating per stage and per FIFO entry in the shared units, checked at
        the first power estimate.
-     - power script on the full, x4 and idle workloads
+     - power check on the full, x4 and idle workloads at the typical and
+       slow corners
    * - R9
      - Output-link hold at the fast corner was about 0.5 ns short with data
        and the forwarded clock through equal pads.

@@ -191,7 +191,9 @@ lanes 2 and 3 in the east half, lane 2 to the south. The two list memories
 stand side by side north of the centre, the unit list to the west. In the
 bench's BIST run on the final netlist (``make check-bist``), ``BIST_DONE``
 is set between 22,761 and 23,157 core cycles after ``CMD.BIST_START``, and
-``BIST_RESULT`` reads 0.
+``BIST_RESULT`` reads 0. In the same check, a read-data bit stuck in each
+memory in turn is named by its own result bit alone, in each of the ten
+runs, and a last run with the bits released reads 0.
 
 7. Test mode and scan
 =====================
@@ -208,17 +210,17 @@ the sign-off, and capture cycles with ``scan_en`` low are not.
 
 The chains of the final netlist are listed below, as ``make check-scan``
 traces them from pad to pad. None of them inverts, and together they hold
-all 5,353 scan flops. A full load takes 1,339 shift cycles, 53.6 us at
+all 5,351 scan flops. A full load takes 1,338 shift cycles, 53.5 us at
 25 MHz. In the check's shift simulation of the netlist, each chain's first
 bit reaches its ``scan_out`` after exactly its length.
 
 ===== ============== =============== =======
 Chain Input          Output          Flops
 ===== ============== =============== =======
-0     ``scan_in[0]`` ``scan_out[0]`` 1,339
+0     ``scan_in[0]`` ``scan_out[0]`` 1,338
 1     ``scan_in[1]`` ``scan_out[1]`` 1,338
 2     ``scan_in[2]`` ``scan_out[2]`` 1,338
-3     ``scan_in[3]`` ``scan_out[3]`` 1,338
+3     ``scan_in[3]`` ``scan_out[3]`` 1,337
 ===== ============== =============== =======
 
 8. Monitor keep-out
@@ -240,8 +242,8 @@ The views of the final layout are written by ``make views`` into the folder
 ``views`` of the build (``build/zuera`` unless ``RESULTS`` is set), and
 ``make signoff`` builds them too. The same target then checks each view
 once against its source (``make check-views``) and fails on a mismatch.
-The figures in this section come from the final layout of commit fd0560e,
-whose DEF and GDS the whole sign-off run read.
+The figures in this section come from the final layout of release 1.0,
+built from commit 6ba0220, whose DEF and GDS the whole sign-off run read.
 
 9.1 Views
 ---------
@@ -291,8 +293,9 @@ The SRAMs' fast view is characterized at -55 C and stands for the fast
 corner. The kit's rules file holds one nominal model, so the slow and fast
 SPEF scale its capacitance through their ``C_UNIT``. The nets from each pad
 cell to its bond pad carry no parasitics, as in the sign-off. The router's
-own extraction puts 1.62 pF on each of these nets and, with them, reads the
-slow setup slack as -0.121 ns instead of +0.081 ns, on the SPI input path.
+own extraction puts 1.62 pF on each of these nets and, with them, read the
+slow setup slack of the layout of commit fd0560e as -0.121 ns instead of
++0.081 ns, on the SPI input path.
 
 9.3 Timing views
 ----------------
@@ -315,9 +318,9 @@ reads on the layout in the functional mode.
 ================= ============== ============= ====== ===========================
 Corner            Setup slack    Hold slack    Arcs   Largest difference
 ================= ============== ============= ====== ===========================
-slow_1p08V_125C   +0.082 ns      +0.215 ns     122    +12.6 ps, ``lnk_out_sop``
-typ_1p20V_25C     +1.712 ns      +0.140 ns     122    +2.6 ps, ``lnk_out_data[1]``
-fast_1p32V_m40C   +2.632 ns      +0.024 ns     122    +0.8 ps, ``lnk_out_valid``
+slow_1p08V_125C   +0.451 ns      +0.336 ns     122    +12.4 ps, ``lnk_out_sop``
+typ_1p20V_25C     +2.186 ns      +0.225 ns     122    +2.6 ps, ``lnk_out_sop``
+fast_1p32V_m40C   +2.923 ns      +0.093 ns     122    +0.8 ps, ``lnk_out_data[4]``
 ================= ============== ============= ====== ===========================
 
 The largest differences fall on the output delays, whose tables step from
@@ -329,15 +332,15 @@ carry no derate.
 =========================== ============= ============= =============
 Figure                      slow          typ           fast
 =========================== ============= ============= =============
-``lnk_in_*`` setup          5.07          3.28          2.30
-``lnk_in_*`` hold           -1.51         -0.90         -0.61
-``spi_mosi`` setup          4.71          3.08          2.16
-``spi_mosi`` hold           -2.99         -1.88         -1.28
-``lnk_in_clk`` to           8.96 to 9.59  5.34 to 5.95  3.50 to 4.07
+``lnk_in_*`` setup          4.63          2.98          2.08
+``lnk_in_*`` hold           -1.30         -0.79         -0.54
+``spi_mosi`` setup          3.93          2.60          1.87
+``spi_mosi`` hold           -2.64         -1.63         -1.10
+``lnk_in_clk`` to           8.74 to 9.36  5.21 to 5.78  3.45 to 3.95
 ``lnk_out_*``
-``lnk_in_clk`` to           6.50          4.02          2.80
+``lnk_in_clk`` to           6.48          4.01          2.79
 ``lnk_out_clk``
-``spi_sclk`` to             5.60 to 6.06  3.25 to 3.74  2.15 to 2.60
+``spi_sclk`` to             5.65 to 6.10  3.28 to 3.76  2.18 to 2.62
 ``spi_miso``
 =========================== ============= ============= =============
 
@@ -355,7 +358,7 @@ serves for placement and bonding, not for routing to the pins.
 
 The netlist without supply pins is proved equivalent to the RTL as the
 placed netlist is, with ``scan_en`` held at 0, the scan outputs taken off
-and the bond pads dropped. The check passes and leaves out 41,780
+and the bond pads dropped. The check passes and leaves out 41,588
 instances without logic, such as fill cells, and compares the ten SRAMs
 and the pads at their pins.
 
@@ -372,22 +375,24 @@ and the core side of the pads, and IOVDD feeds the pad drivers. The mean
 power and current of each supply in the three workloads of the Zuera-RA
 specification, section 5.2, are listed below at the typical corner (VDD
 1.20 V, IOVDD 3.3 V, 25 C) and the slow corner (1.08 V, 3.0 V, 125 C). The
-figures come from the final layout at commit fd0560e, with ``core_clk`` at
+figures come from the final layout of release 1.0, built from commit
+6ba0220, with ``core_clk`` at
 140 MHz, ``lnk_in_clk`` at 100 MHz and 10 pF on every output. VDD holds the
 SRAMs' power, which rests on their abstract Liberty views, so the VDD
 figures and the totals are estimates (Zuera-RA specification, section 5.3).
-The wires are taken at nominal capacitance, and with the slow timing
-corner's capacitance the standard cells draw 2.5% more at the slow corner.
+The wires are taken at nominal capacitance. With the slow timing corner's
+capacitance the standard cells drew 2.5% more at the slow corner on an
+earlier layout.
 
 ========= ======== ========= ========= =========== =========== ==========
 Workload  Corner   VDD (mW)  VDD (mA)  IOVDD (mW)  IOVDD (mA)  Total (mW)
 ========= ======== ========= ========= =========== =========== ==========
-Full      typical  7.955     6.63      17.429      5.28        25.383
-x4        typical  3.355     2.80      17.405      5.27        20.760
-Idle      typical  0.740     0.62      17.395      5.27        18.135
-Full      slow     6.396     5.92      14.050      4.68        20.447
-x4        slow     2.715     2.51      14.031      4.68        16.746
-Idle      slow     0.616     0.57      14.023      4.67        14.639
+Full      typical  7.956     6.63      17.428      5.28        25.384
+x4        typical  3.262     2.72      17.404      5.27        20.666
+Idle      typical  0.774     0.65      17.394      5.27        18.168
+Full      slow     6.399     5.93      14.050      4.68        20.450
+x4        slow     2.641     2.45      14.031      4.68        16.672
+Idle      slow     0.642     0.59      14.023      4.67        14.665
 ========= ======== ========= ========= =========== =========== ==========
 
 Almost all of IOVDD is taken by ``lnk_out_clk``, which toggles at 100 MHz

@@ -368,18 +368,20 @@ ungated clock trunk (section 5.4).
 5.3 Figures
 -----------
 
-The figures are taken from the routed netlist of the final layout at commit
-fd0560e, with its extracted wires. That layout is the one signed off on
-commit 4cc9614. Each workload is simulated on that netlist by its bench run
-(``workload``, ``x4`` or ``idle``) with ``core_clk`` at 140 MHz and
-``lnk_in_clk`` at 100 MHz. A figure is the mean over a window of the run,
-which is the 160 us in which records arrive or, for idle, the 29 us without
-SPI frames after configuration. Both corners use the same activity and the
-same extracted wires at nominal capacitance, and only the Liberty views
-change. With the 1.12 times nominal capacitance of the slow timing corner,
-standard-cell power at the slow corner rises by 2.5% and its ratios move by
-less than 0.05 points. The simulation has no delays, so glitches are not
-counted. Every output is loaded with 10 pF, the load it is timed into.
+The figures are taken from the routed netlist of the final layout of
+release 1.0, built from commit 6ba0220 (later commits of the release change
+no input of the layout), with its extracted wires. Each workload is
+simulated on that netlist by its bench run (``workload``, ``x4`` or
+``idle``) with ``core_clk`` at 140 MHz and ``lnk_in_clk`` at 100 MHz. A
+figure is the mean over a window of the run, which is the 160 us in which
+records arrive or, for idle, the 29 us without SPI frames after
+configuration. Both corners use the same activity and the same extracted
+wires at nominal capacitance, and only the Liberty views change. With the
+1.12 times nominal capacitance of the slow timing corner, standard-cell
+power at the slow corner rose by 2.5% on the earlier layout and its ratios
+moved by less than 0.05 points. The simulation has no delays, so glitches
+are not counted. Every output is loaded with 10 pF, the load it is timed
+into.
 
 Standard-cell power is split into the clock tree (its buffers and the two
 clock multiplexers), the clock gates, the registers and the other logic,
@@ -398,31 +400,30 @@ Corner                 Typical, 1.20 V, 25 C        Slow, 1.08 V, 125 C
 ---------------------- ---------------------------- ----------------------------
 Group                  Full     x4       Idle       Full     x4       Idle
 ====================== ======== ======== ========== ======== ======== ==========
-Clock tree             3.536    1.594    0.534      2.776    1.252    0.420
-Clock gates            0.402    0.184    0.043      0.305    0.139    0.032
-Registers              2.353    0.969    0.125      1.928    0.799    0.100
-Other logic            0.754    0.334    0.000      0.595    0.264    0.000
-Leakage                0.007    0.007    0.007      0.031    0.031    0.030
-Standard cells         7.052    3.088    0.709      5.634    2.484    0.582
-Ratio to full load              43.8%    10.1%               44.1%    10.3%
-SRAMs (estimate)       0.799    0.201    0.002      0.678    0.177    0.010
-Pads                   17.533   17.472   17.424     14.134   14.085   14.046
-Chip (estimate)        25.383   20.760   18.135     20.447   16.746   14.639
+Clock tree             3.573    1.543    0.565      2.806    1.212    0.444
+Clock gates            0.389    0.173    0.047      0.295    0.131    0.035
+Registers              2.332    0.939    0.125      1.911    0.774    0.100
+Other logic            0.751    0.331    0.000      0.594    0.262    0.000
+Leakage                0.007    0.007    0.007      0.031    0.031    0.031
+Standard cells         7.052    2.994    0.743      5.637    2.410    0.609
+Ratio to full load              42.5%    10.5%               42.7%    10.8%
+SRAMs (estimate)       0.798    0.200    0.002      0.677    0.177    0.010
+Pads                   17.534   17.472   17.424     14.135   14.085   14.046
+Chip (estimate)        25.384   20.666   18.168     20.450   16.672   14.665
 ====================== ======== ======== ========== ======== ======== ==========
 
 Leakage is the same in every workload and is four times higher at the slow
-corner, which puts the slow ratios 0.2 and 0.3 points above the typical ones.
+corner, which puts the slow ratios about 0.3 points above the typical ones.
 The pads draw almost the same in every workload, because ``lnk_out_clk``
-toggles at 100 MHz into its 10 pF throughout. Its pad alone takes 17.40 mW at
-the typical corner and 14.03 mW at the slow one. The supplies that the board
+toggles at 100 MHz into its 10 pF throughout. The supplies that the board
 must provide are given in the Zuera-RA integration notes, section 10. The
-sign-off run reports 22.42 mW for the full-load run, which is the mean over
-the whole run of 241 us, configuration included, and is therefore lower.
+sign-off run's own power figure is the mean over the whole full-load run,
+configuration included, and is therefore lower.
 
 5.4 Margin of the x4 ratio
 --------------------------
 
-At the slow corner x4 stands 0.9 points below its limit. The units that
+At the slow corner x4 stands 2.3 points below its limit. The units that
 carry it at that corner are listed below in mW. A buffer of the clock tree
 counts to the unit whose sinks it alone drives, and the trunk is the part
 that drives several units. The link holds the receiver, the transmitter,
@@ -432,33 +433,33 @@ slave.
 ============== ======== ======== ======== ==========
 Unit           Full     x4       Idle     x4 / full
 ============== ======== ======== ======== ==========
-Lane 0         0.981    0.980    0.009    100%
-Lanes 1 to 3   3.042    0.022    0.018    1%
-Link           0.747    0.649    0.144    87%
-Clock trunk    0.320    0.320    0.320    100%
-Distributor    0.304    0.284    0.004    93%
-Registers      0.162    0.162    0.033    100%
-Other units    0.077    0.067    0.055    87%
-All            5.634    2.484    0.582    44.1%
+Lane 0         0.993    0.993    0.006    100%
+Lanes 1 to 3   3.131    0.029    0.021    1%
+Link           0.785    0.685    0.159    87%
+Clock trunk    0.319    0.319    0.319    100%
+Distributor    0.271    0.252    0.004    93%
+Registers      0.047    0.046    0.035    97%
+Other units    0.090    0.087    0.066    97%
+All            5.637    2.410    0.609    42.7%
 ============== ======== ======== ======== ==========
 
 Lane 0 draws a quarter of the four lanes' power, as intended, and lanes 1
-to 3 draw almost nothing. The remaining 1.48 mW of x4 is the shared path,
-which sees every record whatever its mask.
-It consists of the link units with the record FIFO, the ungated trunk of
-``core_clk`` and ``lnk_in_clk``, the distributor, and the registers, whose
-demand gate opens for every record so that ``RECORDS`` counts it. The shared
-units draw 28.6% of full-load power and keep 92% of it in x4. Each 0.1 mW
-taken off them in both workloads raises the x4 margin by about one point.
+to 3 draw almost nothing. The rest of x4 is the shared path, which sees
+every record whatever its mask: the link units with the record FIFO, the
+ungated trunk of ``core_clk`` and ``lnk_in_clk``, and the distributor. Each
+0.1 mW taken off them in both workloads raises the x4 margin by about one
+point.
 
-The ratio also moves with the layout. The layouts of the runs since the RTL
-of commit 8937f6a are listed below with their x4 ratios. The routed ones were
-rebuilt from their commits and measured by the own power check. The rebuilt
-signoff-r1 layout has the 19 overflow tracks of its record, and the rebuild
-of commit 4cc9614 equals the final layout file for file. The layouts of
-layout-r6 and of the earlier power rounds came from scripts that the history
-does not hold, and were not rebuilt. Layout-r7 and signoff-r3 used the
-layout of signoff-r2.
+Until release 1.0 the registers' demand gate opened for two cycles on every
+record so that ``RECORDS`` counted it, 0.16 mW in every workload, and x4
+stood at 44.1% at the slow corner. ``RECORDS`` now counts in a four-bit
+prescaler on its own gate, whose carry steps the upper 28 bits at the same
+edge (section 5.1), and the registers draw 0.05 mW.
+
+The ratio also moves with the layout. The layouts measured by the own
+power check are listed below with their x4 ratios. The first routed ones
+were rebuilt from their commits, and the rebuild of commit 4cc9614 equals
+that layout file for file.
 
 =========== ======== =========================== ======== ======== ======== ========
 Run         Commit   Layout                      Full     x4       x4/full  x4/full
@@ -468,26 +469,16 @@ power-r3    8937f6a  after the clock tree,       6.60     2.89     43.9%    not 
                      estimated wires (recorded)
 signoff-r1  5348e04  routed, extracted wires     7.205    3.062    42.5%    42.8%
 signoff-r2  4cc9614  routed, extracted wires     7.052    3.088    43.8%    44.1%
+closure-r1  200e3d9  routed, ECO stage           7.036    3.078    43.7%    44.0%
+release     6ba0220  routed, prescaler           7.052    2.994    42.5%    42.7%
 =========== ======== =========================== ======== ======== ======== ========
 
-The full and x4 figures are those of the typical corner. Between the two
-routed layouts x4 moved by 1.3 points at both corners, not by the half point
-assumed before. The x4 power hardly changed, but the lanes' clock trees drew
-0.23 mW less at full load while the shared units drew 0.08 mW more, so
-cheaper lanes raised the ratio. A spread of 1.3 points is wider
-than the margin at the slow corner, so a later layout can miss the limit
-without any change to the design. Every layout must therefore pass the own
-power check, which fails when either ratio is over its limit at either
-corner.
-
-The registers are the cheapest place to win margin back. If ``RECORDS``
-counted in a four-bit prescaler on the distributor's clock, which runs for
-every record anyway, and the registers' demand gate opened only when the
-prescaler carries or a read needs its count, the registers would draw about
-their idle 0.033 mW plus the prescaler. That saves about 0.12 mW in both
-workloads at the slow corner and moves x4 to about 42.9%, an estimate from
-the figures above, not from a build. The change touches the frozen RTL and
-is left to a later revision.
+The full and x4 figures are those of the typical corner. With the same RTL
+x4 moved by 1.3 points between two routed layouts, while the x4 power
+hardly changed: cheaper lane trees at full load raised the ratio. The
+margin of 2.3 points at the slow corner covers that spread. Every layout
+must still pass the own power check, which fails when either ratio is over
+its limit at either corner.
 
 6. Test
 =======
@@ -858,10 +849,11 @@ BIST on the netlist    The bench's ``bist`` and ``bist_faults`` runs pass on the
                        at the functional clock with the kit's cell functions and memory
                        models, so BIST names each memory with a stuck read-data bit
 Insertion delay        Insertion delay and skew per clock and per root-gate branch at
-                       the slow corner; ``core_clk`` at most 3.5 ns from its pad
-                       (section 8)
-Power workloads        Standard-cell power of the full, x4 and idle workloads, with
-                       idle at most 15% and x4 at most 45% of full load (section 5.2)
+                       the slow corner, with the 5% late derate; ``core_clk`` at most
+                       3.5 ns from its pad to its latest clock pin (section 8)
+Power workloads        Standard-cell power of the full, x4 and idle workloads at the
+                       typical and slow corners, with idle at most 15% and x4 at most
+                       45% of full load at both (sections 5.2 and 5.3)
 Unused-lane enables    No clock, enable, read or write pin of the memories of lanes 1
                        to 3 changes during the x4 run (section 5.1)
 ====================== ==============================================================

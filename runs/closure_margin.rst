@@ -6,7 +6,29 @@
 Setup and hold margins at the frozen outline
 ==============================================
 
-1. Starting point
+1. Outline
+==========
+
+The floorplan now places the frozen outline as fixed figures: a core of
+1,265.76 by 2,003.40 um in a die of 2,026 by 2,762 um (5,595,812
+um\ :sup:`2`, against the goal of at most 5,596,000 um\ :sup:`2`). The
+frozen netlist fills 52.2% of that core as synthesized, and the floorplan
+stage stops above a ceiling of 56%. It was run once on a copy of the netlist
+with 3,000 unconnected ``sg13g2_buf_16`` cells added to the top, and stopped
+before building anything:
+
+.. code-block:: text
+
+   floorplan: cells 503672 um2, macros 956494 um2, utilization 57.6% of the fixed core
+   floorplan: the netlist fills 57.6% of the fixed 1265.76 x 2003.40 um core, over the
+     ceiling of 56%. The outline is frozen, so the netlist must shrink or the outline be
+     derived again.
+
+With the frozen netlist the first run at the fixed figures gave the same
+slacks after the tree as the signed-off layout (+0.064 ns setup, +0.100 ns
+hold).
+
+2. Starting point
 =================
 
 The signed-off layout of commit 4cc9614 (runs signoff-r2 and signoff-r3) had
@@ -49,7 +71,7 @@ paths, the same in both modes)             0.081   the launching registers, and 
                                                    repair on extracted wires
 ========================================== ======= ===================================
 
-2. Causes
+3. Causes
 =========
 
 In the shift mode every input is timed against ``core_clk`` with a minimum
@@ -70,7 +92,7 @@ The flow's extraction also took a tenth of sign-off's cut resistance.
 No path was bound by logic depth, a wire across a channel or the tree's
 skew, so the floorplan and the placement were left as they were.
 
-3. Fixes
+4. Fixes
 ========
 
 The fixes below were made in the layout scripts and, for power, in the RTL.
@@ -107,7 +129,7 @@ ECO stage        (none)                   +0.479 / +0.129
 The ECO stage stepped 199 delay cells down and added 1,253 hold cells, and
 the cell area rose from 1,492,833 to 1,498,083 um\ :sup:`2` (59%).
 
-4. Result
+5. Result
 =========
 
 Sign-off's timing checks on the layout built from commit 6ba0220 gave
@@ -138,7 +160,7 @@ worst. It stays bound by
 the padding that the shift-mode hold needs, at +0.5 ns or more. The run
 record of the release gives the whole sign-off's figures before and after.
 
-5. Not done
+6. Not done
 ===========
 
 The outline was not changed, so NW.b1 spacing and the 53% starting
