@@ -59,8 +59,8 @@ The chip is brought up in the order below.
    The reset takes effect at once, and each clock domain leaves it on the
    second rising edge of its own clock after ``rst_n`` rises, so
    ``core_clk`` and ``lnk_in_clk`` must both run. The testbench holds
-   ``rst_n`` low for 12 ``lnk_in_clk`` cycles, and no shorter pulse is
-   verified. During reset ``lnk_out_clk`` runs and ``lnk_out_valid``,
+   ``rst_n`` low for 12 ``lnk_in_clk`` cycles, and no shorter pulse was
+   simulated. During reset ``lnk_out_clk`` runs and ``lnk_out_valid``,
    ``lnk_out_sop``, ``scan_out`` and ``spi_miso`` are low.
 2. The host keeps ``spi_cs_n`` high until ``rst_n`` has risen. A frame can
    start at once after that.
