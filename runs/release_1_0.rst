@@ -15,7 +15,7 @@ figures were committed in ``runs/signoff.csv`` at commit cd01271. A clean
 checkout of that commit, with an empty build folder, then ran the three
 steps below.
 
-The first two steps are listed below.
+The three steps are listed below.
 
 =================================== ========================================= ===========
 Step                                Verdict                                   Time
@@ -24,12 +24,16 @@ Step                                Verdict                                   Ti
                                     ``SIGNOFF PASS zuera: 31 passed``
                                     (``record`` compared)
 ``signoff run ... --record``        ``SIGNOFF PASS zuera: 30 passed``         21 min
+``signoff run ... --release``       ``SIGNOFF PASS zuera: 31 passed``         17 min
+                                    (``record`` compared)
 =================================== ========================================= ===========
 
 The clean build gave a final DEF equal, byte for byte, to the working copy's
 (SHA-256 beginning b58c0da0f6bbccca), so the figures of the README are
 reproduced exactly, well within the record's tolerance of 2%. The record
-run rewrote ``runs/signoff.csv`` with the same values.
+run rewrote ``runs/signoff.csv`` with the same values. The release run was
+made on commit 0641f47 of the same checkout, whose commits after cd01271
+change only documents, on the same build.
 
 2. Before and after
 ===================

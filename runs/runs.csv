@@ -29,3 +29,4 @@ closure-r1,200e3d9,signoff,0.405,0.000,0.089,1,0,539138,ECO stage on extracted w
 closure-r2,74e5cf2+regs,timing,0.495,0.000,0.082,,,,RECORDS prescaler; slack passed; clocks failed: 161 ps clock slew at one register (typical)
 closure-r3,6ba0220,timing,0.453,0.000,0.093,,,,leaf clusters at most 100 um; slack clocks electrical pass; slew 57 ps; insertion 3.10 ns
 signoff-r4,6ba0220,signoff,0.453,0.000,0.093,1,0,541589,SIGNOFF PASS 30 passed with --record; insertion 3.10 ns mean; IR 0.071%
+release-1.0,0641f47,signoff,0.453,0.000,0.093,1,0,541589,clean checkout: make signoff PASS 31; --record PASS 30; --release PASS 31; DEF equal to signoff-r4
