@@ -32,7 +32,7 @@ BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 CHECK_STEPS = check-scan check-known check-bist check-clock check-floorplan-final check-power check-x4-quiet
 
-.PHONY: checks $(CHECK_STEPS)
+.PHONY: checks clock-trace $(CHECK_STEPS)
 
 # ---------------------------------------------------------------------------
 # Shared steps
@@ -124,6 +124,28 @@ check-clock:
 	  SDC=$(FUNC_SDC) LIMITS="core_clk $(CORE_CLK_INSERTION_NS)" $(CHECK_PNR) scripts/clock_insertion.tcl)
 	@sed -n '/^clock_insertion:/,$$p' $(CHECKS)/clock/clock.log
 	@grep -q "^CLOCK PASS" $(CHECKS)/clock/clock.log || { echo "$@: failed, see $(CHECKS)/clock/clock.log"; exit 1; }
+
+# Branch by branch trace of the clock trees and the pins that hold cells
+# pad, reports for the run records
+clock_trace_env = DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM)
+
+clock-trace:
+	@mkdir -p $(CHECKS)/clock_trace
+	@$(call check_input,$@,$(CHECK_DB))
+	@for mode in func shift; do \
+	  $(call check_run,$@ $$mode,$(CHECKS)/clock_trace/core_clk_$$mode.log,env $(clock_trace_env) SDC=constraints/$$mode.sdc \
+	    OUT=$(CHECKS)/clock_trace/core_clk_$$mode.tsv $(CHECK_PNR) scripts/clock_trace.tcl); \
+	done
+	@for clock in lnk_in_clk spi_sclk; do \
+	  $(call check_run,$@ $$clock,$(CHECKS)/clock_trace/$$clock.log,env $(clock_trace_env) SDC=$(FUNC_SDC) CLOCK_PORT=$$clock \
+	    OUT=$(CHECKS)/clock_trace/$$clock.tsv $(CHECK_PNR) scripts/clock_trace.tcl); \
+	done
+	@grep -h "^clock_trace: .* pins" $(CHECKS)/clock_trace/*.log
+	@for mode in func shift; do \
+	  $(call check_run,$@ hold $$mode,$(CHECKS)/clock_trace/hold_$$mode.log,env $(clock_trace_env) LIBS="$(VIEW_LIBS_fast)" \
+	    SDC=constraints/$$mode.sdc OUT=$(CHECKS)/clock_trace/hold_$$mode.tsv $(CHECK_PNR) scripts/hold_cells.tcl); \
+	done
+	@$(CHECK_PYTHON) scripts/hold_cells.py --func $(CHECKS)/clock_trace/hold_func.tsv --shift $(CHECKS)/clock_trace/hold_shift.tsv
 
 # ---------------------------------------------------------------------------
 # 5. Utilization and keep-out of the final layout
