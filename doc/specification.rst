@@ -518,23 +518,82 @@ mode.
 8. Clocking
 ===========
 
+8.1 Core clock
+--------------
+
 ``core_clk`` enters at the north pad, which stands above the spine channel
 (section 9.5). Its trunk runs south down the spine channel to the root clock
 gates, which are placed together at the middle of the core's width in the
 middle strip, halfway between the lower and the upper counter memories.
 Each root gate drives one gated branch: one for each lane, one for the
-merger with the lists, and one each for the streamer, the distributor and
-BIST (section 5.1). The lanes stand at the four corners of the core, so
-their branches are balanced from that common point. The leaf gates and the
-memory port gates lie on the branches of their units. The insertion delay
-from the ``core_clk`` pad to any clock pin is at most 3.5 ns.
+merger with the lists, and one each for the streamer, the distributor, BIST,
+the registers and the core sides of the two crossing FIFOs (section 5.1).
+The lanes stand at the four corners of the core, so their branches are
+balanced from that common point. The leaf gates lie on the branches of their
+units. The insertion delay from the ``core_clk`` pad to any clock pin is at
+most 3.5 ns.
+
+The tree is built for the functional mode. The test clock inputs of the two
+clock multiplexers are taken off while it is built, because through them
+the tree builder would count the link clock's tree as a branch of
+``core_clk`` and delay every other branch to its latency. The tree builder's
+skew is bounded at 0.15 ns, and a leaf cluster is at most 100 um across and
+holds at most eight pins, the fanout limit of the library.
+
+8.2 Memory clocks
+-----------------
+
+Each memory port has its own clock gate (section 5.1). Its clock input is
+moved up its branch after the tree, one clock net at a time and at most
+four levels, until the port's inputs meet hold at the fast corner by
+0.10 ns without hold cells. A move stops at a net with eight loads or
+whose driver stands more than 300 um from the port gate, so that the
+gate's clock pin keeps a sharp edge. A port whose climb stops short keeps
+some hold cells. The macro pins then clock ahead of the registers
+that write them, which the 0.35 ns hold time of the memories' inputs asks
+for, and the read data gains the same time for setup.
+
+8.3 Link and SPI clocks
+-----------------------
 
 ``lnk_in_clk`` enters at the west pad and passes a clock multiplexer, which
-selects ``core_clk`` in test mode, to the link receiver and transmitter and
-the link sides of both crossing FIFOs. The same net leaves through the east
-pad as ``lnk_out_clk``, not inverted, and the output link is timed from that
-pin. ``spi_sclk`` enters at the south pad and reaches the SPI shift logic
-through its own multiplexer.
+selects ``core_clk`` in test mode. The multiplexer stands at the west end of
+the middle strip beside the link receiver, and the link clock's tree runs
+from there to the record FIFO's write side at the west end and to the
+transmitter, the entry FIFO's read side and the counter copy at the east
+end. ``lnk_out_clk`` is a leaf of that tree at the east pad, not inverted,
+and the output link is timed from that pin. ``spi_sclk`` enters at the
+south pad and reaches the SPI shift logic through its own multiplexer.
+
+Each multiplexer's test input comes from ``core_clk`` through a test clock
+gate among the root gates, closed outside test mode, so the wire from the
+gate to the multiplexer carries no clock in the functional mode. After the
+tree each test gate is joined to the ``core_clk`` trunk net, with a cell
+within 300 um, whose arrival brings the median of its registers nearest to
+the median of the ``core_clk`` registers in scan shift.
+
+8.4 Scan shift
+--------------
+
+In scan shift every register is on ``core_clk`` and every gate is open. Each
+chain keeps the flops that the placement gave it and is stitched again after
+the tree in the order in which a walk of the tree from the pad meets them,
+so that neighbours in a chain share a leaf buffer or a branch. Each data
+input of the link and SPI and each scan input carries a chain of delay cells
+behind its pad, sized once for the shift-mode hold of all its registers
+after the chains are stitched again, since those inputs are timed against
+``core_clk`` with a minimum delay of 0 ns.
+
+8.5 Hold repair
+---------------
+
+Hold is repaired to 0.05 ns on the estimates after the tree and on global
+routes, and to 0.10 ns on extracted wires in the ECO stage (section 7).
+The ECO stage then trims every hold cell that its path does not need: a
+delay cell steps down to a faster one and a buffer at the end of the steps
+is taken out while the worst hold slack through it stays 0.03 ns above the
+margin. After the route of the changed nets, a pin whose hold ends under
+0.06 ns gets one delay cell ahead of it, round by round, until none does.
 
 9. Floorplan
 ============

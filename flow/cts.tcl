@@ -71,15 +71,67 @@ foreach gate $root_gates {
 # Clock tree
 # ---------------------------------------------------------------------------
 
-estimate_parasitics -placement
+# The test clock gates of the link and SPI clock multiplexers are taken off
+# the core clock while the tree is built. Left on, the tree builder counts
+# the link clock's tree behind them as a branch of the core clock and delays
+# every other branch by about 0.7 ns to its latency, in the functional mode
+# too. After the tree each test gate is joined to the trunk net that brings
+# its registers closest to the core clock's registers in scan shift.
+set test_gates {}
+foreach inst [$block getInsts] {
+  if {[string match *_clock_mux.u_root_gate.u_icg [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    lappend test_gates $inst
+  }
+}
+if {[llength $test_gates] != 2} {
+  error "cts: [llength $test_gates] test clock gates, two expected"
+}
+
+# Skew is bounded, or the tree builder spends it on data paths and the
+# branches spread by 0.4 to 0.5 ns each. Gates and multiplexers are not
+# copied, since a copy of a test clock multiplexer would miss its test input.
 # The slew limit at register clock pins is 150 ps at the typical corner,
 # which is about 0.24 ns at the slow corner that the tree is built at. A
 # leaf cluster is at most 100 um across: a register of a lane placed 350 um
 # from its cluster had 161 ps on extracted wires at the typical corner,
 # where the estimate after the tree showed 85 ps.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -root_buf sg13g2_buf_16 -max_sink_slew 0.2 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter $leaf_cluster_diameter \
+  -max_sink_slew 0.2 -max_skew $clock_max_skew -no_gate_clones \
+  -buf_list $clock_buffers
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Free-running buffers
+# ---------------------------------------------------------------------------
+
+# The buffers ahead of every clock gate run in every workload, idle
+# included. A sg13g2_buf_16 among them draws about 0.02 mW at the typical
+# corner, so each one there is taken down to sg13g2_buf_8, which still
+# drives the trunk's loads. Gated branches keep the tree builder's sizes.
+set free_nets [list [pad_core_net core_clk p2c] [pad_core_net lnk_in_clk p2c] [pad_core_net spi_sclk p2c]]
+set downsized 0
+while {[llength $free_nets] > 0} {
+  set free_nets [lassign $free_nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      if {$master eq "sg13g2_buf_16"} {
+        replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+        incr downsized
+      }
+      lappend free_nets [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] eq "A0"} {
+      lappend free_nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "cts: $downsized free-running clock buffers taken down to sg13g2_buf_8"
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -96,6 +148,427 @@ dict for {mode sdc} $mode_sdc {
 }
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------------------
+# Test clock taps
+# ---------------------------------------------------------------------------
+
+# Each test gate first goes on the last trunk net ahead of the root gates,
+# which gives the latency below it. It then moves to the trunk net with a
+# cell within 300 um of the gate whose arrival brings the median of its registers nearest to the
+# median of the core clock's registers, as long as that net has room for
+# one more load under the fanout limit of eight.
+# Manhattan distance from an instance to the nearest other cell on a net
+proc net_reach {inst net} {
+  lassign [$inst getLocation] x0 y0
+  set best 1e12
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best [expr {min($best, abs($x - $x0) + abs($y - $y0))}]
+  }
+  return $best
+}
+
+proc median_of {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc register_median {net} {
+  set arrivals {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_sdfrbp* $master] && $pin eq "CLK"} {
+        lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_slgcp* $master] && $pin eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_mux2_* $master] && $pin ne "S"} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [median_of $arrivals]
+}
+
+proc load_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  return ""
+}
+
+set trunk_nets {}
+set nets [list [pad_core_net core_clk p2c]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  lappend trunk_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+set core_median [register_median [pad_core_net core_clk p2c]]
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+# A test gate's weak output gets a buffer every 200 um of the way to its
+# multiplexer; the wire carries a clock only in test mode.
+foreach gate $test_gates {
+  set mux [$block findInst [regsub {u_root_gate\.u_icg$} [$gate getName] u_mux]]
+  lassign [$gate getLocation] x0 y0
+  lassign [$mux getLocation] x1 y1
+  set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [um 200.0])}]
+  for {set step $steps} {$step >= 1} {incr step -1} {
+    set fraction [expr {double($step) / ($steps + 1)}]
+    set x [expr {[microns $x0] + ([microns $x1] - [microns $x0]) * $fraction}]
+    set y [expr {[microns $y0] + ([microns $y1] - [microns $y0]) * $fraction}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins "[$gate getName]/GCLK"]] \
+      -location [list $x $y] -buffer_name test_clock
+  }
+  puts "cts: [$gate getName] drives its multiplexer through $steps buffers"
+}
+
+# The test gate stays off while the latency below its multiplexer is read,
+# so that only the functional clock reaches the registers there.
+foreach gate $test_gates {
+  set clock_pin [$gate findITerm CLK]
+  set mux [$block findInst [regsub {u_root_gate\.u_icg$} [$gate getName] u_mux]]
+  set mux_net [[$mux findITerm X] getNet]
+  set below_mux [expr {[register_median $mux_net] - [pin_arrival $mux X]}]
+
+  $clock_pin connect [lindex $trunk_nets end]
+  set offset [expr {[pin_arrival $mux X] - [pin_arrival $gate CLK] + $below_mux}]
+  $clock_pin disconnect
+
+  set best ""
+  set best_error 1e9
+  foreach net $trunk_nets {
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] > 8 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {[net_reach $gate $net] > [um 300]} {
+      continue
+    }
+    set error [expr {abs([load_arrival $net] + $offset - $core_median)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no trunk net for [$gate getName]"
+  }
+  $clock_pin connect $best
+  puts [format "cts: %s on %s, registers %.3f ns against %.3f ns of the core clock" \
+    [$gate getName] [$best getName] [expr {[pin_arrival $mux X] + $below_mux}] $core_median]
+}
+
+# ---------------------------------------------------------------------------
+# Memory clocks ahead of their registers
+# ---------------------------------------------------------------------------
+
+# A memory port gate sits at the depth of the leaf gates, and the macro pins
+# then clock after the registers that write them, which costs hold cells on
+# every data and address pin (0.35 ns hold at the fast corner) and setup on
+# the read data. Each port gate's clock input is moved up its branch, one
+# clock net at a time, until the port's inputs meet hold at the fast corner
+# by the set goal without hold cells. The climb ends at a net with the full
+# fanout of eight, at a net with no cell within the set reach of the port
+# gate, and after the set number of levels, since
+# each level moves the macro about 0.2 ns ahead of its registers and widens
+# the spread of the tree.
+proc clock_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc is_clock_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+
+proc pin_late {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc port_hold {inputs} {
+  set ends [find_timing_paths -path_delay min -to $inputs -scene func_fast -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+set port_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $counter_macro $list_macro]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match {[AB]_CLK} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [clock_driver [$iterm getNet]]
+    while {$driver ne "" && [is_clock_buffer $driver]} {
+      set driver [clock_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "" || ![is_clock_gate $driver]} {
+      error "cts: no port gate drives [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend port_gates [list [$driver getName] "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+
+set moved 0
+foreach entry [lsort -unique -index 0 $port_gates] {
+  lassign $entry gate_name macro_pin
+  set gate [$block findInst $gate_name]
+  set clock_pin [$gate findITerm CLK]
+
+  # hold at the port's inputs, fast corner, before any hold repair
+  lassign [split $macro_pin /] macro_name clock_name
+  set port [string index $clock_name 0]
+  set inputs [get_pins -quiet "$macro_name/${port}_*" -filter "direction == input"]
+
+  set level 0
+  while {[port_hold $inputs] < $memory_hold_goal && $level < $memory_climb_max} {
+    set driver [clock_driver [$clock_pin getNet]]
+    if {$driver eq "" || ![is_clock_buffer $driver]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {[llength [$upper getITerms]] > 8 || [net_reach $gate $upper] > [um $memory_climb_reach]} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr level
+    incr moved
+  }
+  puts [format "cts: %-48s %d up, hold %.3f ns at port %s, fast corner" \
+    $gate_name $level [port_hold $inputs] $port]
+}
+puts "cts: $moved memory clock taps moved up"
+
+# buffers left without loads
+proc remove_unloaded_buffers {pattern} {
+  set total 0
+  set removed 1
+  while {$removed > 0} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} $master] || ![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+      }
+    }
+    incr total $removed
+  }
+  return $total
+}
+puts "cts: [remove_unloaded_buffers clkbuf*] clock buffers without loads removed"
+
+# ---------------------------------------------------------------------------
+# Scan chains in clock-tree order
+# ---------------------------------------------------------------------------
+
+# Each chain keeps its flops and is stitched again in the order in which a
+# walk of the built tree meets them, so that neighbours in a chain share a
+# leaf buffer, or a branch at the least. The walk starts at the core clock
+# pad and passes the test clock gates, as scan shift does. Children are
+# taken west to east, then south to north.
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend children [list $x $y $iterm]
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $children]]
+}
+set walk_order [dict create]
+set index 0
+set stack [list [pad_core_net core_clk p2c]]
+while {[llength $stack] > 0} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  set next {}
+  foreach child [clock_children $net] {
+    set iterm [lindex $child 2]
+    set inst  [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_sdfrbp* $master] && $pin eq "CLK"} {
+      dict set walk_order [$inst getName] [incr index]
+    } elseif {[is_clock_buffer $inst] || ([is_clock_gate $inst] && $pin eq "CLK") \
+                || ([string match sg13g2_mux2_* $master] && $pin ne "S")} {
+      set out [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
+      lappend next [[$inst findITerm $out] getNet]
+    }
+  }
+  # depth first, the westernmost child next
+  set stack [concat $stack [lreverse $next]]
+}
+
+# The next flop of a chain, or "tail", seen through the buffers and
+# inverter pairs that the placement's repair put on the scan wires.
+proc scan_successor {net tail_net} {
+  set nets [list [list $net 0]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    if {$net eq $tail_net && !$inverted} {
+      return tail
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} {
+        return $inst
+      }
+      if {[$inst getName] in $seen} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend seen [$inst getName]
+        lappend nets [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend seen [$inst getName]
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      }
+    }
+  }
+  return ""
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head_net [pad_core_net "scan_in\[$chain\]" p2c]
+  set out_net  [pad_core_net "scan_out\[$chain\]" c2p]
+  set tail_pin [[[$out_net getFirstOutput] getInst] findITerm B]
+  set members {}
+  set net $head_net
+  set tail_net [$tail_pin getNet]
+  while {1} {
+    set found [scan_successor $net $tail_net]
+    if {$found eq "tail"} {
+      break
+    }
+    if {$found eq ""} {
+      foreach iterm [$net getITerms] {
+        puts "cts: [$net getName] [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+      }
+      error "cts: chain $chain breaks after [llength $members] flops"
+    }
+    if {![dict exists $walk_order [$found getName]]} {
+      set net [[$found findITerm CLK] getNet]
+      for {set k 0} {$k < 20 && $net ne "NULL"} {incr k} {
+        set d [$net getFirstOutput]
+        if {$d eq "NULL"} { puts "cts: up [$net getName] has no driver"; break }
+        puts "cts: up [$net getName] <- [[$d getInst] getName] [[[$d getInst] getMaster] getName]"
+        set i [$d getInst]
+        set nin ""
+        foreach it [$i getITerms] { if {[$it isInputSignal] && [$it getNet] ne "NULL" && [[$it getMTerm] getName] in {A A1 CLK}} { set nin [$it getNet] } }
+        if {$nin eq ""} break
+        set net $nin
+      }
+      error "cts: [$found getName] of chain $chain is not reached from the core clock pad"
+    }
+    lappend members [list [dict get $walk_order [$found getName]] $found]
+    set net [[$found findITerm Q] getNet]
+  }
+  set order [lmap entry [lsort -integer -index 0 $members] {lindex $entry 1}]
+  set order [stitch_chain $order $head_net $tail_pin]
+  puts "cts: chain $chain stitched again in tree order, [llength $order] flops"
+}
+puts "cts: [remove_unloaded_buffers *] buffers and inverters left on old scan wires removed"
+
+# ---------------------------------------------------------------------------
+# Input padding at the pads
+# ---------------------------------------------------------------------------
+
+# In scan shift every input is timed against the core clock with a minimum
+# delay of 0 ns, so each input needs about the shift-mode clock latency of
+# its registers in hold padding (1.3 ns at the fast corner on the link).
+# Left to the repair, that padding is built again ahead of every register
+# that the input reaches. It is put once behind the pad instead, as a chain
+# of delay cells, until the worst hold slack through the pad meets the set
+# goal; the repair then pads the rest. Clock and reset inputs are left as
+# they are. The scan inputs are padded after the chains are stitched again,
+# which moves their first flops.
+set padded 0
+foreach port [$block getBTerms] {
+  set matched 0
+  foreach pattern $padded_inputs {
+    if {[string match $pattern [$port getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  set inst ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq ""} {
+    error "cts: no input pad on [$port getName]"
+  }
+  set pin [get_pins "[$inst getName]/p2c"]
+  set cells 0
+  while {[get_property $pin slack_min] < $input_hold_goal && $cells < 12} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -buffer_name hold_input
+    incr cells
+  }
+  if {$cells > 0} {
+    puts [format "cts: %-32s %2d delay cells, hold %.3f ns" [$inst getName] $cells [get_property $pin slack_min]]
+    incr padded $cells
+  }
+}
+puts "cts: $padded delay cells behind the input pads"
+
+
 set report_dir $results/reports
 file mkdir $report_dir
 report_clock_latency > $report_dir/4_cts_latency.rpt
@@ -105,9 +578,11 @@ report_clock_skew > $report_dir/4_cts_skew.rpt
 # Timing repair
 # ---------------------------------------------------------------------------
 
+# Hold is brought to a small margin on these estimates only. The ECO stage
+# pads to its margin on extracted wires and trims what is padded beyond it.
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 

@@ -14,7 +14,11 @@ set block [ord::get_db_block]
 # The registers and gates on the ungated clocks are held in three boxes of
 # the middle strip, so that the free trunks stay short: the core clock's
 # beside the root gates on the spine, the link clock's at the west and east
-# ends, where the link units meet their pads.
+# ends, where the link units meet their pads. The link clock multiplexer
+# stands in the middle with the root gates and its test clock gate: at the
+# west end its test clock came 0.8 ns after the core clock's registers in
+# scan shift, against 0.3 ns here, and the tree stage added 681 hold cells
+# against 172.
 set lower_top    {}
 set upper_bottom {}
 foreach inst [$block getInsts] {
@@ -49,9 +53,9 @@ set free_sinks [dict create \
     u_core.u_fifo_core_reset.stage*
     u_core.u_link_ready_sync.*
     u_core.u_regs.u_request_sync.*
-    u_core.u_regs.u_answer_sync.*}] \
+    u_core.u_regs.u_answer_sync.*
+    u_core.u_lnk_clock_mux.u_mux}] \
   link_west_sinks [list $core_left [expr {$core_left + $sink_width}] {
-    u_core.u_lnk_clock_mux.u_mux
     u_core.u_link_rx.u_frame_gate.*
     u_core.u_link_rx.g_slot*.u_slot_gate.*
     u_core.u_link_rx.beat_*
@@ -97,26 +101,6 @@ global_placement -timing_driven -skip_io -density $place_density
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-
-proc pad_core_net {port pin} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    set pad_pin [[$iterm getInst] findITerm $pin]
-    if {$pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL"} {
-      return [$pad_pin getNet]
-    }
-  }
-  error "place: no $pin net behind port $port"
-}
-
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
-    $iterm connect $net
-  }
-  return [$iterm getNet]
-}
 
 # Each chain starts at its scan_in pad and ends at the B pin of the gate that
 # drives its scan_out pad.
@@ -180,42 +164,8 @@ for {set column 0} {$column < $scan_chains} {incr column} {
   }}} $up]
   set order [lmap entry [concat $down_sorted $up_sorted] {lindex $entry 2}]
 
-  # No chain may end on a synchronizer's first stage, whose capture would
-  # then feed the scan_out pad; the nearest other flop takes the end.
-  set last [expr {[llength $order] - 1}]
-  for {set k $last} {$k >= 0} {incr k -1} {
-    if {![string match $scan_sync_pattern [[lindex $order $k] getName]]} {
-      break
-    }
-  }
-  if {$k < 0} {
-    error "place: chain $column holds only synchronizer stages"
-  }
-  if {$k != $last} {
-    set end_flop [lindex $order $k]
-    set order [linsert [lreplace $order $k $k] end $end_flop]
-  }
-
   lassign [lindex $chain_heads $column] pad_x chain head_net tail_pin
-  set previous $head_net
-  foreach inst $order {
-    set scan_pin [$inst findITerm SCD]
-    if {[$scan_pin getNet] ne "NULL"} {
-      $scan_pin disconnect
-    }
-    $scan_pin connect $previous
-    set previous [output_net $inst Q]
-  }
-  set tie_net [$tail_pin getNet]
-  $tail_pin disconnect
-  $tail_pin connect $previous
-  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-    set tie_cell [[lindex [$tie_net getITerms] 0] getInst]
-    if {[string match sg13g2_tie* [[$tie_cell getMaster] getName]]} {
-      odb::dbInst_destroy $tie_cell
-      odb::dbNet_destroy $tie_net
-    }
-  }
+  set order [stitch_chain $order $head_net $tail_pin]
   puts "place: chain $chain holds [llength $order] flops, ends at [[lindex $order end] getName]"
 }
 

@@ -53,6 +53,14 @@ set signal_layer_max    Metal5
 set scan_chains         4
 set scan_sync_pattern   {*stage1*}
 set place_density       0.60
+set clock_max_skew      0.15                ;# ns, tree builder's bound
+set leaf_cluster_diameter 100.0               ;# um, leaf clusters at most this wide
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set memory_hold_goal    0.10                ;# ns, macro inputs without hold cells
+set memory_climb_max    4                   ;# clock levels a port gate moves up
+set memory_climb_reach  400.0               ;# um, port gate to the nearest cell of its new net
+set input_hold_goal     0.0                 ;# ns, behind the input pads
+set padded_inputs       {scan_in* lnk_in_data* lnk_in_valid lnk_in_sop spi_cs_n spi_mosi}
 
 set counter_macro       RM_IHPSG13_2P_256x32_c2_bm_bist
 set list_macro          RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -172,6 +180,71 @@ proc report_scenes {stage} {
     puts [format "%s: %-10s  setup %8.3f  hold %8.3f ns" $stage $scene \
       [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
+}
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+proc pad_core_net {port pin} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set pad_pin [[$iterm getInst] findITerm $pin]
+    if {$pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL"} {
+      return [$pad_pin getNet]
+    }
+  }
+  error "no $pin net behind port $port"
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+# Connects the scan data pins in the given order, from the chain's head net
+# to the tail gate's pin, and returns the order used. No chain may end on a
+# synchronizer's first stage, whose capture would then feed the scan_out pad,
+# so the nearest other flop takes the end.
+proc stitch_chain {order head_net tail_pin} {
+  set last [expr {[llength $order] - 1}]
+  for {set k $last} {$k >= 0} {incr k -1} {
+    if {![string match $::scan_sync_pattern [[lindex $order $k] getName]]} {
+      break
+    }
+  }
+  if {$k < 0} {
+    error "a chain holds only synchronizer stages"
+  }
+  if {$k != $last} {
+    set end_flop [lindex $order $k]
+    set order [linsert [lreplace $order $k $k] end $end_flop]
+  }
+
+  set previous $head_net
+  foreach inst $order {
+    set scan_pin [$inst findITerm SCD]
+    if {[$scan_pin getNet] ne "NULL"} {
+      $scan_pin disconnect
+    }
+    $scan_pin connect $previous
+    set previous [output_net $inst Q]
+  }
+  set tie_net [$tail_pin getNet]
+  $tail_pin disconnect
+  $tail_pin connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie_cell [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$tie_cell getMaster] getName]]} {
+      odb::dbInst_destroy $tie_cell
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  return $order
 }
 
 # ---------------------------------------------------------------------------
