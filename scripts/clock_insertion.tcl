@@ -119,7 +119,11 @@ foreach clock [all_clocks] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     set branch [branch_of $pin $clock_name]
-    foreach key [list "all" $branch] {
+    set keys [list "all" $branch]
+    if {[get_property $pin is_register_clock] && ![string match *_CLK [get_name $pin]]} {
+      lappend keys "registers"
+    }
+    foreach key $keys {
       if {![info exists count($key)]} {
         set count($key) 0
         set latest($key) $late
@@ -138,8 +142,12 @@ foreach clock [all_clocks] {
   puts ""
   puts [format "%-12s %6d pins  insertion %7.3f to %7.3f ns  skew %6.3f ns" $clock_name $count(all) \
           $earliest(all) $latest(all) [expr {$latest(all) - $earliest(all)}]]
+  if {[info exists count(registers)]} {
+    puts [format "  %-60s %5d  %7.3f to %7.3f ns  skew %6.3f" "registers alone (no memory pins)" $count(registers) \
+            $earliest(registers) $latest(registers) [expr {$latest(registers) - $earliest(registers)}]]
+  }
   foreach branch [lsort [array names count]] {
-    if {$branch eq "all"} {
+    if {$branch eq "all" || $branch eq "registers"} {
       continue
     }
     puts [format "  %-60s %5d  %7.3f to %7.3f ns  skew %6.3f" $branch $count($branch) \
