@@ -114,16 +114,19 @@ check-bist: $(LIBERTY_CELLS)
 	  || { echo "$@: BIST_RESULT did not name exactly the memory with the stuck bit in each of the ten runs"; exit 1; }
 
 # ---------------------------------------------------------------------------
-# 4. Clock insertion delay and skew at the slow corner
+# 4. Clock insertion delay and skew at the slow corner, in both modes
 # ---------------------------------------------------------------------------
 
 check-clock:
 	@mkdir -p $(CHECKS)/clock
 	@$(call check_input,$@,$(CHECK_DB))
-	@$(call check_run,$@,$(CHECKS)/clock/clock.log,env DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) LIBS="$(SLOW_LIBS)" \
-	  SDC=$(FUNC_SDC) LIMITS="core_clk $(CORE_CLK_INSERTION_NS)" $(CHECK_PNR) scripts/clock_insertion.tcl)
-	@sed -n '/^clock_insertion:/,$$p' $(CHECKS)/clock/clock.log
-	@grep -q "^CLOCK PASS" $(CHECKS)/clock/clock.log || { echo "$@: failed, see $(CHECKS)/clock/clock.log"; exit 1; }
+	@for mode in func shift; do \
+	  $(call check_run,$@ $$mode,$(CHECKS)/clock/clock_$$mode.log,env DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) LIBS="$(SLOW_LIBS)" \
+	    SDC=constraints/$$mode.sdc LIMITS="core_clk $(CORE_CLK_INSERTION_NS)" $(CHECK_PNR) scripts/clock_insertion.tcl); \
+	  echo "--- $$mode mode"; sed -n '/^clock_insertion:/,$$p' $(CHECKS)/clock/clock_$$mode.log; \
+	done
+	@grep -q "^CLOCK PASS" $(CHECKS)/clock/clock_func.log && grep -q "^CLOCK PASS" $(CHECKS)/clock/clock_shift.log \
+	  || { echo "$@: failed, see $(CHECKS)/clock/clock_func.log and clock_shift.log"; exit 1; }
 
 # Branch by branch trace of the clock trees and the pins that hold cells
 # pad, reports for the run records
