@@ -13,10 +13,13 @@ The plan was read by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only faults that they
 could show. A second reading of the plan added cases S1 to S5, the
 first floorplan and sign-off runs found F1 and F2, and the power figures of
-the signed-off layout at two corners found F3. Each fault is
-listed below with its failing case, severity, the fix taken into the
-specification, and the bench run or script that covers it. Bench runs are
-named by their ``+test`` argument.
+the signed-off layout at two corners found F3. The clock structure of
+release 1.1 (specification, section 8) was read by a reviewer who had no
+part in it and had the requirements and the new plan; the reviewer worked
+cases on a layout built with it (run clock-c9) and found C1 to C7. Each fault is listed
+below with its failing case, severity, the fix taken into the specification
+or the scripts, and the bench run, script or run that covers it. Bench runs
+are named by their ``+test`` argument.
 
 2. Findings
 ===========
@@ -175,6 +178,68 @@ The table lists every finding of both readings.
        record no longer opens the registers' demand gate.
      - own power check at both corners, unit bench ``tb_spi_regs``
        (``RECORDS`` at 31 and 32), ``workload``
+   * - C1
+     - Memory port gates whose clock input climbed to a long net (lane 1
+       memory 0 ports on a net of 1,173 um, lane 0 memory 0 ports on a net
+       driven 961 um away) had 0.140 to 0.143 ns of slew at their clock
+       pins at the typical corner, 7 to 10 ps under the limit of 150 ps.
+     - moderate
+     - A slew guard on each climb step and a reach counted to the net's
+       driver were tried (run clock-c14). The list memories' gates could then not
+       climb at all and hold cells rose from 561 to 947, so the climb rule
+       stays as it was. The clock-pin slew stays held by sign-off's
+       ``clocks`` group, and its margin is listed as open.
+     - sign-off ``clocks``, ``make clock-trace``
+   * - C2
+     - Free-running clock power rose: with the link multiplexer in the
+       middle, the link clock's ungated tree ran from the west pad to the
+       middle and back (0.193 to 0.232 mW idle, typical), and the trunk kept
+       ``sg13g2_buf_16`` cells that run in every workload.
+     - moderate
+     - Every ``sg13g2_buf_16`` ahead of the clock gates is taken down to
+       ``sg13g2_buf_8``. The multiplexer stays in the middle: at the west
+       end its registers came 0.82 ns after the core registers in scan
+       shift and the tree stage added 681 hold cells against 172 (run clock-c12).
+     - own power check at both corners
+   * - C3
+     - Six of 20 memory ports stopped climbing short of their hold goal
+       (full fanout, no cell within reach), and 251 hold cells stayed on
+       memory inputs while the plan said none would.
+     - minor
+     - The specification says that a port whose climb stops short keeps
+       hold cells.
+     - ``make clock-trace`` (hold census)
+   * - C4
+     - The delay cells put behind the scan input pads were cut off when the
+       chains were stitched again, which moves each chain's first flop, and
+       the repair padded the new first flops again (-2.03 ns at the new head
+       of chain 3).
+     - minor
+     - The input padding runs after the chains are stitched again.
+     - clock tree stage log, ``make clock-trace`` (hold census)
+   * - C5
+     - ``lnk_out_clk`` is driven by a leaf of the link clock's tree at the
+       east pad, not by the multiplexer's output as the plan said.
+     - minor
+     - The specification describes the forwarded clock as a leaf of that
+       tree. The output link's setup and hold are timed from that pin.
+     - sign-off ``slack``
+   * - C6
+     - The ECO stage trimmed hold cells on the extraction before its own
+       route, and after that route a link input was left at 0.003 ns of hold
+       in scan shift. A second round repaired only the pins under the floor
+       and did not check again after its own route.
+     - minor
+     - Rounds go on, one delay cell ahead of each short pin, until hold stays
+       above 0.06 ns after their own route, three rounds at most.
+     - ECO stage log, sign-off ``slack``
+   * - C7
+     - The latest ``core_clk`` pin is now in scan shift (2.986 ns, a link
+       register through the test clock gate), and the own insertion check
+       read only the functional mode.
+     - minor
+     - The own insertion check runs in both modes.
+     - ``make check-clock``
 
 3. Checked and not taken as faults
 ==================================

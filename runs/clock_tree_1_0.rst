@@ -2,9 +2,9 @@
 .. clock_tree_1_0.rst  Trace of the release 1.0 clock tree
 .. ===========================================================================
 
-=================================
+===================================
 Trace of the release 1.0 clock tree
-=================================
+===================================
 
 1. Method
 =========
