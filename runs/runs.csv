@@ -30,3 +30,14 @@ closure-r2,74e5cf2+regs,timing,0.495,0.000,0.082,,,,RECORDS prescaler; slack pas
 closure-r3,6ba0220,timing,0.453,0.000,0.093,,,,leaf clusters at most 100 um; slack clocks electrical pass; slew 57 ps; insertion 3.10 ns
 signoff-r4,6ba0220,signoff,0.453,0.000,0.093,1,0,541589,SIGNOFF PASS 30 passed with --record; insertion 3.10 ns mean; IR 0.071%
 release-1.0,0641f47,signoff,0.453,0.000,0.093,1,0,541589,clean checkout: make signoff PASS 31; --record PASS 30; --release PASS 31; DEF equal to signoff-r4
+clock-c3,6946615+cts,eco,0.556,0.000,0.146,,,,test clock paths off during the tree; link multiplexer in the middle; chains in tree order; memory climbs on slow arrivals; 1539 hold cells
+clock-c4,6946615+cts,eco,0.699,0.000,0.064,,,,memory climbs judged by fast-corner hold; ECO trims hold cells; 1141 hold cells
+clock-c5,6946615+cts,eco,0.718,0.000,0.048,,,,input padding behind the pads; test gates on the nearest trunk net; 901 hold cells
+clock-c6,6946615+cts,eco,0.783,0.000,-0.017,,,,no buf_16 forced at branch roots; 804 hold cells; a link input short after the ECO route
+clock-c9,6946615+cts,finish,0.913,0.000,0.099,,,,reviewed layout; climbs up to 4 levels; tree-stage hold margin 0.05; ECO rounds; 561 hold cells; sign-off slack clocks pass; electrical failed: 6 memory pins over slew after the trim
+clock-c12,6946615+cts,cts,,,,,,,link multiplexer back at the west end: link registers 0.82 ns after the core registers in shift; 681 hold cells at the tree stage against 172; stopped
+clock-c13,6946615+cts,finish,0.486,0.000,0.078,,,,no buf_16 in the tree: clock tree 3.11 mW at the tree stage against 3.33; 1056 hold cells
+clock-c14,6946615+cts,finish,0.702,0.000,0.089,,,,climb slew guard and driver reach: list memories could not climb; 947 hold cells
+clock-c15,6946615+cts,finish,0.811,0.000,0.097,,,,free-running buf_16 down to buf_8; idle 0.707 mW typical; ECO margin 0.10; 687 hold cells
+clock-c16,ea8c16a,finish,0.833,0.000,0.092,,,,ECO margin 0.08; 489 hold cells; sign-off slack electrical clocks pass at +0.589 and +0.073 ns
+signoff-r5,ea8c16a,signoff,0.589,0.000,0.073,59,0,518060,SIGNOFF PASS 30 passed with --record; insertion 2.62 ns mean, 2.83 ns latest; 489 hold cells; IR 0.110%; 59 gcell edges over the reserve with free tracks

@@ -2,16 +2,16 @@ name,figure,value
 zuera,bench_dropped_records,0
 zuera,bench_link_cycles_per_record,4
 zuera,bench_lost_entries,0
-zuera,cell_area_um2,541589
+zuera,cell_area_um2,518060
 zuera,core_area_um2,2.53582e+06
 zuera,die_area_um2,5.59581e+06
-zuera,excepted_endpoints,11676
+zuera,excepted_endpoints,11556
 zuera,exceptions,19
-zuera,hold_slack_ns,0.093262
+zuera,hold_slack_ns,0.073362
 zuera,max_delays_ns,7.142
 zuera,period_ns,7.142
-zuera,power_mw,22.4156
-zuera,setup_slack_ns,0.453224
+zuera,power_mw,22.2466
+zuera,setup_slack_ns,0.588697
 zuera,synth_cells,16468
 zuera,timed_endpoints,35109
-zuera,wire_length_um,2.10647e+06
+zuera,wire_length_um,2.26141e+06
