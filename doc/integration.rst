@@ -205,8 +205,13 @@ register directly and is held high while patterns are shifted. Patterns are
 shifted with ``scan_en`` high at up to 25 MHz on ``core_clk``, with the scan
 ports timed as in the Zuera-RA interface, section 7. Chain *i* runs from
 ``scan_in[i]`` to ``scan_out[i]``, and the four chains hold every register of
-every domain, in lengths equal within one register. Only shift is timed by
-the sign-off, and capture cycles with ``scan_en`` low are not.
+every domain, in lengths equal within one register. The order of the flops
+in a chain follows the clock tree, not their place in the RTL, so a pattern
+generator takes it from the final netlist. Only shift is timed by the
+sign-off, and capture cycles with ``scan_en`` low are not. In test mode the
+link and SPI registers are clocked through the test clock gates, and the
+link registers come about 0.3 to 0.4 ns after the core registers, which
+the shift timing holds but a capture cycle would have to hold too.
 
 The chains of the final netlist are listed below, as ``make check-scan``
 traces them from pad to pad. None of them inverts, and together they hold
@@ -242,8 +247,8 @@ The views of the final layout are written by ``make views`` into the folder
 ``views`` of the build (``build/zuera`` unless ``RESULTS`` is set), and
 ``make signoff`` builds them too. The same target then checks each view
 once against its source (``make check-views``) and fails on a mismatch.
-The figures in this section come from the final layout of release 1.0,
-built from commit 6ba0220, whose DEF and GDS the whole sign-off run read.
+The figures in this section come from the final layout of release 1.1,
+built from commit ea8c16a, whose DEF and GDS the whole sign-off run read.
 
 9.1 Views
 ---------
@@ -318,9 +323,9 @@ reads on the layout in the functional mode.
 ================= ============== ============= ====== ===========================
 Corner            Setup slack    Hold slack    Arcs   Largest difference
 ================= ============== ============= ====== ===========================
-slow_1p08V_125C   +0.451 ns      +0.336 ns     122    +12.4 ps, ``lnk_out_sop``
-typ_1p20V_25C     +2.186 ns      +0.225 ns     122    +2.6 ps, ``lnk_out_sop``
-fast_1p32V_m40C   +2.923 ns      +0.093 ns     122    +0.8 ps, ``lnk_out_data[4]``
+slow_1p08V_125C   +0.588 ns      +0.230 ns     122    +12.2 ps, ``lnk_out_sop``
+typ_1p20V_25C     +2.448 ns      +0.163 ns     122    +2.4 ps, ``lnk_out_sop``
+fast_1p32V_m40C   +3.120 ns      +0.073 ns     122    +0.8 ps, ``spi_miso``
 ================= ============== ============= ====== ===========================
 
 The largest differences fall on the output delays, whose tables step from
@@ -332,15 +337,15 @@ carry no derate.
 =========================== ============= ============= =============
 Figure                      slow          typ           fast
 =========================== ============= ============= =============
-``lnk_in_*`` setup          4.63          2.98          2.08
-``lnk_in_*`` hold           -1.30         -0.79         -0.54
-``spi_mosi`` setup          3.93          2.60          1.87
-``spi_mosi`` hold           -2.64         -1.63         -1.10
-``lnk_in_clk`` to           8.74 to 9.36  5.21 to 5.78  3.45 to 3.95
+``lnk_in_*`` setup          3.22          2.14          1.55
+``lnk_in_*`` hold           -0.91         -0.56         -0.39
+``spi_mosi`` setup          3.53          2.34          1.67
+``spi_mosi`` hold           -2.10         -1.31         -0.89
+``lnk_in_clk`` to           8.24 to 9.13  4.90 to 5.56  3.22 to 3.73
 ``lnk_out_*``
-``lnk_in_clk`` to           6.48          4.01          2.79
+``lnk_in_clk`` to           6.58          4.05          2.80
 ``lnk_out_clk``
-``spi_sclk`` to             5.65 to 6.10  3.28 to 3.76  2.18 to 2.62
+``spi_sclk`` to             5.65 to 6.14  3.28 to 3.78  2.16 to 2.62
 ``spi_miso``
 =========================== ============= ============= =============
 
@@ -358,7 +363,7 @@ serves for placement and bonding, not for routing to the pins.
 
 The netlist without supply pins is proved equivalent to the RTL as the
 placed netlist is, with ``scan_en`` held at 0, the scan outputs taken off
-and the bond pads dropped. The check passes and leaves out 41,588
+and the bond pads dropped. The check passes and leaves out 43,088
 instances without logic, such as fill cells, and compares the ten SRAMs
 and the pads at their pins.
 
@@ -375,8 +380,8 @@ and the core side of the pads, and IOVDD feeds the pad drivers. The mean
 power and current of each supply in the three workloads of the Zuera-RA
 specification, section 5.2, are listed below at the typical corner (VDD
 1.20 V, IOVDD 3.3 V, 25 C) and the slow corner (1.08 V, 3.0 V, 125 C). The
-figures come from the final layout of release 1.0, built from commit
-6ba0220, with ``core_clk`` at
+figures come from the final layout of release 1.1, built from commit
+ea8c16a, with ``core_clk`` at
 140 MHz, ``lnk_in_clk`` at 100 MHz and 10 pF on every output. VDD holds the
 SRAMs' power, which rests on their abstract Liberty views, so the VDD
 figures and the totals are estimates (Zuera-RA specification, section 5.3).
@@ -387,16 +392,16 @@ earlier layout.
 ========= ======== ========= ========= =========== =========== ==========
 Workload  Corner   VDD (mW)  VDD (mA)  IOVDD (mW)  IOVDD (mA)  Total (mW)
 ========= ======== ========= ========= =========== =========== ==========
-Full      typical  7.956     6.63      17.428      5.28        25.384
-x4        typical  3.262     2.72      17.404      5.27        20.666
-Idle      typical  0.774     0.65      17.394      5.27        18.168
-Full      slow     6.399     5.93      14.050      4.68        20.450
-x4        slow     2.641     2.45      14.031      4.68        16.672
-Idle      slow     0.642     0.59      14.023      4.67        14.665
+Full      typical  7.707     6.42      17.427      5.28        25.134
+x4        typical  3.135     2.61      17.403      5.27        20.539
+Idle      typical  0.732     0.61      17.393      5.27        18.126
+Full      slow     6.204     5.74      14.048      4.68        20.253
+x4        slow     2.541     2.35      14.029      4.68        16.571
+Idle      slow     0.608     0.56      14.021      4.67        14.629
 ========= ======== ========= ========= =========== =========== ==========
 
 Almost all of IOVDD is taken by ``lnk_out_clk``, which toggles at 100 MHz
-into its load in every workload (17.40 mW of the 17.43 mW at the typical
+into its load in every workload (17.39 mW of the 17.43 mW at the typical
 corner). Its switching power follows the load on the board, at about
 1.09 mW per pF at 3.3 V and 100 MHz. The workloads send few entries (six in
 the full-load run), so the other link outputs barely switch in them. A

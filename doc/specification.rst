@@ -369,7 +369,7 @@ ungated clock trunk (section 5.4).
 -----------
 
 The figures are taken from the routed netlist of the final layout of
-release 1.0, built from commit 6ba0220 (later commits of the release change
+release 1.1, built from commit ea8c16a (later commits of the release change
 no input of the layout), with its extracted wires. Each workload is
 simulated on that netlist by its bench run (``workload``, ``x4`` or
 ``idle``) with ``core_clk`` at 140 MHz and ``lnk_in_clk`` at 100 MHz. A
@@ -400,16 +400,16 @@ Corner                 Typical, 1.20 V, 25 C        Slow, 1.08 V, 125 C
 ---------------------- ---------------------------- ----------------------------
 Group                  Full     x4       Idle       Full     x4       Idle
 ====================== ======== ======== ========== ======== ======== ==========
-Clock tree             3.573    1.543    0.565      2.806    1.212    0.444
-Clock gates            0.389    0.173    0.047      0.295    0.131    0.035
-Registers              2.332    0.939    0.125      1.911    0.774    0.100
-Other logic            0.751    0.331    0.000      0.594    0.262    0.000
-Leakage                0.007    0.007    0.007      0.031    0.031    0.031
-Standard cells         7.052    2.994    0.743      5.637    2.410    0.609
-Ratio to full load              42.5%    10.5%               42.7%    10.8%
-SRAMs (estimate)       0.798    0.200    0.002      0.677    0.177    0.010
-Pads                   17.534   17.472   17.424     14.135   14.085   14.046
-Chip (estimate)        25.384   20.666   18.168     20.450   16.672   14.665
+Clock tree             3.420    1.462    0.528      2.687    1.148    0.416
+Clock gates            0.350    0.153    0.047      0.264    0.116    0.035
+Registers              2.347    0.949    0.125      1.924    0.783    0.100
+Other logic            0.722    0.318    0.000      0.573    0.252    0.000
+Leakage                0.006    0.006    0.006      0.029    0.029    0.028
+Standard cells         6.846    2.889    0.707      5.477    2.328    0.579
+Ratio to full load              42.2%    10.3%               42.5%    10.6%
+SRAMs (estimate)       0.799    0.201    0.002      0.678    0.177    0.010
+Pads                   17.489   17.449   17.417     14.098   14.066   14.040
+Chip (estimate)        25.134   20.539   18.126     20.253   16.571   14.629
 ====================== ======== ======== ========== ======== ======== ==========
 
 Leakage is the same in every workload and is four times higher at the slow
@@ -423,7 +423,7 @@ configuration included, and is therefore lower.
 5.4 Margin of the x4 ratio
 --------------------------
 
-At the slow corner x4 stands 2.3 points below its limit. The units that
+At the slow corner x4 stands 2.5 points below its limit. The units that
 carry it at that corner are listed below in mW. A buffer of the clock tree
 counts to the unit whose sinks it alone drives, and the trunk is the part
 that drives several units. The link holds the receiver, the transmitter,
@@ -433,14 +433,14 @@ slave.
 ============== ======== ======== ======== ==========
 Unit           Full     x4       Idle     x4 / full
 ============== ======== ======== ======== ==========
-Lane 0         0.993    0.993    0.006    100%
-Lanes 1 to 3   3.131    0.029    0.021    1%
-Link           0.785    0.685    0.159    87%
-Clock trunk    0.319    0.319    0.319    100%
-Distributor    0.271    0.252    0.004    93%
-Registers      0.047    0.046    0.035    97%
-Other units    0.090    0.087    0.066    97%
-All            5.637    2.410    0.609    42.7%
+Lane 0         0.944    0.944    0.006    100%
+Lanes 1 to 3   3.066    0.032    0.025    1%
+Link           0.758    0.666    0.144    88%
+Clock trunk    0.310    0.310    0.310    100%
+Distributor    0.276    0.255    0.004    92%
+Registers      0.046    0.046    0.036    100%
+Other units    0.077    0.075    0.053    97%
+All            5.477    2.328    0.579    42.5%
 ============== ======== ======== ======== ==========
 
 Lane 0 draws a quarter of the four lanes' power, as intended, and lanes 1
@@ -470,13 +470,15 @@ power-r3    8937f6a  after the clock tree,       6.60     2.89     43.9%    not 
 signoff-r1  5348e04  routed, extracted wires     7.205    3.062    42.5%    42.8%
 signoff-r2  4cc9614  routed, extracted wires     7.052    3.088    43.8%    44.1%
 closure-r1  200e3d9  routed, ECO stage           7.036    3.078    43.7%    44.0%
-release     6ba0220  routed, prescaler           7.052    2.994    42.5%    42.7%
+release-1.0 6ba0220  routed, prescaler           7.052    2.994    42.5%    42.7%
+release-1.1 ea8c16a  routed, clock structure     6.846    2.889    42.2%    42.5%
+                     of release 1.1
 =========== ======== =========================== ======== ======== ======== ========
 
 The full and x4 figures are those of the typical corner. With the same RTL
 x4 moved by 1.3 points between two routed layouts, while the x4 power
 hardly changed: cheaper lane trees at full load raised the ratio. The
-margin of 2.3 points at the slow corner covers that spread. Every layout
+margin of 2.5 points at the slow corner covers that spread. Every layout
 must still pass the own power check, which fails when either ratio is over
 its limit at either corner.
 
@@ -512,8 +514,8 @@ full, hold included.
 In the shift mode every input is timed against ``core_clk`` with a minimum
 delay of 0 ns, as the specification's shift-mode port budget asks. The link
 and SPI inputs therefore carry hold padding for about 1.3 ns of core clock
-insertion at the fast corner, which bounds their setup in the functional
-mode.
+insertion at the fast corner, as delay cells behind their pads (section
+8.4), which their functional setup budget of 4.5 ns and 20 ns covers.
 
 8. Clocking
 ===========
