@@ -200,7 +200,43 @@ below (run signoff-r5).
             cell_area_um2=5.1806e+05 ir_drop_pct=0.110 utilisation_pct=58.1
    SIGNOFF PASS zuera: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-8. Not run
+8. Kit's extra DRC rules
+========================
+
+Sign-off leaves the kit's extra DRC rules out above 10,000 cells. They were
+run once on the release layout with sign-off's ``drc`` check alone, its own
+output folder and a copy of the configuration with ``extra_rules = true``,
+which was not committed. The GDS it read was built by the working copy from
+the scripts of commit ea8c16a and equals the GDS of the release build
+record for record, apart from the dates in its headers. The run took 23
+minutes and passed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1358 s
+         note: not counted: 833 markers inside black boxes, where a bond pad
+         meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5,
+         Pad.fR_TM1, Pad.fR_TM2)
+
+The markers by rule are listed below.
+
+================ ======== ================================================
+Rule             Markers  Where
+================ ======== ================================================
+Extra rules      0        the six decks of the extra rules, whole layout
+Pad.fR_M2        486      bond pads on their I/O cells, the kit's cells
+Pad.fR_M3 to M5  192      bond pads on their I/O cells, the kit's cells
+Pad.fR_TM1       64       bond pads on their I/O cells, the kit's cells
+Pad.fR_TM2       91       bond pads on their I/O cells, the kit's cells
+NW.b1            460      wells inside the list memories, the kit's cells
+================ ======== ================================================
+
+No marker lies in the project's own layout, so no script changed for them.
+The Pad.fR and NW.b1 markers come from the kit's own cells, which sign-off
+reads as black boxes; the same 460 NW.b1 markers were seen with the
+standard deck in release 1.0.
+
+9. Not run
 ==========
 
 The clock-tree power of runs clock-c3 to clock-c6 and clock-c14 was not
