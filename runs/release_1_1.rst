@@ -236,6 +236,15 @@ The Pad.fR and NW.b1 markers come from the kit's own cells, which sign-off
 reads as black boxes; the same 460 NW.b1 markers were seen with the
 standard deck in release 1.0.
 
+The own insertion check now reads the scan shift mode too. Run once with
+its limit set to 2.9 ns on the release layout, it passed the functional
+mode (2.834 ns) and failed the shift mode:
+
+.. code-block:: text
+
+   CLOCK FAIL  core_clk insertion 3.024 ns over the limit of 2.900 ns (with tree)
+   check-clock: failed, see build/checks_bad/clock/clock_func.log and clock_shift.log
+
 9. Not run
 ==========
 
