@@ -200,6 +200,22 @@ below (run signoff-r5).
             cell_area_um2=5.1806e+05 ir_drop_pct=0.110 utilisation_pct=58.1
    SIGNOFF PASS zuera: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+The release runs followed on a clean checkout of commit cbb351c with an
+empty build folder (run release-1.1). ``make signoff`` rebuilt the layout
+in 29 minutes with a final DEF equal byte for byte to that of run
+signoff-r5, passed the four view checks and the seven own checks, and ended
+as below. ``signoff run signoff/zuera.toml --record`` then passed (30
+passed) and left ``runs/signoff.csv`` unchanged, and ``signoff run
+signoff/zuera.toml --release`` on commit 5fa99cd, which changed only
+documents, passed as well.
+
+.. code-block:: text
+
+   make signoff:  views: 4 passed, 0 failed / 7 passed, 0 failed (own checks)
+                  SIGNOFF PASS zuera: 31 passed; not applicable: frozen, rebuilt, levels
+   --record:      SIGNOFF PASS zuera: 30 passed; not applicable: frozen, rebuilt, levels, record
+   --release:     SIGNOFF PASS zuera: 31 passed; not applicable: frozen, rebuilt, levels
+
 8. Kit's extra DRC rules
 ========================
 

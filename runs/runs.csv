@@ -41,3 +41,4 @@ clock-c14,6946615+cts,finish,0.702,0.000,0.089,,,,climb slew guard and driver re
 clock-c15,6946615+cts,finish,0.811,0.000,0.097,,,,free-running buf_16 down to buf_8; idle 0.707 mW typical; ECO margin 0.10; 687 hold cells
 clock-c16,ea8c16a,finish,0.833,0.000,0.092,,,,ECO margin 0.08; 489 hold cells; sign-off slack electrical clocks pass at +0.589 and +0.073 ns
 signoff-r5,ea8c16a,signoff,0.589,0.000,0.073,59,0,518060,SIGNOFF PASS 30 passed with --record; insertion 2.62 ns mean, 2.83 ns latest; 489 hold cells; IR 0.110%; 59 gcell edges over the reserve with free tracks
+release-1.1,5fa99cd,signoff,0.589,0.000,0.073,59,0,518060,clean checkout of cbb351c: make signoff PASS 31; --record PASS 30 with the record unchanged; --release on 5fa99cd PASS 31; DEF equal to signoff-r5
