@@ -14,9 +14,9 @@ They worked concrete cases through it and reported only faults that they
 could show. A second reading of the plan added cases S1 to S5, the
 first floorplan and sign-off runs found F1 and F2, and the power figures of
 the signed-off layout at two corners found F3. The clock structure of
-release 1.1 (specification, section 8) was read by a reviewer who had no
-part in it and had the requirements and the new plan; the reviewer worked
-cases on a layout built with it (run clock-c9) and found C1 to C7. Each fault is listed
+release 1.1 (specification, section 8) was reviewed apart from its design,
+from the requirements and the new plan alone, with cases worked on a layout
+built with it (run clock-c9); that review found C1 to C7. Each fault is listed
 below with its failing case, severity, the fix taken into the specification
 or the scripts, and the bench run, script or run that covers it. Bench runs
 are named by their ``+test`` argument.

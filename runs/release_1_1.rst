@@ -17,7 +17,7 @@ through the test clock multiplexer, and 2,932 hold cells were added from the
 tree on: 1,171 on scan data pins (chains stitched by location), 795 on memory
 inputs (macro clocks after their writers) and the rest on link and core data
 pins. The new structure is described in the specification, section 8, and
-was read by a reviewer who had no part in it (design review, C1 to C7).
+was reviewed apart from its design (design review, C1 to C7).
 
 2. Runs
 =======
