@@ -549,11 +549,12 @@ Each memory port has its own clock gate (section 5.1). Its clock input is
 moved up its branch after the tree, one clock net at a time and at most
 four levels, until the port's inputs meet hold at the fast corner by
 0.10 ns without hold cells. A move stops at a net with eight loads or
-whose driver stands more than 300 um from the port gate, so that the
-gate's clock pin keeps a sharp edge. A port whose climb stops short keeps
-some hold cells. The macro pins then clock ahead of the registers
-that write them, which the 0.35 ns hold time of the memories' inputs asks
-for, and the read data gains the same time for setup.
+with no cell within 400 um of the port gate. A port whose climb stops
+short keeps some hold cells. The macro pins then clock ahead of the
+registers that write them, which the 0.35 ns hold time of the memories'
+inputs asks for, and the read data gains the same time for setup. A gate
+that climbs to a long net gets a slower clock edge, up to 0.143 ns at the
+typical corner against the limit of 150 ps (design review, C1).
 
 8.3 Link and SPI clocks
 -----------------------
@@ -590,12 +591,13 @@ after the chains are stitched again, since those inputs are timed against
 ---------------
 
 Hold is repaired to 0.05 ns on the estimates after the tree and on global
-routes, and to 0.10 ns on extracted wires in the ECO stage (section 7).
+routes, and to 0.08 ns on extracted wires in the ECO stage (section 7).
 The ECO stage then trims every hold cell that its path does not need: a
 delay cell steps down to a faster one and a buffer at the end of the steps
 is taken out while the worst hold slack through it stays 0.03 ns above the
-margin. After the route of the changed nets, a pin whose hold ends under
-0.06 ns gets one delay cell ahead of it, round by round, until none does.
+margin, and the design rules are repaired after the trim. After the route
+of the changed nets, a pin whose hold ends under 0.06 ns gets one delay
+cell ahead of it, round by round, three rounds at most.
 
 9. Floorplan
 ============
