@@ -111,6 +111,24 @@ ignored while ``lnk_out_valid`` is low.
 specification, section 2.1). ``lnk_out_valid`` and ``lnk_out_sop`` are low
 while the link domain is in reset.
 
+In release 1.2, with ``CTRL.OUT_CLK_STOP`` set, ``lnk_out_clk`` stops low
+while no entry is sent. The receiver then sees these edges:
+
+* two rising edges with ``lnk_out_valid`` low ahead of the edge that
+  captures the first beat of an entry that starts after a stop;
+* the eight edges that capture the beats, with no edge missing between
+  them and between back-to-back entries;
+* at least four rising edges after the edge that captures the last beat,
+  before the clock stops.
+
+No high or low phase at the pad is shorter than half the link period. An
+entry that starts after a stop leaves two link cycles later than with the
+bit clear. The rules for changes of the bit, resets, BIST and test mode are
+given in the Zuera-RA specification, section 11.2. The bit suits a receiver
+that captures on the rising edges of ``lnk_out_clk`` alone and needs at most
+four edges after the last beat. With the bit clear, which is its reset
+value, the link behaves exactly as in release 1.1.
+
 An entry that is cut off by a reset (section 6) arrives with fewer than
 eight valid beats. The receiver discards it and starts again at the next
 beat with ``lnk_out_sop`` high.
@@ -274,6 +292,9 @@ Register        Bits     Field             Reset         Meaning
 ``ID``          [7:0]    ``LANES``         4             number of lanes built
 ``CTRL``        [0]      CORE_RST          0             1 holds the core in reset (section 6)
 ``CTRL``        [1]      LINK_RST          0             1 holds the link domain in reset (section 6)
+``CTRL``        [2]      OUT_CLK_STOP      0             1 stops ``lnk_out_clk`` while no entry is sent
+                                                         (section 3.1); release 1.2 only, reads 0 on
+                                                         release 1.1
 ``LANE_EN``     [3:0]    lane enables      0             bit *i* enables lane *i*; bits from ``LANES`` up
                                                          read 0
 ``CMD``         [0]      CLEAR             --            1 clears the counter memories of the enabled lanes
@@ -595,3 +616,14 @@ is still answered by the core, which has no effect because no read has a
 side effect. A frame cut after bit 47 completes its write. The next frame
 starts normally at the next falling edge of ``spi_cs_n``, provided the
 spacing of section 4.2 is kept.
+
+8.15 CTRL.OUT_CLK_STOP changed in mid-entry
+-------------------------------------------
+
+The bit reaches the link domain two to three link cycles after the write is
+taken. It never stops ``lnk_out_clk`` inside an entry or its postamble: an
+entry in progress and its four postamble edges are sent with the clock
+running whichever way the bit changes. A stopped clock starts within three
+link cycles of a clear reaching the link domain. The outcome of every
+change of the bit and of each reset is listed in the Zuera-RA
+specification, section 11.2.

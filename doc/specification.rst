@@ -959,3 +959,158 @@ when it is drawn.
 The bench holds ``test_mode`` and ``scan_en`` low. A bench that drives them
 makes the sign-off simulator keep the scan paths of the final netlist, and
 every netlist run then took about 20 times longer.
+
+11. Release 1.2: forwarded clock stop
+=====================================
+
+Release 1.2 adds ``CTRL.OUT_CLK_STOP``, a control bit that stops
+``lnk_out_clk`` while the output link sends no entry. On the site board
+``lnk_out_clk`` takes almost all of the I/O supply (Zuera-RA integration
+notes, section 10), although the workloads send few entries. With the bit
+at its reset value of 0 the chip behaves at its ports exactly as release
+1.1. The change is built as an ECO on the release 1.1 layout (section 11.5),
+and the RTL of release 1.1 is kept unchanged beside it.
+
+11.1 Function
+-------------
+
+The bit is taken into the link domain through a two-stage synchronizer. The
+forwarded clock leaves through an integrated clock gate whose enable comes
+from a register on the link clock. The link logic itself keeps the free
+running link clock, so nothing inside the chip wakes up or waits for the
+gate, apart from the start of an entry after a stop (below).
+
+The output link is *busy* in a link cycle when an entry waits in the entry
+FIFO or ``lnk_out_valid`` is high. With the bit set, the gate stays open
+while the link is busy and for four link cycles after it, then closes, and
+``lnk_out_clk`` stops low. An entry that finds the gate closed opens it, and
+the transmitter takes the entry two link cycles after the gate has opened.
+Counted at the pad, the rules are as follows.
+
+* The receiver captures each beat on the rising edge after the one that
+  drives it (Zuera-RA interface, section 3.1).
+* Preamble: after a stop, ``lnk_out_clk`` gives exactly two rising edges,
+  one period apart, with ``lnk_out_valid`` low, ahead of the edge that
+  captures the first beat. While the clock runs, an entry starts at once, as
+  in release 1.1.
+* Postamble: after the edge that captures the last beat of an entry,
+  ``lnk_out_clk`` gives at least four more rising edges, at which
+  ``lnk_out_valid`` is low unless another entry starts, before it stops.
+* Every high phase at the pad is a whole high phase of ``lnk_in_clk``, and
+  every low phase is at least a whole low phase, so the gate makes no pulse
+  shorter than half the link period. A stopped clock is low.
+* An entry that starts after a stop leaves two link cycles later than in
+  release 1.1. Back-to-back entries and entries that start while the clock
+  runs are not delayed.
+
+11.2 Changes of the bit and resets
+----------------------------------
+
+The cases below state the outcome wherever the bit or a reset meets an
+entry.
+
+==================================== ===========================================================
+Case                                 Outcome
+==================================== ===========================================================
+Bit set during an entry or its       The entry and its postamble run to the end with the clock
+postamble                            running; the clock then stops
+Bit set while the link is idle       The clock stops four to seven link cycles after the write
+                                     reaches the link domain
+Bit cleared while the clock is       The clock starts within three link cycles of the write
+stopped                              reaching the link domain and then runs, as in release 1.1
+Bit cleared during an entry or its   No change at the pins; the clock keeps running
+postamble
+``rst_n`` low, in mid-entry or not   The entry is cut off as in release 1.1, the clock runs
+                                     during the reset, and the bit returns to 0
+``CTRL.LINK_RST``, in mid-entry or   The entry is cut off, the clock runs during the reset, and
+not                                  the bit keeps its value; after the release the clock runs
+                                     for at least six link cycles and then stops if the bit is
+                                     set and no entry waits
+``CTRL.CORE_RST``                    An entry already in the transmitter is sent to its last
+                                     beat with its postamble; the clock then stops if the bit
+                                     is set, since the entry FIFO stays empty
+First entry after any reset          The clock has run through the reset, so the entry starts
+                                     without a preamble delay if it comes within the six cycles
+==================================== ===========================================================
+
+Memory BIST, counter clears and configuration send no entries, so the clock
+stays stopped during them when the bit is set. In test mode (``test_mode``
+= 1, shift and capture) the gate is held open by its test enable, which is
+taken from ``test_mode`` and not from ``scan_en`` as at every other gate, so
+``lnk_out_clk`` carries ``core_clk`` through the clock multiplexer as in
+release 1.1.
+
+A host tells release 1.2 from release 1.1 by writing ``CTRL.OUT_CLK_STOP``
+and reading it back, because reserved bits of ``CTRL`` read 0 on release 1.1.
+
+11.3 Logic
+----------
+
+The unit ``out_clock_stop`` sits in the link domain beside the transmitter
+and holds four registers and the gate.
+
+==================== ======= =============================================================
+Register             Reset   Next value on each rising edge of the link clock
+==================== ======= =============================================================
+``stop`` (2 stages)  0       ``CTRL.OUT_CLK_STOP``, synchronized
+``idle_count[1:0]``  0       0 while busy or the bit is clear, else one more, holding at 3
+``clock_on``         1       1 while busy, the bit is clear or ``idle_count`` is under 3
+``start_ready``      1       the next ``clock_on`` and the present one
+==================== ======= =============================================================
+
+All are reset by the link reset. The gate's enable is ``clock_on``, so a
+change of ``clock_on`` at a rising edge shows at the pad from the next
+rising edge on. The transmitter sees an entry waiting only while
+``start_ready`` is 1, so its first beat is driven on an edge that the gate
+passes and is captured on the next. With the bit clear, ``clock_on`` and
+``start_ready`` are 1 in every cycle and the transmitter behaves as in
+release 1.1. The reset value of 1 keeps the clock running during a reset;
+the reset asserts ``clock_on`` asynchronously, which the gate's latch takes
+only while the link clock is low, so the reset makes no short pulse.
+
+11.4 Timing
+-----------
+
+The gate adds its delay to the forwarded clock's path, which moves the
+output link's setup in its favour and its hold against it by the same
+amount. Release 1.1 had 0.113 ns of output hold at the fast corner, so
+delay cells on the data outputs are added by the ECO stage where hold falls
+under the 0.05 ns aim. ``clock_on`` reaches the gate's latch within one
+link period. ``CTRL.OUT_CLK_STOP`` crosses into the link domain under the
+same bound as the other core-to-link crossings (section 7).
+
+11.5 Build
+----------
+
+The RTL of release 1.1 stays as it is, and ``make signoff`` still builds
+release 1.1 to the same final DEF. The change is a patch under ``eco/``,
+which the build applies to a copy of the RTL in the build folder. The ECO
+stages start from the release 1.1 final database and run by script:
+
+1. Synthesis of the patched RTL with the release 1.1 settings.
+2. The fan-in cones of the new and changed registers and of the gate,
+   taken from that netlist, are copied into the release 1.1 database. The
+   registers keep their names, the new cells get an ``eco_`` prefix, and
+   gates that drive nothing afterwards are kept in place with their inputs.
+3. The new cells are placed in free rows beside the transmitter and the east
+   pads, with every release 1.1 cell locked. The new registers are scan
+   flops, stitched into the chains next to a neighbour, and clocked from
+   the link clock's nearest leaf net.
+4. Timing is repaired only where the change needs it, the touched nets are
+   routed again, and antennas, fill, seal ring, GDS and the hand-off views
+   follow as in release 1.1.
+
+The sign-off configuration of release 1.2 includes the same limits and a
+``[frozen]`` table against the release 1.1 database, which keeps the pins,
+their order, the outline, the placement and the clock trees. The new gate,
+the new registers and the filler cells re-placed around the new cells are
+its exceptions.
+
+11.6 Test-mode capture
+----------------------
+
+In test mode every register runs on ``core_clk``, and the link registers
+are clocked about 0.35 ns after the core registers. Capture (``test_mode``
+= 1, ``scan_en`` = 0, ``core_clk`` at 40 ns) is not a sign-off mode. It is
+timed by an own run for hold at the fast corner and setup at the slow
+corner, on the release 1.1 and release 1.2 layouts.
