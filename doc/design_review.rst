@@ -16,7 +16,11 @@ first floorplan and sign-off runs found F1 and F2, and the power figures of
 the signed-off layout at two corners found F3. The clock structure of
 release 1.1 (specification, section 8) was reviewed apart from its design,
 from the requirements and the new plan alone, with cases worked on a layout
-built with it (run clock-c9); that review found C1 to C7. Each fault is listed
+built with it (run clock-c9); that review found C1 to C7. The plan of
+release 1.2 (specification, section 11) was reviewed in the same way before
+its RTL was written, from the requirements and the plan, with every case
+worked cycle by cycle and run through a cycle model of the planned logic;
+that review found E1 to E9. Each fault is listed
 below with its failing case, severity, the fix taken into the specification
 or the scripts, and the bench run, script or run that covers it. Bench runs
 are named by their ``+test`` argument.
@@ -240,6 +244,85 @@ The table lists every finding of both readings.
      - minor
      - The own insertion check runs in both modes.
      - ``make check-clock``
+   * - E1
+     - The link reset set the gate's enable register asynchronously. With the
+       bit set and the clock stopped, a reset landing in the gate latch's
+       setup and hold window at a rising edge (0.1 to 0.3 ns of the 10 ns
+       period) lets the latch open late, and the pad's high phase is cut
+       short, down to a runt.
+     - moderate
+     - ``clock_on`` and ``start_ready`` have no asynchronous reset. The reset
+       clears ``idle_count``, so both load 1 on the next edge, and the clock
+       starts on the second edge after the reset asserts.
+     - clock-stop bench, phase monitor in every run; sign-off ``slack``
+       (gating check on the new gate)
+   * - E2
+     - The new flops stitched next to their neighbours would all land on the
+       two chains that hold transmitter and register flops (1,339 and 1,343
+       against 1,338), and an append could end a chain on the synchronizer's
+       first stage.
+     - moderate
+     - The ECO stitches the seven flops so that the chains hold 1,339 and
+       1,340 flops and no chain ends on a first stage.
+     - own floorplan and scan shift checks on the ECO layout, sign-off
+       ``crossings``
+   * - E3
+     - The crossing of the new bit into the link domain had no constraint.
+       Timed as a path between 7.142 ns and 10 ns clocks it fails setup, and
+       the functional constraints of release 1.1 cannot name it without
+       breaking the release 1.1 flow.
+     - moderate
+     - A constraint file of release 1.2, read after the functional one,
+       bounds it like the other core-to-link crossings, and the release 1.2
+       configuration lists it as a synchronizer crossing.
+     - sign-off ``constrained``, ``exceptions`` and ``crossings`` of release
+       1.2; release 1.1 placed checks
+   * - E4
+     - The plan clocked every new register from the link clock, the control
+       bit included. On a link clock it would load stale write data after a
+       ``CTRL`` read.
+     - moderate
+     - The control bit stands beside ``CTRL.LINK_RST`` on the gated register
+       clock and reset; only the unit's registers are on the link clock.
+     - sign-off ``equiv`` and ``rtl``; clock-stop bench, ``CTRL`` reads
+   * - E5
+     - The locked bench never sets the bit, and its clock monitor fails once
+       the clock stops, so no run could show the bit's function or give the
+       bit-set power figures.
+     - serious
+     - A clock-stop bench of its own sets the bit and checks the edge rules,
+       the bit changes and each reset in mid-entry, and a power bench runs
+       the three workloads and an entry stream with the bit set.
+     - clock-stop bench, its mutant run, own bit-set power run
+   * - E6
+     - ``CTRL`` is written whole, so a soft reset written as in release 1.1
+       clears the bit, and the clock runs for good afterwards.
+     - minor
+     - The interface and the specification say that soft resets are
+       written with the bit (0x6 then 0x4).
+     - clock-stop bench, link reset case
+   * - E7
+     - Two rows of the plan's table were false at their edges: a clear
+       reaching the link domain at the edge where the gate closes leaves one
+       missing edge, and ``CTRL.CORE_RST`` does not reset the gate, so the
+       first entry after it gets the preamble.
+     - minor
+     - The rows state both.
+     - clock-stop bench, bit changes and core reset cases
+   * - E8
+     - Gates of release 1.1 that drive nothing after the cones are copied
+       serve no function.
+     - minor
+     - Not taken: the ECO removes no release 1.1 cell, so they stay in place
+       and are counted in the run record.
+     - sign-off ``frozen`` and ``structure`` of release 1.2
+   * - E9
+     - The plan took the new gate's test enable from ``test_mode``, unlike
+       every other gate, which leaves its enable path untestable by scan.
+     - minor
+     - The gate takes ``scan_en``. The clock passes in scan shift and follows
+       its enable register in capture.
+     - own scan shift check on the ECO netlist
 
 3. Checked and not taken as faults
 ==================================
@@ -249,3 +332,14 @@ The pad count (64, with five core pairs per rail), the macro area
 forwarding window, the counter read cycle (about 6.1 ns of 7.142 ns with
 on-chip variation and setup), the 1.6% drop figure and launching
 ``spi_miso`` on the rising edge were recomputed and hold.
+
+In the plan of release 1.2 the preamble of exactly two edges, the postamble
+of exactly four, the two-cycle delay of an entry after a stop, back-to-back
+entries, an entry arriving in each cycle of the postamble and just after
+the gate closes, the bit changed at each beat, each reset in mid-entry, scan
+shift, BIST with the bit set, the gate's enable timing (about 10 ns against
+0.26 ns) and the locked bench with the bit clear were worked through and
+hold. The power targets with the bit set were estimated to hold with margin
+(idle about 0.76 mW, x4 I/O supply 0.05 to 0.2 mW, typical corner), and the
+output hold at the fast corner to fall to about -0.09 ns without delay cells
+on the data outputs.

@@ -127,7 +127,8 @@ bit clear. The rules for changes of the bit, resets, BIST and test mode are
 given in the Zuera-RA specification, section 11.2. The bit suits a receiver
 that captures on the rising edges of ``lnk_out_clk`` alone and needs at most
 four edges after the last beat. With the bit clear, which is its reset
-value, the link behaves exactly as in release 1.1.
+value, the link behaves exactly as in release 1.1. ``CTRL`` is written
+whole, so a soft reset written without bit 2 clears it.
 
 An entry that is cut off by a reset (section 6) arrives with fewer than
 eight valid beats. The receiver discards it and starts again at the next
@@ -620,7 +621,7 @@ spacing of section 4.2 is kept.
 8.15 CTRL.OUT_CLK_STOP changed in mid-entry
 -------------------------------------------
 
-The bit reaches the link domain two to three link cycles after the write is
+The bit reaches the link domain one to three link cycles after the write is
 taken. It never stops ``lnk_out_clk`` inside an entry or its postamble: an
 entry in progress and its four postamble edges are sent with the clock
 running whichever way the bit changes. A stopped clock starts within three

@@ -1014,31 +1014,44 @@ Case                                 Outcome
 ==================================== ===========================================================
 Bit set during an entry or its       The entry and its postamble run to the end with the clock
 postamble                            running; the clock then stops
-Bit set while the link is idle       The clock stops four to seven link cycles after the write
-                                     reaches the link domain
-Bit cleared while the clock is       The clock starts within three link cycles of the write
-stopped                              reaching the link domain and then runs, as in release 1.1
-Bit cleared during an entry or its   No change at the pins; the clock keeps running
-postamble
-``rst_n`` low, in mid-entry or not   The entry is cut off as in release 1.1, the clock runs
-                                     during the reset, and the bit returns to 0
-``CTRL.LINK_RST``, in mid-entry or   The entry is cut off, the clock runs during the reset, and
-not                                  the bit keeps its value; after the release the clock runs
-                                     for at least six link cycles and then stops if the bit is
-                                     set and no entry waits
+Bit set while the link is idle       The last edge at the pad comes four link cycles after the
+                                     synchronizer's second stage takes the bit, which is five to
+                                     seven link periods after the write is taken in the core
+Bit cleared while the clock is       The clock starts on the second rising edge after the second
+stopped                              stage takes the clear and then runs, as in release 1.1
+Bit cleared during an entry          No change at the pins; the clock keeps running
+Bit cleared during the postamble     No change at the pins, except that a clear reaching the
+                                     second stage at the edge where the gate closes leaves one
+                                     missing edge before the clock runs again
+``rst_n`` low, in mid-entry or not   The entry is cut off as in release 1.1, the clock starts on
+                                     the second rising edge after the reset asserts (the third
+                                     at most) and runs during the reset, and the bit returns to 0
+``CTRL.LINK_RST``, in mid-entry or   The entry is cut off and the clock runs during the reset as
+not                                  for ``rst_n``; the bit keeps the value written with
+                                     ``LINK_RST``; after the release the clock gives exactly six
+                                     rising edges and then stops if the bit is set and no entry
+                                     waits
 ``CTRL.CORE_RST``                    An entry already in the transmitter is sent to its last
-                                     beat with its postamble; the clock then stops if the bit
-                                     is set, since the entry FIFO stays empty
-First entry after any reset          The clock has run through the reset, so the entry starts
-                                     without a preamble delay if it comes within the six cycles
+                                     beat with its postamble; the gate is not reset, so the clock
+                                     then stops if the bit is set, since the entry FIFO stays
+                                     empty
+First entry after ``rst_n`` or       The clock has run through the reset, so an entry that waits
+``CTRL.LINK_RST``                    within five link cycles of the release starts at once; a
+                                     later one gets the preamble
+First entry after ``CTRL.CORE_RST``  The clock may have stopped during the reset, so the entry
+                                     gets the preamble
 ==================================== ===========================================================
 
+``CTRL`` is written whole, so a soft reset written as in release 1.1
+(``LINK_RST`` alone, then 0) clears ``OUT_CLK_STOP``. A host that uses the
+bit writes the soft resets with it (0x6 then 0x4, or 0x5 then 0x4).
+
 Memory BIST, counter clears and configuration send no entries, so the clock
-stays stopped during them when the bit is set. In test mode (``test_mode``
-= 1, shift and capture) the gate is held open by its test enable, which is
-taken from ``test_mode`` and not from ``scan_en`` as at every other gate, so
-``lnk_out_clk`` carries ``core_clk`` through the clock multiplexer as in
-release 1.1.
+stays stopped during them when the bit is set. The gate takes ``scan_en`` on
+its test enable like every other gate, so in scan shift ``lnk_out_clk``
+carries ``core_clk`` through the clock multiplexer as in release 1.1. In
+capture the gate follows its enable register, which is then a scan
+register like the others, so a test pattern can observe it at the pad.
 
 A host tells release 1.2 from release 1.1 by writing ``CTRL.OUT_CLK_STOP``
 and reading it back, because reserved bits of ``CTRL`` read 0 on release 1.1.
@@ -1054,28 +1067,35 @@ Register             Reset   Next value on each rising edge of the link clock
 ==================== ======= =============================================================
 ``stop`` (2 stages)  0       ``CTRL.OUT_CLK_STOP``, synchronized
 ``idle_count[1:0]``  0       0 while busy or the bit is clear, else one more, holding at 3
-``clock_on``         1       1 while busy, the bit is clear or ``idle_count`` is under 3
-``start_ready``      1       the next ``clock_on`` and the present one
+``clock_on``         none    1 while busy, the bit is clear or ``idle_count`` is under 3
+``start_ready``      none    the next ``clock_on`` and the present one
 ==================== ======= =============================================================
 
-All are reset by the link reset. The gate's enable is ``clock_on``, so a
-change of ``clock_on`` at a rising edge shows at the pad from the next
-rising edge on. The transmitter sees an entry waiting only while
-``start_ready`` is 1, so its first beat is driven on an edge that the gate
-passes and is captured on the next. With the bit clear, ``clock_on`` and
-``start_ready`` are 1 in every cycle and the transmitter behaves as in
-release 1.1. The reset value of 1 keeps the clock running during a reset;
-the reset asserts ``clock_on`` asynchronously, which the gate's latch takes
-only while the link clock is low, so the reset makes no short pulse.
+The synchronizer and ``idle_count`` are reset by the link reset. The gate's
+enable is ``clock_on``, so a change of ``clock_on`` at a rising edge shows at
+the pad from the next rising edge on. The transmitter sees an entry waiting
+only while ``start_ready`` is 1, so its first beat is driven on an edge that
+the gate passes and is captured on the next. With the bit clear,
+``clock_on`` and ``start_ready`` are 1 in every cycle and the transmitter
+behaves as in release 1.1.
+
+``clock_on`` and ``start_ready`` have no asynchronous reset. An asynchronous
+set of ``clock_on`` that lands in the gate latch's setup and hold window at
+a rising edge of the link clock would let the latch open late and cut the
+pad's high phase short. The reset clears ``idle_count`` instead, so both
+registers load 1 on the next rising edge, and a late value of ``clock_on``
+has a whole period to settle before the latch closes.
 
 11.4 Timing
 -----------
 
 The gate adds its delay to the forwarded clock's path, which moves the
 output link's setup in its favour and its hold against it by the same
-amount. Release 1.1 had 0.113 ns of output hold at the fast corner, so
-delay cells on the data outputs are added by the ECO stage where hold falls
-under the 0.05 ns aim. ``clock_on`` reaches the gate's latch within one
+amount. Release 1.1 had 0.113 ns of output hold at the fast corner, and the
+gate's delay at the fast corner, about 0.15 to 0.19 ns with its slower edge
+into the pad, takes every output under the 0.05 ns aim. The ECO stage
+therefore adds delay cells on the data outputs, about 0.14 ns each, which
+the setup margin of about 2 ns pays for. ``clock_on`` reaches the gate's latch within one
 link period. ``CTRL.OUT_CLK_STOP`` crosses into the link domain under the
 same bound as the other core-to-link crossings (section 7).
 
@@ -1090,17 +1110,25 @@ stages start from the release 1.1 final database and run by script:
 1. Synthesis of the patched RTL with the release 1.1 settings.
 2. The fan-in cones of the new and changed registers and of the gate,
    taken from that netlist, are copied into the release 1.1 database. The
-   registers keep their names, the new cells get an ``eco_`` prefix, and
-   gates that drive nothing afterwards are kept in place with their inputs.
-3. The new cells are placed in free rows beside the transmitter and the east
-   pads, with every release 1.1 cell locked. The new registers are scan
-   flops, stitched into the chains next to a neighbour, and clocked from
-   the link clock's nearest leaf net.
+   registers keep their names and the new cells get an ``eco_`` prefix.
+   Release 1.1 gates that drive nothing afterwards are kept in place, since
+   the ECO moves and removes no release 1.1 cell, and are listed in the run
+   record.
+3. The new cells are placed in free rows with every release 1.1 cell
+   locked. The unit's six registers and its gate stand beside the
+   transmitter and the east pads, clocked from the link clock's nearest
+   leaf net. ``CTRL.OUT_CLK_STOP`` stands beside ``CTRL.LINK_RST`` on the
+   same gated register clock and reset. The new registers are scan flops,
+   stitched so that the four chains stay equal within one register (1,339
+   and 1,340 flops) and no chain ends on the synchronizer's first stage.
 4. Timing is repaired only where the change needs it, the touched nets are
    routed again, and antennas, fill, seal ring, GDS and the hand-off views
    follow as in release 1.1.
 
-The sign-off configuration of release 1.2 includes the same limits and a
+The crossing of ``CTRL.OUT_CLK_STOP`` into the link domain is bounded by a
+constraint file of release 1.2 read after the functional constraints, since
+those of release 1.1 name only cells that exist in release 1.1. The sign-off
+configuration of release 1.2 includes the same limits and a
 ``[frozen]`` table against the release 1.1 database, which keeps the pins,
 their order, the outline, the placement and the clock trees. The new gate,
 the new registers and the filler cells re-placed around the new cells are
