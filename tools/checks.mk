@@ -30,9 +30,9 @@ LIBERTY_CELLS = $(CHECKS)/cells/liberty_cells.v
 NETLIST_CELLS = $(LIBERTY_CELLS) tests/checks/netlist_cells.sv
 BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-CHECK_STEPS = check-scan check-known check-bist check-clock check-floorplan-final check-power check-x4-quiet
+CHECK_STEPS = check-scan check-known check-bist check-clock check-floorplan-final check-power check-x4-quiet check-capture
 
-.PHONY: checks clock-trace $(CHECK_STEPS)
+.PHONY: checks clock-trace check-capture $(CHECK_STEPS)
 
 # ---------------------------------------------------------------------------
 # Shared steps
@@ -223,6 +223,46 @@ LANE_MACRO_PINS = zuera_tb/dut/u_core\.g_lane\[[123]\]\.u_lane\.u_count[01]\.u_s
 
 check-x4-quiet: $(CHECKS)/power/x4.vcd
 	@$(CHECK_PYTHON) scripts/vcd_activity.py $< --window $(CHECKS)/power/x4_quiet.window --quiet '$(LANE_MACRO_PINS)'
+
+# ---------------------------------------------------------------------------
+# 8. Scan capture hold at the fast corner and setup at the slow corner
+# ---------------------------------------------------------------------------
+
+# Each corner reads its own SPEF from the hand-off views, which are extracted
+# from the final DEF as the sign-off extracts them. The layout's SPEF holds
+# one corner and loads the pad nets, so it is read only when CHECK_SPEF is
+# given, and then for both corners. Each corner runs in a session of its own,
+# because with several corners loaded the generated clock latencies mix.
+CAPTURE_SDC       = constraints/capture.sdc
+CAPTURE_CORNERS   = slow fast
+CAPTURE_LIBS_slow = $(SLOW_LIBS)
+CAPTURE_LIBS_fast = $(VIEW_LIBS_fast)
+CAPTURE_SPEF_slow = $(VIEWS)/$(TOP)_$(VIEW_NAME_slow).spef
+CAPTURE_SPEF_fast = $(VIEWS)/$(TOP)_$(VIEW_NAME_fast).spef
+
+capture_given = $(filter command line environment,$(origin CHECK_SPEF))
+capture_spef  = $(if $(capture_given),$(CHECK_SPEF),$(CAPTURE_SPEF_$(1)))
+capture_env   = DB=$(CHECK_DB) SPEF=$(call capture_spef,$(1)) LIBS="$(CAPTURE_LIBS_$(1))" SDC=$(CAPTURE_SDC) \
+                CORNER=$(1) OUT=$(CHECKS)/capture/capture_$(1).rpt
+
+# A view SPEF older than the database belongs to another layout.
+capture_fresh = $(if $(capture_given),true,test $(CAPTURE_SPEF_$(1)) -nt $(CHECK_DB) \
+                || { echo "check-capture: $(CAPTURE_SPEF_$(1)) is older than $(CHECK_DB), make views first"; exit 1; })
+
+check-capture:
+	@mkdir -p $(CHECKS)/capture
+	@$(call check_input,$@,$(CHECK_DB))
+	@$(call check_input,$@,$(CAPTURE_SDC))
+	@$(foreach corner,$(CAPTURE_CORNERS),$(call check_input,$@,$(call capture_spef,$(corner))); $(call capture_fresh,$(corner));)
+	@status=0; \
+	$(foreach corner,$(CAPTURE_CORNERS), \
+	  ( $(call check_run,$@ $(corner),$(CHECKS)/capture/capture_$(corner).log,env $(call capture_env,$(corner)) \
+	    $(CHECK_PNR) scripts/capture_timing.tcl) ) \
+	  && { echo "--- $(corner) corner"; sed -n '/^capture_timing:/p; /^slack /,$$p' $(CHECKS)/capture/capture_$(corner).log; } \
+	  || status=1;) \
+	test $$status -eq 0 && grep -q "^CAPTURE PASS" $(CHECKS)/capture/capture_slow.log \
+	  && grep -q "^CAPTURE PASS" $(CHECKS)/capture/capture_fast.log \
+	  || { echo "$@: failed, see $(CHECKS)/capture/capture_slow.log and capture_fast.log"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # All checks
