@@ -127,8 +127,10 @@ bit clear. The rules for changes of the bit, resets, BIST and test mode are
 given in the Zuera-RA specification, section 11.2. The bit suits a receiver
 that captures on the rising edges of ``lnk_out_clk`` alone and needs at most
 four edges after the last beat. With the bit clear, which is its reset
-value, the link behaves exactly as in release 1.1. ``CTRL`` is written
-whole, so a soft reset written without bit 2 clears it.
+value, the link behaves exactly as in release 1.1, except that the first
+pulse of ``lnk_out_clk`` after power-up may be missing (Zuera-RA
+specification, section 11.3). ``CTRL`` is written whole, so a soft reset
+written without bit 2 clears it.
 
 An entry that is cut off by a reset (section 6) arrives with fewer than
 eight valid beats. The receiver discards it and starts again at the next
@@ -621,8 +623,11 @@ spacing of section 4.2 is kept.
 8.15 CTRL.OUT_CLK_STOP changed in mid-entry
 -------------------------------------------
 
-The bit reaches the link domain one to three link cycles after the write is
-taken. It never stops ``lnk_out_clk`` inside an entry or its postamble: an
+The core takes a ``CTRL`` write on the third rising edge of ``core_clk``
+after the ``spi_sclk`` edge that samples bit 47 (the fourth if the request's
+synchronizer resolves late). The bit then reaches the link domain one to
+three link cycles later: the synchronizer's first stage takes it on the
+next rising edge of ``lnk_in_clk`` and its second stage one period after. It never stops ``lnk_out_clk`` inside an entry or its postamble: an
 entry in progress and its four postamble edges are sent with the clock
 running whichever way the bit changes. A stopped clock starts within three
 link cycles of a clear reaching the link domain. The outcome of every

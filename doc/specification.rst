@@ -54,7 +54,8 @@ Clock           Source          Period       Logic
 ``spi_sclk``    south pad       50 ns        SPI shift logic
 =============== =============== ============ ==============================================
 
-``lnk_out_clk`` runs whenever ``lnk_in_clk`` runs, in reset too.
+``lnk_out_clk`` runs whenever ``lnk_in_clk`` runs, in reset too. Release
+1.2 can stop it between entries (section 11).
 
 2.2 Resets
 ----------
@@ -996,6 +997,7 @@ Counted at the pad, the rules are as follows.
 * Postamble: after the edge that captures the last beat of an entry,
   ``lnk_out_clk`` gives at least four more rising edges, at which
   ``lnk_out_valid`` is low unless another entry starts, before it stops.
+  While the bit stays set and no entry follows, it gives exactly four.
 * Every high phase at the pad is a whole high phase of ``lnk_in_clk``, and
   every low phase is at least a whole low phase, so the gate makes no pulse
   shorter than half the link period. A stopped clock is low.
@@ -1028,9 +1030,10 @@ Bit cleared during the postamble     No change at the pins, except that a clear 
                                      at most) and runs during the reset, and the bit returns to 0
 ``CTRL.LINK_RST``, in mid-entry or   The entry is cut off and the clock runs during the reset as
 not                                  for ``rst_n``; the bit keeps the value written with
-                                     ``LINK_RST``; after the release the clock gives exactly six
-                                     rising edges and then stops if the bit is set and no entry
-                                     waits
+                                     ``LINK_RST``; once the link domain has left reset (the
+                                     second rising edge of ``lnk_in_clk`` after the release) the
+                                     clock gives exactly six rising edges and then stops if the
+                                     bit is set and no entry waits
 ``CTRL.CORE_RST``                    An entry already in the transmitter is sent to its last
                                      beat with its postamble; the gate is not reset, so the clock
                                      then stops if the bit is set, since the entry FIFO stays
@@ -1084,7 +1087,12 @@ set of ``clock_on`` that lands in the gate latch's setup and hold window at
 a rising edge of the link clock would let the latch open late and cut the
 pad's high phase short. The reset clears ``idle_count`` instead, so both
 registers load 1 on the next rising edge, and a late value of ``clock_on``
-has a whole period to settle before the latch closes.
+has a whole period to settle before the latch closes. The one difference
+from release 1.1 with the bit clear follows from this: at power-up,
+``clock_on`` holds no defined value until the first rising edge of the link
+clock, so the first pulse of ``lnk_out_clk`` after the supplies come up may
+be missing. From the second rising edge on, the ports follow release 1.1
+exactly.
 
 11.4 Timing
 -----------
