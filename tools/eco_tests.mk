@@ -1,0 +1,172 @@
+# ===========================================================================
+# eco_tests.mk  Release 1.2 forwarded clock stop: bench, trace and mutants
+# ===========================================================================
+# Used beside the Makefile: make -f Makefile -f tools/eco_tests.mk TARGET
+
+CLOCK_STOP_DIR     = build/eco_tests
+CLOCK_STOP_RTL_DIR = $(CLOCK_STOP_DIR)/rtl
+CLOCK_STOP_PATCH   = eco/release_1_2.patch
+CLOCK_STOP_THREADS = 4
+CLOCK_STOP_TIMEOUT = 600
+
+# the patched copy: the release 1.1 list with the new unit ahead of the core
+CLOCK_STOP_RTL := $(addprefix $(CLOCK_STOP_DIR)/,$(subst rtl/zuera_core.sv,rtl/out_clock_stop.sv rtl/zuera_core.sv,$(RTL)))
+
+.PHONY: clock-stop-rtl clock-stop-bench clock-stop-verilate clock-stop-trace clock-stop-mutants \
+        clock-stop-mutants-blind clock-stop-gates clock-stop-tests
+
+# everything that needs only the sources
+clock-stop-tests: clock-stop-bench clock-stop-verilate clock-stop-trace clock-stop-mutants
+
+# ---------------------------------------------------------------------------
+# Patched copy of the RTL
+# ---------------------------------------------------------------------------
+
+$(CLOCK_STOP_RTL_DIR)/stamp: $(RTL) $(CLOCK_STOP_PATCH)
+	@rm -rf $(CLOCK_STOP_RTL_DIR) && mkdir -p $(CLOCK_STOP_RTL_DIR)
+	cp rtl/*.sv $(CLOCK_STOP_RTL_DIR)/
+	cd $(CLOCK_STOP_DIR) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(CLOCK_STOP_PATCH)
+	@touch $@
+
+clock-stop-rtl: $(CLOCK_STOP_RTL_DIR)/stamp
+
+# ---------------------------------------------------------------------------
+# Bench runs on the patched RTL
+# ---------------------------------------------------------------------------
+
+CLOCK_STOP_BENCH  = tb/bench_report.sv tb/link_source.sv tb/spi_host.sv tb/out_clock_tb.sv
+CLOCK_STOP_MODELS = tb/models/kit_cells.sv $(SRAM_MODELS)
+CLOCK_STOP_RUNS   = sparse backlog phases rst_n link_rst core_rst test_mode bit_clear
+CLOCK_STOP_SIM    = $(SIMULATE) --threads $(CLOCK_STOP_THREADS) --build-threads $(CLOCK_STOP_THREADS) +define+FUNCTIONAL
+
+# a run passes when its last line is BENCH PASS and no line says BENCH FAIL
+clock_stop_passed = ! grep -q "BENCH FAIL" $(1) && grep -v "^- " $(1) | tail -n 1 | grep -q "^BENCH PASS"
+
+clock-stop-run-%: $(CLOCK_STOP_RTL_DIR)/stamp
+	@mkdir -p $(CLOCK_STOP_DIR)/logs
+	@start=$$(date +%s.%N); \
+	timeout $(CLOCK_STOP_TIMEOUT) $(CLOCK_STOP_SIM) $(CLOCK_STOP_RTL) $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) \
+	  --top out_clock_tb +test=$* > $(CLOCK_STOP_DIR)/logs/$*.log 2>&1; \
+	end=$$(date +%s.%N); \
+	if $(call clock_stop_passed,$(CLOCK_STOP_DIR)/logs/$*.log); then \
+	  printf "%-10s pass  %5.1f s\n" $* $$(echo "$$end - $$start" | bc); \
+	else \
+	  tail -n 15 $(CLOCK_STOP_DIR)/logs/$*.log; echo "$*: failed, see $(CLOCK_STOP_DIR)/logs/$*.log"; exit 1; \
+	fi
+
+clock-stop-bench: $(addprefix clock-stop-run-,$(CLOCK_STOP_RUNS))
+
+# ---------------------------------------------------------------------------
+# The bench as sign-off builds it
+# ---------------------------------------------------------------------------
+
+# Built once with --binary --timing; each run gets +period_ns of the first
+# clock last, and all runs together must stay under the bench's 40 s.
+CLOCK_STOP_VERILATED = $(CLOCK_STOP_DIR)/verilator
+CLOCK_STOP_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CLOCK_STOP_BUDGET    = 40
+
+clock-stop-verilate: $(CLOCK_STOP_RTL_DIR)/stamp
+	@rm -rf $(CLOCK_STOP_VERILATED) && mkdir -p $(CLOCK_STOP_VERILATED)
+	@timeout $(CLOCK_STOP_TIMEOUT) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CLOCK_STOP_THREADS) \
+	  +define+FUNCTIONAL --top-module out_clock_tb -Mdir $(CLOCK_STOP_VERILATED)/obj \
+	  $(CLOCK_STOP_RTL) $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) > $(CLOCK_STOP_VERILATED)/build.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_STOP_VERILATED)/build.log; echo "clock-stop-verilate: the build failed"; exit 1; }
+	@total=0; failed=0; \
+	for run in $(CLOCK_STOP_RUNS); do \
+	  log=$(CLOCK_STOP_VERILATED)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 60 $(CLOCK_STOP_VERILATED)/obj/Vout_clock_tb +test=$$run +period_ns=$(CLOCK_STOP_PERIOD) > $$log 2>&1; \
+	  end=$$(date +%s.%N); seconds=$$(echo "$$end - $$start" | bc); total=$$(echo "$$total + $$seconds" | bc); \
+	  if $(call clock_stop_passed,$$log); then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-10s %s  %5.2f s\n" $$run $$result $$seconds; \
+	done; \
+	printf "all runs     %5.2f s (budget %d s)\n" $$total $(CLOCK_STOP_BUDGET); \
+	test $$failed -eq 0 || { echo "clock-stop-verilate: $$failed runs failed, see $(CLOCK_STOP_VERILATED)"; exit 1; }; \
+	test $$(echo "$$total < $(CLOCK_STOP_BUDGET)" | bc) -eq 1 || { echo "clock-stop-verilate: over the time budget"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Release 1.1 and release 1.2 with the bit clear, edge for edge
+# ---------------------------------------------------------------------------
+
+# The run that never sets the bit is simulated on both RTL lists with every
+# port change printed; the two traces must be equal line for line.
+CLOCK_STOP_TRACE_RUN  = bit_clear
+CLOCK_STOP_TRACE_1_1  = $(CLOCK_STOP_DIR)/trace/release_1_1
+CLOCK_STOP_TRACE_1_2  = $(CLOCK_STOP_DIR)/trace/release_1_2
+CLOCK_STOP_TRACE_ARGS =
+
+clock-stop-trace: $(CLOCK_STOP_RTL_DIR)/stamp
+	@mkdir -p $(CLOCK_STOP_DIR)/trace
+	@timeout $(CLOCK_STOP_TIMEOUT) $(CLOCK_STOP_SIM) $(RTL) $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) --top out_clock_tb \
+	  +test=$(CLOCK_STOP_TRACE_RUN) +trace > $(CLOCK_STOP_TRACE_1_1).log 2>&1; \
+	  $(call clock_stop_passed,$(CLOCK_STOP_TRACE_1_1).log) \
+	  || { tail -n 15 $(CLOCK_STOP_TRACE_1_1).log; echo "clock-stop-trace: the run failed on release 1.1"; exit 1; }
+	@timeout $(CLOCK_STOP_TIMEOUT) $(CLOCK_STOP_SIM) $(CLOCK_STOP_RTL) $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) --top out_clock_tb \
+	  +test=$(CLOCK_STOP_TRACE_RUN) +trace $(CLOCK_STOP_TRACE_ARGS) > $(CLOCK_STOP_TRACE_1_2).log 2>&1; \
+	  $(call clock_stop_passed,$(CLOCK_STOP_TRACE_1_2).log) \
+	  || { tail -n 15 $(CLOCK_STOP_TRACE_1_2).log; echo "clock-stop-trace: the run failed on release 1.2"; exit 1; }
+	@for release in $(CLOCK_STOP_TRACE_1_1) $(CLOCK_STOP_TRACE_1_2); do \
+	  from=$$(sed -n 's/^TRACE FROM //p' $$release.log); \
+	  test -n "$$from" || { echo "clock-stop-trace: $$release.log gives no start"; exit 1; }; \
+	  awk -v from=$$from '$$1 == "TRACE" && $$2 != "FROM" && $$2 + 0 >= from' $$release.log | uniq > $$release.trace; \
+	  awk -v from=$$from '$$1 == "TRACE" && $$2 != "FROM" && $$2 + 0 < from' $$release.log | uniq > $$release.start; \
+	done
+	@test -s $(CLOCK_STOP_TRACE_1_1).trace || { echo "clock-stop-trace: no trace lines printed"; exit 1; }
+	@cmp -s $(CLOCK_STOP_TRACE_1_1).start $(CLOCK_STOP_TRACE_1_2).start \
+	  || echo "clock-stop-trace: note, before the first reset has acted the ports differ in" \
+	          "$$(diff $(CLOCK_STOP_TRACE_1_1).start $(CLOCK_STOP_TRACE_1_2).start | grep -c '^>') of" \
+	          "$$(wc -l < $(CLOCK_STOP_TRACE_1_1).start) states (not compared)"
+	@if cmp -s $(CLOCK_STOP_TRACE_1_1).trace $(CLOCK_STOP_TRACE_1_2).trace; then \
+	  echo "clock-stop-trace: $$(wc -l < $(CLOCK_STOP_TRACE_1_1).trace) port states of run $(CLOCK_STOP_TRACE_RUN) equal on release 1.1 and 1.2"; \
+	else \
+	  diff $(CLOCK_STOP_TRACE_1_1).trace $(CLOCK_STOP_TRACE_1_2).trace > $(CLOCK_STOP_DIR)/trace/ports.diff; \
+	  head -n 12 $(CLOCK_STOP_DIR)/trace/ports.diff; \
+	  echo "clock-stop-trace: FAILED, release 1.2 with the bit clear differs from release 1.1 at the ports" \
+	       "($$(grep -c '^[<>]' $(CLOCK_STOP_DIR)/trace/ports.diff) lines, see $(CLOCK_STOP_DIR)/trace/ports.diff)"; \
+	  exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
+# Mutants of the new logic
+# ---------------------------------------------------------------------------
+
+# Four mutants at a time, one simulator thread each. The blind variant runs
+# only the run that never sets the bit, to show that survivors fail the step.
+CLOCK_STOP_MUTANT_SIM  = $(SIMULATE) --threads 1 --build-threads 1 +define+FUNCTIONAL
+CLOCK_STOP_MUTANT_RUNS = sparse phases rst_n link_rst core_rst test_mode backlog bit_clear
+clock_stop_mutants = python3 -B tests/eco/mutants.py --rtl-dir $(CLOCK_STOP_RTL_DIR) --files "$(CLOCK_STOP_RTL)" \
+  --patch $(CLOCK_STOP_PATCH) --jobs $(CLOCK_STOP_THREADS) --work $(2) --runs "$(1)" $(3) \
+  --command "$(CLOCK_STOP_MUTANT_SIM) {files} $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) --top out_clock_tb +test={run}"
+
+clock-stop-mutants: $(CLOCK_STOP_RTL_DIR)/stamp
+	@$(call clock_stop_mutants,$(CLOCK_STOP_MUTANT_RUNS),$(CLOCK_STOP_DIR)/mutants,--all) > $(CLOCK_STOP_DIR)/mutants.log 2>&1; \
+	  status=$$?; cat $(CLOCK_STOP_DIR)/mutants.log; exit $$status
+
+clock-stop-mutants-blind: $(CLOCK_STOP_RTL_DIR)/stamp
+	@$(call clock_stop_mutants,bit_clear,$(CLOCK_STOP_DIR)/mutants_blind) > $(CLOCK_STOP_DIR)/mutants_blind.log 2>&1; \
+	  status=$$?; tail -n 4 $(CLOCK_STOP_DIR)/mutants_blind.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# The bench on the release 1.2 netlist
+# ---------------------------------------------------------------------------
+
+# Cells and memories as check-bist models them. Every run checks the pad's
+# phases throughout, and its summary line is shown.
+CLOCK_STOP_NETLIST   ?= build/zuera_eco/6_final.v
+CLOCK_STOP_GATE_RUNS  = $(CLOCK_STOP_RUNS)
+
+clock-stop-gates: $(LIBERTY_CELLS)
+	@mkdir -p $(CLOCK_STOP_DIR)/gates
+	@$(call check_input,$@,$(CLOCK_STOP_NETLIST))
+	@failed=0; \
+	for run in $(CLOCK_STOP_GATE_RUNS); do \
+	  log=$(CLOCK_STOP_DIR)/gates/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_SIM) $(CLOCK_STOP_NETLIST) $(NETLIST_CELLS) $(SRAM_MODELS) $(CLOCK_STOP_BENCH) \
+	    --top out_clock_tb +test=$$run > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  if $(call clock_stop_passed,$$log); then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-10s %s  %5.1f s  %s\n" $$run $$result $$(echo "$$end - $$start" | bc) "$$(grep -h '^lnk_out_clk:' $$log)"; \
+	done; \
+	test $$failed -eq 0 || { echo "$@: $$failed runs failed on $(CLOCK_STOP_NETLIST), see $(CLOCK_STOP_DIR)/gates"; exit 1; }
