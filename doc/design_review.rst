@@ -20,7 +20,9 @@ built with it (run clock-c9); that review found C1 to C7. The plan of
 release 1.2 (specification, section 11) was reviewed in the same way before
 its RTL was written, from the requirements and the plan, with every case
 worked cycle by cycle and run through a cycle model of the planned logic;
-that review found E1 to E9. Each fault is listed
+that review found E1 to E9. A state gate added afterwards to the unit, for
+the idle power with the bit clear, was reviewed the same way and gave E10
+and E11. Each fault is listed
 below with its failing case, severity, the fix taken into the specification
 or the scripts, and the bench run, script or run that covers it. Bench runs
 are named by their ``+test`` argument.
@@ -313,8 +315,9 @@ The table lists every finding of both readings.
      - Gates of release 1.1 that drive nothing after the cones are copied
        serve no function.
      - minor
-     - Not taken: the ECO removes no release 1.1 cell, so they stay in place
-       and are counted in the run record.
+     - Taken in another way: the patch is found by comparing signatures of
+       the two netlists and moves only input pins, so no release 1.1 gate is
+       left driving nothing and no cell is removed.
      - sign-off ``frozen`` and ``structure`` of release 1.2
    * - E9
      - The plan took the new gate's test enable from ``test_mode``, unlike
@@ -323,6 +326,25 @@ The table lists every finding of both readings.
      - The gate takes ``scan_en``. The clock passes in scan shift and follows
        its enable register in capture.
      - own scan shift check on the ECO netlist
+   * - E10
+     - With the state gate's enable made of the state alone, the two
+       registers without a reset start unknown, the gate's output goes to
+       unknown on every edge, and the kit's own flip-flop models keep an
+       unknown value on such an edge, so ``lnk_out_clk`` stayed unknown in a
+       gate-level simulation with those models.
+     - moderate
+     - The state gate is open in reset, so the registers load known values
+       from real edges. ``clock_on`` left the enable, since ``start_ready``
+       at 1 implies it.
+     - clock-stop bench with the probe's power-up state and the mutation run
+       (the reset term removed fails); no committed run uses the kit's own
+       cell models
+   * - E11
+     - The specification and the frozen table's reason still described one
+       gate and its registers on the link clock.
+     - minor
+     - Section 11.3 describes the state gate and its reset behaviour.
+     - document
 
 3. Checked and not taken as faults
 ==================================

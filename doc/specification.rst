@@ -1063,7 +1063,7 @@ and reading it back, because reserved bits of ``CTRL`` read 0 on release 1.1.
 ----------
 
 The unit ``out_clock_stop`` sits in the link domain beside the transmitter
-and holds four registers and the gate.
+and holds four registers, the output gate and a state gate.
 
 ==================== ======= =============================================================
 Register             Reset   Next value on each rising edge of the link clock
@@ -1082,12 +1082,28 @@ the gate passes and is captured on the next. With the bit clear,
 ``clock_on`` and ``start_ready`` are 1 in every cycle and the transmitter
 behaves as in release 1.1.
 
+``idle_count``, ``clock_on`` and ``start_ready`` run on a clock of their
+own from a second gate, whose enable is the link reset, ``stop``, a
+``start_ready`` of 0 or an ``idle_count`` other than 0. With the bit clear
+the three settle at ``start_ready`` and ``clock_on`` 1 and ``idle_count`` 0,
+where their next values equal their present ones, so the state gate closes
+without changing any value, and only the synchronizer and the two gates
+stay on the free-running link clock. This keeps the bit's cost at idle with
+the bit clear small (section 11.6). The gate is open in reset, so both
+registers without a reset take known values at power-up, in simulation with
+the kit's cell models as well.
+
 ``clock_on`` and ``start_ready`` have no asynchronous reset. An asynchronous
 set of ``clock_on`` that lands in the gate latch's setup and hold window at
 a rising edge of the link clock would let the latch open late and cut the
 pad's high phase short. The reset clears ``idle_count`` instead, so both
 registers load 1 on the next rising edge, and a late value of ``clock_on``
-has a whole period to settle before the latch closes. The one difference
+has a whole period to settle before the latch closes. A reset that asserts
+while the state gate is closed opens it asynchronously, which can clip the
+state clock's first pulse; the state registers then load the values that
+they hold already or, at the end of a postamble, either value, as they would
+without the gate, and settle while the link clock is high, before the
+output gate's latch opens. The one difference
 from release 1.1 with the bit clear follows from this: at power-up,
 ``clock_on`` holds no defined value until the first rising edge of the link
 clock, so the first pulse of ``lnk_out_clk`` after the supplies come up may
@@ -1116,12 +1132,18 @@ which the build applies to a copy of the RTL in the build folder. The ECO
 stages start from the release 1.1 final database and run by script:
 
 1. Synthesis of the patched RTL with the release 1.1 settings.
-2. The fan-in cones of the new and changed registers and of the gate,
-   taken from that netlist, are copied into the release 1.1 database. The
-   registers keep their names and the new cells get an ``eco_`` prefix.
-   Release 1.1 gates that drive nothing afterwards are kept in place, since
-   the ECO moves and removes no release 1.1 cell, and are listed in the run
-   record.
+2. The logic patch is found by comparing the two netlists. Registers,
+   clock gates, pads and memories keep their names in both, and every net
+   of both gets a signature from 16,384 random patterns of those cells'
+   outputs. A register or gate of the new netlist that the release 1.1
+   netlist lacks is added. An input of a release 1.1 register, gate or pad
+   whose signature changed is mended in the first of these ways that
+   matches: a new register joined to a release 1.1 net at some of its loads
+   through one cell, one cell at the input on its old net and one other
+   net, or a copy of the new netlist's cone that stops at every net whose
+   signature the release 1.1 netlist already carries. The new cells get an
+   ``eco_`` prefix. Equivalence of the final netlist with the new netlist
+   proves the patch.
 3. The new cells are placed in free rows with every release 1.1 cell
    locked. The unit's six registers and its gate stand beside the
    transmitter and the east pads, clocked from the link clock's nearest
@@ -1142,7 +1164,18 @@ their order, the outline, the placement and the clock trees. The new gate,
 the new registers and the filler cells re-placed around the new cells are
 its exceptions.
 
-11.6 Test-mode capture
+11.6 Power with the bit clear
+-----------------------------
+
+With the bit clear, the output gate, the synchronizer and the state gate
+run on the free-running link clock in every workload, so the idle figure,
+the smallest, moves most. The ECO places the unit beside the leaf buffer
+that drove the ``lnk_out_clk`` pad in release 1.1, which now drives only the
+unit's clock pins and is sized down to the smallest clock buffer that keeps
+their slew under 0.15 ns. Patch cells that read a net with a buffer tree,
+such as ``scan_en``, take the copy whose driver stands nearest.
+
+11.7 Test-mode capture
 ----------------------
 
 In test mode every register runs on ``core_clk``, and the link registers

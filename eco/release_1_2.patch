@@ -12,8 +12,8 @@ RTL (patch -p1 from the copy's root).
 
 diff -ruN a/rtl/out_clock_stop.sv b/rtl/out_clock_stop.sv
 --- a/rtl/out_clock_stop.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/out_clock_stop.sv	2026-12-21 05:39:19.296918354 +0000
-@@ -0,0 +1,62 @@
++++ b/rtl/out_clock_stop.sv	2026-12-21 07:08:05.356534467 +0000
+@@ -0,0 +1,75 @@
 +// ===========================================================================
 +// out_clock_stop.sv  Forwarded output clock gate, stopped between entries
 +// ===========================================================================
@@ -36,6 +36,7 @@ diff -ruN a/rtl/out_clock_stop.sv b/rtl/out_clock_stop.sv
 +  logic       hold_on;
 +  logic [1:0] idle_count;
 +  logic       clock_on;
++  logic       state_clk;
 +
 +  bit_sync #(
 +    .RESET_VALUE (1'b0)
@@ -46,12 +47,24 @@ diff -ruN a/rtl/out_clock_stop.sv b/rtl/out_clock_stop.sv
 +    .sync_out (stop)
 +  );
 +
++  // With the bit clear the state below settles at start_ready and clock_on
++  // 1 and idle_count 0, and its next value equals the present one, so its
++  // clock is gated off there (start_ready 1 implies clock_on 1). The gate
++  // stays open in reset, so that the two registers without a reset take
++  // known values at power-up, in simulation too.
++  clock_gate u_state_gate (
++    .clk         (clk),
++    .enable      (~rst_n | stop | ~start_ready | (idle_count != 2'd0)),
++    .test_enable (scan_en),
++    .gated_clk   (state_clk)
++  );
++
 +  // an entry waits or a beat is on the pins
 +  assign busy    = entry_waiting | beat_valid;
 +  assign hold_on = ~stop | busy | (idle_count != POSTAMBLE_LAST);
 +
 +  // postamble count
-+  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge state_clk or negedge rst_n) begin
 +    if (!rst_n)
 +      idle_count <= 2'd0;
 +    else if (~stop | busy)
@@ -63,7 +76,7 @@ diff -ruN a/rtl/out_clock_stop.sv b/rtl/out_clock_stop.sv
 +  // No asynchronous set here: a reset landing at the gate latch's closing
 +  // edge would cut the pad's pulse short. The reset clears idle_count, so
 +  // both registers load 1 on the next edge and the clock runs in reset.
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge state_clk) begin
 +    clock_on    <= hold_on;
 +    start_ready <= hold_on & clock_on;
 +  end

@@ -1605,6 +1605,25 @@ module out_clock_tb;
     end
     scan_en = 1'b0;
     switch_mode(1'b0);
+
+    // scan shift again with the bit clear, where every gate of the unit
+    // rests closed and only the test enable opens it
+    chip_reset();
+    repeat (20)
+      @(posedge lnk_in_clk);
+    switch_mode(1'b1);
+    scan_en = 1'b1;
+    repeat (12) begin
+      @(core_clk);
+      #5.0;
+      if (lnk_out_clk !== core_clk)
+        fail($sformatf("scan shift, bit clear: lnk_out_clk is %b, core_clk %b", lnk_out_clk, core_clk));
+      shifts++;
+    end
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    switch_mode(1'b0);
+
     @(posedge core_clk);
     core_period = nominal_period;
     $display("test_mode: lnk_out_clk followed core_clk at %0d checks in shift, low or core_clk at %0d in capture",
