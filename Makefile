@@ -59,6 +59,7 @@ synth_SETTINGS       = $(TOP) $(PLATFORM) $(PDK_ROOT)
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/eco.mk
 
 synth_INPUTS = $(SYNTH_INPUTS)
 

@@ -35,6 +35,7 @@ clock-stop-rtl: $(CLOCK_STOP_RTL_DIR)/stamp
 # ---------------------------------------------------------------------------
 
 CLOCK_STOP_BENCH  = tb/bench_report.sv tb/link_source.sv tb/spi_host.sv tb/out_clock_tb.sv
+CLOCK_STOP_PROBES = tests/eco/state_gate_probe.sv
 CLOCK_STOP_MODELS = tb/models/kit_cells.sv $(SRAM_MODELS)
 CLOCK_STOP_RUNS   = sparse backlog phases rst_n link_rst core_rst test_mode bit_clear
 CLOCK_STOP_SIM    = $(SIMULATE) --threads $(CLOCK_STOP_THREADS) --build-threads $(CLOCK_STOP_THREADS) +define+FUNCTIONAL
@@ -45,7 +46,7 @@ clock_stop_passed = ! grep -q "BENCH FAIL" $(1) && grep -v "^- " $(1) | tail -n 
 clock-stop-run-%: $(CLOCK_STOP_RTL_DIR)/stamp
 	@mkdir -p $(CLOCK_STOP_DIR)/logs
 	@start=$$(date +%s.%N); \
-	timeout $(CLOCK_STOP_TIMEOUT) $(CLOCK_STOP_SIM) $(CLOCK_STOP_RTL) $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) \
+	timeout $(CLOCK_STOP_TIMEOUT) $(CLOCK_STOP_SIM) $(CLOCK_STOP_RTL) $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) $(CLOCK_STOP_PROBES) \
 	  --top out_clock_tb +test=$* > $(CLOCK_STOP_DIR)/logs/$*.log 2>&1; \
 	end=$$(date +%s.%N); \
 	if $(call clock_stop_passed,$(CLOCK_STOP_DIR)/logs/$*.log); then \
@@ -137,7 +138,7 @@ CLOCK_STOP_MUTANT_SIM  = $(SIMULATE) --threads 1 --build-threads 1 +define+FUNCT
 CLOCK_STOP_MUTANT_RUNS = sparse phases rst_n link_rst core_rst test_mode backlog bit_clear
 clock_stop_mutants = python3 -B tests/eco/mutants.py --rtl-dir $(CLOCK_STOP_RTL_DIR) --files "$(CLOCK_STOP_RTL)" \
   --patch $(CLOCK_STOP_PATCH) --jobs $(CLOCK_STOP_THREADS) --work $(2) --runs "$(1)" $(3) \
-  --command "$(CLOCK_STOP_MUTANT_SIM) {files} $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) --top out_clock_tb +test={run}"
+  --command "$(CLOCK_STOP_MUTANT_SIM) {files} $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) $(CLOCK_STOP_PROBES) --top out_clock_tb +test={run}"
 
 clock-stop-mutants: $(CLOCK_STOP_RTL_DIR)/stamp
 	@$(call clock_stop_mutants,$(CLOCK_STOP_MUTANT_RUNS),$(CLOCK_STOP_DIR)/mutants,--all) > $(CLOCK_STOP_DIR)/mutants.log 2>&1; \
