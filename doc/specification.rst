@@ -1172,8 +1172,9 @@ run on the free-running link clock in every workload, so the idle figure,
 the smallest, moves most. The ECO places the unit beside the leaf buffer
 that drove the ``lnk_out_clk`` pad in release 1.1, which now drives only the
 unit's clock pins and is sized down to the smallest clock buffer that keeps
-their slew under 0.15 ns. Patch cells that read a net with a buffer tree,
-such as ``scan_en``, take the copy whose driver stands nearest.
+their slew under 0.15 ns. The state registers stand at the state gate,
+behind one clock buffer of their own. Patch cells that read a net with a
+buffer tree, such as ``scan_en``, take the copy whose driver stands nearest.
 
 11.7 Test-mode capture
 ----------------------

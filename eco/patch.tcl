@@ -266,6 +266,27 @@ proc spread {fixed} {
 }
 spread {}
 
+# a buffer ahead of the given input pins of one net, by database edits
+set buffer_count 0
+proc buffer_loads {iterms x y prefix} {
+  set net [[lindex $iterms 0] getNet]
+  incr ::buffer_count
+  set name ${prefix}_$::buffer_count
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set out [odb::dbNet_create $::block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  touch $net
+  touch $out
+  return $buffer
+}
+
 # ---------------------------------------------------------------------------
 # Clocks of the new cells
 # ---------------------------------------------------------------------------
@@ -310,6 +331,45 @@ foreach entry $eco_clocks {
     }
   }
   puts [format "eco: %-56s %s on %s, %d sinks" $name $pin [$net getName] [sink_count $net]]
+}
+
+# Registers behind a new gate stand at that gate, and the gate's output
+# gets a clock buffer among them when it clocks more than two, since the
+# gate's weak output alone gave their clock pins 0.25 ns of slew.
+foreach inst $new_cells {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set gate [[[$clock getNet] getFirstOutput] getInst]
+  if {[dict exists $is_new [$gate getName]] && [dict exists $fixed [$gate getName]]} {
+    dict set position [$inst getName] [dict get $position [$gate getName]]
+    dict set fixed [$inst getName] 1
+  }
+}
+set gated_clock_buffers {}
+foreach inst $new_cells {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] > 2} {
+    lassign [dict get $position [$inst getName]] x y
+    set buffer [buffer_loads $sinks $x $y eco_clock]
+    $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    lappend new_cells $buffer
+    dict set is_new [$buffer getName] 1
+    dict set position [$buffer getName] [list $x $y]
+    dict set fixed [$buffer getName] 1
+    lappend gated_clock_buffers [$buffer getName]
+    puts [format "eco: %s buffers the %d clock pins behind %s" [$buffer getName] [llength $sinks] [$inst getName]]
+  }
 }
 spread $fixed
 foreach inst $new_cells {
@@ -711,26 +771,6 @@ puts "eco: chains hold [join $lengths /] flops"
 # Loads of the patch
 # ---------------------------------------------------------------------------
 
-# a buffer ahead of the given input pins of one net, by database edits
-set buffer_count 0
-proc buffer_loads {iterms x y prefix} {
-  set net [[lindex $iterms 0] getNet]
-  incr ::buffer_count
-  set name ${prefix}_$::buffer_count
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-  set out [odb::dbNet_create $::block ${name}_net]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $out
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  touch $net
-  touch $out
-  return $buffer
-}
 
 # The chains' balance sends some new flops to a chain whose nearest flop is
 # hundreds of microns away. That scan wire alone took a new flop's output

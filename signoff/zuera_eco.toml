@@ -195,5 +195,6 @@ except = [
   "u_core.u_out_clock_stop.*",
   "u_core.u_regs.ctrl_out_clk_stop*",
   "clkbuf_leaf_9__00815_",
+  "eco_clock_*",
 ]
-reason = "ECO of release 1.2: the output clock gate and the new registers (u_core.u_out_clock_stop.*, u_core.u_regs.ctrl_out_clk_stop) are new clock sinks, and clkbuf_leaf_9__00815_, which drove only the lnk_out_clk pad in release 1.1, now clocks the gate and the six new link registers."
+reason = "ECO of release 1.2: the output clock gate and the new registers (u_core.u_out_clock_stop.*, u_core.u_regs.ctrl_out_clk_stop) are new clock sinks, and clkbuf_leaf_9__00815_, which drove only the lnk_out_clk pad in release 1.1, now clocks the two new gates and the synchronizer, sized down to that load; eco_clock_* buffers the new state gate's clock."
