@@ -7,6 +7,7 @@ ECO_RESULTS   = build/zuera_eco
 ECO_PATCH     = eco/release_1_2.patch
 ECO_BASE      = build/zuera
 ECO_THREADS   = 8
+ECO_CONFIG    = signoff/zuera_eco.toml
 
 ECO_DESIGN    = $(ECO_DIR)/design.json
 ECO_FUNC_SDC  = $(ECO_DIR)/constraints/func.sdc
@@ -124,7 +125,7 @@ ECO_KEEP      = -o $(ECO_RESULTS)/$(FINAL_DB) -o $(ECO_RESULTS)/$(FINAL_DB:.odb=
 ECO_SUBMAKE   = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) $(ECO_KEEP)
 ECO_WITH      = $(MAKE) --no-print-directory -f Makefile
 
-.PHONY: eco-checks eco-check-views eco-tests eco-board-power signoff-eco signoff-eco-sources
+.PHONY: eco-checks eco-check-views eco-tests eco-bench eco-board-power signoff-eco signoff-eco-sources
 
 eco-checks: $(ECO_RESULTS)/6_final.gds eco-views
 	$(ECO_SUBMAKE) CHECKS=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" checks
@@ -134,6 +135,11 @@ eco-check-views: eco-views
 
 eco-tests: $(ECO_RESULTS)/6_final.gds
 	$(ECO_WITH) -f tools/eco_tests.mk clock-stop-tests clock-stop-gates CLOCK_STOP_NETLIST=$(ECO_RESULTS)/6_final.v
+
+# the clock-stop bench, its build as sign-off makes it, the edge-for-edge
+# comparison with release 1.1 and the mutants, from the sources alone
+eco-bench:
+	$(ECO_WITH) -f tools/eco_tests.mk clock-stop-tests
 
 eco-board-power: $(ECO_RESULTS)/6_final.gds
 	$(ECO_WITH) -f tools/eco_power.mk board-power CHECKS=$(ECO_CHECKS)
