@@ -130,7 +130,8 @@ PROBE_RUNS = workload x4 idle,lone_events bist_faults
 
 probes: $(addprefix sim-,$(PROBE_RUNS))
 
-CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check
+CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check \
+           eco-bench signoff-eco-sources
 
 ci:
 	@passed=0; failed=0; \
