@@ -99,6 +99,11 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    # New nets take the prefix, with brackets replaced, so that a netlist
+    # writer does not read a name such as count[1] as a bit of a bus.
+    def fresh_net(net):
+        return args.prefix + net.replace("[", "_").replace("]", "")
+
     directions = read_directions(args.lef)
     functions = signatures.read_functions(args.liberty)
     new = read_netlist(args.new)
@@ -149,7 +154,7 @@ def main():
         netlist = dict(old)
         for name in added:
             cell, pins = new[name]
-            netlist[name] = (cell, {pin: (args.prefix + net if direction(cell, pin) == "output" else "")
+            netlist[name] = (cell, {pin: (fresh_net(net) if direction(cell, pin) == "output" else "")
                                     for pin, net in pins.items()})
         netlist.update(extra)
         return netlist
@@ -200,7 +205,7 @@ def main():
 
     def old_token(net):
         if net in added_nets:
-            return f"net {word(args.prefix + net)}"
+            return f"net {word(fresh_net(net))}"
         if net not in old_drivers:
             sys.exit(f"rectify: start-layout net {net} has no driver")
         name, pin = old_drivers[net]
@@ -259,7 +264,7 @@ def main():
                     for subset in itertools.combinations(candidates, size):
                         gate = f"{args.prefix}sub{next(serial)}"
                         gate_net = f"{gate}_out"
-                        extra = {gate: (cell, {"A": old_net, "B": args.prefix + added_net, "X": gate_net})}
+                        extra = {gate: (cell, {"A": old_net, "B": fresh_net(added_net), "X": gate_net})}
                         for load, load_pin in subset:
                             load_cell, load_pins = base[load]
                             extra[load] = (load_cell, dict(load_pins, **{load_pin: gate_net}))
@@ -287,12 +292,12 @@ def main():
                 cell, subset, gate, fixed = best
                 cells.append((gate, cell))
                 connections.append((gate, "A", old_token(old_net)))
-                connections.append((gate, "B", f"net {word(args.prefix + added_net)}"))
+                connections.append((gate, "B", f"net {word(fresh_net(added_net))}"))
                 connections.append((gate, "X", f"net {word(gate + '_out')}"))
                 for load, load_pin in subset:
                     moves.append((load, load_pin, f"net {word(gate + '_out')}"))
                 open_points -= fixed
-                base.update({gate: (cell, {"A": old_net, "B": args.prefix + added_net, "X": gate + "_out"})})
+                base.update({gate: (cell, {"A": old_net, "B": fresh_net(added_net), "X": gate + "_out"})})
                 for load, load_pin in subset:
                     load_cell, load_pins = base[load]
                     base[load] = (load_cell, dict(load_pins, **{load_pin: gate + "_out"}))
@@ -302,7 +307,7 @@ def main():
     old_values = signatures.Signatures(base, directions, functions, args.patterns, 1)
     old_index = signatures.old_net_index(base, old_values)
     for net, (name, pin) in added_nets.items():
-        old_index.setdefault(old_values.net(args.prefix + net), []).insert(0, (0, name, pin, args.prefix + net))
+        old_index.setdefault(old_values.net(fresh_net(net)), []).insert(0, (0, name, pin, fresh_net(net)))
 
     # -----------------------------------------------------------------------
     # 2. One cell at an endpoint, on its start-layout net and one other net.
@@ -331,7 +336,7 @@ def main():
         # an address decode
         if not found and have & ~want == 0:
             for added_net in sorted(added_nets):
-                added_value = old_values.net(args.prefix + added_net)
+                added_value = old_values.net(fresh_net(added_net))
                 if (want ^ have) & ~added_value & mask:
                     continue
                 care = ~have & added_value & mask
@@ -339,7 +344,7 @@ def main():
                     continue
                 for value, entries in old_index.items():
                     if (value ^ want) & care == 0:
-                        found = (AND_OR[0], AND_OR[1], [have_net, entries[0][3], args.prefix + added_net])
+                        found = (AND_OR[0], AND_OR[1], [have_net, entries[0][3], fresh_net(added_net)])
                         break
                 if found:
                     break
@@ -374,7 +379,7 @@ def main():
         if name in boundary:
             if name in old:
                 return f"old {word(name)} {pin}"
-            return f"net {word(args.prefix + net)}"
+            return f"net {word(fresh_net(net))}"
         match = start_match(net)
         if match:
             return f"net {word(match[3])}" if match[3].startswith(args.prefix) else f"old {word(match[1])} {match[2]}"
@@ -393,7 +398,7 @@ def main():
                     sys.exit(f"rectify: net {cell_net} at {current}/{cell_pin} has no driver")
                 if driver not in boundary and not start_match(cell_net):
                     stack.append(driver)
-        return f"net {word(args.prefix + net)}"
+        return f"net {word(fresh_net(net))}"
 
     for name, pin, new_net, _ in endpoints:
         if (name, pin) in open_points:
@@ -416,10 +421,10 @@ def main():
         for pin, net in sorted(pins.items()):
             kind = direction(cell, pin)
             if kind == "output":
-                connections.append((name, pin, f"net {word(args.prefix + net)}"))
+                connections.append((name, pin, f"net {word(fresh_net(net))}"))
             elif pin in CLOCK_PINS and net in added_nets:
                 # behind an added clock gate
-                connections.append((name, pin, f"net {word(args.prefix + net)}"))
+                connections.append((name, pin, f"net {word(fresh_net(net))}"))
             elif pin in CLOCK_PINS:
                 prefer = []
                 if "GCLK" in pins:
@@ -447,7 +452,7 @@ def main():
             cells.append((args.prefix + name, cell))
             for pin, net in sorted(pins.items()):
                 if direction(cell, pin) == "output":
-                    connections.append((args.prefix + name, pin, f"net {word(args.prefix + net)}"))
+                    connections.append((args.prefix + name, pin, f"net {word(fresh_net(net))}"))
                 else:
                     connections.append((args.prefix + name, pin, token(net)))
 
