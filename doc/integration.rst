@@ -60,7 +60,8 @@ The chip is brought up in the order below.
    second rising edge of its own clock after ``rst_n`` rises, so
    ``core_clk`` and ``lnk_in_clk`` must both run. The testbench holds
    ``rst_n`` low for 12 ``lnk_in_clk`` cycles, and no shorter pulse was
-   simulated. During reset ``lnk_out_clk`` runs and ``lnk_out_valid``,
+   simulated. During reset ``lnk_out_clk`` runs (release 1.2 from the second
+   rising edge of ``lnk_in_clk`` after ``rst_n`` falls) and ``lnk_out_valid``,
    ``lnk_out_sop``, ``scan_out`` and ``spi_miso`` are low.
 2. The host keeps ``spi_cs_n`` high until ``rst_n`` has risen. A frame can
    start at once after that.
@@ -121,6 +122,30 @@ one, where the receiver samples them. The chip gives no hold margin beyond
 data no shorter than ``lnk_out_clk``. The receiver takes entries back to
 back, one every eight link cycles, and discards an entry cut off by a reset
 (Zuera-RA interface, section 3.1).
+
+4.1 Stopping lnk_out_clk between entries
+----------------------------------------
+
+Release 1.2 can stop ``lnk_out_clk`` while no entry is sent, which saves
+almost all of the I/O supply at idle and in the x4 workload (section 10).
+The board uses it as follows.
+
+1. The receiver must capture beats on the rising edges of ``lnk_out_clk``
+   alone, accept a clock that stops low for any number of cycles, and
+   finish with an entry within four edges after the one that captures its
+   last beat. A receiver that needs the clock all the time, such as one
+   behind a PLL, leaves the bit clear.
+2. After reset the host writes ``CTRL`` with bit 2 set (0x4) and reads it
+   back. Release 1.1 reads 0 there, and then keeps the clock running.
+3. Every later write of ``CTRL`` carries bit 2, because the register is
+   written whole: a link reset is written as 0x6 and released with 0x4.
+   ``rst_n`` clears the bit, and the clock runs until it is set again.
+4. The first entry after a stop reaches the receiver two link cycles later
+   than with the bit clear, behind two edges with ``lnk_out_valid`` low.
+   The record rate and the output link's throughput do not change.
+
+In scan shift the clock passes as in release 1.1. The exact rules are given
+in the Zuera-RA specification, section 11.2.
 
 5. Steps and devices
 ====================

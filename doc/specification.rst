@@ -920,6 +920,31 @@ Power workloads        Standard-cell power of the full, x4 and idle workloads at
                        45% of full load at both (sections 5.2 and 5.3)
 Unused-lane enables    No clock, enable, read or write pin of the memories of lanes 1
                        to 3 changes during the x4 run (section 5.1)
+Capture timing         Setup at the slow corner and hold at the fast corner in test
+                       mode with ``scan_en`` at 0 and ``core_clk`` at 40 ns, on each
+                       corner's extracted wires (section 11.7)
+====================== ==============================================================
+
+Release 1.2 adds the checks below (``make signoff-eco``).
+
+====================== ==============================================================
+Check                  What it shows
+====================== ==============================================================
+Clock-stop bench       Eight runs on the patched RTL, in the simulator and as the
+                       sign-off builds the bench, check the rules of section 11 at
+                       the pins with a receiver on the rising edges, and no phase
+                       at the pad under half the link period; a probe of the state
+                       gate in the own runs holds its clock off with the bit clear
+                       and on in scan shift
+Edge-for-edge          The run that never sets the bit gives the same port values at
+comparison             every change on release 1.1 and release 1.2, once the first
+                       reset has acted
+Clock-stop mutants     Every single mutant of the new and changed RTL lines fails a
+                       run, or is shown to change no output
+Clock-stop netlist     The eight runs pass on the final netlist of release 1.2
+Board power            Both supplies in the three workloads and an entry stream, with
+                       the bit set and clear, against release 1.1 and the release 1.2
+                       targets
 ====================== ==============================================================
 
 10.4 Mutants that survive
