@@ -317,6 +317,24 @@ foreach entry $eco_clocks {
   if {![dict exists $source_nets $source] || $net ni [dict get $source_nets $source]} {
     dict lappend source_nets $source $net
   }
+
+  # A new gate that clocks only new registers takes the net one buffer
+  # above its leaf, where it has room: on the leaf its registers were the
+  # latest core_clk pins in scan shift by 0.3 ns, one buffer up by 0.04 ns.
+  # Two buffers up the net's driver stood 900 um away at the west end.
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [llength $prefer] == 0} {
+    for {set level 0} {$level < 1} {incr level} {
+      set leaf_driver [[$net getFirstOutput] getInst]
+      if {[lsearch -exact $clock_buffers [[$leaf_driver getMaster] getName]] < 0} {
+        break
+      }
+      set upper [[$leaf_driver findITerm A] getNet]
+      if {[sink_count $upper] >= 8} {
+        break
+      }
+      set net $upper
+    }
+  }
   [$inst findITerm $pin] connect $net
   touch $net
   set driver [[$net getFirstOutput] getInst]
@@ -333,9 +351,10 @@ foreach entry $eco_clocks {
   puts [format "eco: %-56s %s on %s, %d sinks" $name $pin [$net getName] [sink_count $net]]
 }
 
-# Registers behind a new gate stand at that gate, and the gate's output
-# gets a clock buffer among them when it clocks more than two, since the
-# gate's weak output alone gave their clock pins 0.25 ns of slew.
+# Registers behind a new gate stand at that gate, which drives them
+# directly: spread over 100 um their clock pins saw 0.25 ns of slew from
+# the gate, and a buffer among them made them the latest core_clk pins in
+# scan shift. A gate with more than four gets a buffer.
 foreach inst $new_cells {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
@@ -359,7 +378,7 @@ foreach inst $new_cells {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] > 2} {
+  if {[llength $sinks] > 4} {
     lassign [dict get $position [$inst getName]] x y
     set buffer [buffer_loads $sinks $x $y eco_clock]
     $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
@@ -839,11 +858,12 @@ puts "eco: $scan_buffers buffers on long scan hops, $fanout_buffers buffers for 
 estimate_parasitics -placement
 
 # The leaf buffer that drove the lnk_out_clk pad in release 1.1 now drives
-# only the new gate and registers beside it. It takes the smallest clock
-# buffer whose sinks see no more than 0.15 ns of slew at the slow corner,
+# only the new gates and registers beside it. It takes the smallest clock
+# buffer whose sinks see no more than 0.12 ns of slew at the slow corner,
 # because a buffer sized for the pad's load spends most of the new logic's
-# idle power in its own switching.
-set leaf_slew_limit 0.15
+# idle power in its own switching. The limit keeps the registers behind
+# the new gates no later in scan shift than the release 1.1 tree's latest.
+set leaf_slew_limit 0.12
 set resized_buffers {}
 foreach net [dict values $clock_nets] {
   set driver [[$net getFirstOutput] getInst]
