@@ -195,6 +195,5 @@ except = [
   "u_core.u_out_clock_stop.*",
   "u_core.u_regs.ctrl_out_clk_stop*",
   "clkbuf_leaf_9__00815_",
-  "eco_clock_*",
 ]
-reason = "ECO of release 1.2: the output clock gate and the new registers (u_core.u_out_clock_stop.*, u_core.u_regs.ctrl_out_clk_stop) are new clock sinks, and clkbuf_leaf_9__00815_, which drove only the lnk_out_clk pad in release 1.1, now clocks the two new gates and the synchronizer, sized down to that load; eco_clock_* buffers the new state gate's clock."
+reason = "ECO of release 1.2: the output clock gate and the new registers (u_core.u_out_clock_stop.*, u_core.u_regs.ctrl_out_clk_stop) are new clock sinks, and clkbuf_leaf_9__00815_, which drove only the lnk_out_clk pad in release 1.1, now clocks the output gate and the synchronizer and is sized down to that load; the unit's state gate hangs on the net above that leaf."
