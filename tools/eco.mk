@@ -130,8 +130,27 @@ ECO_WITH      = $(MAKE) --no-print-directory -f Makefile
 eco-checks: $(ECO_RESULTS)/6_final.gds eco-views
 	$(ECO_SUBMAKE) CHECKS=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" checks
 
+# The functional SDC view was written from release 1.2's constraints, so it
+# is compared with them here; the release's own rule reads func.sdc alone.
+ECO_VIEWS      = $(ECO_RESULTS)/views
+ECO_VIEW_CHECK = $(ECO_RESULTS)/view_checks
+eco_view_timing = env LIBS="$(VIEW_LIBS_slow)" DB=$(ECO_RESULTS)/$(FINAL_DB) SDC=$(1) \
+  SPEF=$(ECO_VIEWS)/$(TOP)_$(VIEW_NAME_slow).spef PORTS="$(VIEW_PORTS_func)" OUT=$(2) $(VIEW_PNR) scripts/port_timing.tcl
+
 eco-check-views: eco-views
-	$(ECO_SUBMAKE) RTL="$(ECO_RTL)" check-views
+	@status=0; \
+	$(ECO_SUBMAKE) RTL="$(ECO_RTL)" check-views-liberty check-views-sdc-shift check-views-lef check-views-netlist \
+	  || status=1; \
+	echo "=== check-views-sdc-func"; \
+	mkdir -p $(ECO_VIEW_CHECK); \
+	( $(call check_run,sdc func,$(ECO_VIEW_CHECK)/flat_func_source.log,$(call eco_view_timing,$(ECO_FUNC_SDC),$(ECO_VIEW_CHECK)/flat_func_source.tsv)) ) \
+	  && ( $(call check_run,sdc func,$(ECO_VIEW_CHECK)/flat_func_view.log,$(call eco_view_timing,$(ECO_VIEWS)/$(TOP)_func.sdc,$(ECO_VIEW_CHECK)/flat_func_view.tsv)) ) \
+	  && python3 -B scripts/check_timing_view.py sdc --source $(ECO_VIEW_CHECK)/flat_func_source.tsv \
+	       --view $(ECO_VIEW_CHECK)/flat_func_view.tsv --tolerance $(VIEW_SDC_TOLERANCE) \
+	       --name $(ECO_VIEWS)/$(TOP)_func.sdc > $(ECO_VIEW_CHECK)/sdc_func.txt \
+	  && cat $(ECO_VIEW_CHECK)/sdc_func.txt \
+	  || { cat $(ECO_VIEW_CHECK)/sdc_func.txt 2>/dev/null; echo "=== check-views-sdc-func failed"; status=1; }; \
+	exit $$status
 
 eco-tests: $(ECO_RESULTS)/6_final.gds
 	$(ECO_WITH) -f tools/eco_tests.mk clock-stop-tests clock-stop-gates CLOCK_STOP_NETLIST=$(ECO_RESULTS)/6_final.v
