@@ -82,6 +82,9 @@ proc patch_net {name} {
 proc find_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map [list \[ \\\[ \] \\\]] $name]]
+  }
+  if {$inst eq "NULL"} {
     error "eco: no instance $name in the start layout"
   }
   return $inst
@@ -130,7 +133,9 @@ foreach entry $eco_cells {
   if {$db_master eq "NULL"} {
     error "eco: no master [scan_master $master] for $name"
   }
-  lappend new_cells [odb::dbInst_create $block $db_master $name]
+  # Brackets in a name are stored escaped, as the release 1.1 netlist has
+  # them, or the parasitics of the cell's nets do not match it by name.
+  lappend new_cells [odb::dbInst_create $block $db_master [string map [list \[ \\\[ \] \\\]] $name]]
 }
 
 set endpoint_nets {}
