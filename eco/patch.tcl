@@ -903,10 +903,21 @@ port_slacks patched
 
 # Hold cells go only where the patch needs them: at the output link ports,
 # whose clock now passes the gate, and at pins of the new and changed
-# cells. The margin is the ECO stage's on extracted wires; sign-off read
-# the output link ports about 0.02 ns under this extraction.
-set hold_margin 0.08
+# cells. The margin is on this stage's extracted wires, and sign-off read
+# the output link ports about 0.02 ns under it; 0.12 ns keeps the 0.05 ns
+# aim with room at pins that the output ports' figure does not cover.
+set hold_margin 0.12
 set delay_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+
+# The timer gives pin names with plain brackets, the database escapes them,
+# and a pattern for get_pins needs them escaped.
+proc plain_name {name} {
+  return [string map [list \\ ""] $name]
+}
+
+proc pin_pattern {name} {
+  return [string map [list \[ \\\[ \] \\\]] [plain_name $name]]
+}
 
 proc patch_pins {} {
   set pins [dict create]
@@ -921,16 +932,16 @@ proc patch_pins {} {
   }
   foreach entry $::eco_endpoints {
     lassign $entry name pin
-    dict set pins $name/$pin $name/$pin
+    dict set pins [plain_name $name/$pin] [pin_pattern $name/$pin]
   }
   foreach pin $::scan_pins {
-    dict set pins $pin $pin
+    dict set pins [plain_name $pin] [pin_pattern $pin]
   }
   foreach inst $::new_cells {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-        dict set pins $pin $pin
+        dict set pins [plain_name $pin] [pin_pattern $pin]
       }
     }
   }
@@ -944,7 +955,7 @@ proc short_pins {limit} {
   set short [dict create]
   foreach scene $::scenes {
     foreach end [find_timing_paths -path_delay min -scene $scene -slack_max $limit -group_path_count 2000] {
-      set name [get_full_name [get_property $end endpoint]]
+      set name [plain_name [get_full_name [get_property $end endpoint]]]
       if {[dict exists $pins $name] && [dict get $pins $name] ne ""} {
         dict set short [dict get $pins $name] [get_property $end slack]
       }
