@@ -8,6 +8,7 @@ ECO_PATCH     = eco/release_1_2.patch
 ECO_BASE      = build/zuera
 ECO_THREADS   = 8
 ECO_CONFIG    = signoff/zuera_eco.toml
+ECO_SIGNOFF_ARGS ?=
 
 ECO_DESIGN    = $(ECO_DIR)/design.json
 ECO_FUNC_SDC  = $(ECO_DIR)/constraints/func.sdc
@@ -170,7 +171,7 @@ signoff-eco: release-1-2
 	for step in eco-check-views eco-checks eco-tests eco-board-power; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
-	signoff run $(ECO_CONFIG) || status=1; \
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff-eco-sources: $(ECO_DESIGN)
