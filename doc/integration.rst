@@ -432,4 +432,42 @@ corner). Its switching power follows the load on the board, at about
 the full-load run), so the other link outputs barely switch in them. A
 stream of entries switches them too, and each output that toggles in every
 link cycle into 10 pF adds about 5.4 mW at 3.3 V. That case, and the power
-during BIST, clears and configuration, were not simulated.
+during BIST, clears and configuration, were not simulated for release 1.1.
+
+10.1 Release 1.2
+----------------
+
+The table below gives release 1.2 (layout of commit eaa90e8) with
+``CTRL.OUT_CLK_STOP`` clear and set, and a stream of back-to-back entries
+that keeps the output link busy, which is the most a board sees: full-load
+records with every fail left residual, so that each record yields a cell
+entry at twice the rate the link carries. The runs with the bit set and the
+stream come from a bench that reproduces the locked bench's workloads with
+the bit written during configuration; with the bit clear it gave the same
+power as the locked bench on the same netlist.
+
+========= ===== ======== ========= ========= =========== =========== ==========
+Workload  Bit   Corner   VDD (mW)  VDD (mA)  IOVDD (mW)  IOVDD (mA)  Total (mW)
+========= ===== ======== ========= ========= =========== =========== ==========
+Full      clear typical  7.719     6.43      17.409      5.28        25.127
+x4        clear typical  3.145     2.62      17.385      5.27        20.530
+Idle      clear typical  0.741     0.62      17.374      5.26        18.116
+Stream    clear typical  11.766    9.80      41.864      12.69       53.629
+Full      set   typical  7.714     6.43      0.085       0.03        7.799
+x4        set   typical  3.141     2.62      0.035       0.01        3.176
+Idle      set   typical  0.737     0.61      0.000       0.00        0.737
+Stream    set   typical  11.786    9.82      41.466      12.57       53.252
+Full      clear slow     6.214     5.75      14.054      4.68        20.268
+x4        clear slow     2.549     2.36      14.035      4.68        16.584
+Idle      clear slow     0.615     0.57      14.027      4.68        14.642
+Stream    clear slow     9.508     8.80      33.799      11.27       43.307
+Full      set   slow     6.210     5.75      0.069       0.02        6.279
+x4        set   slow     2.546     2.36      0.029       0.01        2.574
+Idle      set   slow     0.612     0.57      0.000       0.00        0.612
+Stream    set   slow     9.523     8.82      33.478      11.16       43.001
+========= ===== ======== ========= ========= =========== =========== ==========
+
+With the bit set the I/O supply falls to what the entries themselves
+switch, and the board's idle figure to the chip's core. A stream keeps the
+clock running with the bit set too, so the board's supplies must still be
+sized for the stream: about 54 mW at the typical corner.

@@ -42,3 +42,12 @@ clock-c15,6946615+cts,finish,0.811,0.000,0.097,,,,free-running buf_16 down to bu
 clock-c16,ea8c16a,finish,0.833,0.000,0.092,,,,ECO margin 0.08; 489 hold cells; sign-off slack electrical clocks pass at +0.589 and +0.073 ns
 signoff-r5,ea8c16a,signoff,0.589,0.000,0.073,59,0,518060,SIGNOFF PASS 30 passed with --record; insertion 2.62 ns mean, 2.83 ns latest; 489 hold cells; IR 0.110%; 59 gcell edges over the reserve with free tracks
 release-1.1,5fa99cd,signoff,0.589,0.000,0.073,59,0,518060,clean checkout of cbb351c: make signoff PASS 31; --record PASS 30 with the record unchanged; --release on 5fa99cd PASS 31; DEF equal to signoff-r5
+eco-h,a242ad9+cones,signoff-slices,0.336,0.000,0.073,,0,,release 1.2 ECO by cone copy: 212 cells added (177 cone cells); 490 nets rerouted; idle VDD bit clear +3.62%; lane-2 setup lost 0.25 ns
+eco-r1,1c2435e+eco,signoff-slices,0.335,0.000,0.073,,0,518962,logic patch by net signatures before the nearest-copy step: 45 cells added; gate SCE on the scan_en pad net (1.2 mm across lane 2); idle VDD +3.44%
+eco-r2,1c2435e+eco,signoff-slices,0.602,0.000,0.073,,0,,patch inputs on the nearest scan_en copy; pad's old leaf buffer buf_8 to buf_4; idle VDD +2.86%
+eco-r4,36ac8ad,signoff-slices,,,,,,519074,state gate: electrical fails (nor3 2.68 ns slew) and clocks fails (state clock 0.253 ns slew); idle VDD +1.18%
+eco-r5,1639b71,signoff-slices,0.601,0.000,0.070,,0,519035,state registers at their gate behind a buffer; latest core_clk pin in shift 3.394 ns; idle VDD +1.18%
+eco-r7,e8c8e7c,signoff-slices,0.596,0.000,0.073,,0,519005,state gate one buffer above the leaf; 48 cells added 1 resized 0 moved 0 removed 133 nets; latest pin shift 3.066 ns; idle VDD +1.22%
+eco-r8,2b79cc1,signoff-slices,0.596,0.000,0.019,,0,518990,new cells' bracketed names escaped: parasitics fit; shift hold 0.019 ns on the scan hop into idle_count[1] (patch hold repair had skipped bracketed pins)
+eco-r9,2b79cc1+margin,signoff-slices,0.596,0.000,0.019,,0,519060,patch hold margin 0.14 ns: shift hold unchanged at 0.019 ns; the repair never saw the pin (name mismatch)
+eco-r10,284dca8,signoff-slices,0.596,0.000,0.073,,0,519056,patch hold repair on plain names with margin 0.12 ns: 51 cells added 1 resized 0 moved 0 removed 143 nets; parasitics power ir pass; IR 0.110%; latest core_clk pin 2.840 func 3.066 shift
