@@ -15,3 +15,19 @@ zuera,setup_slack_ns,0.588697
 zuera,synth_cells,16468
 zuera,timed_endpoints,35109
 zuera,wire_length_um,2.26141e+06
+zuera_eco,bench_dropped_records,0
+zuera_eco,bench_link_cycles_per_record,4
+zuera_eco,bench_lost_entries,0
+zuera_eco,cell_area_um2,519056
+zuera_eco,core_area_um2,2.53582e+06
+zuera_eco,die_area_um2,5.59581e+06
+zuera_eco,excepted_endpoints,11574
+zuera_eco,exceptions,21
+zuera_eco,hold_slack_ns,0.073364
+zuera_eco,max_delays_ns,7.142
+zuera_eco,period_ns,7.142
+zuera_eco,power_mw,22.2429
+zuera_eco,setup_slack_ns,0.59593
+zuera_eco,synth_cells,16479
+zuera_eco,timed_endpoints,35151
+zuera_eco,wire_length_um,2.27313e+06
