@@ -977,6 +977,15 @@ Mutant                                       Reason
                                              on the netlist, where pin B is the chain's end.
 ============================================ ==================================================
 
+The release 1.2 configuration draws from the patched RTL, which moves the
+draw. Its record run on the release 1.2 layout caught 28 of 30 (93.3%,
+bar 85%) and 20 of 20 in control logic by the locked bench alone. Besides
+the ``scan_tail`` mutant above, the test enable of the BIST word gate of
+lane 0's counter memory 0 stuck at 1 survives: it holds that gate open,
+which changes power and no value, and no own probe watches that gate.
+Mutants of the new unit are judged by the project's own mutation run on
+the clock-stop bench (section 10.3), where none survives.
+
 A mutant that holds the registers' root gate open changes power and no
 value. Only the register-gate probe of the own RTL runs fails on it, and the
 sign-off command's mutant runs hold no probes, so such a mutant survives
@@ -1185,9 +1194,9 @@ constraint file of release 1.2 read after the functional constraints, since
 those of release 1.1 name only cells that exist in release 1.1. The sign-off
 configuration of release 1.2 includes the same limits and a
 ``[frozen]`` table against the release 1.1 database, which keeps the pins,
-their order, the outline, the placement and the clock trees. The new gate,
-the new registers and the filler cells re-placed around the new cells are
-its exceptions.
+their order, the outline, the placement and the clock trees. The unit's
+gates and registers, the control bit and the leaf buffer that now clocks
+the output gate are its exceptions.
 
 11.6 Power with the bit clear
 -----------------------------
@@ -1197,9 +1206,11 @@ run on the free-running link clock in every workload, so the idle figure,
 the smallest, moves most. The ECO places the unit beside the leaf buffer
 that drove the ``lnk_out_clk`` pad in release 1.1, which now drives only the
 unit's clock pins and is sized down to the smallest clock buffer that keeps
-their slew under 0.15 ns. The state registers stand at the state gate,
-behind one clock buffer of their own. Patch cells that read a net with a
-buffer tree, such as ``scan_en``, take the copy whose driver stands nearest.
+their slew under 0.12 ns. The state gate hangs on the net one buffer
+above that leaf and drives its four registers, which stand beside it,
+directly, so that they come no later than the tree's leaves. Patch cells
+that read a net with a buffer tree, such as ``scan_en``, take the copy
+whose driver stands nearest.
 
 11.7 Test-mode capture
 ----------------------

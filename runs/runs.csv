@@ -51,3 +51,4 @@ eco-r7,e8c8e7c,signoff-slices,0.596,0.000,0.073,,0,519005,state gate one buffer 
 eco-r8,2b79cc1,signoff-slices,0.596,0.000,0.019,,0,518990,new cells' bracketed names escaped: parasitics fit; shift hold 0.019 ns on the scan hop into idle_count[1] (patch hold repair had skipped bracketed pins)
 eco-r9,2b79cc1+margin,signoff-slices,0.596,0.000,0.019,,0,519060,patch hold margin 0.14 ns: shift hold unchanged at 0.019 ns; the repair never saw the pin (name mismatch)
 eco-r10,284dca8,signoff-slices,0.596,0.000,0.073,,0,519056,patch hold repair on plain names with margin 0.12 ns: 51 cells added 1 resized 0 moved 0 removed 143 nets; parasitics power ir pass; IR 0.110%; latest core_clk pin 2.840 func 3.066 shift
+release-1.2,3b19465,signoff,0.596,0.000,0.073,,0,519056,clean clone: make signoff (1.1) on 67546c4 PASS 31 with DEF equal; make signoff-eco --record on eaa90e8 PASS 30 (views 4/4 own checks 8/8 clock-stop tests board power); --release on 3b19465 PASS 31; ECO DEF equal to eco-r10
