@@ -982,7 +982,10 @@ draw. Its record run on the release 1.2 layout caught 28 of 30 (93.3%,
 bar 85%) and 20 of 20 in control logic by the locked bench alone. Besides
 the ``scan_tail`` mutant above, the test enable of the BIST word gate of
 lane 0's counter memory 0 stuck at 1 survives: it holds that gate open,
-which changes power and no value, and no own probe watches that gate.
+which changes power and no value. The own clock-stop runs carry a probe on
+the ports of every clock gate, which fails when a gate passes an edge with
+its enable and test enable low; it was seen to fail with every test enable
+tied high, and was not run on that one instance alone.
 Mutants of the new unit are judged by the project's own mutation run on
 the clock-stop bench (section 10.3), where none survives.
 
