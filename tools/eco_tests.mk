@@ -35,7 +35,7 @@ clock-stop-rtl: $(CLOCK_STOP_RTL_DIR)/stamp
 # ---------------------------------------------------------------------------
 
 CLOCK_STOP_BENCH  = tb/bench_report.sv tb/link_source.sv tb/spi_host.sv tb/out_clock_tb.sv
-CLOCK_STOP_PROBES = tests/eco/state_gate_probe.sv
+CLOCK_STOP_PROBES = tests/eco/state_gate_probe.sv tests/eco/gate_probe.sv
 CLOCK_STOP_MODELS = tb/models/kit_cells.sv $(SRAM_MODELS)
 CLOCK_STOP_RUNS   = sparse backlog phases rst_n link_rst core_rst test_mode bit_clear
 CLOCK_STOP_SIM    = $(SIMULATE) --threads $(CLOCK_STOP_THREADS) --build-threads $(CLOCK_STOP_THREADS) +define+FUNCTIONAL
