@@ -2,8 +2,13 @@
 // zuera.sv  Chip top with the 64-pad ring
 // ===========================================================================
 
+// lane count of the build, 4 unless the level's design file sets it
+`ifndef ZUERA_LANES
+`define ZUERA_LANES 4
+`endif
+
 module zuera #(
-  parameter int LANES = 4
+  parameter int LANES = `ZUERA_LANES
 ) (
   input  logic        lnk_in_clk,
   input  logic        lnk_in_valid,
