@@ -29,7 +29,7 @@ ECO_TIMING    = $(ECO_RESULTS)/reports/eco_timing.txt
 # out of that call.
 ifneq ($(RESULTS),$(ECO_RESULTS))
 
-.PHONY: release-1-2 eco-rtl eco-synth eco-patch eco-finish eco-views eco-timing eco-signoff-inputs
+.PHONY: release-1-2 eco-rtl eco-synth eco-patch eco-finish eco-views eco-timing eco-signoff-inputs eco-picture
 
 release-1-2: eco-signoff-inputs eco-views eco-timing
 eco-signoff-inputs: $(ECO_RESULTS)/6_final.gds
@@ -114,6 +114,14 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 	@if [ $< -nt $(ECO_RESULTS)/views/stamp ]; then rm -f $(ECO_RESULTS)/views/stamp; fi
 	SDC=$(ECO_FUNC_SDC) $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) \
 	  -o $(ECO_RESULTS)/$(FINAL_DB) -o $(ECO_RESULTS)/$(FINAL_DB:.odb=.gds) $(ECO_RESULTS)/views/stamp
+
+# the README's picture, drawn from release 1.2's final layout
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_RESULTS)/logs && rm -f $(ECO_RESULTS)/layout.png
+	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(ECO_RESULTS)/layout.png WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(ECO_RESULTS)/logs/picture.log 2>&1
+	@test -s $(ECO_RESULTS)/layout.png || { tail -5 $(ECO_RESULTS)/logs/picture.log; echo "picture: no image drawn"; exit 1; }
+	cp $(ECO_RESULTS)/layout.png doc/layout.png
 
 # ---------------------------------------------------------------------------
 # Checks and sign-off of release 1.2
