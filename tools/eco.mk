@@ -59,6 +59,19 @@ $(ECO_SHIFT_SDC): $(SHIFT_SDC)
 	cp $< $@
 
 # ---------------------------------------------------------------------------
+# Bench runs with the RTL probes on the patched RTL
+# ---------------------------------------------------------------------------
+
+# sim-NAME on release 1.2's files; sign-off plants the late list write in
+# rtl/ and runs the latency probe through this rule
+eco-sim-%: $(ECO_DESIGN)
+	@mkdir -p $(RESULTS)/logs
+	$(SIMULATE) +define+FUNCTIONAL $(ECO_RTL) tb/models/kit_cells.sv $(SRAM_MODELS) -f tb/zuera_tb.f \
+	  --top zuera_tb +test=$* > $(RESULTS)/logs/sim_eco_$*.log 2>&1 \
+	  || { tail -20 $(RESULTS)/logs/sim_eco_$*.log; exit 1; }
+	@tail -1 $(RESULTS)/logs/sim_eco_$*.log
+
+# ---------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ---------------------------------------------------------------------------
 

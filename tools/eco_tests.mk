@@ -13,10 +13,10 @@ CLOCK_STOP_TIMEOUT = 600
 CLOCK_STOP_RTL := $(addprefix $(CLOCK_STOP_DIR)/,$(subst rtl/zuera_core.sv,rtl/out_clock_stop.sv rtl/zuera_core.sv,$(RTL)))
 
 .PHONY: clock-stop-rtl clock-stop-bench clock-stop-verilate clock-stop-trace clock-stop-mutants \
-        clock-stop-mutants-blind clock-stop-gates clock-stop-tests
+        clock-stop-mutants-blind clock-stop-gates clock-stop-survivor clock-stop-tests
 
 # everything that needs only the sources
-clock-stop-tests: clock-stop-bench clock-stop-verilate clock-stop-trace clock-stop-mutants
+clock-stop-tests: clock-stop-bench clock-stop-verilate clock-stop-trace clock-stop-mutants clock-stop-survivor
 
 # ---------------------------------------------------------------------------
 # Patched copy of the RTL
@@ -147,6 +147,56 @@ clock-stop-mutants: $(CLOCK_STOP_RTL_DIR)/stamp
 clock-stop-mutants-blind: $(CLOCK_STOP_RTL_DIR)/stamp
 	@$(call clock_stop_mutants,bit_clear,$(CLOCK_STOP_DIR)/mutants_blind) > $(CLOCK_STOP_DIR)/mutants_blind.log 2>&1; \
 	  status=$$?; tail -n 4 $(CLOCK_STOP_DIR)/mutants_blind.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Survivor of the release 1.2 sign-off draw
+# ---------------------------------------------------------------------------
+
+# The draw left the test enable of lane 0's first counter memory BIST word
+# gate stuck at 1 at its cell pin, which holds that gate open. The copy gives
+# each gate's cell pin a net of its own, and the harness forces that one
+# instance under a define. A run catches the mutant only through the gate
+# probe on that gate; every clean run must pass on the same copy.
+CLOCK_STOP_SURVIVOR_DIR    = $(CLOCK_STOP_DIR)/survivor
+CLOCK_STOP_SURVIVOR_PATCH  = tests/eco/clock_gate_pin.patch
+CLOCK_STOP_SURVIVOR_FORCE  = tests/eco/bist_word_gate_mutant.sv
+CLOCK_STOP_SURVIVOR_DEFINE = +define+BIST_WORD_GATE_STUCK
+CLOCK_STOP_SURVIVOR_GATE   = u_core.g_lane[0].u_lane.u_count0.u_bist_word_gate.u_gate_probe
+CLOCK_STOP_SURVIVOR_RTL   := $(subst $(CLOCK_STOP_RTL_DIR)/,$(CLOCK_STOP_SURVIVOR_DIR)/rtl/,$(CLOCK_STOP_RTL))
+
+$(CLOCK_STOP_SURVIVOR_DIR)/rtl/stamp: $(CLOCK_STOP_RTL_DIR)/stamp $(CLOCK_STOP_SURVIVOR_PATCH)
+	@rm -rf $(CLOCK_STOP_SURVIVOR_DIR)/rtl && mkdir -p $(CLOCK_STOP_SURVIVOR_DIR)/rtl
+	cp $(CLOCK_STOP_RTL_DIR)/*.sv $(CLOCK_STOP_SURVIVOR_DIR)/rtl/
+	cd $(CLOCK_STOP_SURVIVOR_DIR) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(CLOCK_STOP_SURVIVOR_PATCH)
+	@touch $@
+
+clock-stop-survivor: $(CLOCK_STOP_SURVIVOR_DIR)/rtl/stamp
+	@rm -rf $(CLOCK_STOP_SURVIVOR_DIR)/logs && mkdir -p $(CLOCK_STOP_SURVIVOR_DIR)/logs
+	@clean_failed=0; caught=0; other=0; \
+	for run in $(CLOCK_STOP_RUNS); do \
+	  clean=$(CLOCK_STOP_SURVIVOR_DIR)/logs/$$run.clean.log; \
+	  mutant=$(CLOCK_STOP_SURVIVOR_DIR)/logs/$$run.mutant.log; \
+	  timeout $(CLOCK_STOP_TIMEOUT) $(CLOCK_STOP_SIM) $(CLOCK_STOP_SURVIVOR_RTL) $(CLOCK_STOP_MODELS) $(CLOCK_STOP_BENCH) \
+	    $(CLOCK_STOP_PROBES) $(CLOCK_STOP_SURVIVOR_FORCE) --top out_clock_tb +test=$$run > $$clean 2>&1; \
+	  if $(call clock_stop_passed,$$clean); then clean_result=pass; else clean_result=FAIL; clean_failed=$$((clean_failed + 1)); fi; \
+	  timeout $(CLOCK_STOP_TIMEOUT) $(CLOCK_STOP_SIM) $(CLOCK_STOP_SURVIVOR_DEFINE) $(CLOCK_STOP_SURVIVOR_RTL) $(CLOCK_STOP_MODELS) \
+	    $(CLOCK_STOP_BENCH) $(CLOCK_STOP_PROBES) $(CLOCK_STOP_SURVIVOR_FORCE) --top out_clock_tb +test=$$run > $$mutant 2>&1; \
+	  if grep -qF "BENCH FAIL clock gate out_clock_tb.dut.$(CLOCK_STOP_SURVIVOR_GATE) passes an edge" $$mutant; then \
+	    mutant_result=caught; caught=$$((caught + 1)); \
+	  elif $(call clock_stop_passed,$$mutant); then \
+	    mutant_result=passed; \
+	  else \
+	    mutant_result="failed otherwise"; other=$$((other + 1)); \
+	  fi; \
+	  printf "%-10s clean %-4s  mutant %s\n" $$run $$clean_result "$$mutant_result"; \
+	done; \
+	for log in $(CLOCK_STOP_SURVIVOR_DIR)/logs/*.mutant.log; do \
+	  grep -m 1 -F "BENCH FAIL clock gate" $$log | sed "s|^|$$(basename $$log .mutant.log): |"; \
+	done; \
+	test $$clean_failed -eq 0 || { echo "$@: $$clean_failed clean runs failed, see $(CLOCK_STOP_SURVIVOR_DIR)/logs"; exit 1; }; \
+	test $$other -eq 0 || { echo "$@: $$other mutant runs failed without the gate probe's line, see $(CLOCK_STOP_SURVIVOR_DIR)/logs"; exit 1; }; \
+	test $$caught -gt 0 || { echo "$@: FAILED, no run caught the stuck test enable of $(CLOCK_STOP_SURVIVOR_GATE:.u_gate_probe=)"; exit 1; }; \
+	echo "$@: $$caught of $(words $(CLOCK_STOP_RUNS)) runs caught the stuck test enable, every clean run passed"
 
 # ---------------------------------------------------------------------------
 # The bench on the release 1.2 netlist
