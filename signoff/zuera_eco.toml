@@ -161,6 +161,18 @@ from = [
 reason = "SPI request and answer words, held until the toggle that follows them is synchronized."
 
 # ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The fault patches rtl/, which this configuration reads only through the
+# patched copy, so the copy is made again before the latency probe runs on it.
+[[fault]]
+patch = "tests/faults/late_list_write.patch"
+build = "make eco-rtl"
+command = "make eco-sim-workload RESULTS=build/fault_late_list_write_eco"
+says = "not written within 10 core cycles"
+
+# ---------------------------------------------------------------------------
 # Clock-stop bench
 # ---------------------------------------------------------------------------
 
