@@ -34,8 +34,8 @@ are given in the Zuera-RA integration notes.
 
 The RTL that this specification describes is frozen. A later change to it
 needs a reason from a report, a review or a failing test, and the outline
-of section 9 is fixed with it. A two-lane build is accepted by the RTL but
-has not been synthesized.
+of section 9 is fixed with it. The two-lane build is a second product,
+the level ``zuera_two_lane`` of section 12.
 
 2. Clocks, resets and modes
 ===========================
@@ -1223,3 +1223,454 @@ are clocked about 0.35 ns after the core registers. Capture (``test_mode``
 = 1, ``scan_en`` = 0, ``core_clk`` at 40 ns) is not a sign-off mode. It is
 timed by an own run for hold at the fast corner and setup at the slow
 corner, on the release 1.1 and release 1.2 layouts.
+
+12. Two-lane derivative
+=======================
+
+The derivative ``zuera_two_lane`` is a second product built from the same
+RTL with two lanes. Lane *i* serves nibbles 2\ *i* and 2\ *i*\ +1 at the
+full record rate, with each of its two counter memories split between its
+nibbles. Ports, pads, pad sides and pin order, the interface, the register
+map, the link formats, the SPI frame and ``CTRL.OUT_CLK_STOP`` are those of
+release 1.2, and ``ID`` reads 0x5A52_0002. This section gives the plan of
+the level as the RTL builds it at ``LANES`` = 2.
+
+12.1 Level and build
+--------------------
+
+The level's top module is ``zuera``, whose parameter ``LANES`` takes its
+default from the define ``ZUERA_LANES`` (4 when the define is not given).
+The level's design file sets the define to 2. A define is used because the
+sign-off command builds the level's bench and netlists from that file,
+which can give defines but no parameter values, and because a wrapper with
+a top of its own would move every instance path. With the define the top
+stays ``zuera`` and the paths stay those of the four-lane chip
+(``u_core.g_lane[0].u_lane`` and ``u_core.g_lane[1].u_lane``, with the same
+memory instances below them), so constraints, probes and own checks that
+name instances read the same names in both levels. The four-lane netlist
+is unchanged by the define.
+
+The level synthesizes the RTL of release 1.2, which is the RTL with the
+release 1.2 patch applied in the build folder (section 11.5). The unit
+``out_clock_stop`` and ``CTRL.OUT_CLK_STOP`` are therefore ordinary RTL of
+this build and are synthesized, placed and routed with the rest of the
+core. The function of sections 11.1 to 11.3 holds as written, and the
+timing aims of section 11.4 apply to the level's own layout. The ECO steps
+of section 11.5 and the placement of section 11.6, which fit the new cells
+into the release 1.1 layout, do not apply, and the level has no frozen
+table. Release 1.2's constraint file is read after the functional
+constraints, as for release 1.2.
+
+The level differs from the four-lane chip in the points below.
+
+======================== ================================ ================================
+Item                     Four lanes                       Two lanes
+======================== ================================ ================================
+Lanes                    4, lane *i* serves nibble *i*    2, lane *i* serves nibbles 2\ *i*
+                                                          and 2\ *i*\ +1
+Counter memories         8 (256x32, two-port)             4 (256x32, two-port)
+Macros                   10                               6 (with the two 256x64 lists)
+``ID``                   0x5A52_0004                      0x5A52_0002
+``LANE_EN``              bits 3 to 0                      bits 1 and 0, bits 3 and 2 read 0
+Counts per nibble        1,024 SWD, 768 CSL, 128 stripes  512 SWD, 384 CSL, 64 stripes
+``BIST_RESULT``          bits 0 to 17                     bits 0 to 7, 16 and 17
+BIST run                 23,058 core cycles               12,810 core cycles
+Unit and cell writes     phases 1 to 4, cell in phase 1   phases 2 to 5, cell in phase 3
+Longest list latency     10 cycles (unit, nibble 3)       10 cycles (unit, nibble 2)
+======================== ================================ ================================
+
+The plan for two lanes was 23,000 cells, and the level's limits set the
+ceiling at 46,000. The first synthesis of the level at the slow corner, on
+the RTL of commit 24437e1, gave 11,591 cells, the 64 pads and six macros
+included, of which 3,856 are registers. The count is taken before the scan
+flops, the clock tree and the repair cells. The level is about half its
+plan and a quarter of its ceiling, and this count replaces the plan's
+figure.
+
+Every target of the four-lane chip holds for the level unchanged. They are
+listed below.
+
+=========================== ========================================================
+Target                      Limit
+=========================== ========================================================
+Record rate                 one record per 4 link cycles, none dropped or lost
+Latency                     lane input to list write at most 10 core cycles
+Idle power                  at most 15% of full-load standard-cell power, typical
+                            and slow
+x4 power                    at most 45% of full-load standard-cell power, typical
+                            and slow
+Insertion delay             at most 3.5 ns
+Static IR drop              at most 1.6% at full-load power
+Core                        53% starting utilization, about 3:2 taller than wide
+Monitor keep-out            north-east square, a quarter of the core width
+=========================== ========================================================
+
+12.2 Lane pipeline with two nibbles per lane
+--------------------------------------------
+
+The distributor takes a record in cycle *T*. Lane *i*'s input register holds
+nibble 2\ *i* in cycle *T*\ +1 and nibble 2\ *i*\ +1 in cycle *T*\ +3, each
+only when the lane is active and the nibble's mask is not zero. The odd
+nibble record keeps its slot two cycles behind the even one even when the
+even one is absent, and never moves up. Its bank, row and column stay in
+the distributor's address registers until the next take, and its mask is
+held two cycles in a register of its own. Each nibble record then runs the
+pipeline of section 3.5 from its own cycle 0, with bit 7 of every word
+address set to the nibble's low bit.
+
+Records arrive at most every four cycles, so a lane is offered a nibble
+record at most every two cycles, which is the rate the pipeline of section
+3.5 takes. At that spacing the ports of counter memory 1 are busy in every
+cycle, as listed below for two records A and B taken in cycles *T* and
+*T*\ +4. Memory 0 reads and writes in every second cycle.
+
+========= =============== ========================== ==========================
+Cycle     Lane input      Memory 1, port B (read)    Memory 1, port A (write)
+========= =============== ========================== ==========================
+*T*\ +1   A, nibble 0
+*T*\ +2                   CSL word, A nibble 0
+*T*\ +3   A, nibble 1     stripe word, A nibble 0
+*T*\ +4                   CSL word, A nibble 1
+*T*\ +5   B, nibble 0     stripe word, A nibble 1
+*T*\ +6                   CSL word, B nibble 0       CSL word, A nibble 0
+*T*\ +7   B, nibble 1     stripe word, B nibble 0    stripe word, A nibble 0
+*T*\ +8                   CSL word, B nibble 1       CSL word, A nibble 1
+*T*\ +9                   stripe word, B nibble 1    stripe word, A nibble 1
+========= =============== ========================== ==========================
+
+The table shows lane 0. Lane 1 runs nibbles 2 and 3 in the same cycles.
+
+A nibble record reads its words before the writes of the two nibble records
+ahead of it in its lane have reached the memory, and the forwarding history
+holds exactly those two (section 3.5). When both nibbles of the lane fail
+in every record, they are the other nibble's record directly ahead and the
+same nibble's record of the previous record. The other nibble's words lie
+in the other half of each memory, so their addresses differ in bit 7 and
+never match. Only the same nibble's previous record can forward, which it
+does whenever it wrote the same word. With one nibble live, both entries
+are of that nibble and the newer match is taken, as at four lanes. Either
+way, back-to-back hits on one counter word count as in section 8.1 of the
+Zuera-RA interface. The two nibble records of one record never read or
+write a common word, and nothing forwards between them.
+
+The counts are per nibble, as they are at four lanes. A structure folded by
+nibble 0 holds 255 in nibble 0's half only. A later fail of nibble 1 under
+the same SWD, CSL or stripe reads nibble 1's own count of it in the other
+half, so it is not filtered and sees nothing of the fold. It adds to its
+own count, and when that reaches its threshold it folds the structure for
+nibble 1 with a unit entry of its own. Every nibble is thus decided as if
+it had a lane of its own, and a record whose structures lie within the
+limits of section 12.7 gives the same entries at two lanes as at four.
+
+A clear or BIST starts only when the lanes are idle, which at two lanes
+includes a pending odd nibble record and its writes. The first clear write
+comes one cycle after the stripe write of the last odd nibble record at the
+earliest.
+
+12.3 Throughput
+---------------
+
+The input link brings at most one record every four link cycles (40 ns),
+which is 5.6 core cycles on average. After the crossing, two records can
+reach the distributor as little as four core cycles apart. With both
+nibbles of both lanes failing, each lane takes two nibble records per
+record, one every two cycles, so a lane needs four cycles per record, the
+same as the distributor's pace. The budget per record is listed below.
+
+========================= ============================ ==================== ==============
+Stage                     Work per record              Least spacing        Use at 5.6
+                                                                            cycles
+========================= ============================ ==================== ==============
+Distributor               one take                     4 cycles             71%
+Lane                      two nibble records           2 cycles each        71%
+Memory 1, each port       four accesses                1 cycle each         71%
+Memory 0, each port       two accesses                 1 cycle each         36%
+Merger                    phases 0 to 5, at most four  4 cycles per record  71%
+                          unit entries and one cell
+                          entry
+Output link               one entry per two records    80 ns per entry      as section 3.9
+========================= ============================ ==================== ==============
+
+No stage can be offered more than it takes, so no stage stalls and nothing
+in the core queues. The odd nibble record waits its two cycles in
+registers of the distributor, not in a FIFO. The record FIFO of eight
+records absorbs the crossing. The distributor takes a record every four
+core cycles (28.6 ns) while records come at least 40 ns apart, so a record
+waits at most three cycles for the distributor and the FIFO holds at most
+two records. During a clear or BIST records are taken and discarded at the
+same pace, so the FIFO does not fill then either.
+
+The merger's schedule is set by ``UNIT_PHASE``, ``CELL_PHASE`` and
+``ODD_PHASE``, which are 2, 3 and 2 at two lanes (1, 1 and 0 at four).
+Phase 0 is the cycle in which the descriptor and the even nibbles' results
+arrive, *T*\ +6 for a record taken in cycle *T*. The phases of one record
+are listed below.
+
+========= ============================================ ==========================
+Phase     Two lanes                                    Four lanes
+========= ============================================ ==========================
+0         descriptor, results of nibbles 0 and 2       descriptor, all results
+1                                                      cell or marker entry,
+                                                       unit entry of nibble 0
+2         results of nibbles 1 and 3, unit entry of    unit entry of nibble 1
+          nibble 0
+3         cell or marker entry, unit entry of nibble 1 unit entry of nibble 2
+4         unit entry of nibble 2                       unit entry of nibble 3
+5         unit entry of nibble 3
+========= ============================================ ==========================
+
+With records four cycles apart, phase 4 of one record is phase 0 of the
+next. The next record's slots for nibbles 0 and 2 are loaded at the end of
+that cycle, after the unit entry of nibble 2 has read its slot, and its
+unit entries start in its phase 2, the first record's phase 6. Each list is therefore written at most once per cycle,
+and the entries of two records never interleave.
+
+12.4 Latency
+------------
+
+The latency is counted as in section 10.2, from the edge that loads a
+nibble record into its lane's input register to the edge at which the list
+memory takes its entry. The counts below follow from the phases of section
+12.3 for a record taken in cycle *T*, whose even nibble records are loaded
+at the end of cycle *T* and its odd ones at the end of cycle *T*\ +2.
+
+============================= ======= ======================== ========================
+Entry                         Phase   Cycles from the record's Cycles from its own
+                                      even nibble records      nibble record
+============================= ======= ======================== ========================
+Unit entry, nibble 0          2       8                        8
+Unit entry, nibble 1          3       9                        7
+Unit entry, nibble 2          4       10                       10
+Unit entry, nibble 3          5       11                       9
+Cell entry                    3       9                        9 for nibbles 0 and 2,
+                                                               7 for nibbles 1 and 3
+============================= ======= ======================== ========================
+
+The longest count from a nibble record's own entry is 10 cycles, for the
+unit entry of nibble 2, so the target of 10 core cycles holds with no cycle
+to spare. Counted from the first nibble record of the record, the unit
+entry of nibble 3 would take 11 cycles, but the target counts from the
+nibble record that the entry belongs to. A list store that took every write
+one cycle late would give 11 cycles for the unit entry of nibble 2.
+
+12.5 Unit room and the merger
+-----------------------------
+
+The unit room flag works as in section 3.7 and goes low when fewer than 32
+slots of the unit list are free. A lane decides a fold in cycle 4 of its
+nibble record, *T*\ +5 for the even nibbles and *T*\ +7 for the odd ones,
+on a flag that counts the list's writes up to two cycles before. With
+records four cycles apart and every nibble folding, at most six unit
+entries have been decided but are not yet counted by the flag (four of one
+record and two of the other), so a folded unit always finds a slot and unit
+entries are never lost.
+
+At four lanes the merger starts its phases only for a record whose results
+bring residual bits, a fold or a marker, which it knows in phase 0. At two
+lanes the odd nibbles' results arrive in phase 2, so the merger starts its
+phases for every descriptor, which the distributor sends for every record
+with a live nibble and for every marker. The root gate of the merger and the
+lists then opens for six cycles per record whether the record yields an
+entry or not, which section 12.10 counts. A marker entry is written in
+phase 3, after the last unit entry of the record before (its phase 5 falls
+at the latest in the marker's phase 1) and before the first entry of the
+record after (at the earliest in the marker's phase 6), so a marker never
+meets another write.
+
+12.6 BIST
+---------
+
+BIST runs March C- as in section 4. It tests port A and then port B of
+both counter memories of lane 0, then of lane 1, and then both list
+memories together, one pass each, so at most two macros are active at
+once.
+Each pass covers all 256 words of its macros, both nibbles' halves
+included. Each pass takes 2,562 cycles, so the five passes take 12,810 core
+cycles (91.5 us), against 23,058 cycles (165 us) for the nine passes at
+four lanes. The lanes enabled in ``LANE_EN`` are then cleared as in section
+3.6.
+
+The bits of ``BIST_RESULT`` at two lanes are listed below.
+
+============ ====================================================
+Bits         Meaning at two lanes
+============ ====================================================
+0 to 3       lane 0: memory 0 port A, memory 0 port B, memory 1
+             port A, memory 1 port B
+4 to 7       lane 1, in the same order
+8 to 15      read 0 (no lanes 2 and 3)
+16           unit list
+17           cell list
+============ ====================================================
+
+``STATUS.BIST_FAIL`` is the OR of these bits.
+
+12.7 Geometry limits
+--------------------
+
+Each nibble owns one half of each of its lane's memories, selected by bit 7
+of the word address. The counts of one nibble fit as listed below.
+
+============ ============= ==================================== ================
+Structure    Per nibble    Words of the nibble's half           First unmapped
+                                                                index
+============ ============= ==================================== ================
+SWD          512           memory 0, words 0 to 127             512
+CSL          384           memory 1, words 0 to 95              384
+Stripe       64            memory 1, words 96 to 127            64
+============ ============= ==================================== ================
+
+The mapper compares each index with its limit, so a nibble record with
+swd of 512 or more, csl of 384 or more or stripe of 64 or more is unmapped
+as in section 3.2. It reads and writes no counter, its bits are residual,
+and it counts in ``UNMAPPED``. The compare is needed because the word
+address takes only bits 8 to 2 of the index. Without it, SWD 512 would land
+on the word of SWDs 0 to 3 of the same nibble, CSL 384 on word 96, which
+holds stripes 0 and 1, and stripe 64 on stripe 0.
+
+The reset values of ``GEOM`` map bank *b* onto SWDs 64\ *b* to 64\ *b*\ +63,
+CSLs 32\ *b* to 32\ *b*\ +31 and stripes 8\ *b* to 8\ *b*\ +7. At two lanes
+they map banks 0 to 7, and every fail in banks 8 to 15 is unmapped (by its
+SWD and stripe, and from bank 12 by its CSL as well). A 16-bank part fits
+only with ``SWD_BANK_POS`` at most 5, ``CSL_BANK_POS`` at most 4 and
+``STRIPE_BANK_POS`` at most 2, which is 32 SWDs, 16 CSLs and 4 stripes per
+bank. The workloads of section 5.2 stay in bank 0.
+
+12.8 Lane enables
+-----------------
+
+``LANE_EN`` keeps bits 1 and 0 of a write and stores bits 3 and 2 as 0, so
+they read 0 whatever was written (Zuera-RA interface, section 5.2). Bit *i*
+enables lane *i*, and with it nibbles 2\ *i* and 2\ *i*\ +1, so the nibbles
+of one lane are enabled together. A write of 0xF enables both lanes and
+starts the clear of both. ``LANE_EN`` is written whole, so a write of 0xC
+disables both lanes as a write of 0 does. ``STATUS`` bits 11 and 10 read 0.
+
+12.9 Clock gating and memory enables
+------------------------------------
+
+The gates are those of section 5.1, one set per lane, and none is per
+nibble. Each lane has its root gate, the leaf gates of its mapper result,
+its modify stage and its result, and in each counter memory a gate for
+each port and for each register group of section 3.5. Both nibbles of a
+lane pass through the same gates, and the nibble shows at the memories
+only as bit 7 of the address. Each port's clock, ``MEN``, ``REN`` and
+``WEN`` are active only in cycles with an access, as at four lanes.
+
+In the x4 workload (mask 0x000F, ``LANE_EN`` 0x1) lane 1 is inactive. Its
+root gate stays closed, and its two memories see no clock edge and no
+change of an enable, read or write pin. Lane 0 receives only nibble 0
+records. A nibble record is formed only for a nonzero mask, so no nibble 1
+record is formed and lane 0's memories are addressed in their lower halves
+alone. The distributor still runs the odd nibble's two-cycle delay for
+every record, which keeps its root gate open one cycle longer than at four
+lanes (section 12.10).
+
+A lane that turns inactive in mid-traffic completes the nibble records
+taken before. At two lanes the odd nibble record of a record taken in the
+last active cycle writes its memories in the eighth and ninth cycles of the
+inactive stretch, against the sixth and seventh at four lanes, and the last
+change of its memory pins comes in the tenth cycle, against the eighth.
+
+12.10 Power estimate
+--------------------
+
+The level has no layout yet, so its power is estimated from the unit
+figures of release 1.1 (section 5.4, layout of commit ea8c16a). The
+figures below are estimates of standard-cell power and rest on the
+assumptions listed.
+
+* A lane's root gate is open in every cycle of full load and x4 at both
+  lane counts, since a nibble record keeps it open for seven cycles and
+  records come every 5.6 cycles. A lane's power then splits into a part
+  paid every open cycle (the branch above its 18 leaf gates, their clock
+  pins and the 29 registers on the root clock) and a part per nibble
+  record (540 register loads behind leaf gates, their branches and the
+  datapath).
+* Full load less x4 in section 5.3 gives about 0.5 mW of clock tree,
+  0.37 mW of registers, 0.05 mW of gates and 0.1 mW of logic for each of
+  lanes 1 to 3 at the slow corner. With 45% of the tree taken to lie above
+  the leaf gates, and 29 of every 125 register clocks on the root clock, the
+  open-cycle part is 0.33 mW per lane (0.28 to 0.38 mW) and the rest,
+  0.67 mW, is paid per nibble record.
+* Full load at two lanes does the four lanes' nibble records in two lanes,
+  so it loses the open-cycle part and the leakage of two lanes. In x4
+  lane 0 takes one nibble record per record as before. Lane 1 draws what
+  each of lanes 1 to 3 drew in x4, and both lanes at idle what they drew
+  there.
+* The shared path is kept whole, 1.35 mW of the 2.33 mW of release 1.1's
+  x4 at the slow corner, apart from the two changes below. A smaller core
+  may shorten the trunk and the link trees, which is not counted.
+* The distributor's root clock opens for four cycles per record in full
+  load and three in x4, against two, and clocks 20 registers, against 8
+  (section 12.9). This adds about 0.07 mW in full load and 0.04 mW in x4.
+* The merger's and lists' root gate opens for every record (section 12.5),
+  where release 1.1 opened it almost never in these workloads. Its
+  open-cycle part, 28 registers and 15 leaf gates, is taken as 0.30 mW
+  (0.20 to 0.35 mW) after a lane's, and its record and slot registers as
+  0.16 mW in full load and 0.06 mW in x4.
+* Release 1.2's unit adds about 0.009 mW at the typical corner (8.6 uW
+  measured at idle on release 1.2) and is taken as 0.007 mW at the slow
+  corner in every workload.
+* Typical figures take each workload's ratio of typical to slow dynamic
+  power in release 1.1 (1.26 for full load and x4, 1.27 for idle), with
+  0.020 mW of leakage at the slow corner and 0.004 mW at the typical one.
+
+The estimate at the slow corner is listed below in mW, next to release 1.1.
+
+==================== ======== ======== ======== ======== ======== ========
+Figures              Release 1.1                Two lanes (estimate)
+-------------------- -------------------------- --------------------------
+Unit                 Full     x4       Idle     Full     x4       Idle
+==================== ======== ======== ======== ======== ======== ========
+Lanes                4.010    0.976    0.031    3.341    0.955    0.014
+Link                 0.758    0.666    0.144    0.758    0.666    0.144
+Clock trunk          0.310    0.310    0.310    0.310    0.310    0.310
+Distributor          0.276    0.255    0.004    0.346    0.295    0.004
+Merger, added                                   0.461    0.362    0.000
+Registers            0.046    0.046    0.036    0.046    0.046    0.036
+Other units          0.077    0.075    0.053    0.077    0.075    0.053
+``out_clock_stop``                              0.007    0.007    0.007
+All                  5.477    2.328    0.579    5.346    2.716    0.568
+Ratio to full load            42.5%    10.6%             50.8%    10.6%
+==================== ======== ======== ======== ======== ======== ========
+
+At the typical corner the estimate is 6.691 mW full, 3.384 mW x4 and
+0.702 mW idle, which gives 50.6% for x4 and 10.5% for idle. Idle stays
+well inside its limit. x4 comes out over 45% at both corners, at 49% to
+52% over the ranges above. Full load loses the open-cycle parts of two
+lanes, while x4 keeps the whole shared path and lane 0, and the merger now
+runs for every record in x4 as well.
+
+Two gating changes bring x4 under the limit. They are designed against the
+RTL and are not made.
+
+1. Merger start on work (``distributor``, ``merger``, ``zuera_core``). Each descriptor slot
+   of the distributor takes one more bit, set when the record has a live
+   odd nibble (``nibble_live[1]`` or ``nibble_live[3]``), and passes it to
+   the merger with the descriptor. At two lanes the merger starts its
+   phases when the descriptor is a marker, when a lane's phase 0 result
+   has residual bits or a fold, or when that bit is set. Its ``busy`` is
+   then ``record_start``, a nonzero ``phase_line`` or a change of unit
+   room, as at four lanes, without ``desc_valid`` and the lanes' valids.
+   A record that starts no phases leaves the slots with the last record's
+   words, which no phase reads. In x4 no odd nibble is live, so the root
+   gate of the merger and the lists opens only for records whose nibble 0
+   yields an entry, as in release 1.1.
+2. Odd delay only for a live odd nibble (``distributor``, ``g_two``). The
+   two-stage delay ``second_delay`` loads ``load_address`` only when an odd
+   nibble is live, so ``second_pending`` stays low in x4. The nibble and
+   mask registers of both lanes move from the root clock behind a leaf
+   gate enabled by a take or an odd nibble load. The distributor's root
+   gate then opens for two cycles per record in x4, as at four lanes.
+
+Together they take about 0.40 mW off x4 at the slow corner and leave full
+load as it is, because in full load every record has live odd nibbles.
+The estimate is then 2.31 mW, or 43.3% at the slow corner (42.0% to 45.1%
+over the ranges above), and 43.0% at the typical corner. The margin rests
+on the merger still running for every record in full load. A merger that
+started late for odd work alone would save about 0.4 mW in full load too,
+and x4 would rise to about 47%. Each 0.1 mW taken off the shared path in
+both workloads lowers the x4 ratio by about one point. The own power check
+on the level's layout decides, since the four-lane ratio moved by 1.3
+points between layouts of the same RTL (section 5.4).
