@@ -305,6 +305,51 @@ class LanesTwoTest(unittest.TestCase):
         self.assertEqual(lane.memory[1][4 * (128 + 96)], 1)
 
 
+    def test_limits_of_one_half(self):
+        cfg = Config(lanes=2, geom=gen_cases.geom(0, 10, 10, 7, 0, 10))
+        self.assertTrue(map_nibble(cfg, 0, 63 << 10 | 511, 382, 1).mapped)
+        self.assertTrue(map_nibble(cfg, 0, 62 << 10 | 511, 383, 1).mapped)
+        self.assertFalse(map_nibble(cfg, 0, 512, 0, 1).mapped)
+        self.assertFalse(map_nibble(cfg, 0, 0, 384, 1).mapped)
+        self.assertFalse(map_nibble(cfg, 0, 63 << 10, 1, 1).mapped)
+        self.assertTrue(map_nibble(Config(lanes=4, geom=cfg.geom), 0, 63 << 10 | 512, 384, 1).mapped)
+
+    def test_nibble_fold_leaves_the_other_nibble(self):
+        cfg = Config(lanes=2, thresh=thresh(6, 100, 100))
+        result = run(cfg, [fail(0, 0, 0, 0x000F), fail(0, 1, 2, 0x0033), fail(0, 2, 4, 0x0011)])
+        self.assertEqual(result.outcomes["filtered"], 1)
+        self.assertEqual(kinds(result.entries), ["unit", "cell", "cell", "cell"])
+        self.assertEqual(decode_entry(result.entries[0])["nibble"], 0)
+        self.assertEqual([decode_entry(entry)["mask"] for entry in result.entries[1:]], [0x000F, 0x0030, 0x0010])
+
+
+class TwoLaneCaseTest(unittest.TestCase):
+
+    def test_lane_variants_change_the_pair_cases(self):
+        for build in (gen_cases.case_forward, gen_cases.case_nibble_fold):
+            case = build(2)
+            words = case.stream.words()
+            entries = run(case.cfg, words).entries
+            self.assertEqual(gen_cases.variant_entries(case.cfg, words, gen_cases.Lane), entries)
+            for lane_class in (gen_cases.SharedLane, gen_cases.CrossForwardLane):
+                self.assertNotEqual(gen_cases.variant_entries(case.cfg, words, lane_class), entries)
+
+    def test_two_lane_files(self):
+        with tempfile.TemporaryDirectory() as directory:
+            for build in gen_cases.TWO_LANE_CASES:
+                case = build(2)
+                if case.result is None:
+                    gen_cases.run_case_model(case)
+                gen_cases.check_queue(case)
+                gen_cases.write_case(case, directory)
+                self.assertEqual(case.cfg.lanes, 2)
+                with open(os.path.join(directory, case.name + ".cfg.hex")) as handle:
+                    lines = handle.read().splitlines()
+                self.assertEqual(lines[0], gen_cases.HEADER_TWO_LANES)
+                self.assertEqual(int(lines[1], 16) & 0x3, 0x3 if case.name != "x4" else 0x1)
+            self.assertEqual(len(os.listdir(directory)), 4 * len(gen_cases.TWO_LANE_CASES))
+
+
 # ---------------------------------------------------------------------------
 # Generator
 # ---------------------------------------------------------------------------
