@@ -73,7 +73,18 @@
       "tests/cases/two_lane"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=x4",
+      "+test=idle,lone_events,lanes",
+      "+test=forward",
+      "+test=fold_interaction,nibble_fold",
+      "+test=marker_order",
+      "+test=overflow",
+      "+test=long_step,geometry",
+      "+test=stripe_saturation,unit_top",
+      "+test=random",
+      "+test=resets,spi",
+      "+test=bist"
     ]
   },
   "spec": "doc/specification.rst",

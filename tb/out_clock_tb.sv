@@ -254,7 +254,15 @@ module out_clock_tb;
   localparam logic [31:0] LINK_RST     = 32'h2;
   localparam logic [31:0] OUT_CLK_STOP = 32'h4;
 
-  localparam logic [31:0] ID_VALUE       = 32'h5A52_0004;
+  // lanes of the build, selected by its define
+`ifdef ZUERA_LANES
+  localparam int LANES = `ZUERA_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+  localparam logic [3:0] LANE_BITS = 4'((1 << LANES) - 1);
+
+  localparam logic [31:0] ID_VALUE       = 32'h5A52_0000 | 32'(LANES);
   localparam logic [31:0] THRESH_RESET   = 32'h0004_0808;
   localparam logic [31:0] THRESH_NO_FOLD = 32'h00FF_FFFF;
   localparam logic [31:0] GEOM_RESET     = 32'h0055_3F6C;
@@ -582,12 +590,12 @@ module out_clock_tb;
     spi_write(REG_LANE_EN, {28'h0, lanes});
     if ((lanes & lane_enable) != 4'h0)
       spi_write(REG_CMD, 32'h1);
-    lane_enable = lanes;
+    lane_enable = lanes & LANE_BITS;
     status = '0;
     for (int poll = 0; poll < 100 && !status[CORE_READY]; poll++)
       spi_read(REG_STATUS, status);
-    if (!status[CORE_READY] || status[11:8] !== lanes)
-      fail($sformatf("%s: STATUS 0x%08h, expected CORE_READY with lanes %b", what, status, lanes));
+    if (!status[CORE_READY] || status[11:8] !== lane_enable)
+      fail($sformatf("%s: STATUS 0x%08h, expected CORE_READY with lanes %b", what, status, lane_enable));
   endtask
 
   // --------------------------------------------------------------------------
