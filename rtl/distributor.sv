@@ -26,6 +26,7 @@ module distributor #(
 
   output logic                 desc_valid,
   output logic                 desc_marker,
+  output logic                 desc_odd,
   output logic [31:0]          desc_payload,
 
   output logic                 ev_record,
@@ -80,6 +81,7 @@ module distributor #(
   logic [15:0] fail_mask;
   logic [3:0]  nibble_live;
   logic        any_live;
+  logic        second_take;
 
   assign take      = fifo_valid & (pace == 2'd0);
   assign fifo_pop  = take;
@@ -150,6 +152,7 @@ module distributor #(
   end
 
   if (LANES == 4) begin : g_four
+    assign second_take    = 1'b0;
     assign second_pending = 1'b0;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -175,16 +178,21 @@ module distributor #(
       end
     end
   end else begin : g_two
-    // the odd nibbles follow two cycles behind the even ones
+    // The odd nibbles follow two cycles behind the even ones. The delay runs
+    // only for a record with a live odd nibble, so a record with even
+    // nibbles alone keeps the root gate to its take and pulse cycles.
     logic [1:0] second_delay;
     logic [1:0] second_live;
     logic [7:0] second_mask;
+    logic       nibble_clk;
+
+    assign second_take = accept_fail & (nibble_live[1] | nibble_live[3]);
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n)
         second_delay <= 2'd0;
       else
-        second_delay <= {second_delay[0], load_address};
+        second_delay <= {second_delay[0], second_take};
     end
 
     assign second_pending = |second_delay;
@@ -192,9 +200,17 @@ module distributor #(
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n)
         second_live <= 2'd0;
-      else if (load_address)
+      else if (second_take)
         second_live <= {nibble_live[3], nibble_live[1]};
     end
+
+    // lane nibble and mask
+    clock_gate u_nibble_gate (
+      .clk         (gated_clk),
+      .enable      (take | second_delay[1]),
+      .test_enable (scan_en),
+      .gated_clk   (nibble_clk)
+    );
 
     always_ff @(posedge output_clk or negedge rst_n) begin
       if (!rst_n)
@@ -217,7 +233,7 @@ module distributor #(
           lane_valid[lane] <= first | second;
       end
 
-      always_ff @(posedge gated_clk or negedge rst_n) begin
+      always_ff @(posedge nibble_clk or negedge rst_n) begin
         if (!rst_n) begin
           lane_nibble[2*lane +: 2] <= 2'd0;
           lane_mask[4*lane +: 4]   <= 4'd0;
@@ -243,6 +259,7 @@ module distributor #(
   logic        push_desc;
   logic        write_slot;
   logic [1:0]  slot_marker;
+  logic [1:0]  slot_odd;
   logic [31:0] slot_payload [2];
   logic [DELAY:0] flight_slot;
 
@@ -282,6 +299,22 @@ module distributor #(
 
     assign slot_marker[slot]  = marker;
     assign slot_payload[slot] = payload;
+
+    // live odd nibble, for the merger's start at two lanes
+    if (LANES == 2) begin : g_odd
+      logic odd;
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n)
+          odd <= 1'b0;
+        else
+          odd <= second_take;
+      end
+
+      assign slot_odd[slot] = odd;
+    end else begin : g_no_odd
+      assign slot_odd[slot] = 1'b0;
+    end
   end
 
   // The two tail stages cover the last lane write (cycle 6) and, with two
@@ -298,6 +331,7 @@ module distributor #(
 
   assign desc_valid   = flight[DELAY];
   assign desc_marker  = slot_marker[flight_slot[DELAY]];
+  assign desc_odd     = slot_odd[flight_slot[DELAY]];
   assign desc_payload = slot_payload[flight_slot[DELAY]];
 
   assign lanes_idle = ~(|flight) & ~second_pending & ~(|lane_valid);

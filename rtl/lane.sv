@@ -415,8 +415,10 @@ module lane #(
   // ------------------------------------------------------------------------
   // Inactive lane stays quiet
   // ------------------------------------------------------------------------
-  // Records taken just before the lane was disabled still drain their writes,
-  // so the check starts eight cycles into an inactive stretch.
+  // A record taken in the last active cycle still drains its writes, and its
+  // last memory pin change comes in cycle 8 of the inactive stretch. At two
+  // lanes its odd nibble record runs two cycles behind, up to cycle 10, so
+  // the check starts in cycle 9 or 11.
   logic quiet;
 
   assign quiet = ~active & ~bist_sel;
@@ -425,6 +427,7 @@ module lane #(
     @(posedge clk) disable iff (!rst_n)
       quiet && $past(quiet, 1) && $past(quiet, 2) && $past(quiet, 3)
         && $past(quiet, 4) && $past(quiet, 5) && $past(quiet, 6) && $past(quiet, 7)
+        && $past(quiet, 8) && (LANES == 4 || ($past(quiet, 9) && $past(quiet, 10)))
         |-> !port_enable && $stable(controls);
   endproperty
 

@@ -12,6 +12,7 @@ module merger #(
 
   input  logic                 desc_valid,
   input  logic                 desc_marker,
+  input  logic                 desc_odd,
   input  logic [31:0]          desc_payload,
 
   input  logic [LANES-1:0]     lane_valid,
@@ -61,9 +62,10 @@ module merger #(
   logic [5:1] phase_line;
   logic       record_start;
 
-  // With four lanes every result of a record arrives in phase 0, so a record
-  // that yields no entry and no marker starts no phases and leaves the
-  // clock off. Its slots keep the last record's words, which no phase reads.
+  // A record that yields no entry and no marker starts no phases and leaves
+  // the clock off. Its slots keep the last record's words, which no phase
+  // reads. At two lanes the odd nibbles' results arrive only in phase 2, so
+  // the descriptor's live odd nibble flag starts the phases for them.
   if (LANES == 4) begin : g_start_on_work
     logic [3:0] lane_work;
 
@@ -73,8 +75,15 @@ module merger #(
     end
 
     assign record_start = desc_valid & (desc_marker | (|lane_work));
-  end else begin : g_start_always
-    assign record_start = desc_valid;
+  end else begin : g_start_on_odd
+    logic [1:0] lane_work;
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane_work
+      assign lane_work[lane] = lane_valid[lane]
+                             & ((lane_residual[4*lane +: 4] != 4'd0) | (lane_fold[3*lane +: 3] != 3'd0));
+    end
+
+    assign record_start = desc_valid & (desc_marker | desc_odd | (|lane_work));
   end
 
   assign phase = {phase_line, record_start};
@@ -313,10 +322,6 @@ module merger #(
   assign ev_lost_cell      = lost;
   assign ev_skipped_marker = skipped;
 
-  if (LANES == 4) begin : g_busy_on_work
-    assign busy = record_start | (|phase_line) | (room_next != unit_room);
-  end else begin : g_busy_always
-    assign busy = desc_valid | (|lane_valid) | (|phase_line) | (room_next != unit_room);
-  end
+  assign busy = record_start | (|phase_line) | (room_next != unit_room);
 
 endmodule

@@ -275,6 +275,7 @@ module zuera_core #(
   logic [9:0]          in_col;
   logic                desc_valid;
   logic                desc_marker;
+  logic                desc_odd;
   logic [31:0]         desc_payload;
 
   distributor #(
@@ -297,6 +298,7 @@ module zuera_core #(
     .lane_col      (in_col),
     .desc_valid    (desc_valid),
     .desc_marker   (desc_marker),
+    .desc_odd      (desc_odd),
     .desc_payload  (desc_payload),
     .ev_record     (ev_record),
     .ev_marker     (ev_marker),
@@ -425,6 +427,7 @@ module zuera_core #(
     .flush             (bist_flush[0]),
     .desc_valid        (desc_valid),
     .desc_marker       (desc_marker),
+    .desc_odd          (desc_odd),
     .desc_payload      (desc_payload),
     .lane_valid        (out_valid),
     .lane_unmapped     (out_unmapped),
