@@ -1467,15 +1467,21 @@ entries are never lost.
 
 At four lanes the merger starts its phases only for a record whose results
 bring residual bits, a fold or a marker, which it knows in phase 0. At two
-lanes the odd nibbles' results arrive in phase 2, so the merger starts its
-phases for every descriptor, which the distributor sends for every record
-with a live nibble and for every marker. The root gate of the merger and the
-lists then opens for six cycles per record whether the record yields an
-entry or not, which section 12.10 counts. A marker entry is written in
-phase 3, after the last unit entry of the record before (its phase 5 falls
-at the latest in the marker's phase 1) and before the first entry of the
-record after (at the earliest in the marker's phase 6), so a marker never
-meets another write.
+lanes the odd nibbles' results arrive in phase 2, after that decision, so
+each descriptor carries a bit that is set when the record has a live odd
+nibble (nibble 1 or 3). The merger starts its phases for a marker, for a
+phase 0 result with residual bits or a fold, or for that bit. A record that
+starts no phases yields no entry, and the slots keep the last record's
+words, which no phase reads. A record that starts runs the phases of section
+12.3, so the latency of section 12.4 and the order of entries and markers
+hold as given. In full load every record has live odd nibbles, so the root
+gate of the merger and the lists opens for six cycles per record whether the
+record yields an entry or not. In x4 it opens only for a record whose nibble
+0 yields an entry (section 12.9). A marker entry is written in phase 3,
+after the last unit entry of the record before (its phase 5 falls at the
+latest in the marker's phase 1) and before the first entry of the record
+after (at the earliest in the marker's phase 6), so a marker never meets
+another write.
 
 12.6 BIST
 ---------
@@ -1562,15 +1568,53 @@ root gate stays closed, and its two memories see no clock edge and no
 change of an enable, read or write pin. Lane 0 receives only nibble 0
 records. A nibble record is formed only for a nonzero mask, so no nibble 1
 record is formed and lane 0's memories are addressed in their lower halves
-alone. The distributor still runs the odd nibble's two-cycle delay for
-every record, which keeps its root gate open one cycle longer than at four
-lanes (section 12.10).
+alone.
+
+The shared path gates two units by the odd nibble. The distributor runs the
+odd nibble's two-cycle delay only for a record with a live odd nibble, and
+its lane nibble and mask registers are behind a leaf gate that opens for a
+take and for an odd nibble load. The merger starts its phases on work as
+section 12.5 gives. In x4 no odd nibble is live, so the distributor's root
+gate opens for two cycles per record, as at four lanes, and the root gate of
+the merger and the lists stays closed unless nibble 0 yields an entry.
+Synthesis of the level puts 10 of the distributor's registers on its root
+clock and 10 behind the new leaf gate, where 20 were on the root clock
+before.
+
+The open cycles of the two root gates were counted by a monitor of their
+enables, added to simulations of the level's bench in its cases ``x4`` and
+``workload`` (full load). Each case sends 4,000 records, and the count runs
+for 27,411 core cycles from the first record taken to the end of the run.
+The counts are listed below for the RTL before the two gates (commit
+5999f4d) and with them (commit d3e05ac).
+
+======================== ============ ============ ============ ============
+Count                    x4, before   x4, after    Full, before Full, after
+======================== ============ ============ ============ ============
+Distributor              12,001       8,001        16,001       16,001
+Merger and lists         22,409       18           22,409       22,409
+List writes              3            3            6            6
+======================== ============ ============ ============ ============
+
+The distributor's gate opens for 3.0 cycles per record in x4 before and 2.0
+after, and for 4.0 in full load in both. The merger's gate was open in
+every cycle while x4 records arrived and is now open for the six phases of
+each of the three records that yield an entry. The bench passes in both
+cases with both RTL versions. A unit-level bench of the distributor, both
+lanes and the merger ran 86,000 records and markers (x4, full load and
+random traffic with all four nibbles folding, full lists and unit room
+going low and high), and its list writes were the same, cycle for cycle,
+with and without the gates. Neither the monitor nor the unit-level bench
+is kept in the repository.
 
 A lane that turns inactive in mid-traffic completes the nibble records
 taken before. At two lanes the odd nibble record of a record taken in the
 last active cycle writes its memories in the eighth and ninth cycles of the
 inactive stretch, against the sixth and seventh at four lanes, and the last
-change of its memory pins comes in the tenth cycle, against the eighth.
+change of its memory pins comes in the tenth cycle, against the eighth. The
+lane's assertions that an inactive lane's memories stay quiet therefore
+start in the eleventh cycle of the stretch at two lanes and in the ninth at
+four lanes.
 
 12.10 Power estimate
 --------------------
@@ -1601,14 +1645,18 @@ assumptions listed.
 * The shared path is kept whole, 1.35 mW of the 2.33 mW of release 1.1's
   x4 at the slow corner, apart from the two changes below. A smaller core
   may shorten the trunk and the link trees, which is not counted.
-* The distributor's root clock opens for four cycles per record in full
-  load and three in x4, against two, and clocks 20 registers, against 8
-  (section 12.9). This adds about 0.07 mW in full load and 0.04 mW in x4.
-* The merger's and lists' root gate opens for every record (section 12.5),
-  where release 1.1 opened it almost never in these workloads. Its
-  open-cycle part, 28 registers and 15 leaf gates, is taken as 0.30 mW
-  (0.20 to 0.35 mW) after a lane's, and its record and slot registers as
-  0.16 mW in full load and 0.06 mW in x4.
+* The distributor's root clock opens for four cycles per record in full load
+  and two in x4, against two at four lanes, and clocks 10 registers, against
+  8. Its leaf gate for the lane nibble and mask, with 10 registers, opens
+  twice per record in full load and once in x4 (section 12.9). That is 60
+  register clocks per record in full load and 30 in x4, against 16. Taken
+  per register clock after release 1.1's distributor, this adds about 0.05
+  mW in full load and 0.01 mW in x4.
+* The merger's and lists' root gate opens for every record in full load
+  (section 12.5), where release 1.1 opened it almost never. Its open-cycle
+  part, 28 registers and 15 leaf gates, is taken as 0.30 mW (0.20 to
+  0.35 mW) after a lane's, and its record and slot registers as 0.16 mW. In
+  x4 it opens for 18 of 27,411 cycles (section 12.9) and is taken as zero.
 * Release 1.2's unit adds about 0.009 mW at the typical corner (8.6 uW
   measured at idle on release 1.2) and is taken as 0.007 mW at the slow
   corner in every workload.
@@ -1626,51 +1674,29 @@ Unit                 Full     x4       Idle     Full     x4       Idle
 Lanes                4.010    0.976    0.031    3.341    0.955    0.014
 Link                 0.758    0.666    0.144    0.758    0.666    0.144
 Clock trunk          0.310    0.310    0.310    0.310    0.310    0.310
-Distributor          0.276    0.255    0.004    0.346    0.295    0.004
-Merger, added                                   0.461    0.362    0.000
+Distributor          0.276    0.255    0.004    0.324    0.268    0.004
+Merger, added                                   0.461    0.000    0.000
 Registers            0.046    0.046    0.036    0.046    0.046    0.036
 Other units          0.077    0.075    0.053    0.077    0.075    0.053
 ``out_clock_stop``                              0.007    0.007    0.007
-All                  5.477    2.328    0.579    5.346    2.716    0.568
-Ratio to full load            42.5%    10.6%             50.8%    10.6%
+All                  5.477    2.328    0.579    5.324    2.327    0.568
+Ratio to full load            42.5%    10.6%             43.7%    10.7%
 ==================== ======== ======== ======== ======== ======== ========
 
-At the typical corner the estimate is 6.691 mW full, 3.384 mW x4 and
-0.702 mW idle, which gives 50.6% for x4 and 10.5% for idle. Idle stays
-well inside its limit. x4 comes out over 45% at both corners, at 49% to
-52% over the ranges above. Full load loses the open-cycle parts of two
-lanes, while x4 keeps the whole shared path and lane 0, and the merger now
-runs for every record in x4 as well.
+At the typical corner the estimate is 6.664 mW full, 2.897 mW x4 and
+0.702 mW idle, which gives 43.5% for x4 and 10.5% for idle. Idle stays
+well inside its limit. x4 lies between 42.4% and 45.5% at the slow corner
+over the ranges above, and only the largest open-cycle part of a lane with
+the smallest of the merger's takes it over 45%. Full load and x4 both run
+the shared path and lane 0, while full load adds the second lane and the
+merger, which starts for every record there.
 
-Two gating changes bring x4 under the limit. They are designed against the
-RTL and are not made.
-
-1. Merger start on work (``distributor``, ``merger``, ``zuera_core``). Each descriptor slot
-   of the distributor takes one more bit, set when the record has a live
-   odd nibble (``nibble_live[1]`` or ``nibble_live[3]``), and passes it to
-   the merger with the descriptor. At two lanes the merger starts its
-   phases when the descriptor is a marker, when a lane's phase 0 result
-   has residual bits or a fold, or when that bit is set. Its ``busy`` is
-   then ``record_start``, a nonzero ``phase_line`` or a change of unit
-   room, as at four lanes, without ``desc_valid`` and the lanes' valids.
-   A record that starts no phases leaves the slots with the last record's
-   words, which no phase reads. In x4 no odd nibble is live, so the root
-   gate of the merger and the lists opens only for records whose nibble 0
-   yields an entry, as in release 1.1.
-2. Odd delay only for a live odd nibble (``distributor``, ``g_two``). The
-   two-stage delay ``second_delay`` loads ``load_address`` only when an odd
-   nibble is live, so ``second_pending`` stays low in x4. The nibble and
-   mask registers of both lanes move from the root clock behind a leaf
-   gate enabled by a take or an odd nibble load. The distributor's root
-   gate then opens for two cycles per record in x4, as at four lanes.
-
-Together they take about 0.40 mW off x4 at the slow corner and leave full
-load as it is, because in full load every record has live odd nibbles.
-The estimate is then 2.31 mW, or 43.3% at the slow corner (42.0% to 45.1%
-over the ranges above), and 43.0% at the typical corner. The margin rests
-on the merger still running for every record in full load. A merger that
-started late for odd work alone would save about 0.4 mW in full load too,
-and x4 would rise to about 47%. Each 0.1 mW taken off the shared path in
-both workloads lowers the x4 ratio by about one point. The own power check
-on the level's layout decides, since the four-lane ratio moved by 1.3
+Without the two gates of section 12.9 the same estimate gave 2.716 mW and
+50.8% for x4 at the slow corner (50.6% at the typical one), with the
+distributor at 0.295 mW and the merger adding 0.362 mW in x4. The margin
+rests on the merger still running for every record in full load. A merger
+that started late for odd work alone would save about 0.4 mW in full load
+too, and x4 would rise to about 47%. Each 0.1 mW taken off the shared path
+in both workloads lowers the x4 ratio by about one point. The own power
+check on the level's layout decides, since the four-lane ratio moved by 1.3
 points between layouts of the same RTL (section 5.4).
