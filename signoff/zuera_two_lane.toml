@@ -179,3 +179,17 @@ plusargs = [
   "+test=test_mode",
   "+test=bit_clear",
 ]
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The fault patches rtl/, which this configuration reads only through the
+# patched copy, so the copy is made again before the two-lane latency probe
+# runs on it. Nibble 2's unit entry then lands 11 core cycles after its lane
+# entry.
+[[fault]]
+patch = "tests/faults/late_list_write.patch"
+build = "make eco-rtl"
+command = "make -f Makefile -f tools/two_lane_tests.mk two-lane-sim-workload TWO_LANE_DIR=build/fault_late_list_write_two_lane TWO_LANE_THREADS=1"
+says = "not written within 10 core cycles"
