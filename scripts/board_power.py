@@ -115,6 +115,8 @@ def main():
                         help="a run's instance table; its I/O supply table has the same name ending in .io.tsv")
     parser.add_argument("--reference", nargs=3, action="append", default=[], metavar=("WORKLOAD/BIT", "CORNER", "TABLE"),
                         help="a run of the earlier release on --reference-netlist")
+    parser.add_argument("--no-reference", action="store_true",
+                        help="the design has no earlier release, so the bit-clear runs are held against nothing")
     parser.add_argument("--same", nargs=4, action="append", default=[], metavar=("WORKLOAD", "CORNER", "TABLE", "OTHER"),
                         help="two tables of the same workload on --netlist that must agree")
     parser.add_argument("--same-tolerance", type=float, default=0.01)
@@ -125,6 +127,8 @@ def main():
     parser.add_argument("--x4-io-limit", type=float, default=2.0, help="mW of the I/O supply, x4, typical, bit set")
     parser.add_argument("--table", help="tab-separated board figures")
     args = parser.parse_args()
+    if args.no_reference and args.reference:
+        parser.error("--no-reference and --reference exclude each other")
 
     runs = {}
     references = {}
@@ -226,6 +230,9 @@ def main():
                 print()
                 checks.append((f"bit clear against the earlier release, worst {worst[1]}", 100 * abs(worst[0]),
                                100 * args.reference_tolerance, "%"))
+        elif args.no_reference:
+            print("No earlier release: the bit-clear runs are not compared with one")
+            print()
         else:
             failed.append("no reference runs of the earlier release")
 

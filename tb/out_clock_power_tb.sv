@@ -45,6 +45,12 @@ module out_clock_power_tb;
   localparam int      STREAM_RECORDS = 250;
   localparam int      STREAM_TAG     = 16'h5354;
 
+  // A build of fewer lanes is run with +lanes=N and +cases=FOLDER, the
+  // folder of its own cases.
+  int         lanes      = 4;
+  string      case_dir   = "tests/cases";
+  logic [3:0] every_lane = 4'hF;
+
   // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
@@ -434,7 +440,7 @@ module out_clock_power_tb;
   task automatic load_case(input string name);
     string base;
     int    markers;
-    base = {"tests/cases/", name};
+    base = {case_dir, "/", name};
     require_file({base, ".cfg.hex"});
     require_file({base, ".rec.hex"});
     require_file({base, ".exp.hex"});
@@ -577,7 +583,7 @@ module out_clock_power_tb;
 
     chip_reset();
     load_case("workload");
-    if (case_cfg[0][3:0] !== 4'hF)
+    if (case_cfg[0][3:0] !== every_lane)
       fail("idle: the workload configuration does not enable all lanes");
     configure_step(case_cfg[0], case_cfg[1], case_cfg[2], "idle");
     beats  = u_sink.beat_count;
@@ -592,7 +598,7 @@ module out_clock_power_tb;
       fail($sformatf("idle: %0d output beats with no records", u_sink.beat_count - beats));
     for (int address = int'(REG_RECORDS); address <= int'(REG_ENTRIES_SENT); address++)
       expect_reg(7'(address), 32'h0, 32'hFFFF_FFFF, "idle: counter");
-    expect_reg(REG_STATUS, 32'h0000_0F21, 32'h0000_0F3F, "idle: STATUS");
+    expect_reg(REG_STATUS, {20'h0, every_lane, 8'h21}, 32'h0000_0F3F, "idle: STATUS");
     if (u_sink.beat_count != beats)
       fail($sformatf("idle: %0d output beats with no records", u_sink.beat_count - beats));
   endtask
@@ -609,7 +615,7 @@ module out_clock_power_tb;
 
     chip_reset();
     extend_watchdog(200000.0);
-    configure_step(32'hF, THRESH_NO_FOLD, GEOM_RESET, "stream");
+    configure_step({28'h0, every_lane}, THRESH_NO_FOLD, GEOM_RESET, "stream");
     wait_output_quiet(1000.0);
     mark_counters();
     u_sink.clear();
@@ -678,6 +684,9 @@ module out_clock_power_tb;
     string list;
     string name;
     stop_clock = $test$plusargs("out_clk_stop");
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("cases=%s", case_dir));
+    every_lane = 4'((1 << lanes) - 1);
     if (!$value$plusargs("test=%s", list))
       list = "workload";
     name = "";

@@ -113,11 +113,13 @@ module known_outputs_tb;
     spi_mosi = 1'b0;
   endtask
 
-  int bad_reads = 0;
+  int          bad_reads = 0;
+  logic [31:0] last_read;
 
   task automatic read_known(input logic [6:0] address, input string name);
     logic [31:0] value;
     transfer(1'b0, address, 32'h0, value);
+    last_read = value;
     if ($isunknown(value)) begin
       $display("%s (0x%02h) reads %b", name, address, value);
       bad_reads++;
@@ -148,7 +150,13 @@ module known_outputs_tb;
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
+  // +lanes=N names the lane count of the build, which ID must report, so
+  // that a build of another level cannot pass for it.
+  int lanes       = 0;
+  bit wrong_lanes = 1'b0;
+
   initial begin
+    void'($value$plusargs("lanes=%d", lanes));
     #0.5;
     rst_n = 1'b0;
     // two clocks of each domain let reset act
@@ -159,6 +167,10 @@ module known_outputs_tb;
     #200.0;
 
     read_known(7'h00, "ID");
+    if (lanes != 0 && last_read[7:0] !== 8'(lanes)) begin
+      $display("ID reads %0d lanes, the build has %0d", last_read[7:0], lanes);
+      wrong_lanes = 1'b1;
+    end
     read_known(7'h04, "STATUS");
     read_known(7'h05, "BIST_RESULT");
     write(7'h02, 32'hF);
@@ -176,10 +188,11 @@ module known_outputs_tb;
       read_known(7'(address), $sformatf("counter 0x%02h", address));
     #500.0;
 
-    if (unknowns == 0 && bad_reads == 0)
+    if (unknowns == 0 && bad_reads == 0 && !wrong_lanes)
       $display("KNOWN PASS  control outputs known after reset, status registers read known");
     else
-      $display("KNOWN FAIL  %0d unknown control outputs, %0d unknown register reads", unknowns, bad_reads);
+      $display("KNOWN FAIL  %0d unknown control outputs, %0d unknown register reads%s", unknowns, bad_reads,
+               wrong_lanes ? ", ID of another lane count" : "");
     $finish;
   end
 
