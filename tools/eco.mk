@@ -98,7 +98,7 @@ $(ECO_RESULTS)/eco_patch.tcl: $(ECO_NETLIST) $(ECO_BASE)/$(FINAL_DB) eco/rectify
 	@mv $@.part $@
 
 $(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/eco_patch.tcl $(ECO_BASE)/$(FINAL_DB) eco/patch.tcl flow/setup.tcl \
-                          $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
+                          flow/levels/zuera.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
 	@mkdir -p $(ECO_RESULTS)/logs
 	$(ECO_PNR_ENV) $(ECO_PNR) -log $(ECO_RESULTS)/logs/5_eco.log eco/patch.tcl > /dev/null \
 	  || { tail -30 $(ECO_RESULTS)/logs/5_eco.log; exit 1; }
@@ -111,7 +111,7 @@ $(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/eco_patch.tcl $(ECO_BASE)/$(FINAL_DB) e
 
 # the release 1.1 final stage, on the patched database
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_eco.odb flow/finish.tcl flow/fill.py flow/setup.tcl \
-                            $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
+                            flow/levels/zuera.tcl $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC)
 	$(ECO_PNR_ENV) $(ECO_PNR) -log $(ECO_RESULTS)/logs/6_finish.log flow/finish.tcl > /dev/null \
 	  || { tail -30 $(ECO_RESULTS)/logs/6_finish.log; exit 1; }
 	@test -s $(ECO_RESULTS)/6_final.gds || { echo "flow/finish.tcl left no $(ECO_RESULTS)/6_final.gds"; exit 1; }

@@ -2,7 +2,7 @@
 # synth.tcl  Synthesis of zuera at the slow corner
 # ===========================================================================
 
-# Environment: PLATFORM, PDK_ROOT, RESULTS, SDC, THREADS, TOP; words: the RTL files
+# Environment: PLATFORM, PDK_ROOT, RESULTS, SDC, THREADS, TOP, DEFINES; words: the RTL files
 set top       $::env(TOP)
 set platform  $::env(PLATFORM)
 set sram_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -52,7 +52,14 @@ set_dont_use {
 # Design
 # ---------------------------------------------------------------------------
 
-read_rtl -top $top -no_guesses {*}$argv
+# a level's defines, NAME=VALUE words, one option each
+set defines {}
+if {[info exists ::env(DEFINES)]} {
+  foreach define $::env(DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top -no_guesses {*}$defines {*}$argv
 
 # registers pair by name and value with the RTL for the equivalence checks
 set_design_rules -same_polarity -keep_macros

@@ -23,7 +23,7 @@ SYNTH_INPUTS = $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 
 $(NETLIST): $(call stamp,synth)
 	@mkdir -p $(RESULTS)/logs
-	TOP=$(TOP) PLATFORM=$(PLATFORM) RESULTS=$(RESULTS) SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	TOP=$(TOP) PLATFORM=$(PLATFORM) RESULTS=$(RESULTS) SDC=$(FUNC_SDC) THREADS=$(THREADS) DEFINES="$(DEFINES)" \
 	  $(SYNTHESIZE) tools/synth.tcl $(RTL) > $(RESULTS)/logs/1_synth.log 2>&1 \
 	  || { tail -30 $(RESULTS)/logs/1_synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(RESULTS)/logs/1_synth.log
@@ -33,7 +33,7 @@ $(NETLIST): $(call stamp,synth)
 # ---------------------------------------------------------------------------
 
 PNR_ENV = RESULTS=$(RESULTS) PLATFORM=$(PLATFORM) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) TOP_RTL=rtl/zuera.sv \
-          THREADS=$(THREADS)
+          THREADS=$(THREADS) LEVEL=$(LEVEL)
 
 # stage name, script, output database; the inputs are in the stage's stamp
 define pnr_stage
@@ -59,12 +59,14 @@ $(RESULTS)/$(PLACED_DB:.odb=.v): $(RESULTS)/$(PLACED_DB)
 # match on these lines fails the step: an unconstrained endpoint, a name in
 # the constraints that matches nothing, an illegal macro, a loose supply pin.
 PLACED_FAULTS = ^ENDPOINT |^CLOCK |not found|^MACRO |^SUPPLY 
+MODE_SDC_func  = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 
 $(RESULTS)/reports/placed_checks.txt: $(RESULTS)/$(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) tools/check_placed.tcl
 	@mkdir -p $(RESULTS)/reports $(RESULTS)/logs
 	@rm -f $@
 	for mode in func shift; do \
-	  DB=$(RESULTS)/$(PLACED_DB) PLATFORM=$(PLATFORM) SDC=constraints/$$mode.sdc \
+	  DB=$(RESULTS)/$(PLACED_DB) PLATFORM=$(PLATFORM) SDC=$$(dirname $(FUNC_SDC))/$$mode.sdc \
 	    $(PLACE_ROUTE) -log $(RESULTS)/logs/3_checks_$$mode.log tools/check_placed.tcl > /dev/null || exit 1; \
 	done
 	@! grep -E -H -m 40 "$(PLACED_FAULTS)" $(RESULTS)/logs/3_checks_func.log $(RESULTS)/logs/3_checks_shift.log
@@ -80,7 +82,7 @@ VIEW_CHECKS  = $(RESULTS)/view_checks
 VIEW_CORNERS = slow typ fast
 VIEW_THREADS = 2
 VIEW_PNR     = laypnr -exit -no_splash -threads $(VIEW_THREADS)
-VIEW_ENV     = RESULTS=$(RESULTS) PLATFORM=$(PLATFORM) THREADS=$(VIEW_THREADS)
+VIEW_ENV     = RESULTS=$(RESULTS) PLATFORM=$(PLATFORM) THREADS=$(VIEW_THREADS) LEVEL=$(LEVEL)
 
 VIEW_NAME_slow = slow_1p08V_125C
 VIEW_NAME_typ  = typ_1p20V_25C
@@ -109,7 +111,7 @@ views: check-views
 # its own with one corner loaded, since with several the fast view takes the
 # slow clock-to-output; the three sessions run side by side.
 $(VIEWS)/stamp: $(RESULTS)/$(FINAL_DB) $(RESULTS)/$(FINAL_DB:.odb=.gds) flow/views.tcl flow/setup.tcl \
-                $(FUNC_SDC) $(SHIFT_SDC)
+                $(LEVEL_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(RESULTS)/logs
 	cp $(RESULTS)/$(FINAL_DB:.odb=.gds) $(VIEWS)/$(TOP).gds
 	$(VIEW_ENV) VIEWS_STEP=parasitics openroad -exit -no_splash flow/views.tcl \
@@ -177,7 +179,7 @@ check-views-sdc: check-views-sdc-func check-views-sdc-shift
 check-views-sdc-%: scripts/port_timing.tcl scripts/check_timing_view.py
 	@mkdir -p $(VIEW_CHECKS)
 	@$(call check_input,sdc $*,$(VIEWS)/$(TOP)_$*.sdc)
-	@$(call check_run,sdc $*,$(VIEW_CHECKS)/flat_$*_source.log,$(call view_timing,slow,constraints/$*.sdc,$(VIEW_PORTS_$*),$(VIEW_CHECKS)/flat_$*_source.tsv))
+	@$(call check_run,sdc $*,$(VIEW_CHECKS)/flat_$*_source.log,$(call view_timing,slow,$(MODE_SDC_$*),$(VIEW_PORTS_$*),$(VIEW_CHECKS)/flat_$*_source.tsv))
 	@$(call check_run,sdc $*,$(VIEW_CHECKS)/flat_$*_view.log,$(call view_timing,slow,$(VIEWS)/$(TOP)_$*.sdc,$(VIEW_PORTS_$*),$(VIEW_CHECKS)/flat_$*_view.tsv))
 	@python3 -B scripts/check_timing_view.py sdc --source $(VIEW_CHECKS)/flat_$*_source.tsv \
 	  --view $(VIEW_CHECKS)/flat_$*_view.tsv --tolerance $(VIEW_SDC_TOLERANCE) \
@@ -194,7 +196,7 @@ check-views-lef: scripts/check_lef_view.py
 check-views-netlist: tools/eqcheck_job.py
 	@$(call check_input,$@,$(VIEWS)/$(TOP).v)
 	@rm -rf $(VIEW_EQ_DIR) && mkdir -p $(VIEW_EQ_DIR)/in
-	@$(SYNTHESIZE) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --all-boxes \
+	@$(SYNTHESIZE) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -D ,$(DEFINES)) --remove-port scan_out --all-boxes \
 	  --findings $(VIEW_EQ_DIR)/in/ref.findings -o $(VIEW_EQ_DIR)/in/ref.v $(RTL) > $(VIEW_EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(VIEW_EQ_DIR)/ref.log; exit 1; }
 	@python3 tools/eqcheck_job.py --netlist $(VIEWS)/$(TOP).v --remove scan_out \
@@ -214,7 +216,7 @@ EQ_DIR = $(RESULTS)/eqcheck
 
 $(EQ_DIR)/pass: $(RESULTS)/$(PLACED_DB:.odb=.v) $(NETLIST) tools/eqcheck_job.py
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(SYNTHESIZE) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --all-boxes \
+	$(SYNTHESIZE) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -D ,$(DEFINES)) --remove-port scan_out --all-boxes \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
 	python3 tools/eqcheck_job.py --netlist $(RESULTS)/$(PLACED_DB:.odb=.v) --remove scan_out \
 	  --stages $(RESULTS)/synth_stages --folder $(EQ_DIR) --top $(TOP) --libs "$(SLOW_LIBS)" \
