@@ -3,15 +3,51 @@
 # ===========================================================================
 
 TOP       = zuera
-RESULTS  ?= build/zuera
+LEVEL    ?= zuera
+RESULTS  ?= build/$(LEVEL)
 PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
 PDK_ROOT ?= /opt/pdk
-CONFIG    = signoff/zuera.toml
+CONFIG    = signoff/$(LEVEL).toml
 
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+
+# zuera is the released four-lane chip. zuera_two_lane is the same top at two
+# lanes, built from the release 1.2 copy of the RTL that eco-rtl makes.
+DESIGN_zuera          = design.json
+DESIGN_zuera_two_lane = designs/zuera_two_lane.json
+PICTURE_zuera         = doc/layout.png
+PICTURE_zuera_two_lane = doc/layout_two_lane.png
+
+DESIGN  = $(DESIGN_$(LEVEL))
+PICTURE = $(PICTURE_$(LEVEL))
+ifeq ($(DESIGN),)
+$(error unknown LEVEL $(LEVEL), expected zuera or zuera_two_lane)
+endif
+
+comma := ,
+design_field = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN)")); $(1)')
+RTL      := $(call design_field,print(" ".join(design["files"])))
+SDC_LIST := $(call design_field,print(" ".join(design["flow"]["sdc"])))
+DEFINES  := $(call design_field,print(" ".join("%s=%s" % item for item in design.get("defines"$(comma) {}).items())))
+CLOCKS    = core_clk lnk_in_clk spi_sclk
+
+# The layout scripts read one functional SDC and take shift.sdc from its
+# folder, so a level with more than one functional file gets them joined.
+ifeq ($(SDC_LIST),constraints/func.sdc)
 FUNC_SDC  = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
-RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CLOCKS    = core_clk lnk_in_clk spi_sclk
+else
+FUNC_SDC  = $(RESULTS)/constraints/func.sdc
+SHIFT_SDC = $(RESULTS)/constraints/shift.sdc
+endif
+
+# The derivative's layout was built on 6 threads, and the placer's and
+# router's results depend on the count.
+ifeq ($(LEVEL),zuera_two_lane)
+THREADS ?= 6
+endif
 
 NETLIST      = $(RESULTS)/synth.v
 FLOORPLAN_DB = 2_floorplan.odb
@@ -28,7 +64,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: all cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
+.PHONY: all two-lane cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
         signoff signoff-sources probes early ci clean FORCE
 
 all: synth
@@ -47,9 +83,10 @@ $(RESULTS)/stamps/%.sum: $$($$*_INPUTS) FORCE
 
 STAGE_SCRIPTS = flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl \
                 flow/eco.tcl flow/views.tcl flow/picture.tcl
-FLOW_SHARED   = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg))
+LEVEL_SETTINGS = flow/levels/$(LEVEL).tcl
+FLOW_SHARED   = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg)) $(LEVEL_SETTINGS)
 
-synth_SETTINGS       = $(TOP) $(PLATFORM) $(PDK_ROOT)
+synth_SETTINGS       = $(strip $(TOP) $(PLATFORM) $(PDK_ROOT) $(DEFINES))
 2_floorplan_INPUTS   = $(NETLIST) flow/floorplan.tcl $(FLOW_SHARED) $(FUNC_SDC) rtl/zuera.sv
 3_place_INPUTS       = $(RESULTS)/$(FLOORPLAN_DB) flow/place.tcl $(FLOW_SHARED) $(FUNC_SDC)
 4_cts_INPUTS         = $(RESULTS)/$(PLACED_DB) flow/cts.tcl $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC)
@@ -59,9 +96,35 @@ synth_SETTINGS       = $(TOP) $(PLATFORM) $(PDK_ROOT)
 
 include tools/tools.mk
 include tools/checks.mk
+
+# The release 1.2 rules take rtl/ and the four-lane constraints as release
+# 1.1's sources, which they are only at that level.
+ifeq ($(LEVEL),zuera)
 include tools/eco.mk
+endif
 
 synth_INPUTS = $(SYNTH_INPUTS)
+
+# ---------------------------------------------------------------------------
+# Level sources
+# ---------------------------------------------------------------------------
+
+$(RESULTS)/constraints/func.sdc: $(SDC_LIST)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(RESULTS)/constraints/shift.sdc: constraints/shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A level's RTL copy under build/ is made by eco-rtl at the zuera level.
+$(filter build/%,$(RTL)):
+	@echo "$@ is missing: make eco-rtl makes the RTL copy of level $(LEVEL)"; exit 1
+
+# the two-lane derivative from a clean checkout to GDS, views and picture
+two-lane:
+	$(MAKE) --no-print-directory LEVEL=zuera eco-rtl
+	$(MAKE) --no-print-directory LEVEL=zuera_two_lane views picture
 
 # ---------------------------------------------------------------------------
 # Model and cases
@@ -89,7 +152,7 @@ equivalence:   $(EQ_DIR)/pass
 placed-checks: $(RESULTS)/reports/placed_checks.txt
 
 floorplan-check: $(RESULTS)/$(PLACED_DB)
-	python3 scripts/check_floorplan.py --def $(RESULTS)/$(PLACED_DB:.odb=.def)
+	python3 scripts/check_floorplan.py --def $(RESULTS)/$(PLACED_DB:.odb=.def) --settings $(LEVEL_SETTINGS)
 
 # the README's picture of the final layout, drawn by OpenROAD
 picture: $(RESULTS)/$(FINAL_DB)
@@ -97,7 +160,7 @@ picture: $(RESULTS)/$(FINAL_DB)
 	DEF=$(RESULTS)/6_final.def IMAGE=$(RESULTS)/layout.png WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(RESULTS)/logs/picture.log 2>&1
 	@test -s $(RESULTS)/layout.png || { tail -5 $(RESULTS)/logs/picture.log; echo "picture: no image drawn"; exit 1; }
-	cp $(RESULTS)/layout.png doc/layout.png
+	cp $(RESULTS)/layout.png $(PICTURE)
 
 # ---------------------------------------------------------------------------
 # Sign-off

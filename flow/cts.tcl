@@ -30,38 +30,7 @@ source $platform_dir/setRC.tcl
 # Root clock gates
 # ---------------------------------------------------------------------------
 
-# The lanes stand at the four corners of the core, so their gated branches
-# are balanced from the middle of the strip between the lower and upper
-# lanes, on the spine under the core_clk pad.
-set lower_top    {}
-set upper_bottom {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $counter_macro} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yCenter] < [[$block getCoreArea] yCenter]} {
-    lappend lower_top [$box yMax]
-  } else {
-    lappend upper_bottom [$box yMin]
-  }
-}
-set gate_x [microns [[$block getCoreArea] xCenter]]
-set gate_y [expr {([microns [tcl::mathfunc::max {*}$lower_top]] \
-                   + [microns [tcl::mathfunc::min {*}$upper_bottom]]) / 2.0}]
-
-set root_gates [get_cells -filter "ref_name =~ sg13g2_slgcp*" \
-                  {*u_root_gate* u_core.u_list_root_gate*}]
-puts "cts: [llength $root_gates] root gates at [format {%.1f %.1f} $gate_x $gate_y]"
-set row_height [microns [[[lindex [$block getRows] 0] getBBox] dy]]
-set offset 0
-foreach gate $root_gates {
-  set inst [$block findInst [get_full_name $gate]]
-  set y [expr {$gate_y + (($offset % 2) ? 1 : -1) * (($offset + 1) / 2) * $row_height}]
-  $inst setLocation [um [expr {$gate_x - [microns [[$inst getMaster] getWidth]] / 2.0}]] [um $y]
-  $inst setPlacementStatus PLACED
-  incr offset
-}
+set root_gates [place_root_gates cts]
 detailed_placement
 foreach gate $root_gates {
   [$block findInst [get_full_name $gate]] setPlacementStatus FIRM

@@ -11,8 +11,11 @@ set block [ord::get_db_block]
 # Utilization of the fixed outline
 # ---------------------------------------------------------------------------
 
+# The lanes are counted by their counter memories, two to a lane.
 set cell_area  0.0
 set macro_area 0.0
+array set lane_memories {}
+set list_memories {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -20,7 +23,27 @@ foreach inst [$block getInsts] {
     CORE*   { set cell_area  [expr {$cell_area + $area}] }
     BLOCK*  { set macro_area [expr {$macro_area + $area}] }
   }
+  if {[$master getName] eq $counter_macro} {
+    if {![regexp {lane\D*([0-9]+)} [$inst getName] -> lane]} {
+      error "floorplan: counter memory [$inst getName] names no lane"
+    }
+    lappend lane_memories($lane) [$inst getName]
+  } elseif {[$master getName] eq $list_macro} {
+    lappend list_memories [$inst getName]
+  }
 }
+set lanes [lsort -integer [array names lane_memories]]
+set lane_count [llength $lanes]
+foreach lane $lanes {
+  if {[llength $lane_memories($lane)] != 2} {
+    error "floorplan: lane $lane has [llength $lane_memories($lane)] counter memories, two expected"
+  }
+}
+if {$lanes ni {{0 1} {0 1 2 3}} || [llength $list_memories] != 2} {
+  error "floorplan: expected lanes 0 to 1 or 0 to 3 and two list memories,\
+    found lanes {$lanes} and [llength $list_memories] list memories"
+}
+puts "floorplan: $lane_count lanes, [expr {2 * $lane_count + 2}] macros"
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%% of the fixed core" \
   $cell_area $macro_area [expr {100.0 * $utilization}]]
@@ -46,12 +69,20 @@ set counter_short  [microns [$counter_master getHeight]]
 set list_long      [microns [$list_master getWidth]]
 set list_short     [microns [$list_master getHeight]]
 
-# Height stack: south strip, lower lanes, middle strip, upper lanes and the
-# keep-out above the upper-east lane, with a halo at each macro end that faces
-# a strip or the keep-out.
-set stack_fixed [expr {$south_strip + 2 * $counter_long + 3 * $macro_halo + $middle_strip}]
-if {$core_height < $stack_fixed + $keepout_fraction * $core_width} {
-  error "floorplan: the fixed core height $core_height um does not hold the macro stack and keep-out"
+# Height stack at four lanes: south strip, lower lanes, middle strip, upper
+# lanes and the keep-out above the upper-east lane, with a halo at each macro
+# end that faces a strip or the keep-out. At two lanes: south strip, lane 0,
+# middle strip, lane 1 and north strip, with the keep-out east of lane 1.
+if {$lane_count == 4} {
+  set stack_fixed [expr {$south_strip + 2 * $counter_long + 3 * $macro_halo + $middle_strip}]
+  if {$core_height < $stack_fixed + $keepout_fraction * $core_width} {
+    error "floorplan: the fixed core height $core_height um does not hold the macro stack and keep-out"
+  }
+} else {
+  set stack_fixed [expr {$south_strip + 2 * $counter_long + 2 * $macro_halo + $middle_strip + $north_strip}]
+  if {$core_height < $stack_fixed} {
+    error "floorplan: the fixed core height $core_height um does not hold the two lanes and the middle strip"
+  }
 }
 
 set site_width 0.48
@@ -123,6 +154,18 @@ if {$pad_count != 64} {
   error "floorplan: $pad_count pads found, 64 expected"
 }
 
+# Each side's pads must fit between its corner cells.
+set pad_width 80.0
+foreach side {n e s w} {
+  set side_length [expr {($side in {n s} ? $die_x1 : $die_y1) - 2 * ($io_offset + $pad_length)}]
+  set pads_length [expr {[llength $pads($side)] * $pad_width}]
+  if {$pads_length > $side_length} {
+    error "floorplan: the $side side's [llength $pads($side)] pads need $pads_length um of $side_length um"
+  }
+  puts [format "floorplan: side %s holds %d pads in %.0f of %.0f um" \
+    $side [llength $pads($side)] $pads_length $side_length]
+}
+
 add_global_connection -net VDD   -pin_pattern {^vdd$}   -power
 add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
@@ -183,81 +226,108 @@ foreach bterm [$block getBTerms] {
 # Macros
 # ---------------------------------------------------------------------------
 
-array set lane_memories {}
-set list_memories {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq $counter_macro} {
-    if {![regexp {lane\D*([0-9]+)} [$inst getName] -> lane]} {
-      error "floorplan: counter memory [$inst getName] names no lane"
-    }
-    lappend lane_memories($lane) [$inst getName]
-  } elseif {$master eq $list_macro} {
-    lappend list_memories [$inst getName]
-  }
-}
-if {[lsort [array names lane_memories]] ne {0 1 2 3} || [llength $list_memories] != 2} {
-  error "floorplan: expected two counter memories in each of lanes 0 to 3 and two list memories"
-}
-
-# Columns from west to east: lane memory 0, lane channel, lane memory 1, the
-# list memories across the spine, then the same for the east lanes. Lane
-# memory 1 and the list memory beside it stand back to back, without a halo.
-# Both wells reach the back edges and sign-off reads them as different nets,
-# so each such pair is kept the NW.b1 space apart. The rows cut for the halos
-# keep that gap free of cells.
-set counter_pitch [expr {ceil($counter_short / $site_width) * $site_width}]
-set list_pitch    [expr {ceil($list_short / $site_width) * $site_width}]
-set counter_back  [expr {ceil(($counter_short + $macro_back_gap) / $site_width) * $site_width}]
-set list_back     [expr {ceil(($list_short + $macro_back_gap) / $site_width) * $site_width}]
-set channels [expr {$core_width - 3 * $counter_pitch - $counter_back - $list_pitch - $list_back \
-                    - 6 * $macro_halo}]
-set lane_channel  [expr {floor($lane_channel_share * $channels / $site_width) * $site_width}]
-set spine_channel [expr {$channels - 2 * $lane_channel}]
-
-set column_west_0 0.0
-set column_west_1 [expr {$counter_pitch + 2 * $macro_halo + $lane_channel}]
-set column_list_0 [expr {$column_west_1 + $counter_back}]
-set column_list_1 [expr {$column_list_0 + $list_pitch + 2 * $macro_halo + $spine_channel}]
-set column_east_0 [expr {$column_list_1 + $list_back}]
-set column_east_1 [expr {$core_width - $counter_pitch}]
-
-# Rows: lower lanes on the south strip, upper lanes above the middle strip.
-# Height left over beyond the stack widens the middle strip.
-set keepout_side  [expr {floor($keepout_fraction * $core_width / $site_width) * $site_width}]
-set strip_height  [expr {$core_height - $keepout_side - $stack_fixed + $middle_strip}]
-set row_lower [expr {$south_strip}]
-set row_upper [expr {$south_strip + $counter_long + 2 * $macro_halo + $strip_height}]
-
-puts [format "floorplan: lane channel %.2f um, spine channel %.2f um, middle strip %.2f um" \
-  $lane_channel $spine_channel $strip_height]
-
 # R90 turns the pin edge east and R270 turns it west, so each lane's pair
-# faces its channel and the list pair faces the spine.
+# faces its channel and the list pair faces the channel between them.
 proc place_macro {name x y orient} {
   set x [expr {$::core_x0 + round($x / $::site_width) * $::site_width}]
   set y [expr {$::core_y0 + round($y / 0.42) * 0.42}]
   place_inst -name $name -location [list $x $y] -orientation $orient -status FIRM
 }
 
-foreach lane {0 1 2 3} {
-  lassign [lsort $lane_memories($lane)] memory_0 memory_1
-  set y [expr {$lane % 2 == 0 ? $row_lower : $row_upper}]
-  if {$lane < 2} {
-    place_macro $memory_0 $column_west_0 $y R90
-    place_macro $memory_1 $column_west_1 $y R270
-  } else {
-    place_macro $memory_0 $column_east_0 $y R90
-    place_macro $memory_1 $column_east_1 $y R270
-  }
-}
-if {$row_upper + $list_long + $macro_halo > $core_height} {
-  error "floorplan: the list memories do not fit above the middle strip"
-}
+set counter_pitch [expr {ceil($counter_short / $site_width) * $site_width}]
+set list_pitch    [expr {ceil($list_short / $site_width) * $site_width}]
+set keepout_side  [expr {floor($keepout_fraction * $core_width / $site_width) * $site_width}]
 set unit_list [lsearch -inline -glob $list_memories *unit*]
 set cell_list [lsearch -inline -glob -not $list_memories *unit*]
-place_macro $unit_list $column_list_0 $row_upper R90
-place_macro $cell_list $column_list_1 $row_upper R270
+
+if {$lane_count == 4} {
+  # Columns from west to east: lane memory 0, lane channel, lane memory 1, the
+  # list memories across the spine, then the same for the east lanes. Lane
+  # memory 1 and the list memory beside it stand back to back, without a halo.
+  # Both wells reach the back edges and sign-off reads them as different nets,
+  # so each such pair is kept the NW.b1 space apart. The rows cut for the halos
+  # keep that gap free of cells.
+  set counter_back  [expr {ceil(($counter_short + $macro_back_gap) / $site_width) * $site_width}]
+  set list_back     [expr {ceil(($list_short + $macro_back_gap) / $site_width) * $site_width}]
+  set channels [expr {$core_width - 3 * $counter_pitch - $counter_back - $list_pitch - $list_back \
+                      - 6 * $macro_halo}]
+  set lane_channel  [expr {floor($lane_channel_share * $channels / $site_width) * $site_width}]
+  set spine_channel [expr {$channels - 2 * $lane_channel}]
+
+  set column_west_0 0.0
+  set column_west_1 [expr {$counter_pitch + 2 * $macro_halo + $lane_channel}]
+  set column_list_0 [expr {$column_west_1 + $counter_back}]
+  set column_list_1 [expr {$column_list_0 + $list_pitch + 2 * $macro_halo + $spine_channel}]
+  set column_east_0 [expr {$column_list_1 + $list_back}]
+  set column_east_1 [expr {$core_width - $counter_pitch}]
+
+  # Rows: lower lanes on the south strip, upper lanes above the middle strip.
+  # Height left over beyond the stack widens the middle strip.
+  set strip_height  [expr {$core_height - $keepout_side - $stack_fixed + $middle_strip}]
+  set row_lower [expr {$south_strip}]
+  set row_upper [expr {$south_strip + $counter_long + 2 * $macro_halo + $strip_height}]
+
+  puts [format "floorplan: lane channel %.2f um, spine channel %.2f um, middle strip %.2f um" \
+    $lane_channel $spine_channel $strip_height]
+
+  foreach lane {0 1 2 3} {
+    lassign [lsort $lane_memories($lane)] memory_0 memory_1
+    set y [expr {$lane % 2 == 0 ? $row_lower : $row_upper}]
+    if {$lane < 2} {
+      place_macro $memory_0 $column_west_0 $y R90
+      place_macro $memory_1 $column_west_1 $y R270
+    } else {
+      place_macro $memory_0 $column_east_0 $y R90
+      place_macro $memory_1 $column_east_1 $y R270
+    }
+  }
+  if {$row_upper + $list_long + $macro_halo > $core_height} {
+    error "floorplan: the list memories do not fit above the middle strip"
+  }
+  place_macro $unit_list $column_list_0 $row_upper R90
+  place_macro $cell_list $column_list_1 $row_upper R270
+} else {
+  # Columns from west to east: lane memory 0, lane channel, lane memory 1,
+  # centre channel, unit list, list channel and cell list. Both lanes use the
+  # same columns, lane 0 on the south strip and lane 1 on the north strip, so
+  # the lane channel runs the full height and opens onto the middle strip,
+  # which the west link pads and the centre reach. The lists stand on the
+  # south strip below the east half of the middle strip, clear of the
+  # keep-out, and the centre channel keeps them off the lanes' column.
+  set channels [expr {$core_width - 2 * $counter_pitch - 2 * $list_pitch - 6 * $macro_halo}]
+  set lane_channel   [expr {floor($lane_channel_share * $channels / $site_width) * $site_width}]
+  set centre_channel [expr {floor($centre_channel_share * $channels / $site_width) * $site_width}]
+  set list_channel   [expr {$channels - $lane_channel - $centre_channel}]
+
+  set column_lane_0 0.0
+  set column_lane_1 [expr {$counter_pitch + 2 * $macro_halo + $lane_channel}]
+  set column_unit   [expr {$column_lane_1 + $counter_pitch + 2 * $macro_halo + $centre_channel}]
+  set column_cell   [expr {$core_width - $list_pitch}]
+
+  # The upper lane ends on the north strip, on the 0.42 um grid below it.
+  set row_lower $south_strip
+  set row_upper [expr {floor(($core_height - $north_strip - $counter_long) / 0.42) * 0.42}]
+  set strip_height [expr {$row_upper - $row_lower - $counter_long - 2 * $macro_halo}]
+  if {$strip_height < $middle_strip} {
+    error "floorplan: the middle strip of [format %.2f $strip_height] um is under $middle_strip um"
+  }
+  if {$row_lower + $list_long + $macro_halo > $core_height - $keepout_side
+      || $column_lane_1 + $counter_pitch + $macro_halo > $core_width - $keepout_side} {
+    error "floorplan: the lists or the upper lane reach the keep-out"
+  }
+
+  puts [format "floorplan: lane channel %.2f um, centre channel %.2f um, list channel %.2f um,\
+    middle strip %.2f um" $lane_channel $centre_channel $list_channel $strip_height]
+
+  foreach lane $lanes {
+    lassign [lsort $lane_memories($lane)] memory_0 memory_1
+    set y [expr {$lane == 0 ? $row_lower : $row_upper}]
+    place_macro $memory_0 $column_lane_0 $y R90
+    place_macro $memory_1 $column_lane_1 $y R270
+  }
+  place_macro $unit_list $column_unit $row_lower R90
+  place_macro $cell_list $column_cell $row_lower R270
+}
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

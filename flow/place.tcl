@@ -70,10 +70,32 @@ set free_sinks [dict create \
     u_core.u_entry_fifo.u_fifo.g_wr_pointer_sync*
     u_core.u_link_tx.u_send_gate.*}]]
 
+# A box over a macro that reaches into the strip, such as a list memory on
+# the south strip of the two-lane level, moves up past the macro's halo.
+proc box_rows {x0 x1 y0 y1} {
+  set top $y0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BLOCK* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] + $::macro_halo <= $x0 || [microns [$box xMin]] - $::macro_halo >= $x1
+        || [microns [$box yMin]] >= $y0} {
+      continue
+    }
+    set top [expr {max($top, [microns [$box yMax]] + $::macro_halo)}]
+  }
+  if {$top > $y0} {
+    return [list $top [expr {$top + $y1 - $y0}]]
+  }
+  return [list $y0 $y1]
+}
+
 dict for {name spec} $free_sinks {
   lassign $spec x0 x1 patterns
+  lassign [box_rows $x0 $x1 $strip_y0 $strip_y1] y0 y1
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [um $x0] [um $strip_y0] [um $x1] [um $strip_y1]
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
   set members 0
   foreach pattern $patterns {
     set matched 0
@@ -89,14 +111,30 @@ dict for {name spec} $free_sinks {
     incr members $matched
   }
   puts [format "place: %d cells held in %s, x %.1f to %.1f, y %.1f to %.1f um" \
-    $members $name $x0 $x1 $strip_y0 $strip_y1]
+    $members $name $x0 $x1 $y0 $y1]
 }
 
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
+# Where the level asks for it, the root clock gates stand at their place
+# under the tree during global placement, so that the logic of their enables
+# is placed beside them. They are legalized with the rest.
+if {$root_gates_early} {
+  set root_gates [place_root_gates place]
+  foreach gate $root_gates {
+    [$block findInst [get_full_name $gate]] setPlacementStatus FIRM
+  }
+}
+
 global_placement -timing_driven -skip_io -density $place_density
+
+if {$root_gates_early} {
+  foreach gate $root_gates {
+    [$block findInst [get_full_name $gate]] setPlacementStatus PLACED
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -29,41 +29,14 @@ set_thread_count $threads
 # Design settings
 # ---------------------------------------------------------------------------
 
-set top_module          zuera
-
-# Outline, fixed at RTL freeze. The specification's floorplan section derives
-# it from the frozen netlist at 53% utilization.
-set core_utilization    0.53
-set core_aspect_max     1.6
-set core_width          1265.76
-set core_height         2003.40
-set die_width           2026.0
-set die_height          2762.0
-set utilization_ceiling 0.56                ;# cells and macros as synthesized
-set keepout_fraction    0.25
-set keepout_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
-set macro_halo          40.0
-set macro_back_gap      1.8                 ;# NW.b1, wells of different nets
-set south_strip         40.0                ;# core edge to the lower macros
-set middle_strip        120.0
-set lane_channel_share  0.37
-set pad_to_core         60.0
-set signal_layer_min    Metal2
-set signal_layer_max    Metal5
-set scan_chains         4
-set scan_sync_pattern   {*stage1*}
-set place_density       0.60
-set clock_max_skew      0.15                ;# ns, tree builder's bound
-set leaf_cluster_diameter 100.0               ;# um, leaf clusters at most this wide
-set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set memory_hold_goal    0.10                ;# ns, macro inputs without hold cells
-set memory_climb_max    4                   ;# clock levels a port gate moves up
-set memory_climb_reach  400.0               ;# um, port gate to the nearest cell of its new net
-set input_hold_goal     0.0                 ;# ns, behind the input pads
-set padded_inputs       {scan_in* lnk_in_data* lnk_in_valid lnk_in_sop spi_cs_n spi_mosi}
-
-set counter_macro       RM_IHPSG13_2P_256x32_c2_bm_bist
-set list_macro          RM_IHPSG13_1P_256x64_c2_bm_bist
+# Each level keeps its outline, floorplan and tree settings in a file of its
+# own, named after the level.
+set flow_level    [env_or LEVEL zuera]
+set level_file    [file join $flow_dir levels $flow_level.tcl]
+if {![file exists $level_file]} {
+  error "setup: level $flow_level has no settings file $level_file"
+}
+source $level_file
 
 # ---------------------------------------------------------------------------
 # Libraries
@@ -180,6 +153,48 @@ proc report_scenes {stage} {
     puts [format "%s: %-10s  setup %8.3f  hold %8.3f ns" $stage $scene \
       [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
+}
+
+# ---------------------------------------------------------------------------
+# Root clock gates
+# ---------------------------------------------------------------------------
+
+# The lanes' gated branches are balanced from the middle of the strip between
+# the lower and upper counter memories, on the core's vertical centre line
+# under the core_clk pad. The gates are placed there in a column, one row
+# apart, and left for the legalizer.
+proc place_root_gates {stage} {
+  set block [ord::get_db_block]
+  set lower_top    {}
+  set upper_bottom {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::counter_macro} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yCenter] < [[$block getCoreArea] yCenter]} {
+      lappend lower_top [$box yMax]
+    } else {
+      lappend upper_bottom [$box yMin]
+    }
+  }
+  set gate_x [microns [[$block getCoreArea] xCenter]]
+  set gate_y [expr {([microns [tcl::mathfunc::max {*}$lower_top]] \
+                     + [microns [tcl::mathfunc::min {*}$upper_bottom]]) / 2.0}]
+
+  set root_gates [get_cells -filter "ref_name =~ sg13g2_slgcp*" \
+                    {*u_root_gate* u_core.u_list_root_gate*}]
+  puts "$stage: [llength $root_gates] root gates at [format {%.1f %.1f} $gate_x $gate_y]"
+  set row_height [microns [[[lindex [$block getRows] 0] getBBox] dy]]
+  set offset 0
+  foreach gate $root_gates {
+    set inst [$block findInst [get_full_name $gate]]
+    set y [expr {$gate_y + (($offset % 2) ? 1 : -1) * (($offset + 1) / 2) * $row_height}]
+    $inst setLocation [um [expr {$gate_x - [microns [[$inst getMaster] getWidth]] / 2.0}]] [um $y]
+    $inst setPlacementStatus PLACED
+    incr offset
+  }
+  return $root_gates
 }
 
 # ---------------------------------------------------------------------------

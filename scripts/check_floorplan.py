@@ -190,7 +190,8 @@ def wire_boxes(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "setup.tcl"))
+    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "levels",
+                                                           os.environ.get("LEVEL", "zuera") + ".tcl"))
     parser.add_argument("--platform", default=os.environ.get("PLATFORM", "/opt/orfs/flow/platforms/ihp-sg13g2"))
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     args = parser.parse_args()
@@ -312,7 +313,8 @@ def main():
             faults.append(f"{key} pins face {west[3]} and {east[3]}, not each other")
         if west[2][2] > east[2][0]:
             faults.append(f"{key} macros overlap")
-    report.check("macros", len(pairs) == 5 and not faults,
+    lanes = sum(1 for key in pairs if key.startswith("lane "))
+    report.check("macros", lanes in (2, 4) and len(pairs) == lanes + 1 and not faults,
                  f"{sum(len(m) for m in pairs.values())} macros in {len(pairs)} pairs"
                  + (f"; {faults[0]}" if faults else ", upright, pins facing their logic"))
 
