@@ -2,7 +2,9 @@
 # checks.mk  Own checks of netlist, layout and power
 # ===========================================================================
 
-CHECKS        = build/checks
+CHECKS_zuera          = build/checks
+CHECKS_zuera_two_lane = build/checks_two_lane
+CHECKS                = $(CHECKS_$(LEVEL))
 CHECK_THREADS = 4
 CHECK_TIMEOUT = 300
 
@@ -28,7 +30,15 @@ MACROS       = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 LIBERTY_CELLS = $(CHECKS)/cells/liberty_cells.v
 NETLIST_CELLS = $(LIBERTY_CELLS) tests/checks/netlist_cells.sv
-BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# the level's bench, the runs it lists and its lane count
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(name for plusarg in json.load(open("$(DESIGN)"))["bench"]["plusargs"] \
+                 for name in plusarg.partition("=")[2].split(",")))')
+BENCH_CASES := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["data"][0])')
+LANES       := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)")).get("defines", {}).get("ZUERA_LANES", 4))')
+SCAN_CHAINS := $(shell awk '$$1 == "set" && $$2 == "scan_chains" { print $$3 }' $(LEVEL_SETTINGS) < /dev/null)
 
 CHECK_STEPS = check-scan check-known check-bist check-clock check-floorplan-final check-power check-x4-quiet check-capture
 
@@ -68,7 +78,7 @@ $(CHECKS)/netlist.sum: FORCE
 check-scan: $(LIBERTY_CELLS)
 	@mkdir -p $(CHECKS)/scan
 	@$(call check_input,$@,$(CHECK_NETLIST))
-	@$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --cells $(NETLIST_CELLS) \
+	@$(CHECK_PYTHON) scripts/scan_chains.py --netlist $(CHECK_NETLIST) --cells $(NETLIST_CELLS) --chains $(SCAN_CHAINS) \
 	  --table $(CHECKS)/scan/chains.tsv --plusargs $(CHECKS)/scan/chains.args
 	@$(call check_run,$@,$(CHECKS)/scan/shift.log,$(CHECK_SIM) $(CHECK_NETLIST) $(NETLIST_CELLS) $(SRAM_MODELS) \
 	  tests/checks/scan_shift_tb.sv --top scan_shift_tb -f $(CHECKS)/scan/chains.args)
@@ -81,8 +91,8 @@ check-scan: $(LIBERTY_CELLS)
 
 check-known:
 	@mkdir -p $(CHECKS)/known
-	@$(call check_run,$@,$(CHECKS)/known/known.log,$(CHECK_SIM) $(CHECK_RTL) tb/models/kit_cells.sv $(SRAM_MODELS) \
-	  tests/checks/known_outputs_tb.sv --top known_outputs_tb)
+	@$(call check_run,$@,$(CHECKS)/known/known.log,$(CHECK_SIM) $(addprefix +define+,$(DEFINES)) $(CHECK_RTL) \
+	  tb/models/kit_cells.sv $(SRAM_MODELS) tests/checks/known_outputs_tb.sv --top known_outputs_tb +lanes=$(LANES))
 	@grep -E "^[0-9.]+ ns:|: 0x|reads|^KNOWN" $(CHECKS)/known/known.log
 	@grep -q "^KNOWN PASS" $(CHECKS)/known/known.log || { echo "$@: failed, see $(CHECKS)/known/known.log"; exit 1; }
 
@@ -92,37 +102,40 @@ check-known:
 
 # The clean run, then one stuck read-data bit in each memory in turn, which
 # BIST_RESULT must name alone. The fault injector reaches the macros by
-# their escaped netlist names.
-BIST_FAULTS = tests/checks/bist_faults.sv
+# their escaped netlist names, so each level has its own.
+BIST_FAULTS_zuera          = tests/checks/bist_faults.sv
+BIST_FAULTS_zuera_two_lane = tests/checks/bist_faults_two_lane.sv
+BIST_FAULTS   = $(BIST_FAULTS_$(LEVEL))
+BIST_MEMORIES = $(shell echo $$((2 * $(LANES) + 2)))
 
 check-bist: $(LIBERTY_CELLS)
 	@mkdir -p $(CHECKS)/bist
 	@$(call check_input,$@,$(CHECK_NETLIST))
 	@$(call check_input,$@,$(BIST_FAULTS))
 	@$(call check_run,$@,$(CHECKS)/bist/bist.log,$(CHECK_SIM) $(CHECK_NETLIST) $(NETLIST_CELLS) $(SRAM_MODELS) \
-	  $(BENCH_FILES) --top zuera_tb +test=bist)
+	  $(BENCH_FILES) --top $(BENCH_TOP) +test=bist)
 	@grep -E "BIST|BENCH" $(CHECKS)/bist/bist.log
 	@! grep -q "BENCH FAIL" $(CHECKS)/bist/bist.log && tail -n 1 $(CHECKS)/bist/bist.log | grep -q "^BENCH PASS" \
 	  && test $$(grep -c "BIST: done after" $(CHECKS)/bist/bist.log) -eq 2 \
 	  || { echo "$@: BIST did not end with BIST_DONE and BIST_RESULT 0"; exit 1; }
 	@$(call check_run,$@,$(CHECKS)/bist/faults.log,$(CHECK_SIM) +define+FAULTS_IN_NETLIST $(CHECK_NETLIST) $(NETLIST_CELLS) \
-	  $(SRAM_MODELS) $(BENCH_FILES) $(BIST_FAULTS) --top zuera_tb +test=bist_faults)
+	  $(SRAM_MODELS) $(BENCH_FILES) $(BIST_FAULTS) --top $(BENCH_TOP) +test=bist_faults)
 	@grep -E "BIST_RESULT|BENCH" $(CHECKS)/bist/faults.log
 	@! grep -q "BENCH FAIL" $(CHECKS)/bist/faults.log && tail -n 1 $(CHECKS)/bist/faults.log | grep -q "^BENCH PASS" \
-	  && test $$(grep -c "stuck bit on .*: BIST_RESULT 0x" $(CHECKS)/bist/faults.log) -eq 10 \
+	  && test $$(grep -c "stuck bit on .*: BIST_RESULT 0x" $(CHECKS)/bist/faults.log) -eq $(BIST_MEMORIES) \
 	  && test $$(grep -c "removed: BIST_RESULT 0x00000" $(CHECKS)/bist/faults.log) -eq 1 \
-	  || { echo "$@: BIST_RESULT did not name exactly the memory with the stuck bit in each of the ten runs"; exit 1; }
+	  || { echo "$@: BIST_RESULT did not name exactly the memory with the stuck bit in each of the $(BIST_MEMORIES) runs"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # 4. Clock insertion delay and skew at the slow corner, in both modes
 # ---------------------------------------------------------------------------
 
-check-clock:
+check-clock: $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(CHECKS)/clock
 	@$(call check_input,$@,$(CHECK_DB))
 	@for mode in func shift; do \
 	  $(call check_run,$@ $$mode,$(CHECKS)/clock/clock_$$mode.log,env DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) LIBS="$(SLOW_LIBS)" \
-	    SDC=constraints/$$mode.sdc LIMITS="core_clk $(CORE_CLK_INSERTION_NS)" $(CHECK_PNR) scripts/clock_insertion.tcl); \
+	    SDC=$(dir $(FUNC_SDC))$$mode.sdc LIMITS="core_clk $(CORE_CLK_INSERTION_NS)" $(CHECK_PNR) scripts/clock_insertion.tcl); \
 	  echo "--- $$mode mode"; sed -n '/^clock_insertion:/,$$p' $(CHECKS)/clock/clock_$$mode.log; \
 	done
 	@grep -q "^CLOCK PASS" $(CHECKS)/clock/clock_func.log && grep -q "^CLOCK PASS" $(CHECKS)/clock/clock_shift.log \
@@ -173,19 +186,21 @@ POWER_X4_LIMIT     = 0.45
 # the figures hold at the clocks' periods, so the bench must run them there;
 # spi_sclk stops between frames
 POWER_PERIODS := $(shell python3 -c 'import json; print(" ".join("%s=%s" % (c["port"], c["period_ns"]) \
-                   for c in json.load(open("design.json"))["clocks"] if c["port"] != "spi_sclk"))')
+                   for c in json.load(open("$(DESIGN)"))["clocks"] if c["port"] != "spi_sclk"))')
 
 # Each workload runs on the netlist from the top bench; the window is the
 # longest stretch after configuration without SPI frames, cut to the records.
 $(CHECKS)/power/%.vcd: $(CHECKS)/netlist.sum $(LIBERTY_CELLS)
 	@mkdir -p $(@D)
+	@$(if $(filter $*,$(BENCH_TESTS)),true,echo "power $*: the bench of $(DESIGN) lists no run $*"; exit 1)
 	@$(call check_run,power $*,$(@D)/$*_sim.log,$(CHECK_SIM) $(CHECK_NETLIST) $(NETLIST_CELLS) $(SRAM_MODELS) \
-	  $(BENCH_FILES) --top zuera_tb +test=$* -vcd $@.part)
+	  $(BENCH_FILES) --top $(BENCH_TOP) +test=$* -vcd $@.part)
 	@tail -n 1 $(@D)/$*_sim.log | grep -q "^BENCH PASS" || { echo "power $*: the bench run failed, see $(@D)/$*_sim.log"; exit 1; }
 	@mv $@.part $@
 
 $(CHECKS)/power/%.window: $(CHECKS)/power/%.vcd scripts/vcd_activity.py
-	@$(CHECK_PYTHON) scripts/vcd_activity.py $< --window $@.part --period $(POWER_PERIODS) > $(@D)/$*_window.log; \
+	@$(CHECK_PYTHON) scripts/vcd_activity.py $< --bench $(BENCH_TOP) --window $@.part --period $(POWER_PERIODS) \
+	  > $(@D)/$*_window.log; \
 	  status=$$?; sed 's/^/$* /' $(@D)/$*_window.log; exit $$status
 	@mv $@.part $@
 
@@ -194,9 +209,9 @@ $(CHECKS)/power/%.window: $(CHECKS)/power/%.vcd scripts/vcd_activity.py
 power_corner = $(patsubst .%,%,$(suffix $*))
 power_env    = DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) LIBS="$(POWER_LIBS_$(power_corner))" \
                PAD_LIB=$(filter $(PLATFORM)/lib/sg13g2_io_%,$(POWER_LIBS_$(power_corner))) \
-               VCD=$(@D)/$(basename $*).vcd SCOPE=zuera_tb/dut BEGIN=$$(cut -d' ' -f1 $<) END=$$(cut -d' ' -f2 $<)
+               VCD=$(@D)/$(basename $*).vcd SCOPE=$(BENCH_TOP)/dut BEGIN=$$(cut -d' ' -f1 $<) END=$$(cut -d' ' -f2 $<)
 
-$(CHECKS)/power/%.tsv: $$(CHECKS)/power/$$(basename $$*).window scripts/power_instances.tcl
+$(CHECKS)/power/%.tsv: $$(CHECKS)/power/$$(basename $$*).window scripts/power_instances.tcl $(FUNC_SDC)
 	@$(call check_input,power $*,$(CHECK_DB))
 	@$(call check_run,power $*,$(@D)/$*_power.log,env $(power_env) OUT=$@.part $(CHECK_PNR) scripts/power_instances.tcl)
 	@$(call check_run,power $*,$(@D)/$*_io_power.log,env $(power_env) SUPPLY=$(POWER_IO_SUPPLY) OUT=$(@:.tsv=.io.tsv) \
@@ -216,13 +231,15 @@ check-power: $(POWER_FILES)
 	  cat $(CHECKS)/power/report.txt; exit $$status
 
 # ---------------------------------------------------------------------------
-# 7. Lanes 1 to 3 memories quiet in the x4 workload
+# 7. Memories of the lanes x4 leaves off quiet in the x4 workload
 # ---------------------------------------------------------------------------
 
-LANE_MACRO_PINS = zuera_tb/dut/u_core\.g_lane\[[123]\]\.u_lane\.u_count[01]\.u_sram\.u_macro/[AB]_(BIST_)?(CLK|MEN|WEN|REN|EN)
+QUIET_LANES     = $(shell seq -s '' 1 $$(($(LANES) - 1)))
+LANE_MACRO_PINS = $(BENCH_TOP)/dut/u_core\.g_lane\[[$(QUIET_LANES)]\]\.u_lane\.u_count[01]\.u_sram\.u_macro/[AB]_(BIST_)?(CLK|MEN|WEN|REN|EN)
 
 check-x4-quiet: $(CHECKS)/power/x4.vcd
-	@$(CHECK_PYTHON) scripts/vcd_activity.py $< --window $(CHECKS)/power/x4_quiet.window --quiet '$(LANE_MACRO_PINS)'
+	@$(CHECK_PYTHON) scripts/vcd_activity.py $< --bench $(BENCH_TOP) --window $(CHECKS)/power/x4_quiet.window \
+	  --quiet '$(LANE_MACRO_PINS)'
 
 # ---------------------------------------------------------------------------
 # 8. Scan capture hold at the fast corner and setup at the slow corner
@@ -277,3 +294,20 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Board power of a derived level
+# ---------------------------------------------------------------------------
+
+# At the zuera level eco-board-power is release 1.2's rule in eco.mk. A
+# derived level has the clock stop in its RTL and takes the same runs on its
+# own layout. It has no earlier release, so the bit-clear runs of the power
+# bench are held against those of the level's bench instead.
+ifneq ($(LEVEL),zuera)
+.PHONY: eco-board-power
+eco-board-power:
+	@status=0; \
+	$(MAKE) --no-print-directory -f Makefile -f tools/eco_power.mk board-power || status=1; \
+	$(MAKE) --no-print-directory -f Makefile -f tools/eco_power.mk board-power-bench || status=1; \
+	exit $$status
+endif

@@ -3,10 +3,13 @@
 # ===========================================================================
 # Used beside the Makefile: make -f Makefile -f tools/eco_power.mk TARGET
 
-# The release 1.2 layout unless RESULTS is given. RESULTS itself keeps the
-# Makefile's value, because with the ECO folder in it the Makefile's stage
-# rules clash with those of the ECO build.
-BOARD_LAYOUT = $(if $(filter file,$(origin RESULTS)),build/zuera_eco,$(RESULTS))
+# At the zuera level, the release 1.2 layout unless RESULTS is given.
+# RESULTS itself keeps the Makefile's value, because with the ECO folder in
+# it the Makefile's stage rules clash with those of the ECO build. A derived
+# level is built with the clock stop, so its own layout is taken.
+BOARD_LAYOUT_zuera          = $(if $(filter file,$(origin RESULTS)),build/zuera_eco,$(RESULTS))
+BOARD_LAYOUT_zuera_two_lane = $(RESULTS)
+BOARD_LAYOUT                = $(BOARD_LAYOUT_$(LEVEL))
 ifeq ($(origin CHECK_NETLIST),file)
 CHECK_NETLIST = $(BOARD_LAYOUT)/$(FINAL_DB:.odb=.v)
 CHECK_DB      = $(BOARD_LAYOUT)/$(FINAL_DB)
@@ -15,7 +18,8 @@ endif
 
 BOARD_POWER      = $(CHECKS)/board_power
 BOARD_RUNS       = $(BOARD_POWER)/runs
-BOARD_REFERENCE ?= build/zuera
+BOARD_REFERENCE_zuera = build/zuera
+BOARD_REFERENCE ?= $(BOARD_REFERENCE_$(LEVEL))
 BOARD_BENCH      = tb/bench_report.sv tb/link_source.sv tb/link_sink.sv tb/spi_host.sv tb/out_clock_power_tb.sv
 BOARD_BENCH_TOP  = out_clock_power_tb
 BOARD_PAD_LIB    = $(filter $(PLATFORM)/lib/sg13g2_io_%,$(POWER_LIBS_$(1)))
@@ -51,7 +55,8 @@ $(BOARD_RUNS)/netlist.sum: FORCE
 
 $(BOARD_RUNS)/%.vcd: $(BOARD_RUNS)/netlist.sum $(LIBERTY_CELLS)
 	@$(call check_run,board power $*,$(@D)/$*_sim.log,$(CHECK_SIM) $(CHECK_NETLIST) $(NETLIST_CELLS) $(SRAM_MODELS) \
-	  $(BOARD_BENCH) --top $(BOARD_BENCH_TOP) +test=$(call board_test,$*) $(call board_stop,$*) -vcd $@.part)
+	  $(BOARD_BENCH) --top $(BOARD_BENCH_TOP) +test=$(call board_test,$*) $(call board_stop,$*) \
+	  +lanes=$(LANES) +cases=$(BENCH_CASES) -vcd $@.part)
 	@tail -n 1 $(@D)/$*_sim.log | grep -q "^BENCH PASS" || { echo "board power $*: the bench run failed, see $(@D)/$*_sim.log"; exit 1; }
 	@grep -h "lnk_out_clk passed\|^stream: [0-9]" $(@D)/$*_sim.log | sed 's/^/$* /'
 	@mv $@.part $@
@@ -62,7 +67,7 @@ $(BOARD_RUNS)/%.window: $(BOARD_RUNS)/%.vcd scripts/vcd_activity.py
 	@mv $@.part $@
 
 # the rule of check-power, with the power bench as the scope
-$(BOARD_RUNS)/%.tsv: $$(BOARD_RUNS)/$$(basename $$*).window scripts/power_instances.tcl
+$(BOARD_RUNS)/%.tsv: $$(BOARD_RUNS)/$$(basename $$*).window scripts/power_instances.tcl $(FUNC_SDC)
 	@$(call check_input,board power $*,$(CHECK_DB))
 	@$(call check_run,board power $*,$(@D)/$*_power.log,env $(power_env) SCOPE=$(BOARD_BENCH_TOP)/dut OUT=$@.part \
 	  $(CHECK_PNR) scripts/power_instances.tcl)
@@ -104,16 +109,21 @@ board_corner_args = $(foreach corner,$(POWER_CORNERS),--pad-lib $(corner) $(call
 board_locked_args = $(foreach corner,$(POWER_CORNERS),$(foreach run,workload x4 idle, \
   --$(1) $(call board_label,$(run)_clear) $(corner) $(BOARD_POWER)/$(2)/power/$(run).$(corner).tsv))
 
-board-power: board-power-clear board-power-reference $(call board_tables,$(BOARD_SET_RUNS) $(BOARD_CLEAR_RUNS))
-	@$(CHECK_PYTHON) scripts/board_power.py --netlist $(CHECK_NETLIST) \
-	  --reference-netlist $(BOARD_REFERENCE)/$(FINAL_DB:.odb=.v) --macros $(MACROS) --io-supply $(POWER_IO_SUPPLY) \
-	  $(board_corner_args) $(call board_locked_args,run,clear) $(call board_locked_args,reference,reference) \
+# A level without an earlier release has no reference, and its bit-clear
+# runs are held against the level's own bench by board-power-bench instead.
+board_reference_args = $(if $(BOARD_REFERENCE),--reference-netlist $(BOARD_REFERENCE)/$(FINAL_DB:.odb=.v) \
+  $(call board_locked_args,reference,reference),--no-reference)
+
+board-power: board-power-clear $(if $(BOARD_REFERENCE),board-power-reference) \
+             $(call board_tables,$(BOARD_SET_RUNS) $(BOARD_CLEAR_RUNS))
+	@$(CHECK_PYTHON) scripts/board_power.py --netlist $(CHECK_NETLIST) --macros $(MACROS) --io-supply $(POWER_IO_SUPPLY) \
+	  $(board_corner_args) $(call board_locked_args,run,clear) $(board_reference_args) \
 	  $(foreach run,$(BOARD_SET_RUNS) $(BOARD_CLEAR_RUNS),$(foreach corner,$(POWER_CORNERS), \
 	    --run $(call board_label,$(run)) $(corner) $(BOARD_RUNS)/$(run).$(corner).tsv)) \
 	  --idle-limit $(POWER_IDLE_LIMIT) --x4-limit $(POWER_X4_LIMIT) --idle-board-limit $(BOARD_IDLE_LIMIT_MW) \
 	  --x4-io-limit $(BOARD_X4_IO_LIMIT_MW) --reference-tolerance $(BOARD_REFERENCE_TOLERANCE) \
 	  --table $(BOARD_POWER)/board_power.tsv > $(BOARD_POWER)/report.txt; status=$$?; \
-	  echo "layout $(BOARD_LAYOUT), earlier release $(BOARD_REFERENCE)"; cat $(BOARD_POWER)/report.txt; exit $$status
+	  echo "layout $(BOARD_LAYOUT), earlier release $(or $(BOARD_REFERENCE),none)"; cat $(BOARD_POWER)/report.txt; exit $$status
 
 # The power bench without the bit must give the locked bench's power.
 board-power-bench: board-power-clear $(call board_tables,$(BOARD_BENCH_RUNS))
