@@ -68,8 +68,11 @@ module regs #(
 
   localparam logic [31:0] ID_VALUE       = {16'h5A52, 8'h00, 8'(LANES)};
   localparam logic [23:0] THRESH_RESET   = 24'h04_0808;
-  localparam logic [23:0] GEOM_RESET     = 24'h55_3F6C;
   localparam logic [3:0]  LANE_EN_MASK   = 4'((1 << LANES) - 1);
+
+  // Two lanes hold 512 SWDs, 384 CSLs and 64 stripes per nibble, so their
+  // reset geometry gives each of the 16 banks 32 SWDs, 16 CSLs and 4 stripes.
+  localparam logic [23:0] GEOM_RESET     = (LANES == 2) ? 24'h46_2F5D : 24'h55_3F6C;
 
   // A link counter read gives up on the copy after this many cycles, which
   // keeps the answer ahead of bit 15 of the frame when lnk_in_clk is stopped.
