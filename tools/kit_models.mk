@@ -3,7 +3,7 @@
 # ===========================================================================
 
 KIT_DIR     ?= build/kit_models
-KIT_NETLIST ?= /var/cache/zuera-release12/zuera_eco/6_final.v
+KIT_NETLIST ?= build/zuera_eco/6_final.v
 KIT_JOBS     = 4
 KIT_TIMEOUT ?= 300
 KIT_AFTER    = 16
