@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
 from zuera_model import (
-    Config, Model, Record, decode_entry, fail, map_nibble, marker, run)
+    GEOM_RESET, Config, Model, Record, decode_entry, fail, map_nibble, marker, run)
 
 
 def thresh(swd, csl, adj):
@@ -80,9 +80,12 @@ class MapperTest(unittest.TestCase):
         self.assertFalse(map_nibble(stripe_wide, 8, 0, 0, 1).mapped)
         self.assertTrue(map_nibble(stripe_wide, 7, 0x3FFFF, 1, 1).mapped)
 
-        self.assertFalse(map_nibble(Config(lanes=2), 8, 0, 0, 1).mapped)
-        self.assertTrue(map_nibble(Config(lanes=2), 7, 0x3FFFF, 0x3FF, 1).mapped)
+        four_lane_reset = Config(lanes=2, geom=GEOM_RESET[4])
+        self.assertFalse(map_nibble(four_lane_reset, 8, 0, 0, 1).mapped)
+        self.assertTrue(map_nibble(four_lane_reset, 7, 0x3FFFF, 0x3FF, 1).mapped)
         self.assertTrue(map_nibble(Config(lanes=4), 8, 0, 0, 1).mapped)
+        self.assertTrue(map_nibble(Config(lanes=2), 8, 0, 0, 1).mapped)
+        self.assertTrue(map_nibble(Config(lanes=2), 15, 0x3FFFF, 0x3FF, 1).mapped)
 
     def test_unmapped_bits_are_residual(self):
         cfg = Config(thresh=thresh(0, 0, 0), geom=gen_cases.geom(12, 7, 15, 3, 5, 5))
@@ -289,7 +292,7 @@ class LanesTwoTest(unittest.TestCase):
         records = self.stream(2)
         for four_lanes, two_lanes in ((0xF, 0x3), (0x3, 0x1), (0xC, 0x2)):
             wide = run(Config(lanes=4, lane_en=four_lanes, thresh=thresh(40, 24, 6)), records)
-            split = run(Config(lanes=2, lane_en=two_lanes, thresh=thresh(40, 24, 6)), records)
+            split = run(Config(lanes=2, lane_en=two_lanes, thresh=thresh(40, 24, 6), geom=GEOM_RESET[4]), records)
             self.assertEqual(wide.entries, split.entries)
             self.assertEqual(wide.counters, split.counters)
             self.assertGreater(wide.counters["UNIT_ENTRIES"], 20)
@@ -297,12 +300,41 @@ class LanesTwoTest(unittest.TestCase):
 
     def test_split_memory_layout(self):
         model = Model(Config(lanes=2, thresh=thresh(1, 100, 100)))
-        model.take(fail(0, 0x05000, 0, 0x0010))
+        model.take(fail(0, 0x0A000, 0, 0x0010))
         lane = model.lanes[0]
         self.assertEqual(lane.memory[0][4 * (128 + 1) + 1], 255)
         self.assertEqual(lane.memory[0][4 * 1 + 1], 0)
         self.assertEqual(lane.memory[1][4 * 128], 1)
-        self.assertEqual(lane.memory[1][4 * (128 + 96)], 1)
+        self.assertEqual(lane.memory[1][4 * (128 + 96) + 2], 1)
+
+    def test_reset_geometry_maps_sixteen_banks(self):
+        cfg = Config(lanes=2)
+        self.assertEqual(cfg.geom, 0x462F5D)
+        self.assertEqual(map_nibble(cfg, 15, 0x3FFFF, 0x3FE, 1), (511, 255, 63, 0, 1, True))
+        self.assertEqual(map_nibble(cfg, 8, 0, 0, 1), (256, 128, 32, 0, 1, True))
+        for bank in range(16):
+            swds = {map_nibble(cfg, bank, row << 13, 0, 1).swd for row in range(32)}
+            csls = {map_nibble(cfg, bank, 0, column << 6, 1).csl for column in range(16)}
+            stripes = {map_nibble(cfg, bank, mat << 15, 0, 1).stripe for mat in range(8)}
+            self.assertEqual(swds, set(range(32 * bank, 32 * bank + 32)))
+            self.assertEqual(csls, set(range(16 * bank, 16 * bank + 16)))
+            self.assertEqual(stripes, set(range(4 * bank, 4 * bank + 4)))
+
+        # Four stripes per bank: mats 4 apart share a stripe, and side 1 of
+        # mat 3 wraps to stripe 0 of the bank
+        self.assertEqual(map_nibble(cfg, 5, 1 << 15, 0, 1).stripe, map_nibble(cfg, 5, 5 << 15, 0, 1).stripe)
+        self.assertEqual(map_nibble(cfg, 5, 3 << 15, 1, 1).stripe, 20)
+
+    def test_full_load_across_bank_eight(self):
+        case = gen_cases.case_bank_boundary()
+        gen_cases.check_queue(case)
+        self.assertEqual(case.cfg.geom, GEOM_RESET[2])
+        self.assertEqual((case.result.counters["UNMAPPED"], case.queue.lost_cells), (0, 0))
+
+        old = gen_cases.Case("old", Config(lanes=2, geom=GEOM_RESET[4]), case.stream, exact=False)
+        gen_cases.run_case_model(old)
+        gen_cases.check_queue(old)
+        self.assertGreater(old.queue.lost_cells, 500)
 
 
     def test_limits_of_one_half(self):

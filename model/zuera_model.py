@@ -15,7 +15,9 @@ FOLDED = 255
 SIDE_LIMIT = 254
 
 THRESH_RESET = 0x00040808
-GEOM_RESET = 0x00553F6C
+
+# Two lanes reset to 32 SWDs, 16 CSLs and 4 stripes per bank
+GEOM_RESET = {4: 0x00553F6C, 2: 0x00462F5D}
 
 COUNTER_NAMES = (
     "RECORDS",
@@ -50,13 +52,13 @@ def effective_threshold(value):
 
 class Config:
 
-    def __init__(self, lanes=4, lane_en=0xF, thresh=THRESH_RESET, geom=GEOM_RESET):
+    def __init__(self, lanes=4, lane_en=0xF, thresh=THRESH_RESET, geom=None):
         if lanes not in (2, 4):
             raise ValueError("lanes must be 2 or 4, got %r" % lanes)
         self.lanes = lanes
         self.lane_en = lane_en & 0xF
         self.thresh = thresh & 0xFFFFFF
-        self.geom = geom & 0xFFFFFF
+        self.geom = (GEOM_RESET[lanes] if geom is None else geom) & 0xFFFFFF
 
         self.t_swd = effective_threshold(field(self.thresh, 0, 8))
         self.t_csl = effective_threshold(field(self.thresh, 8, 8))
