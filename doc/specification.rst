@@ -170,9 +170,10 @@ decided as a whole:
 5. If no structure reaches its threshold, the new counts are written and the
    nibble's mask bits are residual.
 
-Folding the previous nibble record's structures takes effect for the next
-nibble record of the lane, whatever the spacing: a fail under a structure
-folded by the record before is filtered.
+A fold takes effect for the next nibble record of the same nibble that
+falls under that structure, whatever the spacing, and that nibble record is
+filtered. At ``LANES`` = 2 the other nibble of the lane keeps counts of its
+own (section 12.2).
 
 3.5 Lane pipeline
 -----------------
@@ -275,10 +276,10 @@ loses none.
 3.9 Output link rate
 --------------------
 
-A record yields at most one cell entry and ``LANES``\ -many unit entries. The
-output link carries one entry every two records, so a workload that yields
-more than that on average fills the cell list and loses cell entries. Unit
-entries are protected by unit room (section 3.7).
+A record yields at most one cell entry and one unit entry per live nibble
+(up to four). The output link carries one entry every two records, so a
+workload that yields more than that on average fills the cell list and
+loses cell entries. Unit entries are protected by unit room (section 3.7).
 
 3.10 Latency
 ------------
@@ -291,9 +292,11 @@ most ten core cycles after it enters its lane.
 
 ``CMD.BIST_START`` starts memory BIST. It runs March C- through each macro
 port's BIST pins, first port A and then port B of both counter memories of
-lane 0, then lanes 1 to 3 in turn, and then both list memories together. So
-only two macros are active at once and the supply current stays below full
-load. Each pass writes and reads whole words of all zeros and all ones.
+lane 0, then lanes 1 to 3 in turn, and then both list memories together, so
+at most two macros are active at once. Each pass writes and reads whole
+words of all zeros and all ones. In the list pass both list memories take an
+access in every cycle, which draws more core supply current than full load
+(Zuera-RA integration notes, section 10.2).
 
 Records taken while BIST runs are discarded and counted in ``CLEAR_DROPS``.
 BIST overwrites the list memories, so when it starts both lists and the
@@ -736,10 +739,10 @@ TopMetal1 and TopMetal2 straps of the grid cross it.
 The margin from the core to the die edge is about 380 um on each side. It
 holds the seal ring gap and the bond pads (140 um), the pads (180 um) and
 60 um for the core ring and the pad connections. The core's corner is set
-on the site and row grid at (379.68, 378.00) um, and the die is 2,046 by
-2,766 um. Each side spreads its pads evenly in the order of the top module,
+on the site and row grid at (379.68, 378.00) um, and the die is 2,026 by
+2,762 um. Each side spreads its pads evenly in the order of the top module,
 so no supply pad abuts another pad. The longest side, the west with 21 pads,
-uses 1,680 um of the 2,126 um between its corner cells. The ``core_clk`` pad
+uses 1,680 um of the 2,122 um between its corner cells. The ``core_clk`` pad
 stands above the spine channel.
 
 9.6 Power grid
@@ -1246,9 +1249,11 @@ which can give defines but no parameter values, and because a wrapper with
 a top of its own would move every instance path. With the define the top
 stays ``zuera`` and the paths stay those of the four-lane chip
 (``u_core.g_lane[0].u_lane`` and ``u_core.g_lane[1].u_lane``, with the same
-memory instances below them), so constraints, probes and own checks that
-name instances read the same names in both levels. The four-lane netlist
-is unchanged by the define.
+memory instances below them), so constraints and own checks that name
+instances read the same names in both levels. The latency probe of section
+10.2 follows one nibble per lane and does not apply at two lanes, so the
+level has a probe of its own (section 12.4). The four-lane netlist is
+unchanged by the define.
 
 The level synthesizes the RTL of release 1.2, which is the RTL with the
 release 1.2 patch applied in the build folder (section 11.5). The unit
@@ -1360,7 +1365,14 @@ half, so it is not filtered and sees nothing of the fold. It adds to its
 own count, and when that reaches its threshold it folds the structure for
 nibble 1 with a unit entry of its own. Every nibble is thus decided as if
 it had a lane of its own, and a record whose structures lie within the
-limits of section 12.7 gives the same entries at two lanes as at four.
+limits of section 12.7 gives the same entries at two lanes as at four while
+unit room is high and the cell list has room. Under list pressure the two
+can differ, because the odd nibbles decide two cycles later and the cell
+entry is written in phase 3 rather than phase 1 (section 12.3). A slot
+freed in between can keep a cell entry that four lanes lose, and unit room
+falling in between can hold an odd nibble one short of the fold that four
+lanes make. The ``overflow`` run checks the fail bits by conservation at
+either lane count.
 
 A clear or BIST starts only when the lanes are idle, which at two lanes
 includes a pending odd nibble record and its writes. The first clear write
@@ -1450,8 +1462,19 @@ The longest count from a nibble record's own entry is 10 cycles, for the
 unit entry of nibble 2, so the target of 10 core cycles holds with no cycle
 to spare. Counted from the first nibble record of the record, the unit
 entry of nibble 3 would take 11 cycles, but the target counts from the
-nibble record that the entry belongs to. A list store that took every write
-one cycle late would give 11 cycles for the unit entry of nibble 2.
+nibble record that the entry belongs to.
+
+The level's own latency probe (``tests/two_lane/latency_probe.sv``) is
+bound into ``zuera_core``. It follows each lane's even and odd nibble
+records in order to their entries and counts as in section 10.2. The run
+``two-lane-probes`` binds it into the bench runs ``workload``, ``x4``,
+``random``, ``fold_interaction`` and ``nibble_fold``, and passes only when
+every run passes and measures at least one entry. On the RTL of commit
+66f21ad the longest count was 10 cycles, for the unit entry of nibble 2,
+with 8, 7 and 9 for nibbles 0, 1 and 3 and 9 for cell entries. The level's
+sign-off configuration plants a list store that takes every write one cycle
+late as a fault, which gives 11 cycles for the unit entry of nibble 2 and
+fails the ``workload`` run with the probe bound in.
 
 12.5 Unit room and the merger
 -----------------------------
@@ -1488,8 +1511,8 @@ another write.
 
 BIST runs March C- as in section 4. It tests port A and then port B of
 both counter memories of lane 0, then of lane 1, and then both list
-memories together, one pass each, so at most two macros are active at
-once.
+memories together, one pass each. The list pass is the same as at four
+lanes and draws more core supply current than full load (section 4).
 Each pass covers all 256 words of its macros, both nibbles' halves
 included. Each pass takes 2,562 cycles, so the five passes take 12,810 core
 cycles (91.5 us), against 23,058 cycles (165 us) for the nine passes at
@@ -1696,7 +1719,10 @@ Without the two gates of section 12.9 the same estimate gave 2.716 mW and
 distributor at 0.295 mW and the merger adding 0.362 mW in x4. The margin
 rests on the merger still running for every record in full load. A merger
 that started late for odd work alone would save about 0.4 mW in full load
-too, and x4 would rise to about 47%. Each 0.1 mW taken off the shared path
-in both workloads lowers the x4 ratio by about one point. The own power
-check on the level's layout decides, since the four-lane ratio moved by 1.3
-points between layouts of the same RTL (section 5.4).
+too, and x4 would rise to about 47%. The merger's activity in full load is
+thus a dependency of the x4 margin, and a later gating change must not
+remove it without measuring x4 again. Each 0.1 mW taken off the shared
+path in both workloads lowers the x4 ratio by about one point. The own
+power check on the level's layout decides, since the four-lane ratio moved
+by 1.3 points between layouts of the same RTL (section 5.4). No figure of
+that check is given here yet.
