@@ -292,7 +292,7 @@ listed read 0.
 Register        Bits     Field             Reset         Meaning
 =============== ======== ================= ============= ===================================================
 ``ID``          [31:16]  chip code         0x5A52
-``ID``          [7:0]    ``LANES``         4             number of lanes built
+``ID``          [7:0]    ``LANES``         4 or 2        number of lanes built
 ``CTRL``        [0]      CORE_RST          0             1 holds the core in reset (section 6)
 ``CTRL``        [1]      LINK_RST          0             1 holds the link domain in reset (section 6)
 ``CTRL``        [2]      OUT_CLK_STOP      0             1 stops ``lnk_out_clk`` while no entry is sent
@@ -308,7 +308,8 @@ Register        Bits     Field             Reset         Meaning
 ``STATUS``      [3]      BIST_DONE         0             BIST has ended; cleared by BIST_START
 ``STATUS``      [4]      BIST_FAIL         0             any bit of ``BIST_RESULT``
 ``STATUS``      [5]      LINK_READY        0             link domain out of reset
-``STATUS``      [11:8]   active lanes      0             lane *i* enabled and cleared since its bit was set
+``STATUS``      [11:8]   active lanes      0             lane *i* enabled and cleared since its bit was set;
+                                                         bits from ``LANES`` up read 0
 ``BIST_RESULT`` [4i]     lane *i*, memory  0             fail on port A of counter memory 0
                          0 port A
 ``BIST_RESULT`` [4i+1]   lane *i*, memory  0             fail on port B of counter memory 0
@@ -337,6 +338,12 @@ section 3.4, and the ``GEOM`` fields as in section 3.2. ``STATUS`` bits 0
 to 4 and 8 to 11 are reset by the core reset, and bit 5 follows the link
 reset. A ``CMD`` write with both bits set runs BIST and then the clear that
 follows it.
+
+On the two-lane product (Zuera-RA specification, section 12) ``ID`` reads
+0x5A52_0002, and ``LANE_EN`` bits 3 and 2, ``STATUS`` bits 11 and 10 and
+``BIST_RESULT`` bits 8 to 15 read 0. A nibble record there is unmapped
+when its SWD index is 512 or more, its CSL index 384 or more or its stripe
+index 64 or more, against 1,024, 768 and 128 at four lanes.
 
 5.3 Status counters
 -------------------
@@ -452,13 +459,14 @@ have their own memories and never share a word.
 ------------------------------------------------
 
 A nibble record that folds a structure writes 255 into its byte (both side
-bytes for a stripe). The next nibble record of the same lane that falls
+bytes for a stripe). The next nibble record of the same nibble that falls
 under that structure sees the 255, whatever its spacing, and is filtered.
 It changes no count and yields no unit entry and no residual bit. The other
-nibbles of its record are decided in their own lanes on their own counts.
-If unit room was low when the first nibble record reached its threshold,
-nothing folded and the count was held at its threshold less one, so the
-next hit reaches the threshold again and is decided afresh.
+nibbles of its record are decided on their own counts, and at two lanes so
+is the other nibble of the same lane. If unit room was low when the first
+nibble record reached its threshold, nothing folded and the count was held
+at its threshold less one, so the next hit reaches the threshold again and
+is decided afresh.
 
 8.3 All lanes producing entries in one cycle
 --------------------------------------------
@@ -521,9 +529,9 @@ are emptied at once, and the entries they held are lost without being
 counted. Nibble records already in the lanes finish their counter writes,
 but their entries are not written. Entries already in the entry FIFO are
 still sent. March C- starts once the lanes are idle and runs for 23,058
-core cycles. When it ends, ``STATUS.BIST_DONE`` is set, ``BIST_RESULT`` is
-valid, and the enabled lanes are cleared (section 8.9). Records are taken
-again once ``STATUS.CORE_READY`` is 1.
+core cycles (12,810 at two lanes). When it ends, ``STATUS.BIST_DONE`` is
+set, ``BIST_RESULT`` is valid, and the enabled lanes are cleared (section
+8.9). Records are taken again once ``STATUS.CORE_READY`` is 1.
 
 A ``CMD.BIST_START`` written while BIST is requested or running is ignored.
 One written during a clear waits for the clear to end, with
