@@ -471,3 +471,55 @@ With the bit set the I/O supply falls to what the entries themselves
 switch, and the board's idle figure to the chip's core. A stream keeps the
 clock running with the bit set too, so the board's supplies must still be
 sized for the stream: about 54 mW at the typical corner.
+
+10.2 Supply current during BIST
+-------------------------------
+
+BIST was not simulated for power, so its core supply is estimated from its
+memory accesses. Each access is taken at the energy per read or per write
+that the kit's Liberty views of the SRAMs give at the clock pin, with the
+address and data pins left out. The views are abstract, so the figures are
+estimates. In the list pass both list memories take one access in every
+cycle, and in a counter pass two counter memories take one access each per
+cycle, half of them reads and half writes (March C-). Full load is counted
+the same way: each record reads 12 counter words, three per nibble, and
+writes almost none, because a fail under a folded unit writes nothing. The
+standard cells are those of the Zuera-RA specification, sections 5.3 (four
+lanes) and 12.10 (two lanes), and are taken at their idle figure during
+BIST, which BIST's own logic exceeds.
+
+The estimate is listed below.
+
+=============================================== ============= =============
+Figure                                          Typical       Slow
+=============================================== ============= =============
+List memory (256x64) read, write (pJ)           49.63, 63.44  42.14, 53.29
+Counter memory (256x32) read, write (pJ)        26.01, 33.45  21.95, 28.01
+BIST list pass, both list memories (mW)         15.83         13.36
+BIST counter pass, two counter memories (mW)    8.32          6.99
+BIST list pass with idle standard cells (mW)    16.54         13.94
+BIST list pass with idle standard cells (mA)    13.8          12.9
+Full load, counter memory reads (mW)            7.80          6.59
+Full load with standard cells, four lanes (mW)  14.65         12.06
+Full load with standard cells, four lanes (mA)  12.2          11.2
+Full load with standard cells, two lanes (mW)   14.47         11.91
+=============================================== ============= =============
+
+The list pass draws 1.13 to 1.17 times full load's core supply at either
+corner and lane count, for the last 2,562 core cycles (18.3 us) of each
+BIST run. A counter pass draws about 0.6
+times full load. VDD on the board is therefore sized for the list pass.
+
+The SRAM part of the VDD figures in the tables above is the power analysis's
+own reading of the same views on the simulated activity. For full load it
+gives 0.678 mW at the slow corner, against 6.59 mW counted here from the
+accesses. The two bases have not been reconciled, so those VDD figures may
+be low by up to that difference.
+
+Static IR drop at BIST's current was not analysed. Scaled from the 0.110%
+per rail signed off at full load on release 1.2's layout (commit eaa90e8)
+by 2.25, the ratio of the list pass to the full-load VDD figure of section
+10 at the slow corner (13.94 mW to 6.204 mW), it comes to about 0.25%
+against the limit of 1.6%. This is an estimate. The ratio to full load
+counted from the accesses (1.16) would give 0.13%, and neither scaling
+accounts for BIST drawing its current in the two list memories alone.
