@@ -22,15 +22,22 @@ its RTL was written, from the requirements and the plan, with every case
 worked cycle by cycle and run through a cycle model of the planned logic;
 that review found E1 to E9. A state gate added afterwards to the unit, for
 the idle power with the bit clear, was reviewed the same way and gave E10
-and E11. Each fault is listed
-below with its failing case, severity, the fix taken into the specification
-or the scripts, and the bench run, script or run that covers it. Bench runs
-are named by their ``+test`` argument.
+and E11.
+
+The plan of the two-lane derivative (specification, section 12) was
+reviewed from the requirements and the plan alone, with its floorplan
+figures checked against the first two-lane layout. That review found T1 to
+T8. The section's outline, floorplan, grid and clock text had not been
+written then and were not reviewed.
+
+Each fault is listed below with its failing case, severity, the fix taken
+into the specification or the scripts, and the bench run, script or run
+that covers it. Bench runs are named by their ``+test`` argument.
 
 2. Findings
 ===========
 
-The table lists every finding of both readings.
+The table lists every finding.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +352,82 @@ The table lists every finding of both readings.
      - minor
      - Section 11.3 describes the state gate and its reset behaviour.
      - document
+   * - T1
+     - The two-lane x4 estimate of 43.7% at the slow corner keeps 1.3
+       points, and the ranges of the estimate's own assumptions take it
+       over 45%. The margin rests on about 0.46 mW of merger activity in full
+       load that writes almost nothing, and no power run of the level backs
+       the estimate.
+     - serious
+     - Section 12.10 records the full-load merger activity as a dependency
+       of the x4 margin, which later gating must not remove without
+       measuring x4 again. The own power check on the level's layout
+       decides.
+     - own power check on the two-lane layout (``check-power``)
+   * - T2
+     - At two lanes the reset ``GEOM`` maps banks 0 to 7 only. Full load in
+       bank 8 is unmapped and yields a cell entry with mask 0xFFFF for every
+       record, twice what the link carries, so about half the cell entries
+       of banks 8 to 15 are lost. No run left bank 0.
+     - moderate
+     - At two lanes the reset value of ``GEOM`` maps 16 banks.
+     - two-lane bench, full load across the boundary of banks 7 and 8
+   * - T3
+     - The interface and sections 3.4 and 3.9 were wrong at two lanes. With
+       mask 0x0011 and T\ :sub:`swd` at 1, nibble 0 folds an SWD and nibble
+       1 of the same lane folds it again with a second unit entry, where
+       both documents predicted filtering. The interface gave four-lane
+       values for ``ID`` and the BIST duration, and 3.9 ``LANES``-many unit
+       entries per record.
+     - moderate
+     - Interface 8.2 and specification 3.4 are worded per nibble. The
+       interface gives the two-lane ``ID``, BIST duration, bits that read 0
+       and index limits, and 3.9 one unit entry per live nibble.
+     - document; two-lane bench runs ``nibble_fold``, ``bist`` and ``spi``
+   * - T4
+     - Sections 4 and 12.6 said that BIST keeps the supply current below
+       full load. In the list pass both list memories take one access per
+       cycle, about 13.4 mW at the slow corner from the kit's Liberty
+       energies, against about 11.9 mW of core supply at full load at two
+       lanes.
+     - moderate
+     - The claim is withdrawn. The integration notes give BIST's supply
+       current and the static IR drop at that current as estimates.
+     - document (estimate; no power or IR run at BIST)
+   * - T5
+     - Section 12.1 said that probes work unchanged at two lanes. The
+       latency probe of section 10.2 keys its queues by lane, so at two
+       lanes it files lane 0's nibble 1 as nibble 0 and fails.
+     - minor
+     - 12.1 is corrected, and 12.4 names the level's own latency probe and
+       the late list write that its sign-off configuration plants.
+     - ``two-lane-probes``; planted late list write of the two-lane
+       sign-off configuration
+   * - T6
+     - Section 12.2 said that a record gives the same entries at two lanes
+       as at four. A cell list slot freed between phases 1 and 3 keeps a
+       cell entry that four lanes lose, and unit room falling between
+       *T*\ +5 and *T*\ +7 holds nibble 1 one short of the fold that four
+       lanes make.
+     - minor
+     - 12.2 states that it holds while unit room is high and the cell list
+       has room.
+     - ``overflow`` at both lane counts, checked by conservation
+   * - T7
+     - On the two-lane die the 21 west pads fill 1,680 of 1,687 um, so
+       IOVDD and IOVSS abut their neighbours, against the pad ring rule of
+       section 9.5.
+     - minor
+     - A 1 um I/O filler beside each west supply pad if the floorplan keeps
+       them abutting.
+     - floorplan of the two-lane level
+   * - T8
+     - Section 9.5 gave the die as 2,046 by 2,766 um, with 2,126 um between
+       corner cells, where section 9.1 and the layout have 2,026 by
+       2,762 um (2,122 um).
+     - minor
+     - 9.5 is corrected.
+     - document
 
 3. Checked and not taken as faults
 ==================================
@@ -365,3 +448,11 @@ hold. The power targets with the bit set were estimated to hold with margin
 (idle about 0.76 mW, x4 I/O supply 0.05 to 0.2 mW, typical corner), and the
 output hold at the fast corner to fall to about -0.09 ns without delay cells
 on the data outputs.
+
+In the plan of the two-lane derivative the two nibbles of a lane on one
+counter word, full rate with mask 0xFFFF, a fold by nibble 0 with nibble 1
+behind it, each reset in mid-traffic, ``LANE_EN`` bits 2 and 3, the BIST
+order and result bits, the power arithmetic of section 12.10, the pad ring
+and the keep-out against the smaller core, IR drop to the west lanes, the
+latency of each nibble's entries and the index limits at the edge and one
+above were worked through and hold.
