@@ -80,7 +80,7 @@
       "+test=fold_interaction,nibble_fold",
       "+test=marker_order",
       "+test=overflow",
-      "+test=long_step,geometry",
+      "+test=long_step,geometry,bank_boundary",
       "+test=stripe_saturation,unit_top",
       "+test=random",
       "+test=resets,spi",

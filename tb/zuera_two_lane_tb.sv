@@ -34,7 +34,7 @@ module zuera_two_lane_tb;
 
   localparam logic [31:0] ID_VALUE     = 32'h5A52_0002;
   localparam logic [31:0] THRESH_RESET = 32'h0004_0808;
-  localparam logic [31:0] GEOM_RESET   = 32'h0055_3F6C;
+  localparam logic [31:0] GEOM_RESET   = 32'h0046_2F5D;
 
   localparam int CORE_READY = 0;
   localparam int CLEARING   = 1;
@@ -600,12 +600,22 @@ module zuera_two_lane_tb;
     wait_output_quiet(2000.0);
   endtask
 
-  task automatic prepare_case(input string name);
+  // A case at reset values writes LANE_EN alone and leaves THRESH and GEOM as
+  // rst_n set them.
+  task automatic prepare_case(input string name, input bit at_reset = 1'b0);
     realtime span;
     load_case(name);
     span = 300000.0 + case_records * 400.0 + case_entries * 2.0 * ENTRY_NS;
     extend_watchdog(span);
-    configure_step(case_cfg[0], case_cfg[1], case_cfg[2], name);
+    if (at_reset) begin
+      if (case_cfg[1] !== THRESH_RESET || case_cfg[2] !== GEOM_RESET)
+        fail($sformatf("%s: the case takes THRESH 0x%08h and GEOM 0x%08h, not the reset values", name, case_cfg[1], case_cfg[2]));
+      spi_write(REG_LANE_EN, case_cfg[0]);
+      lane_enable = case_cfg[0][3:0] & LANE_BITS;
+      ready_step(lane_enable, name);
+    end else begin
+      configure_step(case_cfg[0], case_cfg[1], case_cfg[2], name);
+    end
     wait_output_quiet(1000.0);
     mark_counters();
     u_sink.clear();
@@ -617,7 +627,7 @@ module zuera_two_lane_tb;
       expect_delta(model_counter(i), case_cnt[i], name);
   endtask
 
-  task automatic case_step(input string name, input bit figures);
+  task automatic case_step(input string name, input bit figures, input bit at_reset);
     entry_steps  want;
     entry_steps  got;
     logic [63:0] received [$];
@@ -629,7 +639,7 @@ module zuera_two_lane_tb;
     longint      taken;
     real         cycles_per_record;
 
-    prepare_case(name);
+    prepare_case(name, at_reset);
     send_records(0, case_records);
     u_source.wait_idle();
     want = new();
@@ -654,6 +664,17 @@ module zuera_two_lane_tb;
       $display("FIGURE dropped_records %0d", dropped);
       $display("FIGURE lost_entries %0d", delta(REG_LOST_CELLS) + missing);
       $display("FIGURE link_cycles_per_record %0.3f", cycles_per_record);
+    end
+
+    // nothing unmapped or lost at the reset geometry
+    if (at_reset) begin
+      match_lossy(want, received, missing, unexpected, first_unexpected);
+      $display("case %s: LOST_CELLS rose by %0d, UNMAPPED by %0d, %0d model entries missing, %0d received entries not in the model",
+               name, delta(REG_LOST_CELLS), delta(REG_UNMAPPED), missing, unexpected);
+      if (delta(REG_LOST_CELLS) != 0 || missing != 0 || delta(REG_UNMAPPED) != 0)
+        fail($sformatf("%s: %0d cell entries lost, %0d model entries missing and %0d nibble records unmapped at the reset values of THRESH and GEOM",
+                       name, delta(REG_LOST_CELLS), missing, delta(REG_UNMAPPED)));
+      register_step(REG_GEOM, GEOM_RESET, 32'hFFFF_FFFF, {name, ": GEOM after the case"});
     end
 
     if (u_source.records_sent != case_records)
@@ -949,7 +970,7 @@ module zuera_two_lane_tb;
     forever begin
       wait (steps_requested != steps_completed);
       case (step_kind)
-        STEP_CASE:      case_step(step_text, step_word[0][0]);
+        STEP_CASE:      case_step(step_text, step_word[0][0], step_word[0][1]);
         STEP_REGISTER:  register_step(step_word[0][6:0], step_word[1], step_word[2], step_text);
         STEP_CONFIGURE: configure_step(step_word[0], step_word[1], step_word[2], step_text);
         STEP_UNIT_ROOM: unit_room_step(step_text);
@@ -959,9 +980,9 @@ module zuera_two_lane_tb;
     end
   end
 
-  task automatic run_case(input string name, input bit figures = 1'b0);
+  task automatic run_case(input string name, input bit figures = 1'b0, input bit at_reset = 1'b0);
     step_text    = name;
-    step_word[0] = {31'h0, figures};
+    step_word[0] = {30'h0, at_reset, figures};
     post_step(STEP_CASE);
   endtask
 
@@ -1731,6 +1752,10 @@ module zuera_two_lane_tb;
       "x4": begin
         chip_reset();
         run_case("x4");
+      end
+      "bank_boundary": begin
+        chip_reset();
+        run_case("bank_boundary", 1'b0, 1'b1);
       end
       "overflow": begin
         chip_reset();
