@@ -32,7 +32,7 @@ module out_clock_power_tb;
 
   localparam logic [31:0] CTRL_OUT_CLK_STOP = 32'h0000_0004;
   localparam logic [31:0] GEOM_RESET        = 32'h0055_3F6C;
-  localparam logic [31:0] GEOM_TWO_LANES    = 32'h0045_2F5C;
+  localparam logic [31:0] GEOM_TWO_LANES    = 32'h0046_2F5D;
   localparam logic [31:0] THRESH_NO_FOLD    = 32'h00FF_FFFF;
 
   localparam int CORE_READY = 0;
@@ -606,9 +606,9 @@ module out_clock_power_tb;
 
   // Cell entries at the record rate, twice what the link carries, so that
   // the link sends back to back from the first entry to the last. At two
-  // lanes each nibble has half the counters, and the reset geometry would
-  // leave 488 of the stream's nibble records unmapped, so a geometry of 32
-  // SWDs a bank is set there.
+  // lanes each nibble has half the counters, and the four-lane geometry
+  // would leave 488 of the stream's nibble records unmapped, so the two-lane
+  // reset geometry is written there.
   task automatic test_stream();
     logic [63:0] want [$];
     longint      cycles;
