@@ -323,12 +323,12 @@ Register        Bits     Field             Reset         Meaning
 ``THRESH``      [7:0]    T_swd             8             SWD threshold
 ``THRESH``      [15:8]   T_csl             8             CSL threshold
 ``THRESH``      [23:16]  T_adj             4             stripe threshold for each side
-``GEOM``        [3:0]    SWD_ROW_SHIFT     12
-``GEOM``        [7:4]    SWD_BANK_POS      6
+``GEOM``        [3:0]    SWD_ROW_SHIFT     12 or 13
+``GEOM``        [7:4]    SWD_BANK_POS      6 or 5
 ``GEOM``        [11:8]   MAT_SHIFT         15
-``GEOM``        [15:12]  STRIPE_BANK_POS   3
-``GEOM``        [19:16]  CSL_COL_SHIFT     5
-``GEOM``        [23:20]  CSL_BANK_POS      5
+``GEOM``        [15:12]  STRIPE_BANK_POS   3 or 2
+``GEOM``        [19:16]  CSL_COL_SHIFT     5 or 6
+``GEOM``        [23:20]  CSL_BANK_POS      5 or 4
 =============== ======== ================= ============= ===================================================
 
 ``ID`` reads 0x5A52_0004, ``THRESH`` resets to 0x0004_0808 and ``GEOM`` to
@@ -343,7 +343,9 @@ On the two-lane product (Zuera-RA specification, section 12) ``ID`` reads
 0x5A52_0002, and ``LANE_EN`` bits 3 and 2, ``STATUS`` bits 11 and 10 and
 ``BIST_RESULT`` bits 8 to 15 read 0. A nibble record there is unmapped
 when its SWD index is 512 or more, its CSL index 384 or more or its stripe
-index 64 or more, against 1,024, 768 and 128 at four lanes.
+index 64 or more, against 1,024, 768 and 128 at four lanes. ``GEOM`` there
+resets to 0x0046_2F5D, the second reset value of each field in the table,
+which maps all 16 banks within those limits.
 
 5.3 Status counters
 -------------------

@@ -126,7 +126,8 @@ column in stripe mat + 1 (side 1). A nibble record is unmapped when swd is not
 below 1,024, csl not below 768 or stripe not below 128 (at ``LANES`` = 2: 512,
 384 and 64). An unmapped nibble record reads and writes no counter, its bits
 are residual, and it counts in ``UNMAPPED``. The reset values of ``GEOM`` map
-16 banks onto 1,024 SWDs, 512 CSLs and 128 stripes.
+16 banks onto 1,024 SWDs, 512 CSLs and 128 stripes, and at ``LANES`` = 2 onto
+512 SWDs, 256 CSLs and 64 stripes (section 12.7).
 
 3.3 Counter memories
 --------------------
@@ -1557,13 +1558,42 @@ address takes only bits 8 to 2 of the index. Without it, SWD 512 would land
 on the word of SWDs 0 to 3 of the same nibble, CSL 384 on word 96, which
 holds stripes 0 and 1, and stripe 64 on stripe 0.
 
-The reset values of ``GEOM`` map bank *b* onto SWDs 64\ *b* to 64\ *b*\ +63,
-CSLs 32\ *b* to 32\ *b*\ +31 and stripes 8\ *b* to 8\ *b*\ +7. At two lanes
-they map banks 0 to 7, and every fail in banks 8 to 15 is unmapped (by its
-SWD and stripe, and from bank 12 by its CSL as well). A 16-bank part fits
-only with ``SWD_BANK_POS`` at most 5, ``CSL_BANK_POS`` at most 4 and
-``STRIPE_BANK_POS`` at most 2, which is 32 SWDs, 16 CSLs and 4 stripes per
-bank. The workloads of section 5.2 stay in bank 0.
+A 16-bank part fits only with ``SWD_BANK_POS`` at most 5, ``CSL_BANK_POS``
+at most 4 and ``STRIPE_BANK_POS`` at most 2, which is 32 SWDs, 16 CSLs and 4
+stripes per bank. ``GEOM`` therefore resets to 0x0046_2F5D at two lanes,
+against 0x0055_3F6C at four. The fields of both values are listed below.
+
+================= =========== ========== ====================================
+Field             Four lanes  Two lanes  Effect at two lanes
+================= =========== ========== ====================================
+SWD_ROW_SHIFT     12          13         one SWD per 8,192 rows
+SWD_BANK_POS      6           5          32 SWDs per bank
+MAT_SHIFT         15          15         mats 0 to 7 of 32,768 rows each
+STRIPE_BANK_POS   3           2          4 stripes per bank
+CSL_COL_SHIFT     5           6          one CSL per 64 columns
+CSL_BANK_POS      5           4          16 CSLs per bank
+================= =========== ========== ====================================
+
+Bank *b* is mapped onto SWDs 32\ *b* to 32\ *b*\ +31, CSLs 16\ *b* to
+16\ *b*\ +15 and stripes 4\ *b* to 4\ *b*\ +3, so the highest indices are
+SWD 511, CSL 255 and stripe 63, and CSLs 256 to 383 are left unused. Row bits
+17 to 13 and column bits 9 to 6 fill the SWD and CSL fields exactly, so no
+two SWDs or CSLs of a bank share a count. The mat has three bits, because
+``MAT_SHIFT`` can be at most 15, and the stripe keeps two of them. Mats *m*
+and *m*\ +4 of a bank therefore share a stripe count, and side 1 of mats 3
+and 7 wraps to the bank's first stripe, as side 1 of mat 7 does at four
+lanes. The workloads of section 5.2 stay in bank 0.
+
+With the four-lane value, banks 0 to 7 alone would be mapped at two lanes.
+Full load in banks 8 to 15 would then give a cell entry of mask 0xFFFF for
+every record, twice what the output link carries, and the cell list would
+lose about half of them. The two-lane bench sends full load across the
+boundary of banks 7 and 8 with ``THRESH`` and ``GEOM`` at their reset values
+(case ``bank_boundary``, 3,072 records from the last row of bank 7) and
+requires no lost entry and no unmapped nibble record. On commit aa503f1 the
+run gives 8 unit and 2 cell entries, as the model does. With the four-lane
+value put back in a copy of the RTL, the same run counted 8,192 unmapped
+nibble records and 764 lost cell entries.
 
 12.8 Lane enables
 -----------------
