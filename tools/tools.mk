@@ -82,7 +82,8 @@ VIEW_CHECKS  = $(RESULTS)/view_checks
 VIEW_CORNERS = slow typ fast
 VIEW_THREADS = 2
 VIEW_PNR     = laypnr -exit -no_splash -threads $(VIEW_THREADS)
-VIEW_ENV     = RESULTS=$(RESULTS) PLATFORM=$(PLATFORM) THREADS=$(VIEW_THREADS) LEVEL=$(LEVEL)
+VIEW_ENV     = RESULTS=$(RESULTS) PLATFORM=$(PLATFORM) THREADS=$(VIEW_THREADS) LEVEL=$(LEVEL) \
+               $(if $(filter-out constraints/func.sdc,$(FUNC_SDC)),SDC=$(FUNC_SDC))
 
 VIEW_NAME_slow = slow_1p08V_125C
 VIEW_NAME_typ  = typ_1p20V_25C
