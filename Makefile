@@ -65,7 +65,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: all two-lane cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
-        signoff signoff-sources probes early ci clean FORCE
+        signoff signoff-sources probes early ci clean two-lane-sources two-lane-placed FORCE
 
 all: synth
 
@@ -199,7 +199,16 @@ PROBE_RUNS = workload x4 idle,lone_events bist_faults
 probes: $(addprefix sim-,$(PROBE_RUNS))
 
 CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check \
-           eco-bench signoff-eco-sources
+           eco-bench signoff-eco-sources two-lane-sources two-lane-probes two-lane-placed
+
+# The two-lane derivative: its sources and bench, its own probe runs, and its
+# flow through placement with the placed checks, equivalence of the placed
+# netlist and the early sign-off.
+two-lane-sources: eco-rtl
+	signoff run signoff/zuera_two_lane.toml --only lock,design,bench --out build/signoff/zuera_two_lane_sources
+
+two-lane-placed: eco-rtl
+	$(MAKE) --no-print-directory LEVEL=zuera_two_lane synth place placed-checks equivalence early floorplan-check
 
 ci:
 	@passed=0; failed=0; \
