@@ -1754,5 +1754,275 @@ thus a dependency of the x4 margin, and a later gating change must not
 remove it without measuring x4 again. Each 0.1 mW taken off the shared
 path in both workloads lowers the x4 ratio by about one point. The own
 power check on the level's layout decides, since the four-lane ratio moved
-by 1.3 points between layouts of the same RTL (section 5.4). No figure of
-that check is given here yet.
+by 1.3 points between layouts of the same RTL (section 5.4). On the
+level's first layout (RTL of commit 9dce5fd, built by ``make two-lane`` on
+commit 152bf1a) that check gave the ratios below, from the bench's own
+workloads on the final netlist with extracted wires. They rest on the
+SRAMs' abstract Liberty views and are estimates.
+
+========= ============ ============ ==========
+Corner    Idle / full  x4 / full    Limits
+========= ============ ============ ==========
+Typical   9.9%         43.0%        15 / 45%
+Slow      10.1%        43.1%        15 / 45%
+========= ============ ============ ==========
+
+12.11 Outline and die
+---------------------
+
+The outline of the level is derived from its first synthesis at the slow
+corner (RTL of commit 24437e1), as section 9.1 derives the four-lane one,
+and is fixed in the level's layout settings. That netlist holds
+262,611 um\ :sup:`2` of standard cells and 571,428 um\ :sup:`2` of macros
+(four counter memories of 96,267 um\ :sup:`2` and two list memories of
+93,181 um\ :sup:`2`), counted by their LEF sizes before the scan flops and
+the placement repairs. At the starting utilization of 53% the core must
+cover (262,611 + 571,428) / 0.53 = 1,573,658 um\ :sup:`2`.
+
+At 3:2 that area gives a core of 1,024.3 by 1,536.4 um. Six macros side by
+side, with a channel of 80 um between each facing pair, need about 1,270 um
+of width, which at the same area gives a core wider than tall. The lanes
+therefore share their columns, lane 0 on the south edge and lane 1 on the
+north edge, and the height must hold both lanes' memories, the halos that
+face the middle strip and a middle strip of at least 80 um. The stack is
+listed below from the south edge.
+
+===================================== ============
+Part                                  Height (um)
+===================================== ============
+Lane 0 memories                       702.83
+Halo                                  40.00
+Middle strip                          82.79
+Halo                                  40.00
+Lane 1 memories                       702.83
+Gap to the north edge                 0.25
+Core height                           1,568.70
+===================================== ============
+
+The least stack of 1,565.66 um is taller than the 3:2 core, so the stack
+sets the height, rounded up to the 3.78 um row grid as 1,568.70 um (415
+rows). The upper lane's memories stand on the 0.42 um grid just below the
+north edge, which leaves 82.79 um for the middle strip. The width is then
+A / H = 1,003.16 um, rounded up to the 0.48 um site grid as 1,003.20 um
+(2,090 sites). The core covers 1,573,720 um\ :sup:`2`, with an aspect of
+1.564. The macros and their halos take 752.64 um of the width and leave
+250.56 um for the three channels (section 12.12).
+
+The netlist fills 53.0% of the core as synthesized, on the first RTL and
+on the later RTL of commits d3e05ac and 9dce5fd (262,453 and
+262,798 um\ :sup:`2` of cells). The scan flops raise it to 56.6%, the
+placement repairs to 58.0%, the tree to 59.5% and the hold cells to 59.8%
+on the routed layout. The floorplan script stops when a netlist fills more
+than 56% of the fixed core as synthesized.
+
+The monitor keep-out is a square of 250.56 um (a quarter of the core width,
+250.80 um, rounded down to the site grid) in the north-east corner, built
+as in section 9.4.
+
+The core's corner is set on the site and row grid at (379.68, 378.00) um,
+as for the four-lane chip, which leaves about 380 um on each side for the
+seal ring gap and the bond pads (140 um), the pads (180 um) and the core
+ring with the pad connections (60 um). The core ends at (1,382.88,
+1,946.70) um, and the die is 1,763 by 2,327 um (4,102,501 um\ :sup:`2`),
+rounded up to the micron.
+
+The pads of each side stand between its corner cells, 320 um in from each
+end of the side, in the order and on the sides of the top module (section
+9.5). Each side's need is listed below.
+
+====== ===== ============= =====================
+Side   Pads  Length (um)   Between corners (um)
+====== ===== ============= =====================
+North  13    1,040         1,123
+East   17    1,360         1,687
+South  13    1,040         1,123
+West   21    1,680         1,687
+====== ===== ============= =====================
+
+The west side holds the 19 link input signals and one I/O supply pair. It
+has 7 um to spare, so its pads stand less than a micron apart. A core of
+412 rows or fewer would not hold them. The floorplan script checks every
+side before it places the pads.
+
+12.12 Floorplan and pad ring
+----------------------------
+
+The floorplan follows the data flow. Records enter at the west pads and
+leave at the east pads, SPI and reset come from the south and
+``core_clk`` from the north, and the keep-out takes the north-east corner.
+Both lanes stand in the west columns, the lists in the south-east, and the
+shared units between and above them.
+
+The core width is split into the columns below, from west to east. Each
+macro width is rounded up to the 0.48 um site grid.
+
+===================================== ============
+Column                                Width (um)
+===================================== ============
+Memory 0 of lanes 0 and 1 (R90)       137.28
+Halo, lane channel, halo              200.00
+Memory 1 of lanes 0 and 1 (R270)      137.28
+Halo, centre channel, halo            140.00
+Unit list (R90)                       119.04
+Halo, list channel, halo              150.56
+Cell list (R270)                      119.04
+Core width                            1,003.20
+===================================== ============
+
+The 250.56 um of channels are shared 48%, 24% and 28% among the lane
+channel (120.00 um), the centre channel (60.00 um) and the list channel
+(70.56 um), the first two rounded down to the site grid. The macros' pins
+lie along one long edge, so the two memories of each lane face each other
+across the lane channel and the lists face each other across the list
+channel. The memories of lane 0 stand on the south edge and those of lane 1
+on the north edge, and the lane channel runs the full height of the core:
+lane 0's logic fills its lower half and lane 1's its upper half, and both
+open onto the middle strip. The lists stand on the south edge and reach
+81.65 um higher than the lane 0 memories. The centre channel keeps them off
+the lanes' column, so that the middle strip meets the centre without a
+narrow pass between a list and lane 1. No macro stands back to back, and
+every macro edge that faces the core has a halo of 40 um, in which the rows
+are cut. The outer edges of the west memories and the cell list lie on the
+core's edge.
+
+The regions of the core are listed below, from the placement of the layout
+built by ``make two-lane`` on commit 152bf1a.
+
+================ ==================== ==================== ==========================================
+Region           x (um)               y (um)               Contents
+================ ==================== ==================== ==========================================
+Lane channel     177.28 to 297.28     0 to 1,568.70        lane 0 below the middle strip, lane 1
+                                                           above it
+Middle strip     0 to 574.56          742.83 to 825.62     the link receiver's capture, frame and
+                                                           slot gates at the west end, root gates,
+                                                           free core clock registers and reset
+                                                           synchronizers at the centre, the merger
+Centre channel   514.56 to 574.56     0 to 1,568.70        root gates, the streamer, part of BIST
+                                                           and of the list store
+List channel     773.60 to 844.16     0 to 1,318.14        the list store
+East region      514.56 to 1,003.20   824.48 to 1,568.70   distributor, record FIFO, link receiver's
+                                                           slots and counts, registers, SPI slave,
+                                                           counter snapshot, entry FIFO, link
+                                                           transmitter and the clock stop unit
+Monitor keep-out 752.64 to 1,003.20   1,318.14 to 1,568.70 nothing below TopMetal1
+================ ==================== ==================== ==========================================
+
+The middle strip is centred 784 um above the south edge, at half the core
+height. Three boxes hold the registers and gates on the ungated clocks, as
+in section 9.3: the link receiver's at the west end of the middle strip
+(0 to 180 um), beside the ``lnk_in_clk`` pad; the core clock's beside the
+root gates (446.6 to 556.6 um); and the link transmitter's at the east
+edge (823.2 to 1,003.2 um), moved up past the cell list's halo to 824.48
+to 907.27 um, beside the ``lnk_out_clk`` pad.
+
+Routing runs where no macro stands: the macros block Metal1 to Metal4, and
+Metal5 over them carries their supply straps. The lane channel, the centre
+channel and the list channel are vertical corridors, and the middle strip,
+163 um between the lanes' memories, is the horizontal one between the west
+pads, both lanes and the centre. The link inputs run from the west pads
+along the ring to the middle strip. The lower east pads face the cell list
+and reach the east region along the ring. The SPI and reset pads face lane 0
+and the lists and reach the centre channel and the list channel along the
+south edge. The first global route used 12.5% of the routing resources
+and left an overflow of 2 on Metal2, at the top of the lane channel (no
+part of the die above capacity), and the detailed route ended with no
+violation.
+
+12.13 Power grid and IR drop
+----------------------------
+
+The grid is that of section 9.6: a core ring of 12 um on TopMetal1 and
+TopMetal2 strapped to the core supply pins of every pad, straps of 8 um at
+a 50 um pitch on both top metals over the whole core, Metal1 rails that end
+with their rows at the keep-out, and Metal5 straps along the supply bars of
+each upright memory. Current enters only through the five core supply
+pairs of the pad ring, two on the east side, one on the north side and two
+on the south side, as on the four-lane chip.
+
+The static drop was taken by the sign-off's power and IR checks on the
+layout of commit 152bf1a, from the full-load workload on the final netlist
+at the typical corner (22.97 mW, of which 15.89 mW are the pads' own and
+7.08 mW the core's). The drops are listed below.
+
+====== ============= ============= ================================================
+Rail   Drop          Limit         Worst point
+====== ============= ============= ================================================
+VDD    0.063%        1.6%          0.76 mV at the distributor's root gate
+VSS    0.043%        1.6%          0.52 mV at a cell of lane 1 in the lane channel
+====== ============= ============= ================================================
+
+The figures rest on the SRAMs' abstract Liberty views and on activity
+without cell delays, so they are estimates. IOVDD and IOVSS feed no core
+cell and were not analysed.
+
+12.14 Clock tree
+----------------
+
+``core_clk`` enters at the north pad, the seventh of the thirteen north
+pads, whose centre stands 501.8 um from the core's west edge, above the
+centre channel. Its trunk runs south to the root clock gates, which are
+placed together at the middle of the core's width in the middle strip, at
+(501.6, 784.2) um, halfway between the lane 0 and lane 1 memories. The box
+of free core clock registers covers that point, so the legalizer sets the
+gates at its east edge, 514.6 to 530.9 um from the west edge and 729.5 to
+839.2 um from the south edge. The eight root gates are those of the two
+lanes, the merger with the lists, the streamer, the distributor, BIST and
+the two clock multiplexers' test gates. Both lanes' memories stand in the
+same columns, so the branches of lane 0 and lane 1 mirror each other about
+the middle strip.
+
+The root gates are placed there before global placement as well, so that
+the logic of their enables is placed beside them. Placed by the tree stage
+alone, the list root gate had moved 400 um away from the logic of its
+enable, which stayed near the lists, and the path from BIST's flush
+register to that enable read -1.82 ns at global route. With the gates
+placed first, the worst path at global route read -0.04 ns on the same RTL.
+
+The tree is built as in sections 8.1 to 8.5: the test gates off the core
+clock while it is built, a skew bound of 0.15 ns, leaf clusters of eight
+pins at most within 100 um, the free-running buffers taken down to
+``sg13g2_buf_8``, the memory port gates moved up their branches and the
+chains stitched again in tree order. The layout of commit 152bf1a holds
+1,083 clock buffers. 36 memory clock taps moved up, and 60 delay cells
+stand behind the input pads for the shift-mode hold.
+
+The insertion delays at the slow corner on extracted wires are listed
+below, as the own clock check measures them.
+
+================ ====== ===== ================ ===========================
+Clock            Mode   Pins  Insertion (ns)   Spread over registers (ns)
+================ ====== ===== ================ ===========================
+``core_clk``     func   3,015 1.261 to 2.596   0.775
+``core_clk``     shift  3,878 1.261 to 2.623   0.802
+``lnk_in_clk``   func   782   2.002 to 2.405   0.403
+``spi_sclk``     func   81    1.151 to 1.289   0.138
+================ ====== ===== ================ ===========================
+
+The latest ``core_clk`` pin is 2.596 ns from the pad in the functional mode
+and 2.623 ns in scan shift, within the limit of 3.5 ns. The earliest pins
+are memory clocks whose gates climbed their branches. The widest spread is
+behind the root gate of the merger and the lists (1.326 to 2.596 ns), whose
+branch reaches from the middle strip to the list memories in the south-east
+corner. The sign-off's clock checks pass, with 55 ps of clock slew at the
+typical corner.
+
+Timing of the layout of commit 152bf1a is listed below, at the slow corner
+for setup and the fast corner for hold.
+
+================================ ============ ============
+Stage                            Setup (ns)   Hold (ns)
+================================ ============ ============
+Placement, ideal clocks          +0.150       not timed
+Clock tree                       +0.383       +0.054
+Global route, before repair      +0.098       -0.077
+Detailed route, extracted        +0.619       +0.050
+Final, extracted                 +1.286       +0.082
+Sign-off, slack check            +0.979       +0.088
+================================ ============ ============
+
+The worst setup path after placement is the output link, whose forwarded
+clock is ideal there; ``core_clk`` alone had +0.834 ns, from a counter
+memory's read data to its register at the macro pins. Sign-off's slack,
+clock and electrical checks passed on that layout, as did its placement,
+macro, grid, routing, antenna and parasitics checks. No whole sign-off run
+was made on it.
