@@ -344,8 +344,10 @@ The table lists every finding.
        from real edges. ``clock_on`` left the enable, since ``start_ready``
        at 1 implies it.
      - clock-stop bench with the probe's power-up state and the mutation run
-       (the reset term removed fails); no committed run uses the kit's own
-       cell models
+       (the reset term removed fails); the release 1.2 netlist on the kit's
+       own cell models (``kit-models``: BIST, scan shift and the eight
+       clock-stop runs, nothing unknown after reset; the gate's enable held
+       low shows the case)
    * - E11
      - The specification and the frozen table's reason still described one
        gate and its registers on the link clock.

@@ -988,8 +988,12 @@ the ``scan_tail`` mutant above, the test enable of the BIST word gate of
 lane 0's counter memory 0 stuck at 1 survives: it holds that gate open,
 which changes power and no value. The own clock-stop runs carry a probe on
 the ports of every clock gate, which fails when a gate passes an edge with
-its enable and test enable low; it was seen to fail with every test enable
-tied high, and was not run on that one instance alone.
+its enable and test enable low. With exactly that mutant on
+(``clock-stop-survivor``, on a copy in which each gate's cell pin has a net
+of its own) it fails four of the eight clock-stop runs (``sparse``,
+``backlog``, ``link_rst`` and ``bit_clear``); the other four enable no
+lane. The own runs therefore catch it, and the locked bench alone does
+not.
 Mutants of the new unit are judged by the project's own mutation run on
 the clock-stop bench (section 10.3), where none survives.
 
