@@ -178,11 +178,63 @@ make_io_sites \
   -corner_site pad_corner_site \
   -offset $io_offset
 
-# Pads are spread evenly, so no supply pad abuts another pad.
+# Pads are spread evenly, so no supply pad abuts another pad where the side
+# has room.
 place_pads -row IO_NORTH -mode uniform $pads(n)
 place_pads -row IO_EAST  -mode uniform $pads(e)
 place_pads -row IO_SOUTH -mode uniform $pads(s)
 place_pads -row IO_WEST  -mode uniform $pads(w)
+
+# A side too short for an even spread is left abutted. There each supply pad
+# is set off its neighbours by the narrowest I/O filler, because the kit's
+# supply pads break its rules against another pad, inside cells that the
+# sign-off reads as black boxes. The pads keep their order along the side.
+set supply_masters {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+set supply_gap     1.0
+foreach {side row} {n IO_NORTH e IO_EAST s IO_SOUTH w IO_WEST} {
+  set placed {}
+  foreach name $pads($side) {
+    set inst [$block findInst $name]
+    set box  [$inst getBBox]
+    set start [microns [expr {$side in {n s} ? [$box xMin] : [$box yMin]}]]
+    set supply [expr {[[$inst getMaster] getName] in $supply_masters}]
+    lappend placed [list $start $name $supply]
+  }
+  set placed [lsort -real -index 0 $placed]
+
+  set crowded 0
+  for {set index 1} {$index < [llength $placed]} {incr index} {
+    lassign [lindex $placed [expr {$index - 1}]] previous_start - previous_supply
+    lassign [lindex $placed $index] start - supply
+    if {($supply || $previous_supply) && $start - $previous_start < $pad_width + $supply_gap - 0.001} {
+      set crowded 1
+    }
+  }
+  if {!$crowded} {
+    continue
+  }
+
+  foreach entry $placed {
+    [$block findInst [lindex $entry 1]] setPlacementStatus PLACED
+  }
+  set offset [lindex $placed 0 0]
+  set previous_supply 0
+  foreach entry $placed {
+    lassign $entry - name supply
+    if {$offset > [lindex $placed 0 0] && ($supply || $previous_supply)} {
+      set offset [expr {$offset + $supply_gap}]
+    }
+    place_pad -row $row -location $offset $name
+    set offset [expr {$offset + $pad_width}]
+    set previous_supply $supply
+  }
+  set side_end [expr {($side in {n s} ? $die_x1 : $die_y1) - $io_offset - $pad_length}]
+  if {$offset > $side_end + 0.001} {
+    error "floorplan: the $side side's pads with gaps beside the supply pads end at $offset um, past $side_end um"
+  }
+  puts [format "floorplan: side %s abutted, supply pads set off by %.1f um, pads end at %.1f of %.1f um" \
+    $side $supply_gap $offset $side_end]
+}
 
 place_corners sg13g2_Corner
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
