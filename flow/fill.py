@@ -30,8 +30,15 @@ if step == "activ":
     if keepout_box:
         keepout.insert(pya.Box(*[um(float(value)) for value in keepout_box.split(",")]))
     free = frame - outlines(("sg13g2", "RM_", "bondpad")).sized(um(1.2)) - keepout
+    # Activ box and GatPoly box of a tile on the 5 um pitch, from the level
+    activ_box = (0, 0, 3.4, 3.4)
+    gatpoly_box = (0.2, -0.2, 3.2, 3.6)
+    if "activ_tile" in globals() and activ_tile:
+        values = [float(value) for value in activ_tile.split(",")]
+        activ_box = tuple(values[0:4])
+        gatpoly_box = tuple(values[4:8])
     fill(free, "FILL_ACTIV_GATPOLY",
-         [((1, 22), (0, 0, 3.4, 3.4)), ((5, 22), (0.2, -0.2, 3.2, 3.6))], (-0.8, -0.8, 4.2, 4.2))
+         [((1, 22), activ_box), ((5, 22), gatpoly_box)], (-0.8, -0.8, 4.2, 4.2))
     for number in (1, 5, 8, 10, 30, 50, 67):
         top.shapes(layout.layer(number, 23)).insert(keepout)
 

@@ -106,11 +106,18 @@ foreach obstruction [$block getObstructions] {
 }
 set fill_script [file join [file dirname [info script]] fill.py]
 
+# A level may set a larger tile, where pads and macros take more of the die.
+set activ_tile ""
+if {[info exists activ_fill_tile]} {
+  set activ_tile [join $activ_fill_tile ,]
+}
+
 exec klayout -zz \
   -rd step=activ \
   -rd input_file=$results/6_final_sealed.gds \
   -rd output_file=$results/6_final_activ.gds \
   -rd keepout_box=$keepout \
+  -rd activ_tile=$activ_tile \
   -r $fill_script \
   >& $results/logs/6_final_activ_fill.log
 

@@ -40,5 +40,11 @@ set memory_climb_reach  400.0               ;# um, port gate to the nearest cell
 set input_hold_goal     0.0                 ;# ns, behind the input pads
 set padded_inputs       {scan_in* lnk_in_data* lnk_in_valid lnk_in_sop spi_cs_n spi_mosi}
 
+# Pads and macros cover more of this die, so a tile of 3.4 um Activ and
+# GatPoly left the global GatPoly density at 14.4% (GFil.g, at least 15%).
+# This tile carries 4.0 x 3.6 um of Activ crossed by 3.6 x 4.0 um of GatPoly,
+# 0.2 um end caps, 0.8 um and more between tiles.
+set activ_fill_tile     {-0.3 -0.1 3.7 3.5 -0.1 -0.3 3.5 3.7}
+
 set counter_macro       RM_IHPSG13_2P_256x32_c2_bm_bist
 set list_macro          RM_IHPSG13_1P_256x64_c2_bm_bist
