@@ -52,3 +52,7 @@ eco-r8,2b79cc1,signoff-slices,0.596,0.000,0.019,,0,518990,new cells' bracketed n
 eco-r9,2b79cc1+margin,signoff-slices,0.596,0.000,0.019,,0,519060,patch hold margin 0.14 ns: shift hold unchanged at 0.019 ns; the repair never saw the pin (name mismatch)
 eco-r10,284dca8,signoff-slices,0.596,0.000,0.073,,0,519056,patch hold repair on plain names with margin 0.12 ns: 51 cells added 1 resized 0 moved 0 removed 143 nets; parasitics power ir pass; IR 0.110%; latest core_clk pin 2.840 func 3.066 shift
 release-1.2,3b19465,signoff,0.596,0.000,0.073,,0,519056,clean clone: make signoff (1.1) on 67546c4 PASS 31 with DEF equal; make signoff-eco --record on eaa90e8 PASS 30 (views 4/4 own checks 8/8 clock-stop tests board power); --release on 3b19465 PASS 31; ECO DEF equal to eco-r10
+tl-r1,24437e1,gds,0.906,0.000,0.062,6,0,,two-lane first layout; global route -1.823 ns on BIST's flush to the list root gate's enable (gate moved 400 um by the tree stage); repaired
+tl-r3,24437e1,gds,1.037,0.000,0.069,1,0,,root gates placed at the centre before global placement: global route -0.038 ns on the same RTL; kept
+tl-r4,d3e05ac,views,1.089,0.000,0.061,,0,,two-lane gating RTL; views written from four-lane constraints failed the SDC view check; fixed in the views rule
+tl-r5,152bf1a,views,1.286,0.000,0.082,2,0,369630,GEOM reset at two lanes (RTL 9dce5fd); sign-off slack +0.979/+0.088; whole sign-off on c3275d2: 29 passed, drc GFil.g global GatPoly 14.4% under 15% and record (no row)
