@@ -365,7 +365,8 @@ The table lists every finding.
        of the x4 margin, which later gating must not remove without
        measuring x4 again. The own power check on the level's layout
        decides.
-     - own power check on the two-lane layout (``check-power``)
+     - own power check on the two-lane layouts (``check-power``): x4
+       43.1% (run tl-r5) and 43.8% (run tl-r6) at the slow corner
    * - T2
      - At two lanes the reset ``GEOM`` maps banks 0 to 7 only. Full load in
        bank 8 is unmapped and yields a cell entry with mask 0xFFFF for every
@@ -420,9 +421,10 @@ The table lists every finding.
        IOVDD and IOVSS abut their neighbours, against the pad ring rule of
        section 9.5.
      - minor
-     - A 1 um I/O filler beside each west supply pad if the floorplan keeps
-       them abutting.
-     - floorplan of the two-lane level
+     - On a side too short for an even spread, the floorplan sets each
+       supply pad off its neighbours by a 1 um I/O filler.
+     - floorplan of the two-lane level (run tl-r6); the four-lane floorplan
+       database is unchanged
    * - T8
      - Section 9.5 gave the die as 2,046 by 2,766 um, with 2,126 um between
        corner cells, where section 9.1 and the layout have 2,026 by

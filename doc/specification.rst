@@ -1758,18 +1758,23 @@ thus a dependency of the x4 margin, and a later gating change must not
 remove it without measuring x4 again. Each 0.1 mW taken off the shared
 path in both workloads lowers the x4 ratio by about one point. The own
 power check on the level's layout decides, since the four-lane ratio moved
-by 1.3 points between layouts of the same RTL (section 5.4). On the
-level's first layout (RTL of commit 9dce5fd, built by ``make two-lane`` on
-commit 152bf1a) that check gave the ratios below, from the bench's own
-workloads on the final netlist with extracted wires. They rest on the
-SRAMs' abstract Liberty views and are estimates.
+by 1.3 points between layouts of the same RTL (section 5.4). On two
+layouts of the RTL of commit 9dce5fd (runs tl-r5, built by ``make
+two-lane`` on commit 152bf1a, and tl-r6, the signed-off layout of commit
+63a88a8) that check gave the ratios below, from the bench's own workloads
+on the final netlist with extracted wires. They rest on the SRAMs'
+abstract Liberty views and are estimates.
 
-========= ============ ============ ==========
-Corner    Idle / full  x4 / full    Limits
-========= ============ ============ ==========
-Typical   9.9%         43.0%        15 / 45%
-Slow      10.1%        43.1%        15 / 45%
-========= ============ ============ ==========
+========= ============ ============ ============ ============ ==========
+Corner    Idle, tl-r5  x4, tl-r5    Idle, tl-r6  x4, tl-r6    Limits
+========= ============ ============ ============ ============ ==========
+Typical   9.9%         43.0%        10.0%        43.7%        15 / 45%
+Slow      10.1%        43.1%        10.1%        43.8%        15 / 45%
+========= ============ ============ ============ ============ ==========
+
+x4 moved by 0.7 points between the two layouts, which differ by the west
+pads' positions and hold 1,083 and 1,149 clock buffers, so the margin of
+1.2 points at the slow corner is of the order of that spread.
 
 12.11 Outline and die
 ---------------------

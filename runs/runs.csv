@@ -56,3 +56,4 @@ tl-r1,24437e1,gds,0.906,0.000,0.062,6,0,,two-lane first layout; global route -1.
 tl-r3,24437e1,gds,1.037,0.000,0.069,1,0,,root gates placed at the centre before global placement: global route -0.038 ns on the same RTL; kept
 tl-r4,d3e05ac,views,1.089,0.000,0.061,,0,,two-lane gating RTL; views written from four-lane constraints failed the SDC view check; fixed in the views rule
 tl-r5,152bf1a,views,1.286,0.000,0.082,2,0,369630,GEOM reset at two lanes (RTL 9dce5fd); sign-off slack +0.979/+0.088; whole sign-off on c3275d2: 29 passed, drc GFil.g global GatPoly 14.4% under 15% and record (no row)
+tl-r6,f652f38+83ff4be,signoff,0.876,0.000,0.086,5,0,370475,west supply pads set off by 1 um fillers and a larger GatPoly fill tile (global GatPoly 16.3%); global route -0.574 ns before repair; whole sign-off with --record on 63a88a8's layout: SIGNOFF PASS 30
