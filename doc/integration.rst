@@ -297,7 +297,11 @@ SDC, two modes      ``zuera_func.sdc``,           constraints             ``chec
 =================== ============================= ======================= ==========================
 
 The GDS is the finish stage's own, copied, and the sign-off's DRC (the
-kit's deck without its extra rules) and LVS passed on it. The netlist with
+kit's deck without its extra rules) and LVS passed on it. The kit's DRC
+runner with its extra rules, and a stricter copy of its antenna deck, marked
+nothing in the project's own cells and wires of release 1.2's GDS; their
+markers lie inside the kit's pads and SRAMs (run record "Hand-off checks of
+release 1.2"). The netlist with
 supply pins is written from the same database as the plain one. The SPEF
 files come from one extraction with the kit's rules file, made as the
 sign-off extracts, and were compared once with the sign-off run's own
