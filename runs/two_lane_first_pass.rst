@@ -164,13 +164,16 @@ between two layouts of the same RTL, with 1,083 and 1,149 clock buffers. In
 x4, lane 0 takes 42% of the standard-cell power, the link 30%, the clock
 trunk and the distributor 11% each.
 
-6. Releases 1.1 and 1.2
-=======================
+6. Rebuilds from a clean clone
+==============================
 
 From a clean clone of commit 978def0 (empty build folder) ``make finish``
 at 8 threads rebuilt release 1.1's final DEF byte for byte (sha256
 eb95d4d2...), and ``make eco-finish`` on it release 1.2's (d882dab7...).
 The four-lane floorplan database is unchanged by the pad rule of run tl-r6.
+``make two-lane`` on a clean clone of commit 2e7621f rebuilt the level's
+final DEF of run tl-r6 byte for byte (sha256 01f91618..., 6 min 21 s on 6
+threads).
 
 7. Not run
 ==========
