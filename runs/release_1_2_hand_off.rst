@@ -417,7 +417,20 @@ lock,design`` passes (2 and 14 items).
 5. Not run
 ==========
 
-No whole release 1.2 sign-off was run after these checks, so its record
-does not show the ``faults`` item; it was run alone (above). The sign-off
-draw was not repeated, so the locked bench's count stays 28 of 30. The
-kit-model runs hold no timing and leave out the workloads and cases.
+The kit-model runs hold no timing and leave out the workloads and cases.
+
+6. Release 1.2 again
+====================
+
+With these checks in, ``make signoff-eco ECO_SIGNOFF_ARGS=--release`` ran
+on a clean clone of commit f8c2e54, on top of ``make finish`` and ``make
+eco-finish`` there, whose final DEFs equal release 1.1's and release 1.2's
+(sha256 eb95d4d2... and d882dab7...). The view checks (4 of 4), the own
+checks (8 of 8), the clock-stop tests with the survivor run and the board
+power passed, and the sign-off ended as below (run release-1.2-hand-off)::
+
+  PASS  faults       1 of 1 items passed, 10 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS zuera_eco: 31 passed; not applicable: lock, rebuilt, levels
+
+Its draw was the release draw, 28 of 30 by the locked bench.

@@ -58,3 +58,4 @@ tl-r4,d3e05ac,views,1.089,0.000,0.061,,0,,two-lane gating RTL; views written fro
 tl-r5,152bf1a,views,1.286,0.000,0.082,2,0,369630,GEOM reset at two lanes (RTL 9dce5fd); sign-off slack +0.979/+0.088; whole sign-off on c3275d2: 29 passed, drc GFil.g global GatPoly 14.4% under 15% and record (no row)
 tl-r6,f652f38+83ff4be,signoff,0.876,0.000,0.086,5,0,370475,west supply pads set off by 1 um fillers and a larger GatPoly fill tile (global GatPoly 16.3%); global route -0.574 ns before repair; whole sign-off with --record on 63a88a8's layout: SIGNOFF PASS 30
 kit-decks-1.2,2b3bba4,drc,,,,,0,,release 1.2 GDS (release build of eaa90e8): kit runner with extra rules 2 h 16 min and stricter antenna deck; 0 markers in own layout; 833 Pad.fR; 582 extra-rule entries and 2240 off-grid pins in kit cells; worst antenna ratio 179.8
+release-1.2-hand-off,f8c2e54,signoff,0.596,0.000,0.073,,0,519060,clean clone: make finish and eco-finish DEFs equal to the releases; make signoff-eco --release: views 4/4 own checks 8/8 clock-stop tests and board power pass; SIGNOFF PASS 31 with the planted fault caught
