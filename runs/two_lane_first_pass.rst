@@ -39,7 +39,7 @@ the last write of a record in flight.
 ==========================
 
 The level has its own bench (``tb/zuera_two_lane_tb.sv``) with the locked
-helper modules unchanged, and its cases are written by the reference model
+source, sink, SPI and report modules unchanged, and its cases are written by the reference model
 into ``tests/cases/two_lane/`` (``model/gen_cases.py --lanes 2``). Its 12
 runs hold every four-lane run that applies at two lanes and add both
 nibbles of a record on one word, a fold by one nibble beside the other,
