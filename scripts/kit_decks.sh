@@ -25,6 +25,12 @@ parts=${DRC_PARTS:-4}
 mkdir -p "$out"
 out=$(realpath "$out")
 
+# The decks read a copy, since the runner starts a reader per deck over
+# hours and a build may write the GDS again meanwhile.
+cp "$gds" "$out/6_final.gds"
+gds=$out/6_final.gds
+echo "kit_decks: $(sha256sum "$gds" | cut -c1-64) $1"
+
 kit=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
 D=$kit/tech/drc/rule_decks
 
