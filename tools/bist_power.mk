@@ -24,10 +24,15 @@ $(CHECKS)/power/bist.window: $(CHECKS)/power/bist.vcd scripts/bist_window.py scr
 	  status=$$?; sed 's/^/bist /' $(@D)/bist_window.log; exit $$status
 	@mv $@.part $@
 
-bist_tables     = $(foreach run,workload bist,$(CHECKS)/power/$(run).$(1).tsv)
+# IR_BASIS=counted takes every table with the SRAMs on their counted
+# accesses (sram_power.mk) in place of the analysis's reading of them.
+IR_BASIS       ?= analysed
+power_table     = $(CHECKS)/power/$(1)$(if $(filter counted,$(IR_BASIS)),.counted).$(2).tsv
+bist_tables     = $(foreach run,workload bist,$(call power_table,$(run),$(1)))
 BIST_POWER_FILES = $(addprefix $(CHECKS)/power/,bist.vcd bist.window workload.vcd workload.window) \
                    $(foreach corner,$(BIST_CORNERS),$(call bist_tables,$(corner)))
-.SECONDARY: $(BIST_POWER_FILES)
+# the analysed tables stay beside the counted ones made from them
+.SECONDARY: $(BIST_POWER_FILES) $(foreach run,workload bist,$(foreach corner,$(BIST_CORNERS),$(CHECKS)/power/$(run).$(corner).tsv))
 
 check-bist-power: $(BIST_POWER_FILES)
 	@$(CHECK_PYTHON) scripts/bist_power.py --netlist $(CHECK_NETLIST) --cells $(NETLIST_CELLS) --macros $(MACROS) \
@@ -50,21 +55,21 @@ IR_MARGIN   = 1.25
 IR_TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
 
 # $(1) run, $(2) scale of its power, $(3) folder
-ir_env = DB=$(CHECK_DB) TECH_LEF=$(IR_TECH_LEF) POWER=$(CHECKS)/power/$(1).$(IR_CORNER).tsv SCALE=$(2) \
+ir_env = DB=$(CHECK_DB) TECH_LEF=$(IR_TECH_LEF) POWER=$(call power_table,$(1),$(IR_CORNER)) SCALE=$(2) \
          NETS="$(IR_NETS)" VOLTS=$(IR_VOLTS) LIMIT_PCT=$(IR_LIMIT) OUT=$(3)
 
 define ir_run
 	@mkdir -p $(3)
 	@$(call check_input,$@,$(CHECK_DB))
-	@$(call check_input,$@,$(CHECKS)/power/$(1).$(IR_CORNER).tsv)
+	@$(call check_input,$@,$(call power_table,$(1),$(IR_CORNER)))
 	@$(call check_run,$@,$(3)/ir.log,env $(call ir_env,$(1),$(2),$(3)) $(CHECK_PNR) scripts/ir_drop.tcl)
 	@grep -E "^ir_drop:|^(VDD|VSS|net) |^IR " $(3)/ir.log
 	@grep -q "^IR PASS" $(3)/ir.log && ! grep -q "^IR FAIL" $(3)/ir.log || { echo "$@: failed, see $(3)/ir.log"; exit 1; }
 endef
 
-check-bist-ir: $(CHECKS)/power/bist.$(IR_CORNER).tsv scripts/ir_drop.tcl
+check-bist-ir: $(call power_table,bist,$(IR_CORNER)) scripts/ir_drop.tcl
 	$(call ir_run,bist,$(IR_MARGIN),$(CHECKS)/ir/bist)
 
 # full-load power unscaled, the case that the sign-off measures
-ir-full-load: $(CHECKS)/power/workload.$(IR_CORNER).tsv scripts/ir_drop.tcl
+ir-full-load: $(call power_table,workload,$(IR_CORNER)) scripts/ir_drop.tcl
 	$(call ir_run,workload,1.0,$(CHECKS)/ir/workload)

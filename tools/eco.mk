@@ -154,25 +154,29 @@ eco-checks: $(ECO_RESULTS)/6_final.gds eco-views
 
 # The functional SDC view was written from release 1.2's constraints, so it
 # is compared with them here; the release's own rule reads func.sdc alone.
-ECO_VIEWS      = $(ECO_RESULTS)/views
-ECO_VIEW_CHECK = $(ECO_RESULTS)/view_checks
-eco_view_timing = env LIBS="$(VIEW_LIBS_slow)" DB=$(ECO_RESULTS)/$(FINAL_DB) SDC=$(1) \
-  SPEF=$(ECO_VIEWS)/$(TOP)_$(VIEW_NAME_slow).spef PORTS="$(VIEW_PORTS_func)" OUT=$(2) $(VIEW_PNR) scripts/port_timing.tcl
+# $(1) is the folder of a release built on release 1.2's constraints.
+eco_view_timing = env LIBS="$(VIEW_LIBS_slow)" DB=$(1)/$(FINAL_DB) SDC=$(2) \
+  SPEF=$(1)/views/$(TOP)_$(VIEW_NAME_slow).spef PORTS="$(VIEW_PORTS_func)" OUT=$(3) $(VIEW_PNR) scripts/port_timing.tcl
+
+define eco_check_views
+	@status=0; \
+	$(MAKE) --no-print-directory RESULTS=$(1) -o $(1)/$(FINAL_DB) -o $(1)/$(FINAL_DB:.odb=.gds) RTL="$(ECO_RTL)" \
+	  SYNTH_STAGES=$(ECO_RESULTS)/synth_stages \
+	  check-views-liberty check-views-sdc-shift check-views-lef check-views-netlist || status=1; \
+	echo "=== check-views-sdc-func"; \
+	mkdir -p $(1)/view_checks; \
+	( $(call check_run,sdc func,$(1)/view_checks/flat_func_source.log,$(call eco_view_timing,$(1),$(ECO_FUNC_SDC),$(1)/view_checks/flat_func_source.tsv)) ) \
+	  && ( $(call check_run,sdc func,$(1)/view_checks/flat_func_view.log,$(call eco_view_timing,$(1),$(1)/views/$(TOP)_func.sdc,$(1)/view_checks/flat_func_view.tsv)) ) \
+	  && python3 -B scripts/check_timing_view.py sdc --source $(1)/view_checks/flat_func_source.tsv \
+	       --view $(1)/view_checks/flat_func_view.tsv --tolerance $(VIEW_SDC_TOLERANCE) \
+	       --name $(1)/views/$(TOP)_func.sdc > $(1)/view_checks/sdc_func.txt \
+	  && cat $(1)/view_checks/sdc_func.txt \
+	  || { cat $(1)/view_checks/sdc_func.txt 2>/dev/null; echo "=== check-views-sdc-func failed"; status=1; }; \
+	exit $$status
+endef
 
 eco-check-views: eco-views
-	@status=0; \
-	$(ECO_SUBMAKE) RTL="$(ECO_RTL)" check-views-liberty check-views-sdc-shift check-views-lef check-views-netlist \
-	  || status=1; \
-	echo "=== check-views-sdc-func"; \
-	mkdir -p $(ECO_VIEW_CHECK); \
-	( $(call check_run,sdc func,$(ECO_VIEW_CHECK)/flat_func_source.log,$(call eco_view_timing,$(ECO_FUNC_SDC),$(ECO_VIEW_CHECK)/flat_func_source.tsv)) ) \
-	  && ( $(call check_run,sdc func,$(ECO_VIEW_CHECK)/flat_func_view.log,$(call eco_view_timing,$(ECO_VIEWS)/$(TOP)_func.sdc,$(ECO_VIEW_CHECK)/flat_func_view.tsv)) ) \
-	  && python3 -B scripts/check_timing_view.py sdc --source $(ECO_VIEW_CHECK)/flat_func_source.tsv \
-	       --view $(ECO_VIEW_CHECK)/flat_func_view.tsv --tolerance $(VIEW_SDC_TOLERANCE) \
-	       --name $(ECO_VIEWS)/$(TOP)_func.sdc > $(ECO_VIEW_CHECK)/sdc_func.txt \
-	  && cat $(ECO_VIEW_CHECK)/sdc_func.txt \
-	  || { cat $(ECO_VIEW_CHECK)/sdc_func.txt 2>/dev/null; echo "=== check-views-sdc-func failed"; status=1; }; \
-	exit $$status
+	$(call eco_check_views,$(ECO_RESULTS))
 
 eco-tests: $(ECO_RESULTS)/6_final.gds
 	$(ECO_WITH) -f tools/eco_tests.mk clock-stop-tests clock-stop-gates CLOCK_STOP_NETLIST=$(ECO_RESULTS)/6_final.v

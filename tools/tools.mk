@@ -193,7 +193,10 @@ check-views-lef: scripts/check_lef_view.py
 	@python3 -B scripts/check_lef_view.py --lef $(VIEWS)/$(TOP).lef --def $(RESULTS)/$(FINAL_DB:.odb=.def) \
 	  --cell-lef $(VIEW_CELL_LEFS) > $(VIEW_CHECKS)/lef.txt; status=$$?; cat $(VIEW_CHECKS)/lef.txt; exit $$status
 
-# the netlist view without supply pins against the RTL, as for the placed netlist
+# the netlist view without supply pins against the RTL, as for the placed
+# netlist; a release built on another's netlist names that synthesis
+SYNTH_STAGES ?= $(RESULTS)/synth_stages
+
 check-views-netlist: tools/eqcheck_job.py
 	@$(call check_input,$@,$(VIEWS)/$(TOP).v)
 	@rm -rf $(VIEW_EQ_DIR) && mkdir -p $(VIEW_EQ_DIR)/in
@@ -201,7 +204,7 @@ check-views-netlist: tools/eqcheck_job.py
 	  --findings $(VIEW_EQ_DIR)/in/ref.findings -o $(VIEW_EQ_DIR)/in/ref.v $(RTL) > $(VIEW_EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(VIEW_EQ_DIR)/ref.log; exit 1; }
 	@python3 tools/eqcheck_job.py --netlist $(VIEWS)/$(TOP).v --remove scan_out \
-	  --stages $(RESULTS)/synth_stages --folder $(VIEW_EQ_DIR) --top $(TOP) --libs "$(SLOW_LIBS)" \
+	  --stages $(SYNTH_STAGES) --folder $(VIEW_EQ_DIR) --top $(TOP) --libs "$(SLOW_LIBS)" \
 	  --clocks "$(CLOCKS)" --hold "scan_en=0" --drop bondpad_70x70 \
 	  --tie "u_scan_tail_*.u_and/B=0" --tie-cells "sg13g2_sdf*/SCE=0" --threads 4
 	@cd $$(realpath $(VIEW_EQ_DIR)) && timeout $(CHECK_TIMEOUT) $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
