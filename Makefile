@@ -98,9 +98,11 @@ include tools/tools.mk
 include tools/checks.mk
 
 # The release 1.2 rules take rtl/ and the four-lane constraints as release
-# 1.1's sources, which they are only at that level.
+# 1.1's sources, which they are only at that level. Release 1.4 is a metal
+# patch on release 1.2's layout.
 ifeq ($(LEVEL),zuera)
 include tools/eco.mk
+include tools/metal_eco.mk
 endif
 
 # final netlist runs on the kit's cell models, and the two-lane bench's own
@@ -108,7 +110,9 @@ endif
 include tools/kit_models.mk
 include tools/two_lane_tests.mk
 
-# power of BIST's list pass and the static IR drop at it
+# SRAM power from counted accesses, power of BIST's list pass and the static
+# IR drop at it
+include tools/sram_power.mk
 include tools/bist_power.mk
 
 synth_INPUTS = $(SYNTH_INPUTS)
@@ -202,7 +206,7 @@ PROBE_RUNS = workload x4 idle,lone_events bist_faults
 probes: $(addprefix sim-,$(PROBE_RUNS))
 
 CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check \
-           eco-bench signoff-eco-sources two-lane-sources two-lane-probes two-lane-placed
+           eco-bench signoff-eco-sources signoff-metal-eco-sources two-lane-sources two-lane-probes two-lane-placed
 
 # The two-lane derivative: its sources and bench, its own probe runs, and its
 # flow through placement with the placed checks, equivalence of the placed
