@@ -26,7 +26,7 @@ METAL_LAYERS  = Metal5 Via4
 ifneq ($(RESULTS),$(METAL_RESULTS))
 
 .PHONY: signoff-metal-eco-sources release-1-4 metal-patch metal-finish metal-views metal-picture metal-supply-vias metal-masks \
-        metal-check-views metal-checks metal-timing metal-board-power metal-bist-ir metal-ir-full-load \
+        metal-check-views metal-checks metal-timing metal-board-power metal-ir-stream metal-bist-ir \
         metal-kit-decks signoff-metal-eco
 
 release-1-4: $(METAL_RESULTS)/6_final.gds metal-views metal-supply-vias metal-masks
@@ -123,6 +123,27 @@ metal-board-power: $(METAL_RESULTS)/6_final.gds
 	$(ECO_WITH) -f tools/eco_power.mk board-power-counted RESULTS=$(METAL_RESULTS) $(METAL_KEEP) $(metal_board)
 
 # BIST's list-pass power and the static drop at it and at full load
+# The stream of entries draws the most core power of the board runs; its
+# drop is taken on the counted basis at its power and at 1.25 times it.
+METAL_STREAM     = $(METAL_CHECKS)/board_power/runs/stream_clear
+METAL_STREAM_IR  = $(METAL_CHECKS)/ir/stream
+metal_stream_ir  = env DB=$(METAL_RESULTS)/$(FINAL_DB) TECH_LEF=$(IR_TECH_LEF) POWER=$(METAL_STREAM_IR)/counted.typical.tsv \
+                   SCALE=$(1) NETS="$(IR_NETS)" VOLTS=$(IR_VOLTS) LIMIT_PCT=$(IR_LIMIT) OUT=$(METAL_STREAM_IR)/x$(1) \
+                   $(METAL_PNR) scripts/ir_drop.tcl
+
+metal-ir-stream: $(METAL_RESULTS)/6_final.gds
+	@mkdir -p $(METAL_STREAM_IR)
+	@$(foreach file,$(METAL_STREAM).vcd $(METAL_STREAM).window $(METAL_STREAM).typical.tsv,$(call check_input,$@,$(file));)
+	@$(call check_run,$@,$(METAL_STREAM_IR)/counted.txt,$(CHECK_PYTHON) scripts/sram_power.py $(METAL_STREAM).vcd \
+	  --window $(METAL_STREAM).window --bench out_clock_power_tb --netlist $(METAL_RESULTS)/$(FINAL_DB:.odb=.v) \
+	  --liberty $(addprefix typical=,$(SRAM_POWER_LIBS_typical)) --analysis typical=$(METAL_STREAM).typical.tsv \
+	  --counted-table typical=$(METAL_STREAM_IR)/counted.typical.tsv)
+	@for scale in 1.0 $(IR_MARGIN); do \
+	  $(call check_run,$@,$(METAL_STREAM_IR)/x$$scale.log,$(call metal_stream_ir,$$scale)); \
+	  grep -E "^ir_drop: counted|^(VDD|VSS|net) |^IR " $(METAL_STREAM_IR)/x$$scale.log; \
+	  grep -q "^IR PASS" $(METAL_STREAM_IR)/x$$scale.log || { echo "$@: failed, see $(METAL_STREAM_IR)/x$$scale.log"; exit 1; }; \
+	done
+
 # on the SRAMs' counted accesses, the basis of release 1.4's figures
 metal-bist-ir: $(METAL_RESULTS)/6_final.gds
 	$(METAL_SUBMAKE) $(metal_board) CHECK_RTL="$(ECO_RTL)" IR_BASIS=counted \
@@ -146,7 +167,7 @@ metal-kit-decks: $(METAL_RESULTS)/6_final.gds
 # from a clean checkout: every step runs even when one of them fails
 signoff-metal-eco: release-1-4
 	@status=0; \
-	for step in metal-check-views metal-checks metal-timing metal-board-power metal-bist-ir; do \
+	for step in metal-check-views metal-checks metal-timing metal-board-power metal-ir-stream metal-bist-ir; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
 	signoff run $(METAL_CONFIG) $(METAL_SIGNOFF_ARGS) || status=1; \
