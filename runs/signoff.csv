@@ -31,6 +31,22 @@ zuera_eco,setup_slack_ns,0.59593
 zuera_eco,synth_cells,16479
 zuera_eco,timed_endpoints,35151
 zuera_eco,wire_length_um,2.27313e+06
+zuera_metal_eco,bench_dropped_records,0
+zuera_metal_eco,bench_link_cycles_per_record,4
+zuera_metal_eco,bench_lost_entries,0
+zuera_metal_eco,cell_area_um2,519056
+zuera_metal_eco,core_area_um2,2.53582e+06
+zuera_metal_eco,die_area_um2,5.59581e+06
+zuera_metal_eco,excepted_endpoints,11574
+zuera_metal_eco,exceptions,21
+zuera_metal_eco,hold_slack_ns,0.073364
+zuera_metal_eco,max_delays_ns,7.142
+zuera_metal_eco,period_ns,7.142
+zuera_metal_eco,power_mw,27.4689
+zuera_metal_eco,setup_slack_ns,0.59593
+zuera_metal_eco,synth_cells,16479
+zuera_metal_eco,timed_endpoints,35151
+zuera_metal_eco,wire_length_um,2.27313e+06
 zuera_two_lane,bench_dropped_records,0
 zuera_two_lane,bench_link_cycles_per_record,4
 zuera_two_lane,bench_lost_entries,0
