@@ -401,6 +401,32 @@ its mode. In the functional mode all 131 slacks of path groups and ports
 and 122 port times agree within 1 ps, and in shift mode all 36 slacks and
 32 port times.
 
+9.5 Masks of release 1.4
+------------------------
+
+Release 1.4 is release 1.2's layout with the list memories' supply straps
+widened and joined to the second half of each array (Zuera-RA
+specification, section 13). Against release 1.2's GDS two masks change,
+listed below. Every other layer and datatype, the front-end layers, the
+fill of every layer and the seal ring stay the same, so a wafer run of
+release 1.2 can take release 1.4 with these two masks alone.
+
+=========== ===== ===============================================================
+Layer       GDS   Change
+=========== ===== ===============================================================
+Metal5      67/0  128 straps over the two list memories 0.27 um wider (5.10 to
+                  5.37 um), 4,096 um2 more metal
+Via4        66/0  30,784 cuts added in 192 arrays of one row over the list
+                  memories' bars
+=========== ===== ===============================================================
+
+The via arrays' Metal4 enclosures lie inside the memories' own Metal4 bars,
+so the Metal4 mask (50/0) is unchanged. The own mask check compares every
+layer and datatype of both files polygon for polygon (``make metal-masks``,
+run record "Release 1.4, a metal-only ECO on release 1.2"). The netlist,
+the views' timing and the pins are release 1.2's, and the views of release
+1.4 are written and checked as in section 9.1 from its own final database.
+
 10. Board power
 ===============
 
@@ -510,36 +536,97 @@ Full load with standard cells, two lanes (mW)   14.47         11.91
 =============================================== ============= =============
 
 The list pass draws 1.13 to 1.17 times full load's core supply at either
-corner and lane count, for the last 2,562 core cycles (18.3 us) of each
-BIST run. A counter pass draws about 0.6
-times full load. VDD on the board is therefore sized for the list pass.
+corner and lane count, by this estimate, for the last 2,562 core cycles
+(18.3 us) of each BIST run. A counter pass draws about 0.6 times full load.
+VDD on the board is therefore sized for the list pass.
 
-The SRAM part of the VDD figures in the tables above is the power analysis's
-own reading of the same views on the simulated activity. For full load it
-gives 0.678 mW at the slow corner, against 6.59 mW counted here from the
-accesses. The two bases have not been reconciled, so those VDD figures may
-be low by up to that difference.
+BIST's list pass was then simulated on release 1.2's final netlist, which
+is also release 1.4's, and taken by the method of the three workloads with
+the SRAMs at their counted accesses (section 10.3, ``make metal-bist-ir``).
+Its core supply draws 18.89 mW at the typical corner and 15.83 mW at the
+slow corner, 1.28 and 1.30 times full load's on the same basis, of which
+the list memories take 15.82 and 13.36 mW. With the SRAMs as the power
+analysis reads them the same run gave 16.09 and 13.26 mW.
 
-BIST's list pass was later simulated on release 1.2's final netlist (a
-clean rebuild of its layout, final DEF sha256 d882dab7...) and taken by the
-method of the three workloads (``make check-bist-power``). Its core supply
-draws 16.09 mW at the typical corner and 13.26 mW at the slow corner, 2.08
-and 2.13 times full load's by the same method, of which the list memories
-take 12.98 and 10.75 mW. The measurement's full load holds 0.68 mW of SRAM
-power at the slow corner, against 6.59 mW counted from the accesses above,
-which is why its ratio is larger.
+The project's own IR script feeds each rail at its five bond pads with the
+kit's layer resistances. At 1.25 times the list pass's power, at the
+typical corner, it reads the drops below.
 
-The project's own IR script at 1.25 times that power, with each rail fed
-at its five bond pads, reads 1.23% on VDD and 1.75% on VSS at the typical
-corner on release 1.2's layout, over the limit of 1.6% on VSS, at the list
-memories' supply pins (the standard cells see at most 0.20% and 0.18%).
-The grid's straps over each list memory meet the supply bars of one half
-of its array only, so 34 of each memory's 68 ``VSS!`` bars have no via,
-and the drop rests on the analysis taking the other half as joined inside
-the memory. At full load the same script reads 0.13% and 0.10%. Release
-1.2's layout is not changed; the two-lane level's straps reach both halves
-(section 11.3), and a four-lane release would need the same straps. These
-figures rest on the SRAMs' abstract Liberty views and are estimates.
+=================================== ============ ============ =========
+Layout and SRAM power               VDD          VSS          Limit
+=================================== ============ ============ =========
+Release 1.2, analysed               1.232%       1.748%       1.6%
+Release 1.2, counted                1.496%       2.126%       1.6%
+Release 1.4, analysed               0.196%       0.174%       1.6%
+Release 1.4, counted                0.222%       0.194%       1.6%
+=================================== ============ ============ =========
+
+On release 1.2 the worst pins were the list memories' own, since the grid
+joined only one half of each array; on release 1.4 the worst pins are a
+clock gate of the list store (VDD) and a list memory's pin (VSS), and the
+standard cells alone see at most 0.22% and 0.19%. At full load on the
+counted basis the script reads 0.171% and 0.126% on release 1.4. Release
+1.2's layout fails the limit at this power, and release 1.4 replaces it.
+The figures rest on the SRAMs' abstract Liberty views and are estimates.
+
+10.3 SRAM power and release 1.4
+-------------------------------
+
+The power analysis reads an SRAM's access energy at its clock pin, times
+the pin's toggle rate, times the probability that the energy's condition
+holds, built as a product of independent pins. The counter memories'
+port clocks are gated to their access cycles and their ``MEN`` and
+``REN`` are one net, so each read is booked at the square of its duty,
+and the analysis gave the SRAMs 0.678 mW at full load at the slow corner
+against 6.600 mW counted access by access from the full-load run (12.002
+counter reads per record, as the specification expects). The SRAM figures
+of sections 10, 10.1 and 10.2 up to this release are on the analysed basis
+and are low by that much. Release 1.4's figures are counted: every clock
+edge of every macro port in the run's window, at the Liberty energy of the
+enable state it met (``make sram-power``, ``board-power-counted``). The
+address and data pins' energy, under 0.3% of the total, is left out.
+
+The board's supplies with the SRAMs counted are listed below, for release
+1.4 (netlist of release 1.2, layout of release 1.4) with
+``CTRL.OUT_CLK_STOP`` clear and set. IOVDD is as in section 10.1.
+
+========= ===== ======== ========= ========= =========== =========== ==========
+Workload  Bit   Corner   VDD (mW)  VDD (mA)  IOVDD (mW)  IOVDD (mA)  Total (mW)
+========= ===== ======== ========= ========= =========== =========== ==========
+Full      clear typical  14.728    12.27     17.409      5.28        32.136
+x4        clear typical  4.899     4.08      17.385      5.27        22.283
+Idle      clear typical  0.741     0.62      17.374      5.26        18.116
+Stream    clear typical  29.573    24.64     41.864      12.69       71.437
+Full      set   typical  14.723    12.27     0.085       0.03        14.808
+x4        set   typical  4.894     4.08      0.035       0.01        4.929
+Idle      set   typical  0.737     0.61      0.000       0.00        0.737
+Stream    set   typical  29.610    24.67     41.466      12.57       71.075
+Full      clear slow     12.135    11.24     14.054      4.68        26.189
+x4        clear slow     4.030     3.73      14.035      4.68        18.065
+Idle      clear slow     0.615     0.57      14.027      4.68        14.642
+Stream    clear slow     24.500    22.69     33.799      11.27       58.299
+Full      set   slow     12.132    11.23     0.069       0.02        12.201
+x4        set   slow     4.027     3.73      0.029       0.01        4.056
+Idle      set   slow     0.612     0.57      0.000       0.00        0.612
+Stream    set   slow     24.530    22.71     33.478      11.16       58.008
+========= ===== ======== ========= ========= =========== =========== ==========
+
+The stream folds nothing, so every record writes its counts back and the
+merger writes a cell entry, and it draws the most core current: 24.7 mA at
+the typical corner, twice the full-load figure. The board's VDD must be
+sized for it. The own IR script reads 0.260% on VDD and 0.193% on VSS at
+its power and 0.324% and 0.241% at 1.25 times it (``make
+metal-ir-stream``). The standard cells' idle and x4 ratios hold no SRAM
+power and do not change.
+
+The sign-off's power check reads the SRAMs as the analysis does. Release
+1.4's sign-off configuration adds, per macro, the power that the counted
+accesses give above the analysis's figure over the check's own run at the
+typical corner: 0.653 mW to each counter memory and 0.001 mW to each list
+memory (``make sram-power-signoff``). One figure serves the eight counter
+memories, so memory 0 reads 0.19 mW high and memory 1 as much low, while
+each lane's pair is right. Its drop at full load is then 0.143% on VDD and
+0.080% on VSS (0.110% and 0.059% as analysed).
 
 11. Two-lane derivative
 =======================

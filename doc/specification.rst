@@ -423,7 +423,11 @@ The pads draw almost the same in every workload, because ``lnk_out_clk``
 toggles at 100 MHz into its 10 pF throughout. The supplies that the board
 must provide are given in the Zuera-RA integration notes, section 10. The
 sign-off run's own power figure is the mean over the whole full-load run,
-configuration included, and is therefore lower.
+configuration included, and is therefore lower. The SRAM row is the power
+analysis's reading of the views, which counts each access of a gated port
+at a fraction of its energy; counted access by access, the SRAMs draw
+7.808 mW at full load and 1.954 mW in x4 at the typical corner (section
+13.5).
 
 5.4 Margin of the x4 ratio
 --------------------------
@@ -763,9 +767,11 @@ Metal5 (lists)          5.1 um    11.24 um     over the list memories' supply ba
 ======================= ========= ============ ==========================================
 
 The upright macros' Metal4 supply bars run east to west. Each Metal5 strap
-lies along one bar of each array half, whose bar patterns are offset by
-part of a pitch, and is joined to the bars below by Via4 and to the
-TopMetal1 straps above.
+lies along the bars below it, is joined to them by Via4 and to the
+TopMetal1 straps above. A counter memory's straps cover the bars of both
+halves of its array. A list memory's straps lie on one half's bars and
+meet the other half's by 0.19 um only, so release 1.4 widens them there to
+5.37 um (section 13.2).
 
 10. Verification
 ================
@@ -1989,7 +1995,8 @@ half of its array, and the two halves are shifted against each other by
 sets straps of 5.1 um on one half's bars, and they meet the other half's by
 0.19 um, too little for a via: 34 of each list memory's 68 ``VSS!`` and
 ``VDD!`` bars and 32 of its 64 ``VDDARRAY!`` bars had no via (the same
-holds on the four-lane chip, whose grid stays as released). The level sets
+holds on release 1.2 of the four-lane chip, mended in release 1.4,
+section 13). The level sets
 straps of 4.0 um, 1.62 um apart at an offset of 5.15 um, which overlap the
 bars of both halves by at least 2 um. 65 of 68 ``VSS!`` and ``VDD!`` bars
 and all 64 ``VDDARRAY!`` bars then have vias. The three bars left lie in
@@ -2150,3 +2157,150 @@ Each 0.1 mW taken off the shared path in both workloads lowers the x4
 ratio by about one point, while power taken off the lanes lowers full load
 about twice as much as x4 and barely moves the ratio. The release record
 gives the layouts tried and their figures.
+
+13. Release 1.4: list memory supply straps
+==========================================
+
+Release 1.4 is the four-lane chip's next release after release 1.2. It
+joins the list memories' supply straps to both halves of their arrays and
+changes nothing else: the RTL, the netlist, the placement, the clock trees
+and the pins are release 1.2's. It is built as a metal-only ECO on release
+1.2's final database, so only metal and via masks change (section 13.3).
+Release 1.3 stays the two-lane derivative's release.
+
+13.1 Fault
+----------
+
+A list memory's Metal4 supply bars run at a pitch of 11.24 um in each half
+of its array, and the two halves are shifted against each other by 2.41 um
+(section 12.13). Release 1.2's grid sets straps of 5.1 um, 0.52 um apart,
+on one half's bars, and they meet the other half's bars by 0.19 um, too
+little for a via. The bars that have a via from the grid are listed below,
+for each of the two list memories.
+
+================ ======= ============= =============
+Pin              Bars    Release 1.2   Release 1.4
+================ ======= ============= =============
+``VSS!``         68      34            66
+``VDD!``         68      34            66
+``VDDARRAY!``    64      32            64
+================ ======= ============= =============
+
+Without the vias the second half's current runs along the memory's own
+bars to the first half. BIST's list pass draws more core current than full
+load (section 13.4), and at 1.25 times its power the own IR script read
+1.75% on VSS at those memories' pins on release 1.2's layout, over the
+1.6% limit, with the SRAMs at their analysed power, and 2.13% with the
+SRAMs at their counted power (section 13.5).
+
+13.2 Change
+-----------
+
+Each strap over the second half is widened by 0.27 um on the side whose
+edge crosses that half's bar, from 5.10 to 5.37 um, which leaves 0.25 um to
+the next strap against the 0.24 um that Metal5 needs beside a line wider
+than 0.39 um. The widened strap then covers 0.46 um of the bar, and a
+Via4 array of one row of 0.19 um cuts at a 0.48 um pitch joins them along
+the whole bar. The straps' pitch, the Via4 arrays of the first half and
+the TopVia1 arrays to the TopMetal1 straps stay as they are. The gaps hold
+no signal wire, so no net is routed again.
+
+The patch finds its bars by query: every macro supply bar without a via
+from the grid, and the strap of the same net whose edge lies on it. On the
+list memories it joins 32 ``VSS!``, 32 ``VDD!`` and 32 ``VDDARRAY!`` bars
+each, with 64 strap extensions and 96 via arrays of 15,392 cuts per memory.
+The bars left without a via are listed below, with their place in the
+macro's own frame.
+
+============== ========== ========= ===================================================
+Macro          Pin        Left      Place and reason
+============== ========== ========= ===================================================
+List (2)       ``VSS!``   2         two of the four bars between the array halves
+                                    (372.81 to 408.86 um), at their own pitch; each
+                                    lies under a ``VDD`` strap (2.56 to 2.81 um of
+                                    its 2.81 um), so no ``VSS`` strap can reach it
+List (2)       ``VDD!``   2         two of the four bars between the halves, each
+                                    wholly under a ``VSS`` strap
+Counter (8)    ``VSS!``   5         five of the eight bars between the array halves
+                                    (311.38 to 388.63 um), at their own pitch; no
+                                    ``VSS`` strap touches them, and each lies in a
+                                    gap between straps or partly under a ``VDD``
+                                    strap
+Counter (8)    ``VDD!``   5         five of the eight bars between the halves,
+                                    likewise
+============== ========== ========= ===================================================
+
+Which bars between the halves are left depends on the memory's
+orientation (R90 or R270). The counter memories' 6.0 um straps already
+cover the bars of both their array halves and all 32 ``VDDARRAY!`` bars,
+so the patch leaves them as they are. Each macro's other bars between the
+halves have vias, so every bar group of every macro reaches the grid.
+
+13.3 Masks
+----------
+
+Release 1.4 changes two masks against release 1.2: Metal5 (GDS 67/0),
+where 128 straps grow by 0.27 um, and Via4 (66/0), which gains 30,784
+cuts. The via arrays also hold Metal4 enclosures, which lie inside the
+memories' own Metal4 bars, so the Metal4 mask stays the same. Every other
+layer and datatype of the GDS, the front-end layers, the fill of every
+layer and the seal ring are equal to release 1.2's, which the own mask
+check compares polygon for polygon (``make metal-masks``). The sign-off
+configuration of release 1.4 holds the netlist, placement, base layers,
+clock trees, ports, pins, pin order and outline to release 1.2's final
+database, and the wires, vias and fill of every layer but Metal4, Via4 and
+Metal5.
+
+13.4 IR limit at BIST's power
+-----------------------------
+
+The requirement limits the static drop to 2% per rail at 1.25 times
+full-load power, which sign-off holds as 1.6% at full-load power (section
+9.6). BIST's list pass is not a workload of the requirement, but it runs at
+speed in functional mode, 2,562 core cycles at a time, and draws 1.28 to
+1.30 times full load's core power (section 13.5), so timing at the slow
+corner must hold through it as through full load. Its power rests on the
+SRAMs' abstract Liberty views and is an estimate. The drop at BIST's power
+is therefore held to 1.6%, the sign-off's figure, at 1.25 times that
+power: the requirement's margin on the largest load the chip draws, with
+the estimate's uncertainty inside that margin.
+
+13.5 SRAM power
+---------------
+
+The power analysis takes a macro's access energy at its clock pin, times
+the pin's toggle rate, times the probability that the energy's condition
+holds, which it builds as a product of independent pins. A counter
+memory's port clock is gated to its access cycles, so the toggle rate
+already counts the accesses, and its ``MEN`` and ``REN`` pins are one net.
+Each read is therefore booked at the square of the enables' duty: 0.032 of
+its energy on memory 0 and 0.127 on memory 1 at full load. In BIST's list
+pass ``MEN`` is high in every cycle, but ``WEN`` and ``REN`` are
+complementary, and the product books a quarter of the cycles as both and
+a quarter as neither, 0.806 of the energy.
+
+The bench's own count in the full-load window is 12.002 counter reads per
+record (one on memory 0 and two on memory 1 of each lane), as section 3.3
+expects, and almost no writes. Counting every clock edge with its enable
+state at the Liberty energy of that state gives the SRAM power below. The
+count leaves out the address and data pins, under 0.3% at full load. The
+views are abstract, so the figures are estimates.
+
+=============== ============ ============== ============ ==============
+Workload        Typical (mW)                Slow (mW)
+--------------- --------------------------- ---------------------------
+                analysed     counted        analysed     counted
+=============== ============ ============== ============ ==============
+Full load       0.799        7.808          0.678        6.600
+x4              0.201        1.954          0.177        1.658
+Idle            0.002        0.002          0.010        0.010
+BIST list pass  12.979       15.820         10.752       13.355
+=============== ============ ============== ============ ==============
+
+Full load's core supply is then 14.73 mW at the typical corner and 12.14 mW
+at the slow corner, and BIST's list pass 18.89 and 15.83 mW, 1.28 and 1.30
+times as much. The standard-cell ratios of section 5.3 hold no SRAM power
+and do not change. Release 1.4's figures, the own IR script and the
+sign-off's power and IR checks rest on the counted basis; the sign-off's
+power check adds the counted power that its own analysis leaves out, per
+macro (Zuera-RA integration notes, section 10.3).
