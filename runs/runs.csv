@@ -66,3 +66,9 @@ tl-a3,45f24d4+boxes,gds,1.827,0.000,,3,0,,tl-r7 and the receiver's counters and 
 kit-decks-1.3,ef2604b,drc,,,,,0,,release 1.3 GDS (tl-r7): kit runner with extra rules 3570 s and stricter antenna deck 558 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 42 Pad.d1R (37 on the west side at 80 um pad pitch) 2 M2.c1 2240 off-grid pins in kit cells; worst antenna ratio 197.9
 release-1.3,ef2604b,signoff,1.029,0.000,0.048,1,0,368768,clean clone of ef2604b: make two-lane DEF equal to tl-r7 (d8f339ed); views 4/4 own checks 8/8 board power BIST power IR at 1.25x BIST kit models pass; signoff --release SIGNOFF PASS 30 (record 18/18; lock N/A in the clone); four-lane clean clone rebuilt 1.1 and 1.2 DEFs byte for byte
 bist-ir-1.2,ef2604b,ir,,,,,,,release 1.2 layout (clean rebuild d882dab7): BIST list pass 2.13x full load's core power slow; own IR script at 1.25x BIST 1.23% VDD 1.75% VSS (over 1.6% on VSS) at the list memories (34/68 bars joined); layout not changed
+m14-grid,4e1e796,grid,,,,,,,strap patch on release 1.2's final database before any other step: 128 list straps widened 0.27 um and 192 Via4 arrays (192 bars joined; 88 central bars left); own IR at 1.25x BIST (SRAMs analysed) 1.232/1.748% -> 0.196/0.174%
+m14-frozen1,b745c64,frozen,,,,,,,first [frozen] run with Metal4 among the frozen layers failed on the Via4 arrays' Metal4 enclosures (VDD strap_via4_38820_460_1_81 new at 922.085 1326.65); Metal4 left out of the layers and held by the own mask check
+m14-r1,b745c64,signoff,0.596,0.000,0.073,,0,519056,working copy: release 1.4 whole sign-off before macro_mw: 31 passed and record failed for want of a row; DEF 567481e2 equal to release 1.2's but for SPECIALNETS and VIAS; netlist byte-identical
+sram-basis,b745c64,power,,,,,,,SRAM power at full load slow 0.678 mW analysed vs 6.600 mW counted (12.002 reads per record); cause: gated clock toggle rate times product of MEN and REN duty; macro_mw 0.653 (2P) and 0.001 (1P); sign-off IR 0.110/0.059% -> 0.143/0.080%
+release-1.4,c246d91,signoff,0.596,0.000,0.073,,0,519056,clean clone of b745c64: make signoff-metal-eco --record rebuilt 1.1 and 1.2 DEFs byte for byte and 1.4 (567481e2); masks pass (Metal5 and Via4 only); views 4/4 own checks 8/8 board power pass; IR 1.25x BIST 0.222/0.194% counted; SIGNOFF PASS 31; record committed there (c246d91); signoff --release there SIGNOFF PASS 32 (record 18/18); stream IR pass; clean clone of 2b7bbfc rebuilt the 1.3 DEF (d8f339ed)
+kit-decks-1.4,c246d91,drc,,,,,0,,release 1.4 GDS (3a40ec08; DEF 567481e2): kit runner with extra rules 8547 s and stricter antenna deck 979 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 4 Pad.d1R 2 M2.c1 2240 off-grid pins in kit cells, as release 1.2; lowered-limit run 15212 shapes as release 1.2, worst 179.8
