@@ -538,7 +538,8 @@ Full load with standard cells, two lanes (mW)   14.47         11.91
 The list pass draws 1.13 to 1.17 times full load's core supply at either
 corner and lane count, by this estimate, for the last 2,562 core cycles
 (18.3 us) of each BIST run. A counter pass draws about 0.6 times full load.
-VDD on the board is therefore sized for the list pass.
+The entry stream of section 10.3 draws more than either, and sizes the
+board's VDD.
 
 BIST's list pass was then simulated on release 1.2's final netlist, which
 is also release 1.4's, and taken by the method of the three workloads with
