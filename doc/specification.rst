@@ -2031,7 +2031,16 @@ Full load                       9.83       0.086%     0.082%     1.6%
 
 With the four-lane grid's list straps the same script read 1.19% on VDD
 and 1.71% on VSS at 1.25 times BIST's power on the first layout, all of it
-at the list memories' pins. The script reads about 1.2 times the
+at the list memories' pins.
+
+With the SRAMs counted access by access (section 13.5) the level's SRAMs
+draw 7.81 mW at full load at the typical corner, against 3.07 mW as the
+analysis reads them, and BIST's list pass 18.80 mW of core power, 1.28
+times full load. On the release 1.3 layout, rebuilt from a clean clone,
+the same script then reads 0.108% on VDD and 0.102% on VSS at full load
+and 0.158% and 0.128% at 1.25 times BIST's list pass (``make
+LEVEL=zuera_two_lane IR_BASIS=counted check-bist-ir ir-full-load``). The
+level's sign-off configuration keeps the analysed basis. The script reads about 1.2 times the
 sign-off's drop at full load. Both rest on the SRAMs' abstract Liberty
 views and on activity without cell delays, and are estimates. IOVDD and
 IOVSS feed no core cell and were not analysed.

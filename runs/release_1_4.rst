@@ -337,7 +337,9 @@ clone of commit 2b7bbfc rebuilt release 1.3's final DEF byte for byte
   BIST's counter pass and the fast corner were not counted.
 * The sign-off's macro figure is one per macro; the split between a lane's
   two counter memories is off by 0.19 mW each way.
-* The release 1.3 derivative's figures stay on the analysed SRAM basis.
+* The release 1.3 derivative's sign-off figures stay on the analysed SRAM
+  basis. Its own BIST and IR rules were run once on the counted basis on a
+  clean rebuild of release 1.3 (specification, section 12.13).
 * The kit decks read the working copy's GDS, not the clean clone's. Both
   come from the same final DEF, and the own mask check found the two GDS
   files equal on all 64 layer and datatype pairs (their bytes differ,
