@@ -72,3 +72,4 @@ m14-r1,b745c64,signoff,0.596,0.000,0.073,,0,519056,working copy: release 1.4 who
 sram-basis,b745c64,power,,,,,,,SRAM power at full load slow 0.678 mW analysed vs 6.600 mW counted (12.002 reads per record); cause: gated clock toggle rate times product of MEN and REN duty; macro_mw 0.653 (2P) and 0.001 (1P); sign-off IR 0.110/0.059% -> 0.143/0.080%
 release-1.4,c246d91,signoff,0.596,0.000,0.073,,0,519056,clean clone of b745c64: make signoff-metal-eco --record rebuilt 1.1 and 1.2 DEFs byte for byte and 1.4 (567481e2); masks pass (Metal5 and Via4 only); views 4/4 own checks 8/8 board power pass; IR 1.25x BIST 0.222/0.194% counted; SIGNOFF PASS 31; record committed there (c246d91); signoff --release there SIGNOFF PASS 32 (record 18/18); stream IR pass; clean clone of 2b7bbfc rebuilt the 1.3 DEF (d8f339ed)
 kit-decks-1.4,c246d91,drc,,,,,0,,release 1.4 GDS (3a40ec08; DEF 567481e2): kit runner with extra rules 8547 s and stricter antenna deck 979 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 4 Pad.d1R 2 M2.c1 2240 off-grid pins in kit cells, as release 1.2; lowered-limit run 15212 shapes as release 1.2, worst 179.8
+bist-ir-1.3-counted,3fc5ada,ir,,,,,,,clean rebuild of release 1.3 (d8f339ed) with IR_BASIS=counted: SRAMs 7.81 mW at full load typ (3.07 analysed); BIST list pass 18.80 mW typ 1.28x full; own IR full 0.108/0.102% and 1.25x BIST 0.158/0.128%
