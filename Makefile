@@ -14,16 +14,19 @@ CONFIG    = signoff/$(LEVEL).toml
 # ---------------------------------------------------------------------------
 
 # zuera is the released four-lane chip. zuera_two_lane is the same top at two
-# lanes, built from the release 1.2 copy of the RTL that eco-rtl makes.
+# lanes, and zuera_160 the four-lane chip's 160 MHz speed grade, both built
+# from the release 1.2 copy of the RTL that eco-rtl makes.
 DESIGN_zuera          = design.json
 DESIGN_zuera_two_lane = designs/zuera_two_lane.json
+DESIGN_zuera_160      = designs/zuera_160.json
 PICTURE_zuera         = doc/layout.png
 PICTURE_zuera_two_lane = doc/layout_two_lane.png
+PICTURE_zuera_160     = doc/layout_160.png
 
 DESIGN  = $(DESIGN_$(LEVEL))
 PICTURE = $(PICTURE_$(LEVEL))
 ifeq ($(DESIGN),)
-$(error unknown LEVEL $(LEVEL), expected zuera or zuera_two_lane)
+$(error unknown LEVEL $(LEVEL), expected zuera, zuera_two_lane or zuera_160)
 endif
 
 comma := ,
@@ -31,6 +34,7 @@ design_field = $(shell python3 -c 'import json; design = json.load(open("$(DESIG
 RTL      := $(call design_field,print(" ".join(design["files"])))
 SDC_LIST := $(call design_field,print(" ".join(design["flow"]["sdc"])))
 DEFINES  := $(call design_field,print(" ".join("%s=%s" % item for item in design.get("defines"$(comma) {}).items())))
+CORE_PERIOD := $(call design_field,print([clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk"][0]))
 CLOCKS    = core_clk lnk_in_clk spi_sclk
 
 # The layout scripts read one functional SDC and take shift.sdc from its
@@ -46,6 +50,9 @@ endif
 # The derivative's layout was built on 6 threads, and the placer's and
 # router's results depend on the count.
 ifeq ($(LEVEL),zuera_two_lane)
+THREADS ?= 6
+endif
+ifeq ($(LEVEL),zuera_160)
 THREADS ?= 6
 endif
 
@@ -121,6 +128,17 @@ synth_INPUTS = $(SYNTH_INPUTS)
 # Level sources
 # ---------------------------------------------------------------------------
 
+# A speed grade's files are the four-lane chip's with the grade's core
+# period and crossing bound written in.
+ifeq ($(LEVEL),zuera_160)
+$(RESULTS)/constraints/func.sdc: $(SDC_LIST) scripts/grade_sdc.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_sdc.py --period $(CORE_PERIOD) $(SDC_LIST) > $@.part && mv $@.part $@
+
+$(RESULTS)/constraints/shift.sdc: constraints/shift.sdc scripts/grade_sdc.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_sdc.py --period $(CORE_PERIOD) $< > $@.part && mv $@.part $@
+else
 $(RESULTS)/constraints/func.sdc: $(SDC_LIST)
 	@mkdir -p $(@D)
 	cat $^ > $@
@@ -128,6 +146,7 @@ $(RESULTS)/constraints/func.sdc: $(SDC_LIST)
 $(RESULTS)/constraints/shift.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 # A level's RTL copy under build/ is made by eco-rtl at the zuera level.
 $(filter build/%,$(RTL)):

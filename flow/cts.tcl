@@ -313,6 +313,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {![info exists memory_climb_skip]} {
+  set memory_climb_skip 0
+}
 set moved 0
 foreach entry [lsort -unique -index 0 $port_gates] {
   lassign $entry gate_name macro_pin
@@ -325,19 +328,41 @@ foreach entry [lsort -unique -index 0 $port_gates] {
   set inputs [get_pins -quiet "$macro_name/${port}_*" -filter "direction == input"]
 
   set level 0
-  while {[port_hold $inputs] < $memory_hold_goal && $level < $memory_climb_max} {
-    set driver [clock_driver [$clock_pin getNet]]
-    if {$driver eq "" || ![is_clock_buffer $driver]} {
-      break
+  if {!$memory_climb_skip} {
+    while {[port_hold $inputs] < $memory_hold_goal && $level < $memory_climb_max} {
+      set driver [clock_driver [$clock_pin getNet]]
+      if {$driver eq "" || ![is_clock_buffer $driver]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      if {[llength [$upper getITerms]] > 8 || [net_reach $gate $upper] > [um $memory_climb_reach]} {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      incr level
+      incr moved
     }
-    set upper [[$driver findITerm A] getNet]
-    if {[llength [$upper getITerms]] > 8 || [net_reach $gate $upper] > [um $memory_climb_reach]} {
-      break
+  } else {
+    # A full net, or one whose cells are all out of reach, is passed over
+    # and the climb goes on above it, within the same number of levels.
+    set net [$clock_pin getNet]
+    set walked 0
+    while {[port_hold $inputs] < $memory_hold_goal && $walked < $memory_climb_max} {
+      set driver [clock_driver $net]
+      if {$driver eq "" || ![is_clock_buffer $driver]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      incr walked
+      if {[llength [$net getITerms]] > 8 || [net_reach $gate $net] > [um $memory_climb_reach]} {
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
+      set level $walked
+      incr moved
     }
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    incr level
-    incr moved
   }
   puts [format "cts: %-48s %d up, hold %.3f ns at port %s, fast corner" \
     $gate_name $level [port_hold $inputs] $port]
