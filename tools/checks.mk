@@ -4,6 +4,7 @@
 
 CHECKS_zuera          = build/checks
 CHECKS_zuera_two_lane = build/checks_two_lane
+CHECKS_zuera_160      = build/checks_160
 CHECKS                = $(CHECKS_$(LEVEL))
 CHECK_THREADS = 4
 CHECK_TIMEOUT = 300
@@ -17,7 +18,9 @@ CHECK_RTL     ?= $(RTL)
 
 CORE_CLK_INSERTION_NS = 3.5
 
-CHECK_SIM    = $(SIMULATE) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) +define+FUNCTIONAL
+# benches run at the level's core period
+CHECK_SIM    = $(SIMULATE) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) +define+FUNCTIONAL \
+               +period_ns=$(CORE_PERIOD)
 CHECK_PNR    = laypnr -exit -no_splash -threads $(CHECK_THREADS)
 CHECK_PYTHON = python3 -B
 
@@ -105,6 +108,7 @@ check-known:
 # their escaped netlist names, so each level has its own.
 BIST_FAULTS_zuera          = tests/checks/bist_faults.sv
 BIST_FAULTS_zuera_two_lane = tests/checks/bist_faults_two_lane.sv
+BIST_FAULTS_zuera_160      = tests/checks/bist_faults.sv
 BIST_FAULTS   = $(BIST_FAULTS_$(LEVEL))
 BIST_MEMORIES = $(shell echo $$((2 * $(LANES) + 2)))
 

@@ -9,6 +9,7 @@
 # level is built with the clock stop, so its own layout is taken.
 BOARD_LAYOUT_zuera          = $(if $(filter file,$(origin RESULTS)),build/zuera_eco,$(RESULTS))
 BOARD_LAYOUT_zuera_two_lane = $(RESULTS)
+BOARD_LAYOUT_zuera_160      = $(RESULTS)
 BOARD_LAYOUT                = $(BOARD_LAYOUT_$(LEVEL))
 ifeq ($(origin CHECK_NETLIST),file)
 CHECK_NETLIST = $(BOARD_LAYOUT)/$(FINAL_DB:.odb=.v)

@@ -5,8 +5,10 @@
 # each level's final netlist and folder
 KIT_DIR_zuera              = build/kit_models
 KIT_DIR_zuera_two_lane     = build/kit_models_two_lane
+KIT_DIR_zuera_160          = build/kit_models_160
 KIT_NETLIST_zuera          = build/zuera_eco/6_final.v
 KIT_NETLIST_zuera_two_lane = $(RESULTS)/6_final.v
+KIT_NETLIST_zuera_160      = $(RESULTS)/6_final.v
 
 KIT_DIR     ?= $(KIT_DIR_$(LEVEL))
 KIT_NETLIST ?= $(KIT_NETLIST_$(LEVEL))
@@ -34,6 +36,7 @@ KIT_SCAN_CUT ?=
 
 KIT_NO_FAULT_zuera          = tests/kit_models/no_fault_injector.sv
 KIT_NO_FAULT_zuera_two_lane = tests/kit_models/no_fault_injector_two_lane.sv
+KIT_NO_FAULT_zuera_160      = tests/kit_models/no_fault_injector.sv
 KIT_NO_FAULT                = $(KIT_NO_FAULT_$(LEVEL))
 
 KIT_STEPS = kit-bist kit-scan kit-clock-stop

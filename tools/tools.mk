@@ -242,7 +242,7 @@ SRAM_MODELS = $(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v
 sim-%:
 	@mkdir -p $(RESULTS)/logs
 	$(SIMULATE) +define+FUNCTIONAL $(RTL) tb/models/kit_cells.sv $(SRAM_MODELS) -f tb/zuera_tb.f \
-	  --top zuera_tb +test=$* > $(RESULTS)/logs/sim_$*.log 2>&1 \
+	  --top zuera_tb +test=$* +period_ns=$(CORE_PERIOD) > $(RESULTS)/logs/sim_$*.log 2>&1 \
 	  || { tail -20 $(RESULTS)/logs/sim_$*.log; exit 1; }
 	@tail -1 $(RESULTS)/logs/sim_$*.log
 
