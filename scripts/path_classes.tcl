@@ -23,7 +23,13 @@ if {$placed} {
   load_scenes
   set checks {{func_slow max} {shift_slow max} {func_fast min} {shift_fast min}}
 }
-estimate_parasitics -placement
+# a routed stage is timed on its extracted wires, an earlier one on estimates
+set spef $results/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Classes in the order they are tried; the first match takes the path.
 # Each rule is a start pattern and an end pattern (string match on full
