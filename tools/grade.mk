@@ -1,0 +1,65 @@
+# ===========================================================================
+# grade.mk  Build and sign-off of the 160 MHz speed grade
+# ===========================================================================
+
+# Called at the zuera level. The grade's own steps run in a second make at
+# LEVEL=zuera_160, where the level's stage and check rules apply.
+GRADE_LEVEL   = zuera_160
+GRADE_RESULTS = build/$(GRADE_LEVEL)
+GRADE_CONFIG  = signoff/$(GRADE_LEVEL).toml
+GRADE_SIGNOFF_ARGS ?=
+GRADE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL)
+GRADE_PNR     = laypnr -exit -no_splash -threads 4
+
+.PHONY: grade-160 grade-160-sources grade-160-probes grade-160-placed grade-160-timing grade-160-board-power \
+        grade-160-ir grade-160-kit-decks signoff-160
+
+# from a clean checkout to GDS, views and picture
+grade-160:
+	$(MAKE) --no-print-directory LEVEL=zuera eco-rtl
+	$(GRADE_MAKE) views picture
+
+# sources, bench and lock at 6.25 ns, for continuous integration
+grade-160-sources: eco-rtl
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/$(GRADE_LEVEL)_sources
+
+grade-160-probes: eco-rtl
+	$(GRADE_MAKE) probes
+
+grade-160-placed: eco-rtl
+	$(GRADE_MAKE) synth place placed-checks equivalence early floorplan-check
+
+# scenes and output link ports on the final wires
+grade-160-timing:
+	@mkdir -p $(GRADE_RESULTS)/reports $(GRADE_RESULTS)/logs
+	RESULTS=$(GRADE_RESULTS) PLATFORM=$(PLATFORM) SDC=$(GRADE_RESULTS)/constraints/func.sdc THREADS=4 \
+	  LEVEL=$(GRADE_LEVEL) LABEL=release_1_5 LAYOUT=$(GRADE_RESULTS)/6_final \
+	  $(GRADE_PNR) -log $(GRADE_RESULTS)/logs/grade_timing.log eco/timing.tcl > /dev/null
+	@grep -h "^release_1_5:" $(GRADE_RESULTS)/logs/grade_timing.log | tee $(GRADE_RESULTS)/reports/grade_timing.txt
+	@test -s $(GRADE_RESULTS)/reports/grade_timing.txt
+
+# board supplies with CTRL.OUT_CLK_STOP set and clear, and on counted SRAMs
+grade-160-board-power:
+	$(GRADE_MAKE) eco-board-power
+	$(GRADE_MAKE) -f Makefile -f tools/eco_power.mk board-power-counted
+
+# BIST's list pass and full load with the SRAMs counted, and the drops
+grade-160-ir:
+	$(GRADE_MAKE) IR_BASIS=counted check-bist-power check-bist-ir ir-full-load sram-power
+
+grade-160-kit-decks:
+	scripts/kit_decks.sh $(GRADE_RESULTS)/6_final.gds build/decks_160
+
+# Release 1.4's final DEF is the frozen table's reference, so it is built
+# first. Every step runs even when one of them fails.
+signoff-160: grade-160
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=zuera metal-finish || status=1; \
+	for step in check-views checks kit-models; do \
+	  echo "=== $$step"; $(GRADE_MAKE) $$step || { status=1; echo "=== $$step failed"; }; \
+	done; \
+	for step in grade-160-timing grade-160-board-power grade-160-ir; do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
+	done; \
+	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_ARGS) || status=1; \
+	exit $$status
