@@ -71,7 +71,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: all two-lane cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
+.PHONY: all two-lane grade-sdc-cases cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
         signoff signoff-sources probes early ci clean two-lane-sources two-lane-placed FORCE
 
 all: synth
@@ -106,10 +106,11 @@ include tools/checks.mk
 
 # The release 1.2 rules take rtl/ and the four-lane constraints as release
 # 1.1's sources, which they are only at that level. Release 1.4 is a metal
-# patch on release 1.2's layout.
+# patch on release 1.2's layout. The 160 MHz grade's rules call its level.
 ifeq ($(LEVEL),zuera)
 include tools/eco.mk
 include tools/metal_eco.mk
+include tools/grade.mk
 endif
 
 # final netlist runs on the kit's cell models, and the two-lane bench's own
@@ -225,7 +226,8 @@ PROBE_RUNS = workload x4 idle,lone_events bist_faults
 probes: $(addprefix sim-,$(PROBE_RUNS))
 
 CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check \
-           eco-bench signoff-eco-sources signoff-metal-eco-sources two-lane-sources two-lane-probes two-lane-placed
+           eco-bench signoff-eco-sources signoff-metal-eco-sources two-lane-sources two-lane-probes two-lane-placed \
+           grade-sdc-cases grade-160-sources grade-160-probes grade-160-placed
 
 # The two-lane derivative: its sources and bench, its own probe runs, and its
 # flow through placement with the placed checks, equivalence of the placed
@@ -235,6 +237,9 @@ two-lane-sources: eco-rtl
 
 two-lane-placed: eco-rtl
 	$(MAKE) --no-print-directory LEVEL=zuera_two_lane synth place placed-checks equivalence early floorplan-check
+
+grade-sdc-cases:
+	tests/cases/grade_sdc/run_cases.sh
 
 ci:
 	@passed=0; failed=0; \
