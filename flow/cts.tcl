@@ -285,6 +285,15 @@ proc pin_late {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+proc port_setup {inputs gate_name} {
+  set ends [find_timing_paths -path_delay max -to [concat $inputs [get_pins $gate_name/GATE]] \
+    -scene func_slow -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
 proc port_hold {inputs} {
   set ends [find_timing_paths -path_delay min -to $inputs -scene func_fast -group_path_count 1]
   if {[llength $ends] == 0} {
@@ -315,6 +324,9 @@ foreach inst [$block getInsts] {
 
 if {![info exists memory_climb_skip]} {
   set memory_climb_skip 0
+}
+if {![info exists memory_setup_floor]} {
+  set memory_setup_floor 0.0
 }
 set moved 0
 foreach entry [lsort -unique -index 0 $port_gates] {
@@ -358,14 +370,31 @@ foreach entry [lsort -unique -index 0 $port_gates] {
       if {[llength [$net getITerms]] > 8 || [net_reach $gate $net] > [um $memory_climb_reach]} {
         continue
       }
+      set previous [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $net
+
+      # Each level also takes setup from the port's inputs and its gate's
+      # enable at the slow corner; a move that leaves them under the floor
+      # before repair is taken back.
+      set setup [port_setup $inputs $gate_name]
+      if {$setup < $memory_setup_floor} {
+        $clock_pin disconnect
+        $clock_pin connect $previous
+        puts [format "cts: %s: move %d up taken back, setup %.3f ns" $gate_name $walked $setup]
+        break
+      }
       set level $walked
       incr moved
     }
   }
-  puts [format "cts: %-48s %d up, hold %.3f ns at port %s, fast corner" \
-    $gate_name $level [port_hold $inputs] $port]
+  if {$memory_climb_skip} {
+    puts [format "cts: %-48s %d up, hold %.3f ns at port %s, fast corner, setup %.3f ns with the gate, slow corner" \
+      $gate_name $level [port_hold $inputs] $port [port_setup $inputs $gate_name]]
+  } else {
+    puts [format "cts: %-48s %d up, hold %.3f ns at port %s, fast corner" \
+      $gate_name $level [port_hold $inputs] $port]
+  }
 }
 puts "cts: $moved memory clock taps moved up"
 

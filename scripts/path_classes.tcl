@@ -33,11 +33,16 @@ if {[file exists $spef]} {
 
 # Classes in the order they are tried; the first match takes the path.
 # Each rule is a start pattern and an end pattern (string match on full
-# pin or port names) or the word "clocks" for paths between two clocks.
+# pin or port names) or the word "clocks" for paths between two clocks. A
+# class may have several rules; the memory ports' gate enables count with
+# the memories' inputs, since the memory clock's lead costs both.
 set classes {
   counter_read   {*u_count?.u_sram.u_macro/?_DOUT* *}
   list_read      {*u_list_*.u_macro/A_DOUT* *}
   memory_inputs  {* *.u_macro/*}
+  memory_inputs  {* *u_port_?_gate.u_icg/GATE}
+  memory_inputs  {* *u_list_store.u_unit_gate.u_icg/GATE}
+  memory_inputs  {* *u_list_store.u_cell_gate.u_icg/GATE}
   counter_loop   {*u_lane.u_count?.*/Q *u_lane.u_count?.*}
   lane_other     {*u_lane.* *u_lane.*}
   reset_input    {rst_n *}
@@ -48,6 +53,13 @@ set classes {
   other_outputs  {* {[a-z]*_*[a-z0-9]}}
   crossings      clocks
   core_other     {* *}
+}
+
+set class_names {}
+foreach {name rule} $classes {
+  if {$name ni $class_names} {
+    lappend class_names $name
+  }
 }
 
 proc path_class {start end start_clock end_clock} {
@@ -110,7 +122,7 @@ foreach check $checks {
       dict set example $name "$start -> $stop"
     }
   }
-  foreach {name rule} $classes {
+  foreach name $class_names {
     if {![dict exists $count $name]} {
       continue
     }

@@ -34,6 +34,7 @@ set memory_hold_goal    0.10                ;# ns, macro inputs without hold cel
 set memory_climb_max    4                   ;# clock levels a port gate moves up
 set memory_climb_reach  400.0               ;# um, port gate to the nearest cell of its new net
 set memory_climb_skip   1                   ;# a full or far net does not end the climb
+set memory_setup_floor  0.0                 ;# ns, slow setup left at the port and its gate's enable
 set input_hold_goal     0.0                 ;# ns, behind the input pads
 set padded_inputs       {scan_in* lnk_in_data* lnk_in_valid lnk_in_sop spi_cs_n spi_mosi}
 
