@@ -4,7 +4,7 @@
 
 # Needs the power rules of checks.mk, which the Makefile includes first.
 
-.PHONY: check-bist-power check-bist-ir ir-full-load
+.PHONY: check-bist-power check-bist-ir ir-full-load ir-full-load-margin
 
 # ---------------------------------------------------------------------------
 # Power of BIST's list pass
@@ -73,3 +73,7 @@ check-bist-ir: $(call power_table,bist,$(IR_CORNER)) scripts/ir_drop.tcl
 # full-load power unscaled, the case that the sign-off measures
 ir-full-load: $(call power_table,workload,$(IR_CORNER)) scripts/ir_drop.tcl
 	$(call ir_run,workload,1.0,$(CHECKS)/ir/workload)
+
+# full-load power at the requirements' margin, 1.25 times
+ir-full-load-margin: $(call power_table,workload,$(IR_CORNER)) scripts/ir_drop.tcl
+	$(call ir_run,workload,$(IR_MARGIN),$(CHECKS)/ir/workload_margin)

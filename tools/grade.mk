@@ -12,7 +12,7 @@ GRADE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL)
 GRADE_PNR     = laypnr -exit -no_splash -threads 4
 
 .PHONY: grade-160 grade-160-sources grade-160-probes grade-160-placed grade-160-timing grade-160-board-power \
-        grade-160-ir grade-160-kit-decks signoff-160
+        grade-160-ir grade-160-ir-stream grade-160-sram-signoff grade-160-kit-decks signoff-160
 
 # from a clean checkout to GDS, views and picture
 grade-160:
@@ -23,8 +23,11 @@ grade-160:
 grade-160-sources: eco-rtl
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/$(GRADE_LEVEL)_sources
 
+# The link and core clocks at 10 and 6.25 ns meet at five phases only, so
+# one workload also runs at 6.21 ns, where their edges sweep the period.
 grade-160-probes: eco-rtl
 	$(GRADE_MAKE) probes
+	$(GRADE_MAKE) sim-workload CORE_PERIOD=6.21 RESULTS=build/$(GRADE_LEVEL)_phases
 
 grade-160-placed: eco-rtl
 	$(GRADE_MAKE) synth place placed-checks equivalence early floorplan-check
@@ -45,7 +48,34 @@ grade-160-board-power:
 
 # BIST's list pass and full load with the SRAMs counted, and the drops
 grade-160-ir:
-	$(GRADE_MAKE) IR_BASIS=counted check-bist-power check-bist-ir ir-full-load sram-power
+	$(GRADE_MAKE) IR_BASIS=counted check-bist-power check-bist-ir ir-full-load ir-full-load-margin sram-power
+	$(MAKE) --no-print-directory grade-160-ir-stream
+
+# The entry stream of the board runs draws the most core power; its drop is
+# taken on the counted basis at its power and at 1.25 times it.
+GRADE_CHECKS    = build/checks_160
+GRADE_STREAM    = $(GRADE_CHECKS)/board_power/runs/stream_clear
+GRADE_STREAM_IR = $(GRADE_CHECKS)/ir/stream
+grade_stream_ir = env DB=$(GRADE_RESULTS)/$(FINAL_DB) TECH_LEF=$(IR_TECH_LEF) POWER=$(GRADE_STREAM_IR)/counted.typical.tsv \
+                  SCALE=$(1) NETS="$(IR_NETS)" VOLTS=$(IR_VOLTS) LIMIT_PCT=$(IR_LIMIT) OUT=$(GRADE_STREAM_IR)/x$(1) \
+                  $(GRADE_PNR) scripts/ir_drop.tcl
+
+grade-160-ir-stream:
+	@mkdir -p $(GRADE_STREAM_IR)
+	@$(foreach file,$(GRADE_STREAM).vcd $(GRADE_STREAM).window $(GRADE_STREAM).typical.tsv,$(call check_input,$@,$(file));)
+	@$(call check_run,$@,$(GRADE_STREAM_IR)/counted.txt,$(CHECK_PYTHON) scripts/sram_power.py $(GRADE_STREAM).vcd \
+	  --window $(GRADE_STREAM).window --bench out_clock_power_tb --netlist $(GRADE_RESULTS)/$(FINAL_DB:.odb=.v) \
+	  --liberty $(addprefix typical=,$(SRAM_POWER_LIBS_typical)) --analysis typical=$(GRADE_STREAM).typical.tsv \
+	  --counted-table typical=$(GRADE_STREAM_IR)/counted.typical.tsv)
+	@for scale in 1.0 $(IR_MARGIN); do \
+	  $(call check_run,$@,$(GRADE_STREAM_IR)/x$$scale.log,$(call grade_stream_ir,$$scale)); \
+	  grep -E "^ir_drop: counted|^(VDD|VSS|net) |^IR " $(GRADE_STREAM_IR)/x$$scale.log; \
+	  grep -q "^IR PASS" $(GRADE_STREAM_IR)/x$$scale.log || { echo "$@: failed, see $(GRADE_STREAM_IR)/x$$scale.log"; exit 1; }; \
+	done
+
+# the sign-off's macro_mw figures, from the grade's own sign-off run
+grade-160-sram-signoff:
+	$(GRADE_MAKE) sram-power-signoff SIGNOFF_POWER=build/signoff/$(GRADE_LEVEL)
 
 grade-160-kit-decks:
 	scripts/kit_decks.sh $(GRADE_RESULTS)/6_final.gds build/decks_160
