@@ -30,6 +30,12 @@ figures checked against the first two-lane layout. That review found T1 to
 T8. The section's outline, floorplan, grid and clock text had not been
 written then and were not reviewed.
 
+The plan of the 160 MHz speed grade (specification, section 14) was
+reviewed from the requirements, the specification and the plan, with its
+budgets recomputed from the memories' Liberty tables and timed on the
+grade's first routed database (run g160-r1) at corner-scaled parasitics.
+That review found G1 to G6.
+
 Each fault is listed below with its failing case, severity, the fix taken
 into the specification or the scripts, and the bench run, script or run
 that covers it. Bench runs are named by their ``+test`` argument.
@@ -433,6 +439,75 @@ The table lists every finding.
      - 9.5 is corrected.
      - document
 
+   * - G1
+     - The reset class's worst path, ``rst_n`` to the test input of the link
+       reset's bypass multiplexer, carries 2.94 ns of shift-mode removal
+       padding and had +0.119 ns of its 6.25 ns bound after routing (about
+       0 ns at the slow corner's wire scaling), where the plan claimed more
+       than 0.3 ns. The padding has 0.59 ns of removal slack in shift mode.
+     - moderate
+     - The ECO stage's trim of hold cells steps the padding down; after it
+       the class stands at +1.363 ns (run g160-r1, final stage). Section
+       14.4 states the class's figure after the ECO stage, and the class
+       report is read at every stage.
+     - sign-off ``slack`` (path delays, slow), ``scripts/path_classes.tcl``
+       on the final stage
+   * - G2
+     - The read-data budgets started from the memories' smallest
+       clock-to-output (5.25 ns), where their real load gives 5.35 ns,
+       5.62 ns late: 0.09 ns for wire on the counter memories, not 0.17.
+       The loop's scan flop setup is 0.54 ns at its input slew, and the
+       enables' setup reaches 0.97 ns. The list unit gate climbed 0.735 ns,
+       over the stated lead ceiling of 0.7 ns, and the ceiling's real bound,
+       the port gates' own enables, was in no class.
+     - minor
+     - Section 14.3 restates the budgets at the real load and slew. The
+       climb takes back a move that leaves the port's inputs or its gate's
+       enable under 0.2 ns of slow setup (``memory_setup_floor``), and the
+       gates' enables count with the memory inputs' class.
+     - ``4_cts`` log (lead and setup per port), ``path_classes.tcl``
+   * - G3
+     - Section 14.4 said the loop, crossings, reset and ports had more than
+       0.3 ns at the tree; the output link had +0.002 ns there, and after
+       routing the loop, output link and SPI input stood at +0.08 to +0.12
+       ns. The list ports were said to meet hold without hold cells, but
+       their climb ended at 0.018 and 0.074 ns of the 0.10 ns goal, and two
+       counter ports at 0.009 and 0.049 ns.
+     - minor
+     - Section 14.4 quotes the figures after the ECO stage and says that a
+       port short of the hold goal keeps hold cells.
+     - ``path_classes.tcl`` on each stage, sign-off ``slack``
+   * - G4
+     - Section 14.5 scaled every power term by 160/140. The counted SRAM
+       power and most per-record switching follow the record rate, which is
+       the same at both clocks, so full load grows less; BIST's list pass,
+       which takes both list memories every cycle, grows fully. The idle
+       ratio, which is almost all free-running clock, rises rather than
+       staying put. The entry stream's drop, the largest of release 1.4,
+       was not among the grade's runs.
+     - minor
+     - Section 14.5 gives the measured figures and their cause; the grade's
+       IR runs add the entry stream at its power and at 1.25 times it.
+     - ``check-power``, ``grade-160-board-power``, ``grade-160-ir``
+   * - G5
+     - Section 14.5 cited a section that did not exist. The sign-off
+       configuration named release 1.4's ``macro_mw`` as the grade's own.
+       The integration notes gave only 140 MHz figures for the clock and
+       BIST, and the interface 5.6 core cycles per record.
+     - minor
+     - Reference fixed; ``macro_mw`` taken from the grade's own sign-off
+       run; the integration notes and the interface give the grade's
+       figures.
+     - ``grade-160-sram-signoff``, document
+   * - G6
+     - At 6.25 ns against the link's 10 ns the two clocks' edges repeat
+       every 50 ns, so the bench meets the link data at five core phases
+       only, where 7.142 ns sweeps the whole period.
+     - minor
+     - The grade's probe runs add the workload at 6.21 ns, whose edges
+       sweep the period; the locked bench stays at 6.25 ns.
+     - ``grade-160-probes`` (workload at 6.21 ns)
+
 3. Checked and not taken as faults
 ==================================
 
@@ -460,3 +535,12 @@ order and result bits, the power arithmetic of section 12.10, the pad ring
 and the keep-out against the smaller core, IR drop to the west lanes, the
 latency of each nibble's entries and the index limits at the edge and one
 above were worked through and hold.
+
+In the plan of the 160 MHz grade the clock slew at the memory port gates
+(at most 0.116 ns at the typical corner against 150 ps), the fanout of the
+clock nets after the climb (none over eight), the two ports of a counter
+memory clocked at different levels (the closest write and read of one word
+are two cycles apart), hold at the fast corner, every crossing and the FIFO
+and snapshot timing at 6.25 ns, BIST's enable pin, the benches' period
+arguments, the ten-cycle latency and the record rate at 6.4 cycles were
+worked through and hold.

@@ -98,8 +98,10 @@ Clock          Pad   Frequency         Requirement
 ``spi_sclk``   south up to 20 MHz      Mode 0, low while idle. It may stop between frames.
 ============== ===== ================= ===========================================================
 
-A read over SPI is answered by the core within a few ``core_clk`` cycles. If
-``core_clk`` is stopped, the read returns 0.
+The 160 MHz speed grade runs ``core_clk`` at up to 160 MHz with the other
+two clocks unchanged (section 12). A read over SPI is answered by the core
+within a few ``core_clk`` cycles. If ``core_clk`` is stopped, the read
+returns 0.
 
 4. Link timing at the pins
 ==========================
@@ -186,7 +188,7 @@ devices, in the steps below.
    ``STATUS.BIST_BUSY`` rises and ``STATUS.CORE_READY`` falls.
 3. The host polls ``STATUS`` until ``BIST_DONE`` (bit 3) is 1. The test
    takes 23,058 core cycles once the lanes are idle, about 165 us at
-   140 MHz.
+   140 MHz and 144 us at 160 MHz.
 4. The host reads ``BIST_RESULT``. A value of 0 is a pass, and
    ``STATUS.BIST_FAIL`` (bit 4) is set when any of its bits is set.
 5. The host polls ``STATUS`` until ``CORE_READY`` is 1 again. The enabled

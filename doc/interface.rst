@@ -90,8 +90,9 @@ are as follows.
 
 Malformed beats and records count in ``LINK_MALFORMED``, at most one count
 per link cycle. The record FIFO holds 8 records. At the closest spacing of 4
-link cycles a record arrives every 5.6 core cycles on average, and the core
-takes one every 4 core cycles, so the FIFO never fills in operation.
+link cycles a record arrives every 5.6 core cycles on average at 140 MHz,
+and every 6.4 on the 160 MHz grade, and the core takes one every 4 core
+cycles, so the FIFO never fills in operation.
 
 3. Output link
 ==============

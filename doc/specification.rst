@@ -2313,3 +2313,167 @@ and do not change. Release 1.4's figures, the own IR script and the
 sign-off's power and IR checks rest on the counted basis; the sign-off's
 power check adds the counted power that its own analysis leaves out, per
 macro (Zuera-RA integration notes, section 10.3).
+
+14. Release 1.5: 160 MHz speed grade
+====================================
+
+Release 1.5 is a speed grade of the four-lane chip, level ``zuera_160``:
+the same RTL as release 1.2, the same die, pad ring and pin order, with
+``core_clk`` at 160 MHz (6.25 ns) at the slow corner under the same OCV and
+uncertainties. The link, SPI and scan shift clocks stay as in section 2.1.
+The grade goes into the same package and test-site board. Releases 1.4 and
+1.3 stay the four-lane chip's and the derivative's releases at 140 MHz.
+
+At 6.25 ns a lane's ten-cycle latency is 62.5 ns, and one record every four
+link cycles (40 ns) gives the core 6.4 cycles per record instead of 5.6,
+which is the room that the merger, the lists and the streamer have for
+bursts. The counter loop stays one cycle, the lane-to-list latency at most
+ten core cycles, and the ports and registers are unchanged.
+
+14.1 Level and build
+--------------------
+
+The level reads release 1.2's RTL copy, which ``make eco-rtl`` makes, with
+no define and no patch. Its constraints are the four-lane chip's files with
+the core period and the crossings' and reset's maximum delay set to 6.25 ns,
+written at build time by ``scripts/grade_sdc.py``, which stops on any
+released value that stands outside the two lines it rewrites. Its layout
+settings start from the four-lane chip's (section 9) with two changes, the
+list memory straps of section 14.4 and the memory clock climb of section
+14.4. The sign-off configuration holds release 1.4's ports, pins, pin order
+and outline in its ``[frozen]`` table. Every bench run of the level, the
+clock-stop bench included, runs at ``+period_ns=6.25``.
+
+14.2 Trial
+----------
+
+The RTL was synthesized at 6.25 ns (16,512 cells, against 16,507 for
+release 1.2 at 7.142 ns) and taken through placement and the clock tree on
+release 1.4's floorplan and grid, with scan flops, clock gates, OCV and
+uncertainty in. ``scripts/path_classes.tcl`` sorts every endpoint by the
+class of its worst path. The table below gives each class's worst slack at
+the slow corner and the count of failing endpoints, at placement (ideal
+clocks) and after the tree (propagated clocks, memory clocks moved up,
+placement parasitics).
+
+=========================== ================ ============= =================
+Class                       Placement        After tree    Worst endpoint
+                            (ns, failing)    (ns, failing)
+=========================== ================ ============= =================
+Counter memory read data    -0.150, 171      +0.090, 0     lane 3 memory 0
+                                                           read word
+List memory read data       -0.040, 27       -0.138, 81    unit entry
+Counter loop                +0.678, 0        +0.346, 0     read pick to
+                                                           entry word
+Other lane paths            +0.574, 0        +0.670, 0     read pick to
+                                                           residual
+Memory inputs               +0.761, 0        +1.151, 0     merger to unit
+                                                           list ``A_MEN``
+Reset input (6.25 ns)       +3.063, 0        +0.681, 0     ``rst_n`` to link
+                                                           reset bypass
+Crossings (6.25 ns)         +1.540, 0        +1.485, 0     SPI request to
+                                                           answer word
+Link inputs                 +3.367, 0        +1.602, 0     ``lnk_in_sop`` to
+                                                           slot gate
+SPI inputs                  +2.964, 0        +1.279, 0     ``spi_mosi``
+Output link (link clock)    -0.217, 4        +0.002, 0     ``lnk_out_data``
+Other core paths            +0.549, 0        +0.201, 0     reset synchronizer
+                                                           to entry pick
+=========================== ================ ============= =================
+
+Before the tree the counter and list memories' read data fail, since their
+clock-to-output fills most of the period. The output link fails only with
+ideal clocks, because its clock is the forwarded link clock (section 8.3).
+After the tree the counter memories' ports clock 0.2 to 0.4 ns ahead of
+their read registers and pass. The list memories fail by 0.138 ns at 81
+endpoints: their port gates stayed at the depth of the leaf gates, so the
+memories clocked 0.245 ns after their unit and cell entry registers. The
+net above each list port gate was driven from a leaf buffer 530 um north of
+the gate, with no cell within the 400 um reach, so the climb of section 8.2
+stopped at once, and the memories' inputs took hold cells. Every other class
+passes at the trial, hold at the fast corner included (+0.068 ns at the
+memories' inputs after the tree's hold repair).
+
+14.3 Budgets at 6.25 ns
+-----------------------
+
+Each class's budget at the slow corner is given below, with the cell and
+wire delays taken 5% late and 0.21 ns of setup uncertainty. The memories'
+clock-to-output is read from their Liberty tables at the load and clock
+slew that the layout gives them (a counter memory's read data bit drives
+two registers, 18 to 26 fF), and the scan flop's setup at its input slew.
+
+=========================== ============================================= ========================
+Class                       Budget at slow                                Fast corner
+=========================== ============================================= ========================
+Counter memory read data    5.35 ns clock-to-output, 5.62 ns late; with   1.91 ns clock-to-output
+                            0.34 ns setup and the uncertainty 6.17 ns,    against a lead of at
+                            so 0.08 ns for wire. The measured 0.23 to     most 0.6 ns: more than
+                            0.31 ns of wire and repeaters needs a memory  1 ns of hold margin
+                            clock lead of about 0.25 ns, less the common
+                            clock path's credit.
+List memory read data       5.26 ns, 5.52 ns late; 6.06 ns with setup     1.88 ns clock-to-output;
+                            and uncertainty, so 0.19 ns for wire. The     as above
+                            lead must be positive.
+Counter loop                one cycle, register to register: 6.25 ns      hold on register paths,
+                            less the uncertainty and up to 0.54 ns of     repaired to 0.05 ns
+                            setup at the slowest input slews, about
+                            5.5 ns of logic and wire
+Memory inputs and port      the memory's setup, -1.27 to -0.07 ns on      the memory's hold, 0.03
+gate enables                address and data and up to 0.97 ns on the     to 0.64 ns; the lead
+                            enables, plus the lead; a port gate's enable  adds to the margin, and
+                            loses the same lead                           the climb aims at 0.10 ns
+Reset input, crossings      6.25 ns maximum delay from the pin or the     not checked (section 7)
+                            launching register, clock latency ignored;
+                            the reset pin's paths carry the shift-mode
+                            removal padding of section 8.4
+Link and SPI inputs         unchanged: link clock 10 ns with 4.5 ns       shift-mode hold padding
+                            input delay, SPI 50 ns                        as section 8.4
+Output link                 unchanged, link clock                         as release 1.2
+=========================== ============================================= ========================
+
+The memory clock lead therefore has a floor, set by the read data, and a
+ceiling, set by the enables' setup at the memory and at its own port gate,
+which moves with it. The climb checks both at each move (section 14.4). At
+the fast corner a larger lead only helps the memories' input hold, and the
+read data's hold margin stays above 1 ns for any lead that the climb can
+reach, since a climb is at most four levels of about 0.2 ns at the slow
+corner and 0.1 ns at the fast one.
+
+14.4 Closure
+------------
+
+The classes are closed by layout, in this order.
+
+* List memory read data. The climb of section 8.2 passes over a net that is
+  full or has no cell within reach and goes on to the net above it, within
+  the same four levels (layout setting ``memory_climb_skip``). The list
+  port gates then move four levels up, the memories clock ahead of their
+  entry registers, and their inputs meet hold without hold cells. At the
+  tree this took the list read data from -0.138 to +0.263 ns and the whole
+  functional mode from -0.138 to +0.002 ns at the slow corner.
+* Counter memory read data. The same climb; the counter port gates reach
+  two to four levels, as in release 1.4, which gives +0.094 ns at the tree.
+  Repair sizing and the repeaters on the read data hold the rest.
+* Memory inputs. The larger lead costs the enables' setup, +0.474 ns at the
+  tree after the climb, which stays above the aim.
+* Counter loop, crossings, reset and ports. No change: each has more than
+  0.3 ns at the tree.
+
+The list memories' Metal5 straps reach the bars of both array halves from
+the grid stage on (width 4.0 um, spacing 1.62 um, offset 5.15 um, as the
+derivative's, section 12.13), so the grade needs no metal change after
+routing. No report has shown a path that layout cannot close, so the grade
+has no RTL change.
+
+14.5 Power and IR at 160 MHz
+----------------------------
+
+Every core-clocked switching term grows with the clock by 160/140, 1.14
+times; the link and SPI domains and leakage do not. With release 1.4's
+figures (SRAMs counted) this estimates full-load core power at about 16.8
+mW typical and the static drops at 1.25 times BIST's list pass at about
+0.25% VDD and 0.22% VSS, against the 1.6% limit. The idle and x4 ratios
+stay within a few tenths of a point of release 1.4's (10.7% and 42.6% at
+slow), since both sides of each ratio scale nearly alike. The grade's own
+runs replace these estimates (section 14.6).
