@@ -12,7 +12,7 @@ GRADE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL)
 GRADE_PNR     = laypnr -exit -no_splash -threads 4
 
 .PHONY: grade-160 grade-160-sources grade-160-probes grade-160-placed grade-160-timing grade-160-board-power \
-        grade-160-ir grade-160-ir-stream grade-160-sram-signoff grade-160-kit-decks signoff-160
+        grade-160-ir grade-160-ir-stream grade-160-supply-vias grade-160-sram-signoff grade-160-kit-decks signoff-160
 
 # from a clean checkout to GDS, views and picture
 grade-160:
@@ -73,6 +73,16 @@ grade-160-ir-stream:
 	  grep -q "^IR PASS" $(GRADE_STREAM_IR)/x$$scale.log || { echo "$@: failed, see $(GRADE_STREAM_IR)/x$$scale.log"; exit 1; }; \
 	done
 
+# bars of each macro supply pin with a via from the grid, a count only
+grade-160-supply-vias:
+	@mkdir -p $(GRADE_CHECKS)/supply_vias
+	@$(call check_run,$@,$(GRADE_CHECKS)/supply_vias/grade.log,env DB=$(GRADE_RESULTS)/$(FINAL_DB) \
+	  OUT=$(GRADE_CHECKS)/supply_vias/grade.tsv $(GRADE_PNR) scripts/supply_vias.tcl)
+	@awk -F'\t' 'NR > 1 { key = $$1 " " $$3; bars[key]++; vias[key] += $$10 } \
+	  END { for (key in bars) print key, vias[key], "of", bars[key], "bars with a via" }' \
+	  $(GRADE_CHECKS)/supply_vias/grade.tsv | sort | tee $(GRADE_CHECKS)/supply_vias/counts.txt
+	@test -s $(GRADE_CHECKS)/supply_vias/counts.txt
+
 # the sign-off's macro_mw figures, from the grade's own sign-off run
 grade-160-sram-signoff:
 	$(GRADE_MAKE) sram-power-signoff SIGNOFF_POWER=build/signoff/$(GRADE_LEVEL)
@@ -88,7 +98,7 @@ signoff-160: grade-160
 	for step in check-views checks kit-models; do \
 	  echo "=== $$step"; $(GRADE_MAKE) $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
-	for step in grade-160-timing grade-160-board-power grade-160-ir; do \
+	for step in grade-160-timing grade-160-supply-vias grade-160-board-power grade-160-ir; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
 	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_ARGS) || status=1; \
