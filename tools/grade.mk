@@ -11,16 +11,30 @@ GRADE_SIGNOFF_ARGS ?=
 GRADE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL)
 GRADE_PNR     = laypnr -exit -no_splash -threads 4
 
-.PHONY: grade-160 grade-160-sources grade-160-probes grade-160-placed grade-160-timing grade-160-board-power \
+.PHONY: grade-160 grade-160-bench grade-160-sources grade-160-probes grade-160-placed grade-160-timing grade-160-board-power \
         grade-160-ir grade-160-ir-stream grade-160-supply-vias grade-160-sram-signoff grade-160-kit-decks signoff-160
 
+# The clock-stop bench takes the phase repeat of the core and link clocks
+# as its spacing, 50 ns at 6.25 ns; the grade's copy takes a multiple of it.
+GRADE_BENCH_DIR = build/$(GRADE_LEVEL)_tb
+GRADE_BENCH     = $(GRADE_BENCH_DIR)/out_clock_tb.sv
+
+$(GRADE_BENCH): tb/out_clock_tb.sv tests/grade_160/out_clock_tb.patch
+	rm -rf $(GRADE_BENCH_DIR) && mkdir -p $(GRADE_BENCH_DIR)/tb
+	cp tb/out_clock_tb.sv $(GRADE_BENCH_DIR)/tb/
+	cd $(GRADE_BENCH_DIR) && patch -p1 --forward --no-backup-if-mismatch --reject-file=- \
+	  < $(CURDIR)/tests/grade_160/out_clock_tb.patch
+	mv $(GRADE_BENCH_DIR)/tb/out_clock_tb.sv $@
+
+grade-160-bench: $(GRADE_BENCH)
+
 # from a clean checkout to GDS, views and picture
-grade-160:
+grade-160: $(GRADE_BENCH)
 	$(MAKE) --no-print-directory LEVEL=zuera eco-rtl
 	$(GRADE_MAKE) views picture
 
 # sources, bench and lock at 6.25 ns, for continuous integration
-grade-160-sources: eco-rtl
+grade-160-sources: eco-rtl $(GRADE_BENCH)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/$(GRADE_LEVEL)_sources
 
 # The link and core clocks at 10 and 6.25 ns meet at five phases only, so
