@@ -2443,28 +2443,61 @@ corner and 0.1 ns at the fast one.
 14.4 Closure
 ------------
 
-The classes are closed by layout, in this order.
+The classes are closed by layout alone, and the grade has no RTL change,
+since no report has shown a path that layout cannot close.
 
-* List memory read data. The climb of section 8.2 passes over a net that is
+* Memory read data. The climb of section 8.2 passes over a net that is
   full or has no cell within reach and goes on to the net above it, within
-  the same four levels (layout setting ``memory_climb_skip``). The list
-  port gates then move four levels up, the memories clock ahead of their
-  entry registers, and their inputs meet hold without hold cells. At the
-  tree this took the list read data from -0.138 to +0.263 ns and the whole
-  functional mode from -0.138 to +0.002 ns at the slow corner.
-* Counter memory read data. The same climb; the counter port gates reach
-  two to four levels, as in release 1.4, which gives +0.094 ns at the tree.
-  Repair sizing and the repeaters on the read data hold the rest.
-* Memory inputs. The larger lead costs the enables' setup, +0.474 ns at the
-  tree after the climb, which stays above the aim.
-* Counter loop, crossings, reset and ports. No change: each has more than
-  0.3 ns at the tree.
+  the same four levels (layout setting ``memory_climb_skip``). After each
+  move it checks the port's inputs and its gate's enable at the slow
+  corner, and a move that leaves them with negative setup before repair is
+  taken back (``memory_setup_floor``, 0 ns). On the release layout the list
+  cell gate climbs four levels and the list unit gate three (its fourth
+  move left -0.127 ns at the unit gate's enable), and the counter port
+  gates two to four, as in release 1.4.
+* Hold at the memories' inputs. A port whose climb ends short of the
+  0.10 ns goal keeps hold cells on its inputs: the list cell port (0.018
+  ns), the list unit port (-0.010 ns) and two counter ports (0.009 and
+  0.049 ns) at the tree.
+* Reset input, SPI input and output link. Their paths carry the shift-mode
+  hold padding of section 8.4, which the tree's hold repair sizes for the
+  fast corner. After routing they stand at +0.129, -0.006 and -0.169 ns,
+  and the ECO stage's trim of hold cells that their paths do not need
+  (section 8.5) takes them to +1.055, +1.294 and +1.983 ns.
+* Counter loop, crossings and the other classes. No change.
+
+The worst slack of each class at the slow corner is listed below for the
+trial (placement) and for the release layout's stages (run g160-r2), from
+``scripts/path_classes.tcl`` on each stage's database, with placement
+parasitics before routing and extracted ones after it.
+
+=========================== ========= ========= ========= =========
+Class (ns)                  Placement Tree      Route     Final
+=========================== ========= ========= ========= =========
+Counter memory read data    -0.150    +0.094    +0.186    +0.183
+List memory read data       -0.040    +0.291    +0.309    +0.314
+Memory inputs, gate enables +0.761    +0.532    +0.927    +0.928
+Counter loop                +0.678    +0.526    +0.240    +0.222
+Other lane paths            +0.574    +0.436    +0.735    +0.704
+Reset input (6.25 ns)       +3.063    +0.681    +0.129    +1.055
+Crossings (6.25 ns)         +1.540    +1.485    +1.195    +1.195
+Link inputs                 +3.367    +1.615    +0.917    +1.623
+SPI inputs                  +2.964    +1.279    -0.006    +1.294
+Output link (link clock)    -0.217    +0.002    -0.169    +1.983
+Other core paths            +0.549    +0.414    +0.590    +0.590
+=========================== ========= ========= ========= =========
+
+At the fast corner the final stage's worst hold slacks are +0.063 ns at the
+scan inputs in shift mode, +0.080 ns at the link inputs in shift mode and
++0.102 ns at the memories' inputs; the read data keeps more than 1.4 ns.
 
 The list memories' Metal5 straps reach the bars of both array halves from
 the grid stage on (width 4.0 um, spacing 1.62 um, offset 5.15 um, as the
 derivative's, section 12.13), so the grade needs no metal change after
-routing. No report has shown a path that layout cannot close, so the grade
-has no RTL change.
+routing. Each list memory has a via on 65 of its 68 ``VSS!`` and ``VDD!``
+bars and on all 64 ``VDDARRAY!`` bars (``make grade-160-supply-vias``),
+against 66, 66 and 64 on release 1.4; the counter memories keep release
+1.4's 35 of 40 and 32 of 32.
 
 14.5 Power and IR at 160 MHz
 ----------------------------

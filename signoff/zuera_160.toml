@@ -189,10 +189,13 @@ says = "not written within 10 core cycles"
 # ---------------------------------------------------------------------------
 
 # The locked bench holds CTRL.OUT_CLK_STOP at its reset value; this bench
-# sets it and checks the stopped clock at the pins.
+# sets it and checks the stopped clock at the pins. Its grade copy (make
+# grade-160-bench) spaces the start-delay records by a multiple of the
+# clocks' phase repeat of at least 10 us, since at 6.25 ns the repeat
+# itself, 50 ns, is shorter than an entry.
 [[extra_bench]]
 top = "out_clock_tb"
-files = ["tb/bench_report.sv", "tb/link_source.sv", "tb/spi_host.sv", "tb/out_clock_tb.sv"]
+files = ["tb/bench_report.sv", "tb/link_source.sv", "tb/spi_host.sv", "build/zuera_160_tb/out_clock_tb.sv"]
 plusargs = [
   "+test=sparse +period_ns=6.25",
   "+test=backlog +period_ns=6.25",
