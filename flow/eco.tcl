@@ -173,6 +173,14 @@ foreach entry [lsort -real -decreasing -index 0 $padding] {
 }
 puts "eco: [llength $padding] hold cells, $stepped steps down, $removed taken out"
 repair_design
+
+# A level may repair setup here too, on extracted wires at the corners'
+# capacitance (corner_cap_scale); on the grade a loop path of weak gates
+# into long wires lost 0.23 ns to the slow corner's 1.12 times.
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_placing_again
+  report_scenes eco_setup
+}
 detailed_placement
 route_changed $before
 extract_stage 5_eco

@@ -277,6 +277,39 @@ proc extract_stage {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::results/$name.spef
   read_spef $::results/$name.spef
+  if {[info exists ::corner_cap_scale]} {
+    read_corner_parasitics $name
+  }
+}
+
+# Sign-off times the slow corner with the extracted capacitance 1.12 times
+# and the fast corner 0.88 times. A level that sets corner_cap_scale times
+# each scene on a copy of the stage's SPEF with that capacitance unit, so
+# that the repairs after routing see the same wires.
+proc read_corner_parasitics {name} {
+  lassign $::corner_cap_scale slow_scale fast_scale
+  foreach {corner scale} [list slow $slow_scale fast $fast_scale] {
+    set in  [open $::results/$name.spef r]
+    set out [open $::results/$name.$corner.spef w]
+    set units 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT $scale PF"
+        incr units
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {$units != 1} {
+      error "read_corner_parasitics: $name.spef has $units lines *C_UNIT 1 PF, expected one"
+    }
+    foreach scene $::scenes {
+      if {[string match *_$corner $scene]} {
+        read_spef -corner $scene $::results/$name.$corner.spef
+      }
+    }
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -36,6 +36,8 @@ set memory_climb_reach  400.0               ;# um, port gate to the nearest cell
 set memory_climb_skip   1                   ;# a full or far net does not end the climb
 set memory_setup_floor  0.0                 ;# ns, slow setup left at the port and its gate's enable
 set input_hold_goal     0.0                 ;# ns, behind the input pads
+set corner_cap_scale    {1.12 0.88}         ;# extracted capacitance at the slow and fast corners, as sign-off
+set eco_setup_margin    0.10                ;# ns, setup repair on extracted wires in the ECO stage
 set padded_inputs       {scan_in* lnk_in_data* lnk_in_valid lnk_in_sop spi_cs_n spi_mosi}
 
 # The list memories' straps reach the bars of both array halves from the grid
