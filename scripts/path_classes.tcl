@@ -27,6 +27,9 @@ if {$placed} {
 set spef $results/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef
+  if {!$placed && [info exists corner_cap_scale]} {
+    read_corner_parasitics $stage
+  }
 } else {
   estimate_parasitics -placement
 }
