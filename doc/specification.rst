@@ -2461,35 +2461,50 @@ since no report has shown a path that layout cannot close.
   0.049 ns) at the tree.
 * Reset input, SPI input and output link. Their paths carry the shift-mode
   hold padding of section 8.4, which the tree's hold repair sizes for the
-  fast corner. After routing they stand at +0.129, -0.006 and -0.169 ns,
+  fast corner. After routing they stand at +0.029, -0.035 and -0.091 ns,
   and the ECO stage's trim of hold cells that their paths do not need
-  (section 8.5) takes them to +1.055, +1.294 and +1.983 ns.
-* Counter loop, crossings and the other classes. No change.
+  (section 8.5) takes them to +0.935, +1.310 and +2.202 ns.
+* Counter loop. Sign-off times the slow corner with 1.12 times the
+  extracted wire capacitance (and the fast corner with 0.88 times). A loop
+  path of lane 2's memory 1 (read pick to entry word) runs minimum-size
+  gates into 70 to 77 fF and lost 0.23 ns to that scaling: +0.183 ns on the
+  flow's nominal wires against -0.005 ns at sign-off (run g160-r2). From
+  routing on the grade times each corner on a copy of the extracted wires
+  with the corner's capacitance (layout setting ``corner_cap_scale``), and
+  the ECO stage repairs setup on it to 0.10 ns (``eco_setup_margin``), which
+  sized five cells up.
+* Crossings and the other classes. No change.
 
 The worst slack of each class at the slow corner is listed below for the
-trial (placement) and for the release layout's stages (run g160-r2), from
-``scripts/path_classes.tcl`` on each stage's database, with placement
-parasitics before routing and extracted ones after it.
+trial (placement) and for the release layout's stages (run g160-r4), from
+``scripts/path_classes.tcl`` on each stage's database: placement parasitics
+before routing, and extracted wires at the slow corner's capacitance after
+it.
 
 =========================== ========= ========= ========= =========
 Class (ns)                  Placement Tree      Route     Final
 =========================== ========= ========= ========= =========
-Counter memory read data    -0.150    +0.094    +0.186    +0.183
-List memory read data       -0.040    +0.291    +0.309    +0.314
-Memory inputs, gate enables +0.761    +0.532    +0.927    +0.928
-Counter loop                +0.678    +0.526    +0.240    +0.222
-Other lane paths            +0.574    +0.436    +0.735    +0.704
-Reset input (6.25 ns)       +3.063    +0.681    +0.129    +1.055
-Crossings (6.25 ns)         +1.540    +1.485    +1.195    +1.195
-Link inputs                 +3.367    +1.615    +0.917    +1.623
-SPI inputs                  +2.964    +1.279    -0.006    +1.294
-Output link (link clock)    -0.217    +0.002    -0.169    +1.983
-Other core paths            +0.549    +0.414    +0.590    +0.590
+Counter memory read data    -0.150    +0.094    +0.176    +0.174
+List memory read data       -0.040    +0.291    +0.282    +0.283
+Memory inputs, gate enables +0.761    +0.532    +0.715    +0.712
+Counter loop                +0.678    +0.526    -0.051    +0.113
+Other lane paths            +0.574    +0.436    +0.490    +0.578
+Reset input (6.25 ns)       +3.063    +0.681    +0.029    +0.935
+Crossings (6.25 ns)         +1.540    +1.485    +1.026    +1.027
+Link inputs                 +3.367    +1.615    +0.909    +1.912
+SPI inputs                  +2.964    +1.279    -0.035    +1.310
+Output link (link clock)    -0.217    +0.002    -0.091    +2.202
+Other core paths            +0.549    +0.414    +0.325    +0.325
 =========================== ========= ========= ========= =========
 
-At the fast corner the final stage's worst hold slacks are +0.063 ns at the
-scan inputs in shift mode, +0.080 ns at the link inputs in shift mode and
-+0.102 ns at the memories' inputs; the read data keeps more than 1.4 ns.
+Sign-off's own timing of the final layout reads +0.172 ns of setup at the
+slow corner, on the same loop path, and +0.076 ns of hold at the fast
+corner (section 14.6).
+
+At the fast corner the final stage's worst hold slacks in this view are
++0.066 ns at the link inputs and +0.069 ns at the scan inputs in shift mode,
+and +0.089 ns at the memories' inputs; the read data keeps more than 1.4
+ns.
 
 The list memories' Metal5 straps reach the bars of both array halves from
 the grid stage on (width 4.0 um, spacing 1.62 um, offset 5.15 um, as the

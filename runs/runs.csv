@@ -73,3 +73,8 @@ sram-basis,b745c64,power,,,,,,,SRAM power at full load slow 0.678 mW analysed vs
 release-1.4,c246d91,signoff,0.596,0.000,0.073,,0,519056,clean clone of b745c64: make signoff-metal-eco --record rebuilt 1.1 and 1.2 DEFs byte for byte and 1.4 (567481e2); masks pass (Metal5 and Via4 only); views 4/4 own checks 8/8 board power pass; IR 1.25x BIST 0.222/0.194% counted; SIGNOFF PASS 31; record committed there (c246d91); signoff --release there SIGNOFF PASS 32 (record 18/18); stream IR pass; clean clone of 2b7bbfc rebuilt the 1.3 DEF (d8f339ed)
 kit-decks-1.4,c246d91,drc,,,,,0,,release 1.4 GDS (3a40ec08; DEF 567481e2): kit runner with extra rules 8547 s and stricter antenna deck 979 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 4 Pad.d1R 2 M2.c1 2240 off-grid pins in kit cells, as release 1.2; lowered-limit run 15212 shapes as release 1.2, worst 179.8
 bist-ir-1.3-counted,3fc5ada,ir,,,,,,,clean rebuild of release 1.3 (d8f339ed) with IR_BASIS=counted: SRAMs 7.81 mW at full load typ (3.07 analysed); BIST list pass 18.80 mW typ 1.28x full; own IR full 0.108/0.102% and 1.25x BIST 0.158/0.128%
+g160-trial,2b90bff without memory_climb_skip,cts,-0.138,-4.3,0.068,,,519526,160 MHz grade trial: release 1.2 RTL at 6.25 ns (16512 cells) on release 1.4's floorplan and grid; placement: counter read -0.150 (171 ends) list read -0.040 (27) output link -0.217 (ideal clock); tree: list read -0.138 (81 ends) since the list port gates could not climb (net above 530 um off)
+g160-r1,2b90bff,final,0.193,0.000,0.063,,0,519470,climb passes over full or far nets (list gates 4 up); sign-off setup +0.075 (counter loop) hold +0.084; 29 passed; coverage and mutants failed on the clock-stop bench's sparse run at 6.25 ns (50 ns phase repeat); x4 44.1% slow
+g160-r2,0d49081,final,0.183,0.000,0.062,,0,520076,climb takes back a move that leaves negative slow setup at the port or its gate's enable (list unit gate 3 up); sign-off slack FAIL -0.005 on the counter loop (nominal +0.183): weak gates into 70-77 fF lose 0.23 ns to the slow corner's 1.12 x C
+g160-r3,0d49081 with eco_setup_margin 0.35 (not committed),final,0.183,0.000,0.063,,0,520072,setup repair at 0.35 ns on nominal extracted wires in the ECO stage: one cell resized (the repair judged area dearer than slack on nominal wires); not taken
+g160-r4,83f4381,final,0.113,0.000,0.066,,0,520430,corners timed at 1.12 and 0.88 x extracted C from routing on; ECO setup repair to 0.10 ns sized five cells up; sign-off slack/clocks/electrical pass: setup +0.172 hold +0.076; flow figures in the scaled view; final DEF 4cdec616
