@@ -15,6 +15,22 @@ zuera,setup_slack_ns,0.588697
 zuera,synth_cells,16468
 zuera,timed_endpoints,35109
 zuera,wire_length_um,2.26141e+06
+zuera_160,bench_dropped_records,0
+zuera_160,bench_link_cycles_per_record,4
+zuera_160,bench_lost_entries,0
+zuera_160,cell_area_um2,520430
+zuera_160,core_area_um2,2.53582e+06
+zuera_160,die_area_um2,5.59581e+06
+zuera_160,excepted_endpoints,11574
+zuera_160,exceptions,21
+zuera_160,hold_slack_ns,0.076435
+zuera_160,max_delays_ns,6.25
+zuera_160,period_ns,6.25
+zuera_160,power_mw,27.9608
+zuera_160,setup_slack_ns,0.171728
+zuera_160,synth_cells,16484
+zuera_160,timed_endpoints,35151
+zuera_160,wire_length_um,2.17564e+06
 zuera_eco,bench_dropped_records,0
 zuera_eco,bench_link_cycles_per_record,4
 zuera_eco,bench_lost_entries,0
