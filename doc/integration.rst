@@ -761,3 +761,88 @@ pins with the DEF's and every shape under an obstruction, and the netlist
 proved equivalent to the RTL. The Liberty views' port slacks are +1.020 /
 +0.183 ns (slow), +3.141 / +0.135 ns (typical) and +3.591 / +0.048 ns
 (fast), setup and hold, in the functional mode.
+
+12. 160 MHz speed grade
+=======================
+
+The speed grade ``zuera_160`` is the four-lane chip with ``core_clk`` at up
+to 160 MHz (Zuera-RA specification, section 14). Its release 1.5 is built
+by ``make grade-160`` and signed off by ``make signoff-160``. It keeps
+release 1.4's die, pad ring, pin order, supplies, link and SPI timing and
+register map, so it takes the same package and the same test-site board.
+The figures in this section come from the release layout (run g160-r4),
+rebuilt from a clean checkout.
+
+12.1 Board
+----------
+
+The board needs no change beyond the core clock source, which runs at up
+to 160 MHz (6.25 ns). Its jitter and duty-cycle error must stay within the
+0.21 ns of setup uncertainty that the chip is timed with, as at 140 MHz,
+and its transition at the pad within 0.5 ns. ``lnk_in_clk`` stays at up to
+100 MHz and ``spi_sclk`` at up to 20 MHz. At one record every four link
+cycles a record arrives every 6.4 core cycles, a lane's list latency of ten
+core cycles is 62.5 ns, and BIST takes about 144 us.
+
+12.2 Supplies
+-------------
+
+The mean power and current of each supply are listed below for the three
+workloads and a stream of back-to-back entries, with ``CTRL.OUT_CLK_STOP``
+clear and set, at the typical corner (VDD 1.20 V, IOVDD 3.3 V, 25 C) and
+the slow corner (1.08 V, 3.0 V, 125 C), with 10 pF on every output. VDD
+counts the SRAMs access by access at their Liberty energies (section 10.3);
+they rest on the SRAMs' abstract views, so the VDD figures and the totals
+are estimates.
+
+========= ===== ======== ========= ========= =========== =========== ==========
+Workload  Bit   Corner   VDD (mW)  VDD (mA)  IOVDD (mW)  IOVDD (mA)  Total (mW)
+========= ===== ======== ========= ========= =========== =========== ==========
+Full      clear typical  15.267    12.72     17.441      5.29        32.708
+x4        clear typical  5.244     4.37      17.417      5.28        22.660
+Idle      clear typical  0.955     0.80      17.406      5.27        18.361
+Stream    clear typical  30.069    25.06     41.895      12.70       71.964
+Full      set   typical  15.247    12.71     0.085       0.03        15.332
+x4        set   typical  5.223     4.35      0.035       0.01        5.259
+Idle      set   typical  0.934     0.78      0.000       0.00        0.934
+Stream    set   typical  30.083    25.07     41.523      12.58       71.606
+Full      clear slow     12.560    11.63     14.059      4.69        26.619
+x4        clear slow     4.304     3.99      14.040      4.68        18.344
+Idle      clear slow     0.785     0.73      14.032      4.68        14.816
+Stream    clear slow     24.889    23.05     33.804      11.27       58.694
+Full      set   slow     12.544    11.61     0.069       0.02        12.613
+x4        set   slow     4.288     3.97      0.029       0.01        4.317
+Idle      set   slow     0.769     0.71      0.000       0.00        0.769
+Stream    set   slow     24.901    23.06     33.504      11.17       58.405
+========= ===== ======== ========= ========= =========== =========== ==========
+
+Against release 1.4 the core supply grows by the clock trees' share, about
+0.5 mW at full load, and the idle supply with the bit set rises from 0.737
+to 0.934 mW, within the 1.0 mW target. BIST's list pass draws 21.57 mW of
+core power (18.0 mA) at the typical corner and 18.07 mW (16.7 mA) at the
+slow corner; the entry stream remains the largest core load, so VDD on the
+board is sized for it, about 25 mA at the typical corner.
+
+12.3 Clocks and views
+---------------------
+
+The insertion delays from each clock pad at the slow corner are listed
+below.
+
+================ ====== ===================== ========================
+Clock            Mode   Insertion (ns)        Limit
+================ ====== ===================== ========================
+``core_clk``     func   1.637 to 2.660        3.5 ns at the latest pin
+``core_clk``     shift  1.637 to 3.132        3.5 ns at the latest pin
+``lnk_in_clk``   func   2.135 to 2.649        none
+``spi_sclk``     func   0.927 to 1.037        none
+================ ====== ===================== ========================
+
+``make grade-160`` writes the level's hand-off views into
+``build/zuera_160/views`` and checks them as section 9 describes. On the
+release layout every Liberty view agreed with flat timing within 12.1 ps
+over 122 arcs, each SDC view with its constraint file within 1 ps (func:
+setup +0.171 ns, hold +0.267 ns at the slow corner), the LEF's 50 pins
+with the DEF's and every shape under an obstruction, and the netlist was
+proved equivalent to the RTL. The output link's ports keep at least
++2.109 ns of setup at the slow corner.

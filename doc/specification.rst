@@ -2517,11 +2517,89 @@ against 66, 66 and 64 on release 1.4; the counter memories keep release
 14.5 Power and IR at 160 MHz
 ----------------------------
 
-Every core-clocked switching term grows with the clock by 160/140, 1.14
-times; the link and SPI domains and leakage do not. With release 1.4's
-figures (SRAMs counted) this estimates full-load core power at about 16.8
-mW typical and the static drops at 1.25 times BIST's list pass at about
-0.25% VDD and 0.22% VSS, against the 1.6% limit. The idle and x4 ratios
-stay within a few tenths of a point of release 1.4's (10.7% and 42.6% at
-slow), since both sides of each ratio scale nearly alike. The grade's own
-runs replace these estimates (section 14.6).
+The record rate is set by the link, one record every 40 ns at either core
+clock, so the switching that each record causes in the lanes, the merger
+and the lists, and the SRAMs' counted accesses, draw the same power at 160
+MHz as at 140 MHz. The clock trees, the clock gates and every register's
+clock pin switch 1.14 times as often, and BIST's list pass, which takes
+both list memories in every core cycle, scales in full. The own power
+check on the release layout (run g160-r4, netlist simulated by the bench at
+6.25 ns and 10 ns) gives the standard-cell figures below in mW, against
+release 1.1's at 140 MHz (section 5.3).
+
+======================= ======== ======== ======== ======== ======== ========
+Corner                  Typical                    Slow
+----------------------- -------------------------- --------------------------
+Group                   Full     x4       Idle     Full     x4       Idle
+======================= ======== ======== ======== ======== ======== ========
+Clock tree              3.873    1.767    0.694    3.044    1.390    0.548
+Clock gates             0.409    0.195    0.082    0.311    0.149    0.062
+Registers               2.430    0.991    0.141    1.990    0.818    0.113
+Other logic             0.675    0.279    0.000    0.534    0.221    0.000
+Leakage                 0.007    0.006    0.006    0.029    0.029    0.029
+Standard cells          7.393    3.239    0.924    5.908    2.606    0.751
+Ratio to full load               43.8%    12.5%             44.1%    12.7%
+At 140 MHz (5.3)        6.846    2.889    0.707    5.477    2.328    0.579
+Ratio at 140 MHz                 42.2%    10.3%             42.5%    10.6%
+======================= ======== ======== ======== ======== ======== ========
+
+Full load's standard cells grow by 8% against the clock's 14%, because the
+lanes' power is mostly per-record switching (the four lanes 4.25 mW at the
+slow corner against 4.01 mW at 140 MHz). The shared path that x4 keeps
+running, the trunk, the link units and the distributor, is mostly clock
+and grows with it (1.54 mW against 1.35 mW at slow), and idle is almost all
+free-running clock. Both ratios therefore rise, x4 to 44.1% and idle to
+12.7% at the slow corner, within the 45% and 15% limits; x4 keeps 0.9
+points of margin at the slow corner.
+
+The grade's IR runs count the SRAMs access by access (section 13.5) and
+take the supply bond pads as sources with the kit's layer resistances.
+Their results at the typical corner, which draws the most core current,
+are listed below.
+
+=================================== ========= ======== ======== ==========================================
+Load                                Core (mW) VDD      VSS      Worst VDD pin
+=================================== ========= ======== ======== ==========================================
+Full load                           15.20     0.156%   0.120%   lane 3 memory 0 supply pin
+1.25 times full load                19.00     0.195%   0.151%   lane 3 memory 0 supply pin
+1.25 times BIST's list pass         26.88     0.294%   0.199%   merger slot register beside the lists
+Entry stream                        29.99     0.257%   0.179%   merger slot register beside the lists
+1.25 times the entry stream         37.49     0.321%   0.223%   merger slot register beside the lists
+=================================== ========= ======== ======== ==========================================
+
+BIST's list pass draws 21.57 mW of core power at the typical corner and
+18.07 mW at the slow corner, 1.41 and 1.44 times full load, against 1.28
+and 1.30 times at 140 MHz. Every drop stays under a quarter of the 1.6%
+limit. Sign-off's own drop at full load is given in section 14.6.
+
+14.6 Release
+------------
+
+Release 1.5 is the layout of run g160-r4, which ``make grade-160`` builds
+from a clean checkout (final DEF sha256 4cdec616...). Its sign-off
+(``make signoff-160`` with ``--record`` on a clean clone of commit 7d94c4e)
+passed every check, and the own checks with it. The main figures are
+listed below.
+
+================================= =========================================
+Figure                            Release 1.5
+================================= =========================================
+Setup, slow corner, func / shift  +0.172 / +0.698 ns
+Hold, fast corner, func / shift   +0.090 / +0.076 ns
+Latest ``core_clk`` pin           2.660 ns func, 3.132 ns shift
+Capture in test mode              +0.698 ns setup, +0.076 ns hold
+Output link ports                 at least +2.109 ns setup (slow)
+Record rate at 6.25 ns            0 dropped, 0 lost, 4.0 link cycles
+Lane input to list write          at most 10 core cycles
+Sign-off IR at full load          0.103% VDD, 0.075% VSS
+Cells                             15,572 logic cells, 16,484 synthesized
+Cell area, utilization            520,430 um2, 58.2% with the macros
+Die, pads, pin order              release 1.4's (``[frozen]``: 0 changes)
+================================= =========================================
+
+The logic grew by 7 cells over release 1.4's 15,565, from synthesis at
+6.25 ns and the repairs of the layout; the register count, 5,358, is the
+same. The four scan chains hold 1,340, 1,340, 1,339 and 1,339 flops, BIST
+names a stuck bit in each of the ten memories, and lane 1 to 3's memory
+pins stay quiet in x4.
+
