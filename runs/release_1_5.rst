@@ -254,6 +254,39 @@ d8f339ed... in a clone of commit 0b58e6f (``make two-lane``), whose layout
 scripts are those of the release commit. The memory clock climb's new
 settings and the corners' wire capacitance are off at those levels.
 
+8. Kit decks
+============
+
+The kit's DRC runner with its extra rules and the stricter copy of its
+antenna deck ran by ``scripts/kit_decks.sh`` (``make grade-160-kit-decks``)
+on the GDS of the working run g160-r4 (GDS sha256 131e6eae..., DEF
+4cdec616..., the release build's DEF), top cell ``zuera``. The runner took
+5,823 s with its extra rules on one thread, the stricter deck 697 s.
+``scripts/deck_markers.py`` placed every marker by the DEF's instance
+boxes; the table is release 1.4's, rule for rule and count for count.
+
+==================== ======= ============================================== ==============
+Rule                 Markers Where                                          Release 1.4
+==================== ======= ============================================== ==============
+Pad.fR (six layers)  833     inside the I/O cells (recommendation)          833
+Pad.kR               576     inside the bond pads (recommendation)          576
+Pad.d1R              4       inside the bond pad cell (recommendation)      4
+M2.c1                2       SRAM row decoder (``RM_IHPSG13_2P_ROWDEC6``)   2
+metal1_pin_Offgrid   2,240   pins of the I/O cells (192) and the SRAMs      2,240
+                             (2,048)
+Stricter antenna     0                                                      0
+Own cells and wires  0                                                      0
+==================== ======= ============================================== ==============
+
+The stricter deck ran once more with its limits lowered to 50 for metal and
+5 for vias (a rule-values file with the kit's values and those four
+changed, given as both rule files, 700 s). It marked 13,181 shapes, and the
+highest cumulative ratio is 199.4 of 200 (``sum_m1_m4``), on input A of
+``hold7670`` (``sg13g2_dlygate4sd3_1``, net ``u_core.u_link_tx.out_data[4]``,
+at 1454.1, 1741.4 um), one of the output link's hold cells by the east pads;
+release 1.4's was 179.8. No gate lies at 200 or above, so the deck passes,
+with 0.6 of margin on that gate.
+
 9. Picture
 ==========
 
@@ -268,8 +301,8 @@ logic in the spine and middle strip.
 
 * No layout of the grade was built with another thread count than 6; the
   runs repeat at that count only.
-* The lowered-limit antenna run gives the margin on the grade's own routing
-  once; the other decks ran once, on the release GDS of the working copy.
+* The kit decks and the lowered-limit antenna run ran once, on the working
+  copy's GDS of run g160-r4, whose DEF the release build reproduced.
 * No SRAM was simulated with timing: the netlist runs are zero-delay, and
   the power and IR figures rest on the SRAMs' abstract Liberty views.
 * The workloads and cases did not run on the kit's cell models, as for the

@@ -79,3 +79,4 @@ g160-r2,0d49081,final,0.183,0.000,0.062,,0,520076,climb takes back a move that l
 g160-r3,0d49081 with eco_setup_margin 0.35 (not committed),final,0.183,0.000,0.063,,0,520072,setup repair at 0.35 ns on nominal extracted wires in the ECO stage: one cell resized (the repair judged area dearer than slack on nominal wires); not taken
 g160-r4,83f4381,final,0.113,0.000,0.066,,0,520430,corners timed at 1.12 and 0.88 x extracted C from routing on; ECO setup repair to 0.10 ns sized five cells up; sign-off slack/clocks/electrical pass: setup +0.172 hold +0.076; flow figures in the scaled view; final DEF 4cdec616
 release-1.5,af4647c,signoff,0.172,0.000,0.076,,0,520430,clean clone of 7d94c4e: make signoff-160 --record rebuilt the grade (4cdec616) and release 1.4 (567481e2; 1.1 eb95d4d2 and 1.2 d882dab7 on the way); views 4/4 own checks 8/8 kit models 3/3 board power and IR pass; SIGNOFF PASS 31 with the record (af4647c); --release there SIGNOFF PASS 32 (record 18/18); sign-off IR 0.103/0.075%; clean clone of 0b58e6f rebuilt the 1.3 DEF (d8f339ed)
+kit-decks-1.5,af4647c,drc,,,,,0,,grade GDS of g160-r4 (131e6eae; DEF 4cdec616): kit runner with extra rules 5823 s and stricter antenna deck 697 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 4 Pad.d1R 2 M2.c1 2240 off-grid pins in kit cells, as release 1.4; lowered-limit run 13181 shapes, worst 199.4 of 200 (hold7670 input, output link data 4)
