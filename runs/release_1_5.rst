@@ -63,7 +63,7 @@ Run      Change                                  Flow setup/hold  Sign-off      
 ======== ======================================= ================ ================ ==================
 g160-r1  climb passes over full or far nets      +0.193 / +0.063  +0.075 / +0.084  clock-stop bench
                                                                                    failed at 6.25 ns
-g160-r2  climb takes back a move that leaves     +0.183 / +0.062  -0.005 / +0.078  slack failed
+g160-r2  climb takes back a move that leaves     +0.183 / +0.062  -0.005 / +0.060  slack failed
          negative slow setup at the port
 g160-r3  setup repair at 0.35 ns on nominal      +0.183 / +0.063  not run          one cell resized
          extracted wires
