@@ -447,7 +447,8 @@ The table lists every finding.
        than 0.3 ns. The padding has 0.59 ns of removal slack in shift mode.
      - moderate
      - The ECO stage's trim of hold cells steps the padding down; after it
-       the class stands at +1.363 ns (run g160-r1, final stage). Section
+       the class stands at +1.363 ns (run g160-r1, final stage) and +0.935
+       ns on the release layout (run g160-r4). Section
        14.4 states the class's figure after the ECO stage, and the class
        report is read at every stage.
      - sign-off ``slack`` (path delays, slow), ``scripts/path_classes.tcl``
