@@ -5,7 +5,7 @@
 CHECKS_zuera          = build/checks
 CHECKS_zuera_two_lane = build/checks_two_lane
 CHECKS_zuera_160      = build/checks_160
-CHECKS                = $(CHECKS_$(LEVEL))
+CHECKS                = $(CHECKS_$(LEVEL))$(if $(VARIANT),_$(VARIANT))
 CHECK_THREADS = 4
 CHECK_TIMEOUT = 300
 
@@ -233,6 +233,25 @@ check-power: $(POWER_FILES)
 	  --io-supply $(POWER_IO_SUPPLY) --idle-limit $(POWER_IDLE_LIMIT) --x4-limit $(POWER_X4_LIMIT) \
 	  --summary $(CHECKS)/power/summary.tsv > $(CHECKS)/power/report.txt; status=$$?; \
 	  cat $(CHECKS)/power/report.txt; exit $$status
+
+# Clock power of every tree part, over the power check's runs and windows:
+# wire, pin and cell power of the trees' cells and the registers they clock.
+clock_power_env = DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) SDC=$(FUNC_SDC) LIBS="$(POWER_LIBS_$(power_corner))" \
+                  VCD=$(CHECKS)/power/$(basename $*).vcd SCOPE=$(BENCH_TOP)/dut BEGIN=$$(cut -d' ' -f1 $<) END=$$(cut -d' ' -f2 $<)
+
+$(CHECKS)/clock_power/%.tsv: $$(CHECKS)/power/$$(basename $$*).window scripts/clock_power.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@$(call check_input,clock power $*,$(CHECK_DB))
+	@$(call check_run,clock power $*,$(@D)/$*.log,env $(clock_power_env) OUT=$@.part $(CHECK_PNR) scripts/clock_power.tcl)
+	@mv $@.part $@
+
+clock_power_tables = $(foreach run,$(POWER_RUNS),$(CHECKS)/clock_power/$(run).$(1).tsv)
+
+.PHONY: check-clock-power
+check-clock-power: $(foreach corner,$(POWER_CORNERS),$(call clock_power_tables,$(corner))) scripts/clock_power.py
+	@rm -f $(CHECKS)/clock_power/report.txt
+	@$(CHECK_PYTHON) scripts/clock_power.py $(foreach corner,$(POWER_CORNERS),--corner $(corner) $(call clock_power_tables,$(corner))) \
+	  --out $(CHECKS)/clock_power/report.txt
 
 # ---------------------------------------------------------------------------
 # 7. Memories of the lanes x4 leaves off quiet in the x4 workload

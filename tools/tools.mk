@@ -33,7 +33,7 @@ $(NETLIST): $(call stamp,synth)
 # ---------------------------------------------------------------------------
 
 PNR_ENV = RESULTS=$(RESULTS) PLATFORM=$(PLATFORM) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) TOP_RTL=rtl/zuera.sv \
-          THREADS=$(THREADS) LEVEL=$(LEVEL)
+          THREADS=$(THREADS) LEVEL=$(LEVEL) VARIANT=$(VARIANT)
 
 # stage name, script, output database; the inputs are in the stage's stamp
 define pnr_stage
