@@ -2603,3 +2603,195 @@ same. The four scan chains hold 1,340, 1,340, 1,339 and 1,339 flops, BIST
 names a stuck bit in each of the ten memories, and lane 1 to 3's memory
 pins stay quiet in x4.
 
+
+15. Release 1.6: power recovery of the grade
+============================================
+
+Release 1.6 is the 160 MHz grade of section 14 with less power in the x4
+and idle workloads: the same RTL, function, die, pads and pin order at 6.25
+ns, with a new clock structure and placement of the link's output units.
+Release 1.5 stays buildable and signed off as it is. The power check, its
+workloads, windows and corners are release 1.5's (sections 5.2 and 14.5),
+so that both releases stand on one method.
+
+15.1 Where the clock power goes
+-------------------------------
+
+``make LEVEL=zuera_160 check-clock-power`` walks each clock tree from its
+pad on the release layout and books every clock net's switching power to
+its wire and to its pins by their extracted and Liberty capacitances, and
+every tree cell's internal power to the cell, over the power check's
+simulations and windows (``scripts/clock_power.tcl``,
+``scripts/clock_power.py``). A cell belongs to the trunk while a gate lies
+below it, to a free-running branch while only registers do, to a root gate's
+tree below that gate, and to the leaf part below a leaf gate. The register
+column is the internal power of the registers that each part clocks, their
+clock pins included. The figures below are release 1.5's at the slow corner
+in mW (run g160-r4, extracted wires).
+
+========================================= ===== ======= ======= ======= ======= ========= ========= =========
+Part                                      Cells Wire    Full    x4      Idle    Idle wire Idle pins Idle cell
+                                                (mm)
+========================================= ===== ======= ======= ======= ======= ========= ========= =========
+``core_clk`` trunk, pad to the root gates 18    3.27    0.213   0.213   0.213   0.072     0.032     0.109
+``core_clk`` free-running branches        7     0.67    0.068   0.068   0.068   0.017     0.018     0.033
+``core_clk`` root gates                   16    0.50    0.052   0.040   0.028   0.000     0.000     0.028
+``core_clk`` trees below the root gates   200   28.77   1.272   0.356   0.000
+``core_clk`` leaf gates and below         1,115 129.33  1.257   0.369   0.000
+``lnk_in_clk`` trunk                      15    7.89    0.196   0.196   0.196   0.104     0.020     0.073
+``lnk_in_clk`` free-running branches      8     0.42    0.054   0.054   0.054   0.006     0.012     0.036
+``lnk_in_clk`` gates and gated trees      275   32.34   0.202   0.202   0.011
+``lnk_out_clk``, gate to the output pad   2     1.77    0.037   0.037   0.037   0.024     0.005     0.008
+``spi_sclk`` tree                         16    2.33    0.003   0.003   0.003
+All clock trees                                         3.354   1.538   0.610   0.224     0.087     0.299
+Registers on free-running clocks (50)                   0.120   0.120   0.112
+========================================= ===== ======= ======= ======= ======= ========= ========= =========
+
+At the typical corner the same parts draw 4.282, 1.962 and 0.776 mW in
+full load, x4 and idle, of which the ``core_clk`` trunk is 0.270 mW, its
+free branches 0.086 mW, the ``lnk_in_clk`` trunk 0.247 mW and the forwarded
+clock 0.046 mW. The report also gives every trunk cell with its place,
+depth, fanout and power, and each root gate's tree in full load.
+
+The ``core_clk`` trunk runs 1.2 mm from the north pad down the spine to the
+root gates at the core centre through a sg13g2_buf_4 and a sg13g2_buf_8,
+and then through a chain of up to ten buffers, nine of them sg13g2_buf_8,
+that stand within 150 um of the centre. The chain is the tree builder's
+balancing: the lanes' gates take their clock at 0.92 ns, the list and
+distributor gates at 1.11 to 1.36 ns, the registers', BIST and streamer
+gates at 1.61 to 2.17 ns, and the free-running branches at 2.05 to 2.28 ns,
+so that every tree's registers meet the lanes' at about 2.5 ns. The chain
+alone draws 0.138 mW at the slow corner in every workload, idle included.
+The 26 registers on the free ``core_clk`` are thirteen two-stage
+synchronizers (three reset synchronizers, seven FIFO pointer bits, the
+link-ready bit and the register file's request and answer toggles).
+
+The ``lnk_in_clk`` trunk runs from the west pad to its test multiplexer at
+the core centre and from there back west to the receiver, east to the
+transmitter's gate and north-east to the output clock stop. The
+transmitter's output registers and the output clock stop stand at the top
+of the core, at about 1,200 and 2,260 um, between the entry FIFO and the
+keep-out, so that 2.6 mm of the trunk and 1.8 mm of the forwarded clock
+(from the stop's gate to the ``lnk_out_clk`` pad at 1,338 um) serve them.
+That north branch and the forwarded clock draw 0.137 mW at the slow corner
+in every workload. The 24 registers on the free ``lnk_in_clk`` are twelve
+synchronizers and the receiver's valid and start captures.
+
+The root gates' trees in full load are listed below at the slow corner in
+mW. The merger and lists, the entry FIFO's write side, BIST, the register
+file and the streamer draw nothing there, since full load folds every
+structure within its first records and then writes no list entry.
+
+============================== ========= ===== ======= ======= ======= =========
+Root gate                      Registers Cells Wire mm Tree    Leaf    Registers
+============================== ========= ===== ======= ======= ======= =========
+Lane 0                         751       209   24.41   0.290   0.284   0.354
+Lane 1                         751       213   26.28   0.263   0.280   0.352
+Lane 2                         751       216   27.27   0.335   0.293   0.353
+Lane 3                         751       236   31.23   0.317   0.315   0.354
+Distributor                    122       47    4.76    0.021   0.048   0.061
+Distributor track gate         16        4     0.20    0.027   0.000   0.076
+Record FIFO read side          69        28    2.70    0.016   0.038   0.042
+Record FIFO write side (link)  425       155   17.50   0.019   0.046   0.039
+Link receiver frame and slots  102       49    5.36    0.115   0.003   0.087
+============================== ========= ===== ======= ======= ======= =========
+
+15.2 Units at 160 MHz
+---------------------
+
+The units table of section 5.4 is given below at 160 MHz for release 1.5
+(own power check, run g160-r4, slow corner, mW). A tree buffer counts to
+the unit whose sinks it alone drives, and the trunk is the part that drives
+several units. The units add up to the total within the rounding and the
+shared leakage.
+
+============== ======== ======== ======== ==========
+Unit           Full     x4       Idle     x4 / full
+============== ======== ======== ======== ==========
+Lane 0         1.045    1.045    0.006    100%
+Lanes 1 to 3   3.209    0.021    0.018    1%
+Link           0.814    0.725    0.202    89%
+Clock trunk    0.390    0.390    0.390    100%
+Distributor    0.287    0.265    0.004    92%
+Registers      0.069    0.069    0.057    100%
+Other units    0.094    0.092    0.077    98%
+All            5.908    2.606    0.751    44.1%
+============== ======== ======== ======== ==========
+
+Against section 5.4 at 140 MHz, the clock trunk grew from 0.310 to 0.391
+mW and the link from 0.758 to 0.814 mW, which is the clock's 14%, while
+the lanes' full load grew by 6%. The shared path that x4 keeps running is
+0.58 mW of free-running clock (trunks, free branches, forwarded clock and
+the closed gates' own power) and the link's and distributor's gated trees.
+
+15.3 Candidates
+---------------
+
+The changes that the figures point at are listed below with their estimated
+saving at the slow corner, from release 1.5's figures, and their cost. A
+saving on a free-running part counts in full load, x4 and idle alike, so
+each 0.1 mW moves x4 by about one point and idle by about 1.7 points.
+
++----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| #  | Change                              | Saving (mW, full / | Cost                                            | Taken |
+|    |                                     | x4 / idle)         |                                                 |       |
++====+=====================================+====================+=================================================+=======+
+| P1 | Trunk delay behind the gates: each  | 0.12 / 0.12 / 0.13 | about 40 delay cells, which switch only while   | yes   |
+|    | gate takes the earliest trunk net   | (the chain's 0.138 | their gate is open; register arrivals, skew and |       |
+|    | and gets the chain's delay back     | less the delay     | insertion unchanged by design; each moved gate's|       |
+|    | from delay cells behind its output; |  cells that stay   | enable meets its clock up to 1.3 ns earlier     |       |
+|    | free branches from delay cells      | on)                | (checked by the timing at 6.25 ns)              |       |
+|    | ahead of them                       |                    |                                                 |       |
++----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P2 | Transmitter's registers and the     | 0.10 / 0.10 / 0.10 | the entry FIFO's read word crosses 1 mm to the  | yes   |
+|    | output clock stop beside the output | (north branch and  | east once per entry; output link data paths     |       |
+|    | pads, in the east box with the      | forwarded clock)   | shorter, the forwarded clock 1.4 mm shorter     |       |
+|    | transmitter's gate                  |                    |                                                 |       |
++----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P3 | P1 on ``lnk_in_clk``, whose trunk   | 0.02 to 0.04       | as P1; the input capture's and output link's    | yes   |
+|    | balances its gates the same way     |                    | clocks stay where the tree builder put them     |       |
++----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P4 | Trunk buffers sized to their loads  | up to 0.03 after   | slew at the trunk's loads held at 0.15 ns (slow)| yes   |
+|    | after P1 to P3 (now only buf_16 is  | P1 to P3           |                                                 |       |
+|    | taken down)                         |                    |                                                 |       |
++----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P5 | Link test multiplexer beside the    | about 0            | 0.01 mW saved on the link trunk, 0.01 mW added  | no    |
+|    | receiver                            |                    | on the core trunk that its test gate needs      |       |
++----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P6 | Root gates nearer the clock pad     | 0.03 / 0.03 / 0.03 | each gated tree 0.5 to 1 mm longer, full load   | no    |
+|    |                                     |                    | and the lanes' balance worse                    |       |
++----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P7 | Gate the free-running registers     | up to 0.23 in idle | they are synchronizers and pad captures that    | no    |
+|    | (RTL)                               |                    | sample in every cycle; an enable would itself   |       |
+|    |                                     |                    | cross a clock domain                            |       |
++----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+
+P1 to P4 are layout changes, switched on by the grade's power variant
+(section 15.4), so no RTL change is needed, and ``[frozen]`` keeps the
+logic with the ports. P1 rests on two facts of the tree. A root gate
+passes its clock only while open, so delay behind it costs power only in
+the cycles in which its unit works, and the registers behind it see the
+same clock edge either way. The trunk's own delay to the earliest gate,
+0.92 ns, is set by the 1.2 mm from the pad and stays.
+
+15.4 Plan and aims
+------------------
+
+The grade's power variant (``make LEVEL=zuera_160 VARIANT=power``, settings
+``flow/levels/zuera_160_power.tcl`` added to the grade's) builds P1 to P4
+from release 1.5's netlist and floorplan. The clock tree stage takes the
+tree builder's tree, notes for every gate on a trunk the clock at the first
+pin behind it, moves the gate to the earliest trunk net within 400 um that
+keeps under eight loads, sizes the trunk buffers to their new loads, and
+puts delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, ``sg13g2_buf_2``)
+behind the gate until that pin's clock is back within 30 ps. Free-running
+branches and registers on the trunk get their cells ahead of them. Where
+every moved load arrives late by the same amount, that common shift is
+kept, so the balance between the trees stays.
+
+The aims are those of the release: x4 at most 42.5% and idle at most 11.0%
+of full load at both corners, with no workload higher than release 1.5's.
+From the estimates of section 15.3, P1 to P4 take about 0.25 mW off x4 and
+idle at the slow corner, which gives about 41.5% and 9% there. The ratios
+of every routed layout of the release are listed, so that their spread is
+seen against the 45% and 15% limits.
