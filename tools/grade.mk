@@ -4,15 +4,21 @@
 
 # Called at the zuera level. The grade's own steps run in a second make at
 # LEVEL=zuera_160, where the level's stage and check rules apply.
+# GRADE_VARIANT=power takes the helper steps below to release 1.6, the
+# grade's power variant, in its own results, checks and configuration.
 GRADE_LEVEL   = zuera_160
-GRADE_RESULTS = build/$(GRADE_LEVEL)
-GRADE_CONFIG  = signoff/$(GRADE_LEVEL).toml
+GRADE_VARIANT ?=
+GRADE_NAME    = $(GRADE_LEVEL)$(if $(GRADE_VARIANT),_$(GRADE_VARIANT))
+GRADE_RESULTS = build/$(GRADE_NAME)
+GRADE_CONFIG  = signoff/$(GRADE_NAME).toml
+GRADE_LABEL   = $(if $(GRADE_VARIANT),release_1_6,release_1_5)
 GRADE_SIGNOFF_ARGS ?=
-GRADE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL)
+GRADE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) $(if $(GRADE_VARIANT),VARIANT=$(GRADE_VARIANT))
 GRADE_PNR     = laypnr -exit -no_splash -threads 4
 
 .PHONY: grade-160 grade-160-bench grade-160-sources grade-160-probes grade-160-placed grade-160-timing grade-160-board-power \
-        grade-160-ir grade-160-ir-stream grade-160-supply-vias grade-160-sram-signoff grade-160-kit-decks signoff-160
+        grade-160-ir grade-160-ir-stream grade-160-supply-vias grade-160-sram-signoff grade-160-kit-decks signoff-160 \
+        grade-160-power grade-160-power-placed signoff-160-power
 
 # The clock-stop bench takes the phase repeat of the core and link clocks
 # as its spacing, 50 ns at 6.25 ns; the grade's copy takes a multiple of it.
@@ -50,9 +56,9 @@ grade-160-placed: eco-rtl
 grade-160-timing:
 	@mkdir -p $(GRADE_RESULTS)/reports $(GRADE_RESULTS)/logs
 	RESULTS=$(GRADE_RESULTS) PLATFORM=$(PLATFORM) SDC=$(GRADE_RESULTS)/constraints/func.sdc THREADS=4 \
-	  LEVEL=$(GRADE_LEVEL) LABEL=release_1_5 LAYOUT=$(GRADE_RESULTS)/6_final \
+	  LEVEL=$(GRADE_LEVEL) LABEL=$(GRADE_LABEL) LAYOUT=$(GRADE_RESULTS)/6_final \
 	  $(GRADE_PNR) -log $(GRADE_RESULTS)/logs/grade_timing.log eco/timing.tcl > /dev/null
-	@grep -h "^release_1_5:" $(GRADE_RESULTS)/logs/grade_timing.log | tee $(GRADE_RESULTS)/reports/grade_timing.txt
+	@grep -h "^$(GRADE_LABEL):" $(GRADE_RESULTS)/logs/grade_timing.log | tee $(GRADE_RESULTS)/reports/grade_timing.txt
 	@test -s $(GRADE_RESULTS)/reports/grade_timing.txt
 
 # board supplies with CTRL.OUT_CLK_STOP set and clear, and on counted SRAMs
@@ -67,7 +73,7 @@ grade-160-ir:
 
 # The entry stream of the board runs draws the most core power; its drop is
 # taken on the counted basis at its power and at 1.25 times it.
-GRADE_CHECKS    = build/checks_160
+GRADE_CHECKS    = build/checks_160$(if $(GRADE_VARIANT),_$(GRADE_VARIANT))
 GRADE_STREAM    = $(GRADE_CHECKS)/board_power/runs/stream_clear
 GRADE_STREAM_IR = $(GRADE_CHECKS)/ir/stream
 grade_stream_ir = env DB=$(GRADE_RESULTS)/$(FINAL_DB) TECH_LEF=$(IR_TECH_LEF) POWER=$(GRADE_STREAM_IR)/counted.typical.tsv \
@@ -99,10 +105,10 @@ grade-160-supply-vias:
 
 # the sign-off's macro_mw figures, from the grade's own sign-off run
 grade-160-sram-signoff:
-	$(GRADE_MAKE) sram-power-signoff SIGNOFF_POWER=build/signoff/$(GRADE_LEVEL)
+	$(GRADE_MAKE) sram-power-signoff SIGNOFF_POWER=build/signoff/$(GRADE_NAME)
 
 grade-160-kit-decks:
-	scripts/kit_decks.sh $(GRADE_RESULTS)/6_final.gds build/decks_160
+	scripts/kit_decks.sh $(GRADE_RESULTS)/6_final.gds build/decks_160$(if $(GRADE_VARIANT),_$(GRADE_VARIANT))
 
 # Release 1.4's final DEF is the frozen table's reference, so it is built
 # first. Every step runs even when one of them fails.
@@ -116,4 +122,34 @@ signoff-160: grade-160
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
 	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Release 1.6: the grade's power variant
+# ---------------------------------------------------------------------------
+
+grade-160-power: $(GRADE_BENCH)
+	$(MAKE) --no-print-directory LEVEL=zuera eco-rtl
+	$(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) VARIANT=power views picture
+
+grade-160-power-placed: eco-rtl
+	$(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) VARIANT=power synth place placed-checks equivalence early floorplan-check
+
+# Release 1.5's final DEF is the frozen table's reference. Releases 1.4 (with
+# 1.1 and 1.2 on the way) and 1.5 are rebuilt, and release 1.5's power and
+# clock power are taken again beside release 1.6's. Every step runs even
+# when one of them fails.
+signoff-160-power: grade-160 grade-160-power
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=zuera metal-finish || status=1; \
+	for step in check-power check-clock-power; do \
+	  echo "=== release 1.5 $$step"; $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) $$step || { status=1; echo "=== $$step failed"; }; \
+	done; \
+	for step in check-views checks check-clock-power kit-models; do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) VARIANT=power $$step || { status=1; echo "=== $$step failed"; }; \
+	done; \
+	for step in grade-160-timing grade-160-supply-vias grade-160-board-power grade-160-ir; do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory GRADE_VARIANT=power $$step || { status=1; echo "=== $$step failed"; }; \
+	done; \
+	signoff run signoff/$(GRADE_LEVEL)_power.toml $(GRADE_SIGNOFF_ARGS) || status=1; \
 	exit $$status
