@@ -4,10 +4,11 @@
 
 TOP       = zuera
 LEVEL    ?= zuera
-RESULTS  ?= build/$(LEVEL)
+VARIANT  ?=
+RESULTS  ?= build/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
 PLATFORM ?= /opt/orfs/flow/platforms/ihp-sg13g2
 PDK_ROOT ?= /opt/pdk
-CONFIG    = signoff/$(LEVEL).toml
+CONFIG    = signoff/$(LEVEL)$(if $(VARIANT),_$(VARIANT)).toml
 
 # ---------------------------------------------------------------------------
 # Levels
@@ -15,16 +16,18 @@ CONFIG    = signoff/$(LEVEL).toml
 
 # zuera is the released four-lane chip. zuera_two_lane is the same top at two
 # lanes, and zuera_160 the four-lane chip's 160 MHz speed grade, both built
-# from the release 1.2 copy of the RTL that eco-rtl makes.
+# from the release 1.2 copy of the RTL that eco-rtl makes. The grade's power
+# variant (VARIANT=power) is a second layout of the same level and netlist.
 DESIGN_zuera          = design.json
 DESIGN_zuera_two_lane = designs/zuera_two_lane.json
 DESIGN_zuera_160      = designs/zuera_160.json
 PICTURE_zuera         = doc/layout.png
 PICTURE_zuera_two_lane = doc/layout_two_lane.png
 PICTURE_zuera_160     = doc/layout_160.png
+PICTURE_zuera_160_power = doc/layout_160_power.png
 
 DESIGN  = $(DESIGN_$(LEVEL))
-PICTURE = $(PICTURE_$(LEVEL))
+PICTURE = $(PICTURE_$(LEVEL)$(if $(VARIANT),_$(VARIANT)))
 ifeq ($(DESIGN),)
 $(error unknown LEVEL $(LEVEL), expected zuera, zuera_two_lane or zuera_160)
 endif
@@ -71,7 +74,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: all two-lane grade-sdc-cases cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
+.PHONY: all two-lane grade-sdc-cases clock-power-cases cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
         signoff signoff-sources probes early ci clean two-lane-sources two-lane-placed FORCE
 
 all: synth
@@ -90,7 +93,7 @@ $(RESULTS)/stamps/%.sum: $$($$*_INPUTS) FORCE
 
 STAGE_SCRIPTS = flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl \
                 flow/eco.tcl flow/views.tcl flow/picture.tcl
-LEVEL_SETTINGS = flow/levels/$(LEVEL).tcl
+LEVEL_SETTINGS = flow/levels/$(LEVEL).tcl $(if $(VARIANT),flow/levels/$(LEVEL)_$(VARIANT).tcl)
 FLOW_SHARED   = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk flow/*.cfg)) $(LEVEL_SETTINGS)
 
 synth_SETTINGS       = $(strip $(TOP) $(PLATFORM) $(PDK_ROOT) $(DEFINES))
@@ -184,7 +187,7 @@ equivalence:   $(EQ_DIR)/pass
 placed-checks: $(RESULTS)/reports/placed_checks.txt
 
 floorplan-check: $(RESULTS)/$(PLACED_DB)
-	python3 scripts/check_floorplan.py --def $(RESULTS)/$(PLACED_DB:.odb=.def) --settings $(LEVEL_SETTINGS)
+	python3 scripts/check_floorplan.py --def $(RESULTS)/$(PLACED_DB:.odb=.def) --settings $(firstword $(LEVEL_SETTINGS))
 
 # the README's picture of the final layout, drawn by OpenROAD
 picture: $(RESULTS)/$(FINAL_DB)
@@ -227,7 +230,8 @@ probes: $(addprefix sim-,$(PROBE_RUNS))
 
 CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check \
            eco-bench signoff-eco-sources signoff-metal-eco-sources two-lane-sources two-lane-probes two-lane-placed \
-           grade-sdc-cases grade-160-sources grade-160-probes grade-160-placed
+           grade-sdc-cases grade-160-sources grade-160-probes grade-160-placed \
+           clock-power-cases grade-160-power-placed
 
 # The two-lane derivative: its sources and bench, its own probe runs, and its
 # flow through placement with the placed checks, equivalence of the placed
@@ -240,6 +244,9 @@ two-lane-placed: eco-rtl
 
 grade-sdc-cases:
 	tests/cases/grade_sdc/run_cases.sh
+
+clock-power-cases:
+	tests/cases/clock_power/run_cases.sh
 
 ci:
 	@passed=0; failed=0; \

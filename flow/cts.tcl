@@ -425,6 +425,263 @@ proc remove_unloaded_buffers {pattern} {
 puts "cts: [remove_unloaded_buffers clkbuf*] clock buffers without loads removed"
 
 # ---------------------------------------------------------------------------
+# Trunk delay behind the gates
+# ---------------------------------------------------------------------------
+
+# The tree builder balances each gated tree against the lanes' by delaying
+# its gate's clock in the trunk, so a chain of up to ten buffers at the core
+# centre runs in every cycle, idle included. Where the level asks for it,
+# each gate on a trunk, test gates included, takes its clock from the
+# earliest trunk net with room and gets its delay back from delay cells
+# behind its output, which switch only while it is open. A free-running
+# branch, or a register on the trunk, gets its delay from delay cells ahead
+# of it. The trunk's buffers are then sized to their new loads, and every
+# moved load gets the clock at its first pin that the tree builder gave it,
+# plus one common shift, so the balance between the trees stays.
+proc trunk_walk {pad_net} {
+  set nets {}
+  set pending [list $pad_net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([is_clock_buffer $inst] \
+            || ([string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"))} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# gates at or below a net, through buffers and the test clock multiplexers
+proc gates_below {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      incr count
+    } elseif {[is_clock_buffer $inst] || ([string match sg13g2_mux2_* [[$inst getMaster] getName]] \
+                                             && [[$iterm getMTerm] getName] eq "A0")} {
+      incr count [gates_below [[$inst findITerm X] getNet]]
+    }
+  }
+  return $count
+}
+
+proc first_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  error "cts: net [$net getName] has no load"
+}
+
+proc net_inputs {net} {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc pin_late_of {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# A delay cell between a driver and one load, on a net of its own.
+proc delay_ahead {load_iterm cell name} {
+  set block [ord::get_db_block]
+  set net [$load_iterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  lassign [[$load_iterm getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $load_iterm disconnect
+  $load_iterm connect $out
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  return $inst
+}
+
+# takes back a delay cell: its loads go to its input net
+proc take_out {inst} {
+  set in  [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
+# Adds delay cells behind a gate or ahead of a load until the clock at the
+# reference pin is back within the tolerance of its aim, taking each time
+# the longest cell that does not overshoot by more than the tolerance.
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+proc restore_delay {kind object reference aim tag} {
+  set added 0
+  while {1} {
+    estimate_parasitics -placement
+    set missing [expr {$aim - [pin_late_of $reference]}]
+    if {$missing < $::gate_delay_tolerance} {
+      return [list $added $missing]
+    }
+    set placed 0
+    foreach cell $::delay_cells {
+      set name "${tag}_delay_$added"
+      if {$kind eq "gate"} {
+        lassign [$object getLocation] x y
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins "[$object getName]/GCLK"]] \
+          -location [list [microns $x] [microns $y]] -buffer_name $name
+        set inst [[lindex [net_inputs [[$object findITerm GCLK] getNet]] 0] getInst]
+      } else {
+        set inst [delay_ahead $object $cell $name]
+      }
+      estimate_parasitics -placement
+      if {$aim - [pin_late_of $reference] > -$::gate_delay_tolerance} {
+        set placed 1
+        incr added
+        break
+      }
+      take_out $inst
+    }
+    if {!$placed} {
+      estimate_parasitics -placement
+      return [list $added [expr {$aim - [pin_late_of $reference]}]]
+    }
+  }
+}
+
+# The smallest buffer whose output slew stays within the limit at every load.
+proc size_to_load {inst limit} {
+  set load_pins [lmap iterm [net_inputs [[$inst findITerm X] getNet]] {
+    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+  foreach size {2 4 8} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_$size
+    estimate_parasitics -placement
+    set slew 0.0
+    foreach pin $load_pins {
+      set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+    }
+    if {$slew <= $limit} {
+      return $size
+    }
+  }
+  return 8
+}
+
+if {[info exists gate_side_delay] && $gate_side_delay} {
+  foreach clock_port {core_clk lnk_in_clk} {
+    set pad_net [pad_core_net $clock_port p2c]
+    set trunk [trunk_walk $pad_net]
+
+    # Loads of the trunk that move: every gate, the top buffer of every
+    # branch without a gate below it, and every register on a net that also
+    # reaches gates. The aim is the clock at the first pin behind each.
+    estimate_parasitics -placement
+    set movers {}
+    foreach net $trunk {
+      set reaches_gates [expr {[gates_below $net] > 0}]
+      foreach iterm [net_inputs $net] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_clock_gate $inst] && $pin eq "CLK"} {
+          set reference [first_load [[$inst findITerm GCLK] getNet]]
+          lappend movers [list gate $inst $iterm $reference [pin_late_of $reference]]
+        } elseif {[is_clock_buffer $inst] && $reaches_gates && [gates_below [[$inst findITerm X] getNet]] == 0} {
+          set reference "[$inst getName]/A"
+          lappend movers [list branch $inst $iterm $reference [pin_late_of $reference]]
+        } elseif {$reaches_gates && ![is_clock_buffer $inst] && ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+          set reference "[$inst getName]/$pin"
+          lappend movers [list branch $inst $iterm $reference [pin_late_of $reference]]
+        }
+      }
+    }
+
+    # Taps: trunk nets from the earliest gate's on, earliest first. Each
+    # mover goes to the earliest one within reach that keeps under eight
+    # loads and comes earlier than its own.
+    set earliest 1e9
+    foreach mover $movers {
+      lassign $mover kind inst iterm
+      if {$kind eq "gate"} {
+        set earliest [expr {min($earliest, [load_arrival [$iterm getNet]])}]
+      }
+    }
+    set taps {}
+    foreach net $trunk {
+      if {[gates_below $net] > 0 && [load_arrival $net] >= $earliest - $gate_delay_tolerance} {
+        lappend taps [list [load_arrival $net] $net]
+      }
+    }
+    set taps [lsort -real -index 0 $taps]
+
+    set moved {}
+    foreach mover [lsort -real -index 4 $movers] {
+      lassign $mover kind inst iterm reference aim
+      set current [$iterm getNet]
+      set own [load_arrival $current]
+      foreach entry $taps {
+        lassign $entry arrival net
+        if {$arrival >= $own - $gate_delay_tolerance} {
+          break
+        }
+        if {[llength [net_inputs $net]] < 8 && [net_reach $inst $net] <= [um $gate_tap_reach]} {
+          $iterm disconnect
+          $iterm connect $net
+          lappend moved $mover
+          break
+        }
+      }
+    }
+    set removed [remove_unloaded_buffers clkbuf*]
+
+    # the trunk's buffers sized to their loads
+    set sizes [dict create]
+    foreach net [trunk_walk $pad_net] {
+      set driver [clock_driver $net]
+      if {$driver ne "" && [is_clock_buffer $driver]} {
+        dict incr sizes sg13g2_buf_[size_to_load $driver $free_buffer_slew]
+      }
+    }
+
+    # one shift for every moved load, the latest one's
+    estimate_parasitics -placement
+    set shift 0.0
+    foreach mover $moved {
+      lassign $mover kind inst iterm reference aim
+      set shift [expr {max($shift, [pin_late_of $reference] - $aim)}]
+    }
+    foreach mover $moved {
+      lassign $mover kind inst iterm reference aim
+      set tag [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_icg$} [$inst getName] ""] _]
+      set target [expr {$aim + $shift}]
+      if {$kind eq "gate"} {
+        lassign [restore_delay gate $inst $reference $target $tag] added missing
+      } else {
+        lassign [restore_delay branch $iterm $reference $target $tag] added missing
+      }
+      puts [format "cts: %-48s %s on %s, %d delay cells, clock %.3f ns against %.3f ns" \
+        [$inst getName] $kind [[$iterm getNet] getName] $added [expr {$target - $missing}] $target]
+    }
+    puts [format "cts: %s: %d of %d trunk loads moved, %d trunk buffers removed, shift %.3f ns, trunk buffers %s" \
+      $clock_port [llength $moved] [llength $movers] $removed $shift $sizes]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Scan chains in clock-tree order
 # ---------------------------------------------------------------------------
 
@@ -459,8 +716,8 @@ while {[llength $stack] > 0} {
     set pin [[$iterm getMTerm] getName]
     if {[string match sg13g2_sdfrbp* $master] && $pin eq "CLK"} {
       dict set walk_order [$inst getName] [incr index]
-    } elseif {[is_clock_buffer $inst] || ([is_clock_gate $inst] && $pin eq "CLK") \
-                || ([string match sg13g2_mux2_* $master] && $pin ne "S")} {
+    } elseif {[is_clock_buffer $inst] || [string match sg13g2_dlygate* $master] \
+                || ([is_clock_gate $inst] && $pin eq "CLK") || ([string match sg13g2_mux2_* $master] && $pin ne "S")} {
       set out [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
       lappend next [[$inst findITerm $out] getNet]
     }

@@ -38,6 +38,16 @@ if {![file exists $level_file]} {
 }
 source $level_file
 
+# A layout variant of the level adds its settings to the level's.
+set flow_variant [env_or VARIANT ""]
+if {$flow_variant ne ""} {
+  set variant_file [file join $flow_dir levels ${flow_level}_$flow_variant.tcl]
+  if {![file exists $variant_file]} {
+    error "setup: level $flow_level has no variant $flow_variant ($variant_file)"
+  }
+  source $variant_file
+}
+
 # ---------------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------------

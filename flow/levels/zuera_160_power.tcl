@@ -1,0 +1,20 @@
+# ===========================================================================
+# zuera_160_power.tcl  Power recovery layout of the 160 MHz grade
+# ===========================================================================
+
+# The settings below add to those of the grade (zuera_160.tcl), whose die,
+# pad ring, floorplan and tree settings stay.
+
+# Trunk delay behind the gates: each gate on the core and link clocks'
+# trunks takes its clock from the earliest trunk net with room and gets its
+# delay back from delay cells behind its output; the trunks' buffers are
+# sized to their loads.
+set gate_side_delay      1
+set gate_delay_tolerance 0.03                ;# ns, clock at a gate's first load against the tree builder's
+set gate_tap_reach       400.0               ;# um, gate to the nearest cell of its new trunk net
+set free_buffer_slew     0.15                ;# ns, slow corner, at the loads of a trunk buffer
+
+# The output link's registers and the output clock stop stand beside the
+# output pads with the transmitter's gate, so the link clock's trunk and the
+# forwarded clock stay in the middle strip.
+set box_additions {link_east_sinks {u_core.u_link_tx.* u_core.u_out_clock_stop.*}}
