@@ -173,7 +173,7 @@ clock-trace:
 
 check-floorplan-final:
 	@$(call check_input,$@,$(CHECK_DEF))
-	@$(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(LEVEL_SETTINGS)
+	@$(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(firstword $(LEVEL_SETTINGS))
 
 # ---------------------------------------------------------------------------
 # 6. Power of the three workloads at two corners
