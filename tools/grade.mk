@@ -17,7 +17,7 @@ GRADE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) $(if $(GRADE_V
 GRADE_PNR     = laypnr -exit -no_splash -threads 4
 
 .PHONY: grade-160 grade-160-bench grade-160-sources grade-160-probes grade-160-placed grade-160-timing grade-160-board-power \
-        grade-160-ir grade-160-ir-stream grade-160-supply-vias grade-160-sram-signoff grade-160-kit-decks signoff-160 \
+        grade-160-ir grade-160-ir-stream grade-160-supply-vias grade-160-sram-signoff grade-160-kit-decks grade-160-antenna-margin signoff-160 \
         grade-160-power grade-160-power-placed signoff-160-power
 
 # The clock-stop bench takes the phase repeat of the core and link clocks
@@ -107,8 +107,14 @@ grade-160-supply-vias:
 grade-160-sram-signoff:
 	$(GRADE_MAKE) sram-power-signoff SIGNOFF_POWER=build/signoff/$(GRADE_NAME)
 
+GRADE_DECKS = build/decks_160$(if $(GRADE_VARIANT),_$(GRADE_VARIANT))
+
 grade-160-kit-decks:
-	scripts/kit_decks.sh $(GRADE_RESULTS)/6_final.gds build/decks_160$(if $(GRADE_VARIANT),_$(GRADE_VARIANT))
+	scripts/kit_decks.sh $(GRADE_RESULTS)/6_final.gds $(GRADE_DECKS)
+
+# the stricter antenna deck with its limits lowered, every gate held to 90%
+grade-160-antenna-margin:
+	scripts/antenna_margin.sh $(GRADE_RESULTS)/6_final.gds $(GRADE_DECKS)/margin 90 $(GRADE_RESULTS)/6_final.def
 
 # Release 1.4's final DEF is the frozen table's reference, so it is built
 # first. Every step runs even when one of them fails.
@@ -148,7 +154,7 @@ signoff-160-power: grade-160 grade-160-power
 	for step in check-views checks check-clock-power kit-models; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) VARIANT=power $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
-	for step in grade-160-timing grade-160-supply-vias grade-160-board-power grade-160-ir; do \
+	for step in grade-160-timing grade-160-supply-vias grade-160-board-power grade-160-ir grade-160-antenna-margin; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory GRADE_VARIANT=power $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
 	signoff run signoff/$(GRADE_LEVEL)_power.toml $(GRADE_SIGNOFF_ARGS) || status=1; \
