@@ -34,20 +34,8 @@ echo "kit_decks: $(sha256sum "$gds" | cut -c1-64) $1"
 kit=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
 D=$kit/tech/drc/rule_decks
 
-# Strict antenna deck
-# Every gate net is held to the limit without a diode, and a metal or via
-# layer counts for nothing only once a diode is joined at or below it.
-sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > "$out/strict_antenna.drc"
-
-for edited in "put('has_diode', 0)" \
-              '{ "d" => diode, var =>' \
-              'area(d) > 0.16 ? 0 : area(#{var}) / area' \
-              "script_dir = '$D'"; do
-    if [ "$(grep -cF -- "$edited" "$out/strict_antenna.drc")" != 1 ]; then
-        echo "kit_decks: strict antenna deck lacks: $edited" >&2
-        exit 1
-    fi
-done
+# Strict antenna deck, as the antenna margin check builds it
+"$(dirname "$(realpath "$0")")/antenna_margin.sh" --strict-deck "$out/strict_antenna.drc"
 
 # Both decks at once
 # Threads are pinned to one per deck, because the kit's decks default to
