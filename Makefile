@@ -74,7 +74,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.PHONY: all two-lane grade-sdc-cases clock-power-cases cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
+.PHONY: all two-lane grade-sdc-cases clock-power-cases antenna-margin-cases cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
         signoff signoff-sources probes early ci clean two-lane-sources two-lane-placed FORCE
 
 all: synth
@@ -231,7 +231,7 @@ probes: $(addprefix sim-,$(PROBE_RUNS))
 CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check \
            eco-bench signoff-eco-sources signoff-metal-eco-sources two-lane-sources two-lane-probes two-lane-placed \
            grade-sdc-cases grade-160-sources grade-160-probes grade-160-placed \
-           clock-power-cases grade-160-power-placed
+           clock-power-cases antenna-margin-cases grade-160-power-placed
 
 # The two-lane derivative: its sources and bench, its own probe runs, and its
 # flow through placement with the placed checks, equivalence of the placed
@@ -247,6 +247,9 @@ grade-sdc-cases:
 
 clock-power-cases:
 	tests/cases/clock_power/run_cases.sh
+
+antenna-margin-cases:
+	tests/cases/antenna_margin/run_cases.sh
 
 ci:
 	@passed=0; failed=0; \

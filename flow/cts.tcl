@@ -435,7 +435,9 @@ puts "cts: [remove_unloaded_buffers clkbuf*] clock buffers without loads removed
 # earliest trunk net with room and gets its delay back from delay cells
 # behind its output, which switch only while it is open. A free-running
 # branch, or a register on the trunk, gets its delay from delay cells ahead
-# of it. The trunk's buffers are then sized to their new loads, and every
+# of it, or, where the level sets free_branch_delay to 0, keeps the early
+# clock and leaves its paths to the hold repair, since every cell ahead of
+# it runs in idle. The trunk's buffers are then sized to their new loads, and every
 # moved load gets the clock at its first pin that the tree builder gave it,
 # plus one common shift, so the balance between the trees stays.
 proc trunk_walk {pad_net} {
@@ -496,17 +498,20 @@ proc pin_late_of {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# A delay cell between a driver and one load, on a net of its own.
-proc delay_ahead {load_iterm cell name} {
+# A delay cell between a driver and a group of loads on one net, which then
+# share a net of their own.
+proc delay_ahead {load_iterms cell name} {
   set block [ord::get_db_block]
-  set net [$load_iterm getNet]
+  set net [[lindex $load_iterms 0] getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set out [odb::dbNet_create $block "${name}_net"]
-  lassign [[$load_iterm getInst] getLocation] x y
+  lassign [[[lindex $load_iterms 0] getInst] getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  $load_iterm disconnect
-  $load_iterm connect $out
+  foreach iterm $load_iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $out
   return $inst
@@ -526,49 +531,101 @@ proc take_out {inst} {
   odb::dbNet_destroy $out
 }
 
-# Adds delay cells behind a gate or ahead of a load until the clock at the
-# reference pin is back within the tolerance of its aim, taking each time
-# the longest cell that does not overshoot by more than the tolerance.
-set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+proc add_delay_cell {kind object cell name} {
+  if {$kind eq "gate"} {
+    lassign [$object getLocation] x y
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins "[$object getName]/GCLK"]] \
+      -location [list [microns $x] [microns $y]] -buffer_name $name
+    return [[lindex [net_inputs [[$object findITerm GCLK] getNet]] 0] getInst]
+  }
+  return [delay_ahead $object $cell $name]
+}
+
+# Adds delay cells behind a gate, or ahead of a group of loads, until the
+# clock at the reference pin is within the tolerance of its aim. Each step
+# takes the cell that ends nearest the aim without passing it by more than
+# half the tolerance, down to the smallest buffer; where every cell passes it,
+# the one that ends nearest on either side is taken and the steps end.
+# Returns the cells added and the error left (aim less clock).
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 proc restore_delay {kind object reference aim tag} {
   set added 0
-  while {1} {
-    estimate_parasitics -placement
-    set missing [expr {$aim - [pin_late_of $reference]}]
-    if {$missing < $::gate_delay_tolerance} {
-      return [list $added $missing]
-    }
-    set placed 0
+  set cells {}
+  estimate_parasitics -placement
+  set error [expr {$aim - [pin_late_of $reference]}]
+  while {abs($error) > $::gate_delay_tolerance && $error > 0} {
+    set short ""
+    set short_error 1e9
+    set near ""
+    set near_error $error
     foreach cell $::delay_cells {
-      set name "${tag}_delay_$added"
-      if {$kind eq "gate"} {
-        lassign [$object getLocation] x y
-        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins "[$object getName]/GCLK"]] \
-          -location [list [microns $x] [microns $y]] -buffer_name $name
-        set inst [[lindex [net_inputs [[$object findITerm GCLK] getNet]] 0] getInst]
-      } else {
-        set inst [delay_ahead $object $cell $name]
-      }
+      set inst [add_delay_cell $kind $object $cell "${tag}_delay_$added"]
       estimate_parasitics -placement
-      if {$aim - [pin_late_of $reference] > -$::gate_delay_tolerance} {
-        set placed 1
-        incr added
-        break
-      }
+      set trial [expr {$aim - [pin_late_of $reference]}]
       take_out $inst
+      if {$trial >= -$::gate_delay_tolerance / 2.0 && $trial < $short_error} {
+        set short $cell
+        set short_error $trial
+      }
+      if {abs($trial) < abs($near_error) - 0.005} {
+        set near $cell
+        set near_error $trial
+      }
     }
-    if {!$placed} {
-      estimate_parasitics -placement
-      return [list $added [expr {$aim - [pin_late_of $reference]}]]
+    set last 0
+    if {$short ne "" && $short_error < $error - 0.005} {
+      set best $short
+    } elseif {$near ne ""} {
+      set best $near
+      set last 1
+    } else {
+      break
+    }
+    lappend cells [add_delay_cell $kind $object $best "${tag}_delay_$added"]
+    incr added
+    estimate_parasitics -placement
+    set error [expr {$aim - [pin_late_of $reference]}]
+    if {$last} {
+      break
     }
   }
+
+  # Where the steps end outside half the tolerance, one of the added cells
+  # takes the size, of the delay cells and buffers, that ends nearest.
+  if {abs($error) > $::gate_delay_tolerance / 2.0} {
+    set best ""
+    set best_error $error
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      foreach size [concat $::delay_cells sg13g2_buf_4 sg13g2_buf_8] {
+        if {$size eq $master} {
+          continue
+        }
+        replace_cell [get_cells [$inst getName]] $size
+        estimate_parasitics -placement
+        set trial [expr {$aim - [pin_late_of $reference]}]
+        if {abs($trial) < abs($best_error)} {
+          set best [list $inst $size]
+          set best_error $trial
+        }
+      }
+      replace_cell [get_cells [$inst getName]] $master
+    }
+    if {$best ne ""} {
+      lassign $best inst size
+      replace_cell [get_cells [$inst getName]] $size
+    }
+    estimate_parasitics -placement
+    set error [expr {$aim - [pin_late_of $reference]}]
+  }
+  return [list $added $error]
 }
 
 # The smallest buffer whose output slew stays within the limit at every load.
 proc size_to_load {inst limit} {
   set load_pins [lmap iterm [net_inputs [[$inst findITerm X] getNet]] {
     expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
-  foreach size {2 4 8} {
+  foreach size {2 4 8 16} {
     replace_cell [get_cells [$inst getName]] sg13g2_buf_$size
     estimate_parasitics -placement
     set slew 0.0
@@ -579,10 +636,20 @@ proc size_to_load {inst limit} {
       return $size
     }
   }
-  return 8
+  error [format "cts: %s misses the trunk slew limit of %.3f ns with sg13g2_buf_16 (%.3f ns)" [$inst getName] $limit $slew]
+}
+
+# Manhattan distance from an instance to the driver of a net
+proc driver_reach {inst net} {
+  lassign [$inst getLocation] x0 y0
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  return [expr {abs($x - $x0) + abs($y - $y0)}]
 }
 
 if {[info exists gate_side_delay] && $gate_side_delay} {
+  if {![info exists free_branch_delay]} {
+    set free_branch_delay 1
+  }
   foreach clock_port {core_clk lnk_in_clk} {
     set pad_net [pad_core_net $clock_port p2c]
     set trunk [trunk_walk $pad_net]
@@ -592,6 +659,7 @@ if {[info exists gate_side_delay] && $gate_side_delay} {
     # reaches gates. The aim is the clock at the first pin behind each.
     estimate_parasitics -placement
     set movers {}
+    set trunk_registers [dict create]
     foreach net $trunk {
       set reaches_gates [expr {[gates_below $net] > 0}]
       foreach iterm [net_inputs $net] {
@@ -604,10 +672,17 @@ if {[info exists gate_side_delay] && $gate_side_delay} {
           set reference "[$inst getName]/A"
           lappend movers [list branch $inst $iterm $reference [pin_late_of $reference]]
         } elseif {$reaches_gates && ![is_clock_buffer $inst] && ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
-          set reference "[$inst getName]/$pin"
-          lappend movers [list branch $inst $iterm $reference [pin_late_of $reference]]
+          dict lappend trunk_registers [$net getName] $iterm
         }
       }
+    }
+
+    # Registers on one trunk net, such as a synchronizer's two stages, move
+    # as one group behind one chain of delay cells.
+    dict for {name iterms} $trunk_registers {
+      set first [lindex $iterms 0]
+      set reference "[[$first getInst] getName]/[[$first getMTerm] getName]"
+      lappend movers [list registers [$first getInst] $iterms $reference [pin_late_of $reference]]
     }
 
     # Taps: trunk nets from the earliest gate's on, earliest first. Each
@@ -630,17 +705,19 @@ if {[info exists gate_side_delay] && $gate_side_delay} {
 
     set moved {}
     foreach mover [lsort -real -index 4 $movers] {
-      lassign $mover kind inst iterm reference aim
-      set current [$iterm getNet]
+      lassign $mover kind inst iterms reference aim
+      set current [[lindex $iterms 0] getNet]
       set own [load_arrival $current]
       foreach entry $taps {
         lassign $entry arrival net
         if {$arrival >= $own - $gate_delay_tolerance} {
           break
         }
-        if {[llength [net_inputs $net]] < 8 && [net_reach $inst $net] <= [um $gate_tap_reach]} {
-          $iterm disconnect
-          $iterm connect $net
+        if {[llength [net_inputs $net]] + [llength $iterms] < 8 && [driver_reach $inst $net] <= [um $gate_tap_reach]} {
+          foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+          }
           lappend moved $mover
           break
         }
@@ -661,23 +738,39 @@ if {[info exists gate_side_delay] && $gate_side_delay} {
     estimate_parasitics -placement
     set shift 0.0
     foreach mover $moved {
-      lassign $mover kind inst iterm reference aim
-      set shift [expr {max($shift, [pin_late_of $reference] - $aim)}]
+      lassign $mover kind inst iterms reference aim
+      if {$kind eq "gate" || $free_branch_delay} {
+        set shift [expr {max($shift, [pin_late_of $reference] - $aim)}]
+      }
     }
+    set misses 0
     foreach mover $moved {
-      lassign $mover kind inst iterm reference aim
+      lassign $mover kind inst iterms reference aim
       set tag [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_icg$} [$inst getName] ""] _]
       set target [expr {$aim + $shift}]
-      if {$kind eq "gate"} {
-        lassign [restore_delay gate $inst $reference $target $tag] added missing
-      } else {
-        lassign [restore_delay branch $iterm $reference $target $tag] added missing
+      if {$kind ne "gate" && !$free_branch_delay} {
+        puts [format "cts: %-48s %s, no delay cells, clock %.3f ns, %.3f ns ahead of the tree builder's" \
+          [$inst getName] $kind [pin_late_of $reference] [expr {$target - [pin_late_of $reference]}]]
+        continue
       }
-      puts [format "cts: %-48s %s on %s, %d delay cells, clock %.3f ns against %.3f ns" \
-        [$inst getName] $kind [[$iterm getNet] getName] $added [expr {$target - $missing}] $target]
+      if {$kind eq "gate"} {
+        lassign [restore_delay gate $inst $reference $target $tag] added error
+      } else {
+        lassign [restore_delay ahead $iterms $reference $target $tag] added error
+      }
+      set verdict ""
+      if {abs($error) > $gate_delay_tolerance} {
+        set verdict ", outside the tolerance"
+        incr misses
+      }
+      puts [format "cts: %-48s %s, %d delay cells, clock %.3f ns against %.3f ns (%+.3f)%s" \
+        [$inst getName] $kind $added [expr {$target - $error}] $target [expr {-$error}] $verdict]
     }
     puts [format "cts: %s: %d of %d trunk loads moved, %d trunk buffers removed, shift %.3f ns, trunk buffers %s" \
       $clock_port [llength $moved] [llength $movers] $removed $shift $sizes]
+    if {$misses > 0} {
+      error "cts: $clock_port: $misses moved loads end outside the tolerance of $gate_delay_tolerance ns"
+    }
   }
 }
 

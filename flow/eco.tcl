@@ -237,6 +237,28 @@ if {[worst_hold] < $hold_floor} {
   puts "eco: hold stays under the floor of $hold_floor ns after four rounds"
 }
 
+# ---------------------------------------------------------------------------
+# Antenna margin on the detailed routes
+# ---------------------------------------------------------------------------
+
+# The repairs on global routes keep their margin, but the detailed route
+# repairs only to the limit, and the nets it routes again can end just
+# under it (a hold cell's input at 199.4 of 200). Where the level sets a
+# margin, the detailed routes are repaired to it with bridges, fillers
+# taken out for the while, and the touched nets routed again.
+if {[info exists antenna_route_margin]} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_route_margin
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  set pin_stubs [add_pin_stubs]
+  detailed_route -output_drc $report_dir/5_eco_drc.rpt
+  remove_pin_stubs $pin_stubs
+  check_antennas
+  extract_stage 5_eco
+}
+
 write_verilog $results/5_eco.v
 write_stage 5_eco
 
