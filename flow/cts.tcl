@@ -437,7 +437,8 @@ puts "cts: [remove_unloaded_buffers clkbuf*] clock buffers without loads removed
 # branch, or a register on the trunk, gets its delay from delay cells ahead
 # of it, or, where the level sets free_branch_delay to 0, keeps the early
 # clock and leaves its paths to the hold repair, since every cell ahead of
-# it runs in idle. The trunk's buffers are then sized to their new loads, and every
+# it runs in idle; a branch with a register that the level names in
+# free_branch_kept still gets its delay. The trunk's buffers are then sized to their new loads, and every
 # moved load gets the clock at its first pin that the tree builder gave it,
 # plus one common shift, so the balance between the trees stays.
 proc trunk_walk {pad_net} {
@@ -639,6 +640,44 @@ proc size_to_load {inst limit} {
   error [format "cts: %s misses the trunk slew limit of %.3f ns with sg13g2_buf_16 (%.3f ns)" [$inst getName] $limit $slew]
 }
 
+# Whether a branch, or a group of trunk registers, clocks a register that
+# the level keeps on the tree builder's clock (free_branch_kept), such as a
+# port register that is held to the port skew with its neighbours.
+proc holds_kept_register {iterms} {
+  if {![info exists ::free_branch_kept]} {
+    return 0
+  }
+  set pending {}
+  set registers {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      lappend pending [[$inst findITerm X] getNet]
+    } else {
+      lappend registers [$inst getName]
+    }
+  }
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [net_inputs $net] {
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  foreach name $registers {
+    foreach pattern $::free_branch_kept {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Manhattan distance from an instance to the driver of a net
 proc driver_reach {inst net} {
   lassign [$inst getLocation] x0 y0
@@ -739,7 +778,7 @@ if {[info exists gate_side_delay] && $gate_side_delay} {
     set shift 0.0
     foreach mover $moved {
       lassign $mover kind inst iterms reference aim
-      if {$kind eq "gate" || $free_branch_delay} {
+      if {$kind eq "gate" || $free_branch_delay || [holds_kept_register $iterms]} {
         set shift [expr {max($shift, [pin_late_of $reference] - $aim)}]
       }
     }
@@ -748,7 +787,7 @@ if {[info exists gate_side_delay] && $gate_side_delay} {
       lassign $mover kind inst iterms reference aim
       set tag [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_icg$} [$inst getName] ""] _]
       set target [expr {$aim + $shift}]
-      if {$kind ne "gate" && !$free_branch_delay} {
+      if {$kind ne "gate" && !$free_branch_delay && ![holds_kept_register $iterms]} {
         puts [format "cts: %-48s %s, no delay cells, clock %.3f ns, %.3f ns ahead of the tree builder's" \
           [$inst getName] $kind [pin_late_of $reference] [expr {$target - [pin_late_of $reference]}]]
         continue
