@@ -46,6 +46,15 @@ set classes {
   memory_inputs  {* *u_port_?_gate.u_icg/GATE}
   memory_inputs  {* *u_list_store.u_unit_gate.u_icg/GATE}
   memory_inputs  {* *u_list_store.u_cell_gate.u_icg/GATE}
+  trunk_gates    {* *.u_root_gate.u_icg/GATE}
+  trunk_gates    {* *u_list_root_gate.u_icg/GATE}
+  trunk_gates    {* *u_regs.u_*_gate.u_icg/GATE}
+  trunk_gates    {* *u_distributor.u_track_gate.u_icg/GATE}
+  trunk_gates    {* *u_fifo.u_*_side_gate.u_icg/GATE}
+  trunk_gates    {* *u_link_rx.*_gate.u_icg/GATE}
+  trunk_gates    {* *u_link_snapshot.u_copy_gate.u_icg/GATE}
+  trunk_gates    {* *u_link_tx.u_send_gate.u_icg/GATE}
+  trunk_gates    {* *u_out_clock_stop.u_*_gate.u_icg/GATE}
   counter_loop   {*u_lane.u_count?.*/Q *u_lane.u_count?.*}
   lane_other     {*u_lane.* *u_lane.*}
   reset_input    {rst_n *}
