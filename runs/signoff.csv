@@ -31,6 +31,22 @@ zuera_160,setup_slack_ns,0.171728
 zuera_160,synth_cells,16484
 zuera_160,timed_endpoints,35151
 zuera_160,wire_length_um,2.17564e+06
+zuera_160_power,bench_dropped_records,0
+zuera_160_power,bench_link_cycles_per_record,4
+zuera_160_power,bench_lost_entries,0
+zuera_160_power,cell_area_um2,517944
+zuera_160_power,core_area_um2,2.53582e+06
+zuera_160_power,die_area_um2,5.59581e+06
+zuera_160_power,excepted_endpoints,11570
+zuera_160_power,exceptions,21
+zuera_160_power,hold_slack_ns,0.096445
+zuera_160_power,max_delays_ns,6.25
+zuera_160_power,period_ns,6.25
+zuera_160_power,power_mw,27.602
+zuera_160_power,setup_slack_ns,0.193148
+zuera_160_power,synth_cells,16484
+zuera_160_power,timed_endpoints,35151
+zuera_160_power,wire_length_um,2.23779e+06
 zuera_eco,bench_dropped_records,0
 zuera_eco,bench_link_cycles_per_record,4
 zuera_eco,bench_lost_entries,0
