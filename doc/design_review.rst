@@ -36,6 +36,12 @@ budgets recomputed from the memories' Liberty tables and timed on the
 grade's first routed database (run g160-r1) at corner-scaled parasitics.
 That review found G1 to G6.
 
+The power recovery plan of release 1.6 (specification, section 15) was
+reviewed from the requirements, the specification and the plan, with its
+cases worked on the plan's first routed layout with every part of the
+plan in (run pr160-r2), timed at the corner-scaled parasitics and compared
+with release 1.5's layout. That review found H1 to H4.
+
 Each fault is listed below with its failing case, severity, the fix taken
 into the specification or the scripts, and the bench run, script or run
 that covers it. Bench runs are named by their ``+test`` argument.
@@ -509,6 +515,63 @@ The table lists every finding.
        sweep the period; the locked bench stays at 6.25 ns.
      - ``grade-160-probes`` (workload at 6.21 ns)
 
+   * - H1
+     - The clock stage gave up adding delay cells behind a moved gate once
+       the longest cell that did not overshoot by 30 ps was placed, with
+       no error, and the shortest cell (sg13g2_buf_2) takes more than
+       twice that. On run pr160-r2, 7 of 33 moved loads were left 39 to
+       76 ps early at the tree, the moved ``core_clk`` gates' first loads
+       stood -0.062 to +0.032 ns from their aims on extracted wires, and
+       the two stages of one entry FIFO synchronizer got delay chains of
+       their own and clocked 0.116 ns apart (capture hold +0.093 ns).
+     - moderate
+     - Each step takes the cell that ends nearest the aim without passing
+       it by more than the tolerance, down to ``sg13g2_buf_1``. The stage
+       prints every moved load's error and stops with an error when one
+       ends outside the tolerance, which is 40 ps, since the smallest cell
+       gives about 70 ps at the slow corner. Registers on one trunk net
+       move as one group behind one chain.
+     - clock stage log of run pr160-r3 (every error within 40 ps); run
+       record of release 1.6, clock at the moved gates on extracted wires
+   * - H2
+     - The trunk buffers were sized to 0.15 ns of slew at their loads, but
+       on run pr160-r2 eight loads on one sg13g2_buf_8 at 600 to 700 um
+       (four lane gates among them) saw 0.188 to 0.194 ns at the slow
+       corner: the sizing kept sg13g2_buf_8 when that missed, the 400 um
+       reach was counted to the nearest cell on the net rather than to
+       its driver, and a tap took loads until it held eight.
+     - minor
+     - The reach is counted to the tap's driver, a tap ends with at most
+       seven loads, and the sizing goes up to ``sg13g2_buf_16`` and stops
+       with an error where that still misses the limit.
+     - clock stage log of run pr160-r3; trunk slew on the release layout
+       at 1.12 times capacitance in the run record
+   * - H3
+     - Section 15.3 booked P1 at 0.12 / 0.12 / 0.13 mW (full / x4 / idle)
+       from about 40 delay cells. Run pr160-r2 holds 65; the 22 ahead of
+       free branches and trunk registers draw 0.088 mW in every workload,
+       and those behind gates that stay open add 0.038 (x4) and 0.059 mW
+       (full). The ``core_clk`` parts saved 0.051 / 0.077 / 0.100 mW. A
+       free-running saving also comes off full load, so 0.1 mW moves idle
+       by about 1.5 points, not 1.7.
+     - minor
+     - Section 15 gives the measured saving of every part on both
+       releases and corrects the rule. The aims still hold.
+     - ``check-clock-power`` and ``check-power`` on releases 1.5 and 1.6
+   * - H4
+     - Section 15.3 said that register arrivals, skew and insertion stay
+       unchanged and that the trunk's 0.92 ns to the earliest gate stays.
+       On run pr160-r2 the latest ``core_clk`` register is at 2.990 ns in
+       func and 3.098 ns in shift (release 1.5: 2.774 and 3.283 ns), the
+       register window grew from 0.522 to 0.646 ns at the slow corner, and
+       the lane gates take their clock at 0.64 ns. Part of it is the tree
+       builder's own tree on the new placement, which P1 returns each load
+       to, not release 1.5's.
+     - minor
+     - Section 15 states the release's measured insertion, register
+       window and gate clocks at both corners in place of "unchanged".
+     - own clock check in both modes; sign-off clocks and slack
+
 3. Checked and not taken as faults
 ==================================
 
@@ -545,3 +608,12 @@ are two cycles apart), hold at the fast corner, every crossing and the FIFO
 and snapshot timing at 6.25 ns, BIST's enable pin, the benches' period
 arguments, the ten-cycle latency and the record rate at 6.4 cycles were
 worked through and hold.
+
+In the power recovery plan of release 1.6 the ratio arithmetic at both
+corners (every workload below release 1.5's, so the ratios count),
+insertion and hold in both modes, the moved gates' enable timing at 6.25
+ns (worst the list root gate, +0.387 ns setup at the slow corner), the x4
+quiet pins with the delay cells behind the lane gates, the static drop with
+the moved trees (0.221% at 1.25 times full load), the output and input
+link timing, scan shift and capture with the test gates moved, and fanout
+and crossings were worked through on run pr160-r2 and hold.

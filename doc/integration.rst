@@ -846,3 +846,74 @@ setup +0.171 ns, hold +0.267 ns at the slow corner), the LEF's 50 pins
 with the DEF's and every shape under an obstruction, and the netlist was
 proved equivalent to the RTL. The output link's ports keep at least
 +2.109 ns of setup at the slow corner.
+
+13. Release 1.6 of the 160 MHz grade
+====================================
+
+Release 1.6 is a new layout of the 160 MHz grade with less power in x4 and
+idle (Zuera-RA specification, section 15). It is built by ``make
+grade-160-power`` and signed off by ``make signoff-160-power``, and keeps
+release 1.5's die, pad ring, pin order, netlist, register map and timing at
+the ports, so it takes the same package and board and section 12.1 holds
+unchanged. The figures in this section come from the release layout (run
+pr160-r7).
+
+13.1 Supplies
+-------------
+
+The mean power and current of each supply are listed below as in section
+12.2, with the SRAMs counted access by access. The VDD figures rest on the
+SRAMs' abstract views and are estimates.
+
+========= ===== ======== ========= ========= =========== =========== ==========
+Workload  Bit   Corner   VDD (mW)  VDD (mA)  IOVDD (mW)  IOVDD (mA)  Total (mW)
+========= ===== ======== ========= ========= =========== =========== ==========
+Full      clear typical  14.933    12.44     17.407      5.27        32.340
+x4        clear typical  4.928     4.11      17.383      5.27        22.311
+Idle      clear typical  0.639     0.53      17.373      5.26        18.012
+Stream    clear typical  29.612    24.68     41.869      12.69       71.481
+Full      set   typical  14.937    12.45     0.085       0.03        15.022
+x4        set   typical  4.932     4.11      0.035       0.01        4.968
+Idle      set   typical  0.643     0.54      0.000       0.00        0.643
+Stream    set   typical  29.642    24.70     41.497      12.57       71.139
+Full      clear slow     12.294    11.38     14.054      4.68        26.348
+x4        clear slow     4.053     3.75      14.035      4.68        18.088
+Idle      clear slow     0.534     0.49      14.026      4.68        14.560
+Stream    clear slow     24.527    22.71     33.798      11.27       58.324
+Full      set   slow     12.297    11.39     0.069       0.02        12.366
+x4        set   slow     4.056     3.76      0.029       0.01        4.085
+Idle      set   slow     0.537     0.50      0.000       0.00        0.537
+Stream    set   slow     24.550    22.73     33.497      11.17       58.047
+========= ===== ======== ========= ========= =========== =========== ==========
+
+Against release 1.5 the core supply falls by about 0.3 mW in every
+workload at the typical corner, and the idle supply with the bit set from
+0.934 to 0.643 mW. The IOVDD figures are release 1.5's. BIST's list pass
+draws 21.33 mW of core power at the typical corner and 17.89 mW at the slow
+corner, 1.43 and 1.45 times full load; the entry stream stays the largest
+core load, about 25 mA at the typical corner.
+
+13.2 Clocks
+-----------
+
+The insertion delays from each clock pad at the slow corner are listed
+below.
+
+================ ====== ===================== ========================
+Clock            Mode   Insertion (ns)        Limit
+================ ====== ===================== ========================
+``core_clk``     func   1.388 to 2.813        3.5 ns at the latest pin
+``core_clk``     shift  1.388 to 2.957        3.5 ns at the latest pin
+``lnk_in_clk``   func   1.029 to 2.552        none
+================ ====== ===================== ========================
+
+The earliest pins are the free-running synchronizers, which release 1.6
+clocks ahead of the gated trees (specification, section 15.3, P8), at
+1.39 to 1.59 ns; the gated trees' registers span 1.58 to 2.81 ns (release
+1.5: 1.66 to 2.70 ns).
+
+The forwarded ``lnk_out_clk`` now leaves its gate beside the output pads,
+so it reaches its pad through 0.5 mm of wire instead of 1.8 mm; the output
+link's setup at the slow corner stays above +1.9 ns and its hold at the
+fast corner at +0.115 ns. The hand-off views are written into
+``build/zuera_160_power/views`` and checked as section 9 describes.

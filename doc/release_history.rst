@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_history.rst  Zuera-RA releases 1.0 to 1.4 and their figures
+.. release_history.rst  Zuera-RA releases 1.0 to 1.5 and their figures
 .. ===========================================================================
 
 ========================
@@ -10,6 +10,8 @@ Releases 1.0, 1.1, 1.2 and 1.4 are the four-lane chip, level ``zuera``,
 with its core at 140 MHz. Release 1.2 is built on release 1.1's final
 database and release 1.4 on release 1.2's. Release 1.3 is the two-lane
 derivative, level ``zuera_two_lane``, built from release 1.2's RTL.
+Release 1.5 is the four-lane chip's 160 MHz grade, level ``zuera_160``, on
+release 1.4's die and pads.
 
 1. Releases 1.0 and 1.1
 =======================
@@ -371,3 +373,52 @@ of their enables' duty (Zuera-RA specification, section 13.5). Release
 figure for all eight counter memories, so the split within each lane's
 pair is off by 0.19 mW each way. Release 1.2's and release 1.3's sign-off
 figures stay on the analysed basis.
+
+5. Release 1.5, the 160 MHz grade
+=================================
+
+5.1 Change
+----------
+
+Release 1.5 is release 1.2's RTL with ``core_clk`` at 160 MHz (6.25 ns) at
+the slow corner, on release 1.4's die, pad ring and pin order, for the same
+package and board (Zuera-RA specification, section 14). ``make grade-160``
+builds it and ``make signoff-160`` signs it off.
+
+5.2 Targets and results
+-----------------------
+
+The figures below come from run g160-r4, the layout that ``make
+grade-160`` builds from commit 7d94c4e, with the own checks and sign-off of
+``make signoff-160`` there (record in commit af4647c). Its SRAMs are
+counted access by access, and power and IR figures are estimates.
+
+============================ ================================================ =======================================
+Target                       Limit                                            Measured
+============================ ================================================ =======================================
+Setup / hold, both modes     at least 0 / 0 ns (aim +0.10 / +0.05 ns)         +0.172 / +0.076 ns
+Latest ``core_clk`` pin      at most 3.5 ns                                   2.660 ns func, 3.132 ns shift
+Link cycles per record       at most 4.0, 0 dropped, 0 lost (bench 6.25 ns)   4.0, 0 dropped, 0 lost
+Lane input to list write     at most 10 core cycles                           10
+Idle / x4 ratio              at most 15% / 45%                                12.5 / 43.8% typical, 12.7 / 44.1% slow
+Board power at idle, bit set at most 1.0 mW                                   0.934 mW
+Own IR, SRAMs counted        at most 1.6% at 1.25 times full load and BIST    0.195 / 0.151%; 0.294 / 0.199% (VDD / VSS)
+Sign-off IR at full load     at most 1.6% per rail, SRAMs counted             0.103% VDD, 0.075% VSS
+Die, pads and pin order      release 1.4's, held by ``[frozen]``              the same (frozen passes)
+Cells                        at most 62,000                                   15,572 logic cells (release 1.4: 15,565)
+DRC, LVS and other sign-off  pass                                             pass
+Kit's extra, antenna decks   no marker in own layout                          none in own layout, antenna worst 199.4 of 200
+============================ ================================================ =======================================
+
+5.3 Open after release 1.5
+--------------------------
+
+The grade kept 0.9 points of x4 margin at the slow corner and 0.066 mW of
+idle board margin, since its clock trees switch 1.14 times as often while
+the per-record switching stays (Zuera-RA specification, section 14.5), and
+its worst antenna gate read 199.4 of 200 in the stricter deck. Release 1.6
+recovers both (section 15 of the specification). The grade's clock-stop
+bench is a patched copy of the locked one, which fails at 6.25 ns, and at
+6.25 ns the two clocks meet at five phases only, which one own workload run
+at 6.21 ns widens; both hold for release 1.6 too.
+

@@ -2730,18 +2730,18 @@ the closed gates' own power) and the link's and distributor's gated trees.
 The changes that the figures point at are listed below with their estimated
 saving at the slow corner, from release 1.5's figures, and their cost. A
 saving on a free-running part counts in full load, x4 and idle alike, so
-each 0.1 mW moves x4 by about one point and idle by about 1.7 points.
+each 0.1 mW moves x4 by about one point and idle by about 1.5 points.
 
 +----+-------------------------------------+--------------------+-------------------------------------------------+-------+
 | #  | Change                              | Saving (mW, full / | Cost                                            | Taken |
 |    |                                     | x4 / idle)         |                                                 |       |
 +====+=====================================+====================+=================================================+=======+
-| P1 | Trunk delay behind the gates: each  | 0.12 / 0.12 / 0.13 | about 40 delay cells, which switch only while   | yes   |
-|    | gate takes the earliest trunk net   | (the chain's 0.138 | their gate is open; register arrivals, skew and |       |
-|    | and gets the chain's delay back     | less the delay     | insertion unchanged by design; each moved gate's|       |
-|    | from delay cells behind its output; |  cells that stay   | enable meets its clock up to 1.3 ns earlier     |       |
-|    | free branches from delay cells      | on)                | (checked by the timing at 6.25 ns)              |       |
-|    | ahead of them                       |                    |                                                 |       |
+| P1 | Trunk delay behind the gates: each  | 0.12 / 0.12 / 0.13 | delay cells, which switch only while their gate | yes   |
+|    | gate takes the earliest trunk net   | (the chain's 0.138 | is open, except those ahead of free branches;   |       |
+|    | and gets the chain's delay back     | less the delay     | each moved load's clock is brought back to the  |       |
+|    | from delay cells behind its output; | cells that stay    | tree builder's within a tolerance; each moved   |       |
+|    | free branches from delay cells      | on)                | gate's enable meets its clock up to 1.6 ns      |       |
+|    | ahead of them                       |                    | earlier (timed at 6.25 ns)                      |       |
 +----+-------------------------------------+--------------------+-------------------------------------------------+-------+
 | P2 | Transmitter's registers and the     | 0.10 / 0.10 / 0.10 | the entry FIFO's read word crosses 1 mm to the  | yes   |
 |    | output clock stop beside the output | (north branch and  | east once per entry; output link data paths     |       |
@@ -2765,14 +2765,23 @@ each 0.1 mW moves x4 by about one point and idle by about 1.7 points.
 |    | (RTL)                               |                    | sample in every cycle; an enable would itself   |       |
 |    |                                     |                    | cross a clock domain                            |       |
 +----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P8 | Free-running branches and trunk     | 0.07 / 0.07 / 0.07 | their synchronizers clock up to 1.3 ns ahead of | yes,  |
+|    | registers keep the early clock of   | (their delay cells | the registers that read them; the hold repair   | after |
+|    | P1, without delay cells ahead       | on run pr160-r3)   | pads those paths, which switch only when a      | the   |
+|    |                                     |                    | synchronized bit changes                        | review|
++----+-------------------------------------+--------------------+-------------------------------------------------+-------+
 
-P1 to P4 are layout changes, switched on by the grade's power variant
-(section 15.4), so no RTL change is needed, and ``[frozen]`` keeps the
-logic with the ports. P1 rests on two facts of the tree. A root gate
+P1 to P4 and P8 are layout changes, switched on by the grade's power
+variant (section 15.4), so no RTL change is needed, and ``[frozen]`` keeps
+the logic with the ports. P8 was added after the review of section 15.3
+(design review, H3), which found that the delay cells ahead of the
+free-running branches run in every workload. P1 rests on two facts of the tree. A root gate
 passes its clock only while open, so delay behind it costs power only in
 the cycles in which its unit works, and the registers behind it see the
-same clock edge either way. The trunk's own delay to the earliest gate,
-0.92 ns, is set by the 1.2 mm from the pad and stays.
+same clock edge either way. The trunk's own delay to the earliest gate
+(0.92 ns on release 1.5) is set by the 1.2 mm from the pad. P1 returns each
+moved load to the clock of the tree that the tree builder made for the new
+placement, which is not release 1.5's tree.
 
 15.4 Plan and aims
 ------------------
@@ -2781,13 +2790,25 @@ The grade's power variant (``make LEVEL=zuera_160 VARIANT=power``, settings
 ``flow/levels/zuera_160_power.tcl`` added to the grade's) builds P1 to P4
 from release 1.5's netlist and floorplan. The clock tree stage takes the
 tree builder's tree, notes for every gate on a trunk the clock at the first
-pin behind it, moves the gate to the earliest trunk net within 400 um that
-keeps under eight loads, sizes the trunk buffers to their new loads, and
-puts delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, ``sg13g2_buf_2``)
-behind the gate until that pin's clock is back within 30 ps. Free-running
-branches and registers on the trunk get their cells ahead of them. Where
-every moved load arrives late by the same amount, that common shift is
-kept, so the balance between the trees stays.
+pin behind it, and moves the gate to the earliest trunk net whose driver
+stands within 400 um and that ends with at most seven loads. It then sizes
+the trunk buffers to their new loads, the smallest that keeps 0.15 ns of
+slew at the slow corner (up to ``sg13g2_buf_16``, or the stage stops), and
+puts delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, ``sg13g2_buf_2``
+and ``sg13g2_buf_1``) behind the gate, each step the cell that ends nearest
+the aim without passing it by more than half the tolerance, until that
+pin's clock is within 50 ps of its aim, and where the steps end outside
+half of it one added cell takes the size that ends nearest. The smallest
+cell gives about 70 ps at the slow corner, and about 100 ps where it drives
+the ``lnk_out_clk`` pad, so 50 ps is the tolerance that the steps reach on
+every gate. The stage prints every moved load's error and stops when one
+ends outside. Free-running branches and registers on the trunk (a
+synchronizer's two stages move as one group) keep the earliest tap's clock
+with no cell ahead of them (P8), and the hold repair pads the paths from
+them. Where every moved gate arrives late by the same amount, that common
+shift is kept, so the balance between the trees stays. The ECO stage then
+repairs the detailed routes to 12% under every antenna limit (section
+15.5).
 
 The aims are those of the release: x4 at most 42.5% and idle at most 11.0%
 of full load at both corners, with no workload higher than release 1.5's.
@@ -2795,3 +2816,120 @@ From the estimates of section 15.3, P1 to P4 take about 0.25 mW off x4 and
 idle at the slow corner, which gives about 41.5% and 9% there. The ratios
 of every routed layout of the release are listed, so that their spread is
 seen against the 45% and 15% limits.
+
+15.5 Layouts
+------------
+
+Each layout below is a full run of the variant from release 1.5's netlist
+(runs/, "Release 1.6"). The ratios are the own power check's at the typical
+and slow corners; every run's workloads are below release 1.5's at both
+corners, so each ratio counts.
+
+========= =========================================== ============= ============
+Run       Change                                      x4 / full     Idle / full
+========= =========================================== ============= ============
+g160-r4   release 1.5                                 43.8 / 44.1%  12.5 / 12.7%
+pr160-r1  P1 on ``core_clk``, P2                      41.7 / 42.1%  9.3 / 9.6%
+pr160-r2  P1 to P4                                    41.6 / 41.9%  9.0 / 9.3%
+pr160-r3  review fixes H1 and H2                      42.1 / 42.4%  9.7 / 9.9%
+pr160-r4  P8                                          41.5 / 41.8%  8.6 / 8.9%
+pr160-r5  antenna repair on the detailed routes       41.5 / 41.8%  8.6 / 8.9%
+pr160-r6  port registers keep their delay             41.4 / 41.7%  8.6 / 8.9%
+pr160-r7  setup repair to 0.15 ns (release layout)    41.4 / 41.7%  8.6 / 8.9%
+========= =========================================== ============= ============
+
+Over the seven routed layouts of the variant x4 spans 41.4 to 42.1% at the
+typical corner and 41.7 to 42.4% at the slow corner, and idle 8.6 to 9.9%,
+so x4 keeps 3.3 points of margin at the slow corner against a spread of 0.7
+points between layouts, and idle 6.1 points against 1.0.
+
+The clock power of each part before and after is listed below at the slow
+corner in mW (``check-clock-power`` on runs g160-r4 and pr160-r7, extracted
+wires).
+
+========================================= ======================= =======================
+Part                                      Release 1.5             Release 1.6
+                                          full / x4 / idle        full / x4 / idle
+========================================= ======================= =======================
+``core_clk`` trunk                        0.213 / 0.213 / 0.213   0.131 / 0.131 / 0.131
+``core_clk`` free-running branches        0.068 / 0.068 / 0.068   0.046 / 0.046 / 0.046
+``core_clk`` root gates                   0.052 / 0.040 / 0.028   0.049 / 0.037 / 0.028
+``core_clk`` gated trees and leaves       2.529 / 0.725 / 0.000   2.549 / 0.744 / 0.000
+``lnk_in_clk`` trunk                      0.196 / 0.196 / 0.196   0.077 / 0.077 / 0.077
+``lnk_in_clk`` free-running branches      0.054 / 0.054 / 0.054   0.046 / 0.046 / 0.046
+``lnk_in_clk`` gates and gated trees      0.202 / 0.202 / 0.011   0.183 / 0.183 / 0.011
+``lnk_out_clk``, gate to the output pad   0.037 / 0.037 / 0.037   0.021 / 0.021 / 0.021
+``spi_sclk`` tree                         0.003 / 0.003 / 0.003   0.003 / 0.003 / 0.003
+All clock trees                           3.354 / 1.538 / 0.610   3.105 / 1.288 / 0.363
+========================================= ======================= =======================
+
+The trunks and the forwarded clock give 0.22 mW of the 0.25 mW saved in
+every workload, and the free branches the rest. The release layout holds
+47 delay cells: 42 behind gates (0.045 mW in full load, 0.035 mW in x4,
+none in idle at the slow corner), two ahead of the link receiver's port
+registers and three on the forwarded clock (0.020 mW in every workload).
+The distributor's gated tree carries two of the cells behind its gates and
+rose from 0.287 to 0.347 mW in full load, which P1 costs in the units that
+run in x4.
+
+The units table of section 15.2 on the release layout reads, in mW at the
+slow corner: lane 0 0.997 / 0.997 / 0.006, lanes 1 to 3 3.195 / 0.025 /
+0.018, link 0.770 / 0.679 / 0.169, clock trunk 0.216, distributor 0.347 /
+0.324 / 0.004, registers 0.047 / 0.047 / 0.036 and the other units 0.070 /
+0.068 / 0.055 (full / x4 / idle).
+
+The release layout's timing by class at the slow corner (wires at 1.12
+times their capacitance) is: counter memory read data +0.187 ns, list
+memory read data +0.315 ns, memory inputs and port gate enables +0.253 ns,
+the trunk gates' enables +0.290 ns (list root gate), counter loop +0.212
+ns, reset input +0.629 ns, and at the fast corner (0.88 times) hold +0.099
+ns at the memory inputs, +0.115 ns at the output link and +0.102 ns at the
+link inputs in scan shift. The slew at every trunk load stays at or under
+0.142 ns on ``core_clk`` and 0.169 ns on ``lnk_in_clk`` (the pad's own
+net), against 0.153 and 0.186 ns on release 1.5.
+
+The ECO stage repairs the detailed routes to 12% under every antenna limit
+(``antenna_route_margin``): on run pr160-r5 it added 11 bridges after the
+hold rounds. The stricter deck with lowered limits (``make
+GRADE_VARIANT=power grade-160-antenna-margin``) reads a worst gate of 175.9
+of 200 (88.0%) on the release layout, input A of a ``sg13g2_nor2_1`` at
+1,387, 1,657 um, against 199.4 on release 1.5.
+
+15.6 Release
+------------
+
+Release 1.6 is the layout of run pr160-r7, which ``make grade-160-power``
+builds from a clean checkout (final DEF sha256 081b4101...). Its sign-off
+(``make signoff-160-power`` with ``--record`` on a clean clone of commit
+d9b9e97) rebuilt releases 1.1, 1.2, 1.4 and 1.5 byte for byte on the way
+and passed every check, and the own checks with it. The main figures are
+listed below against release 1.5's; the standard cells are given as full
+load / x4 / idle.
+
+================================= ======================== ========================
+Figure                            Release 1.5              Release 1.6
+================================= ======================== ========================
+x4 / full, typical and slow       43.8%, 44.1%             41.4%, 41.7%
+Idle / full, typical and slow     12.5%, 12.7%             8.6%, 8.9%
+Standard cells, typical (mW)      7.393 / 3.239 / 0.924    7.060 / 2.925 / 0.610
+Standard cells, slow (mW)         5.908 / 2.606 / 0.751    5.643 / 2.356 / 0.502
+Board power at idle, bit set      0.934 mW                 0.643 mW
+Setup, slow / hold, fast          +0.172 / +0.076 ns       +0.193 / +0.096 ns
+Latest ``core_clk``, func / shift 2.660 / 3.132 ns         2.813 / 2.957 ns
+Stricter antenna deck, worst gate 199.4 of 200             175.9 of 200
+Sign-off IR at full load          0.103% / 0.075%          0.117% / 0.074%
+Own IR, 1.25 times the stream     0.321% / 0.223%          0.333% / 0.226%
+Cells                             15,572 logic cells       15,572 logic cells
+================================= ======================== ========================
+
+Every aim of the release is met: x4 and idle under 42.5% and 11.0% at both
+corners with every workload lower than release 1.5's, the board's idle
+supply with the bit set under 0.85 mW, setup and hold above +0.10 and
++0.05 ns, and the stricter antenna deck's worst gate under 180 of 200. The
+logic count, 15,572 cells, happens to equal release 1.5's, with 47 delay
+cells added by P1 and the balancing chain's buffers gone. The four scan
+chains hold 1,340, 1,340, 1,339 and 1,339
+flops, BIST names a stuck bit in each of the ten memories, and lanes 1 to
+3's memory pins stay quiet in x4. ``signoff run
+signoff/zuera_160_power.toml --release`` on the record's commit compares
+the run with its record.

@@ -80,3 +80,11 @@ g160-r3,0d49081 with eco_setup_margin 0.35 (not committed),final,0.183,0.000,0.0
 g160-r4,83f4381,final,0.113,0.000,0.066,,0,520430,corners timed at 1.12 and 0.88 x extracted C from routing on; ECO setup repair to 0.10 ns sized five cells up; sign-off slack/clocks/electrical pass: setup +0.172 hold +0.076; flow figures in the scaled view; final DEF 4cdec616
 release-1.5,af4647c,signoff,0.172,0.000,0.076,,0,520430,clean clone of 7d94c4e: make signoff-160 --record rebuilt the grade (4cdec616) and release 1.4 (567481e2; 1.1 eb95d4d2 and 1.2 d882dab7 on the way); views 4/4 own checks 8/8 kit models 3/3 board power and IR pass; SIGNOFF PASS 31 with the record (af4647c); --release there SIGNOFF PASS 32 (record 18/18); sign-off IR 0.103/0.075%; clean clone of 0b58e6f rebuilt the 1.3 DEF (d8f339ed)
 kit-decks-1.5,af4647c,drc,,,,,0,,grade GDS of g160-r4 (131e6eae; DEF 4cdec616): kit runner with extra rules 5823 s and stricter antenna deck 697 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 4 Pad.d1R 2 M2.c1 2240 off-grid pins in kit cells, as release 1.4; lowered-limit run 13181 shapes, worst 199.4 of 200 (hold7670 input, output link data 4)
+pr160-r1,working copy before 45297cb,final,0.192,0.000,0.074,,0,,power variant: core_clk gates on the earliest trunk nets with delay behind them (P1) and the output link's units in the east box (P2); x4 41.7/42.1% idle 9.3/9.6% (typical/slow); insertion 2.952 func 3.131 shift
+pr160-r2,45297cb,final,0.195,0.000,0.062,,0,,P1 to P4 with a common shift; sign-off slack +0.202/+0.075; x4 41.6/41.9% idle 9.0/9.3%; board idle bit set 0.675 mW; reviewed (H1 to H4)
+pr160-r3,working copy before e89d78b,final,0.149,0.000,0.070,,0,,review fixes H1 (restore to a tolerance with a stop on a miss) and H2 (reach to the tap's driver; trunk slew); x4 42.1/42.4% idle 9.7/9.9%
+pr160-r4,working copy before e89d78b,final,0.199,0.000,0.074,,0,,P8: free branches and trunk registers keep the early clock; tolerance 50 ps; x4 41.5/41.8% idle 8.6/8.9%
+pr160-r5,e89d78b,final,0.199,0.000,0.074,,0,,antenna repair on the detailed routes to 12% (11 bridges); antenna margin 175.3 of 200; sign-off clocks failed: lnk_in_clk port skew 0.631 ns (link receiver captures on an early branch)
+pr160-r6,working copy before 89b4e04,final,0.098,0.000,0.095,,0,,the link receiver's port registers keep their delay: clocks pass; sign-off setup +0.078 under the 0.10 aim; x4 41.4/41.7% idle 8.6/8.9%
+pr160-r7,89b4e04,final,0.187,0.000,0.099,,0,517944,ECO setup repair to 0.15 ns: sign-off setup +0.193 hold +0.096 clocks pass; x4 41.4/41.7% idle 8.6/8.9%; board idle bit set 0.643 mW; final DEF 081b4101
+release-1.6,266cecf,signoff,0.193,0.000,0.096,,0,517944,clean clone of d9b9e97: make signoff-160-power --record rebuilt 1.1 eb95d4d2 1.2 d882dab7 1.4 567481e2 1.5 4cdec616 byte for byte and the variant (081b4101 as pr160-r7); views 4/4 own checks 8/8 kit models 3/3 board power IR antenna margin 175.9 of 200 pass; SIGNOFF PASS 31 with the record (266cecf); sign-off IR 0.117/0.074%; clean clone of d9b9e97 rebuilt the 1.3 DEF (d8f339ed)
