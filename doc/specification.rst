@@ -2805,7 +2805,12 @@ every gate. The stage prints every moved load's error and stops when one
 ends outside. Free-running branches and registers on the trunk (a
 synchronizer's two stages move as one group) keep the earliest tap's clock
 with no cell ahead of them (P8), and the hold repair pads the paths from
-them. Where every moved gate arrives late by the same amount, that common
+them. A branch that clocks a port register named in the settings keeps its
+delay, since sign-off holds the registers of one port group to 0.5 ns of
+skew: the link receiver's captures of ``lnk_in_valid`` and ``lnk_in_sop``,
+which stand on a free branch beside the slot words behind the gates. The
+ECO stage repairs setup to 0.15 ns on the corner-scaled wires, which ends
+about 0.02 ns above sign-off's own figure, for its aim of 0.10 ns. Where every moved gate arrives late by the same amount, that common
 shift is kept, so the balance between the trees stays. The ECO stage then
 repairs the detailed routes to 12% under every antenna limit (section
 15.5).
