@@ -2936,5 +2936,6 @@ cells added by P1 and the balancing chain's buffers gone. The four scan
 chains hold 1,340, 1,340, 1,339 and 1,339
 flops, BIST names a stuck bit in each of the ten memories, and lanes 1 to
 3's memory pins stay quiet in x4. ``signoff run
-signoff/zuera_160_power.toml --release`` on the record's commit compares
-the run with its record.
+signoff/zuera_160_power.toml --release`` on the record's commit (266cecf)
+ended in ``SIGNOFF PASS`` with 32 checks, the record's 18 figures among
+them.
