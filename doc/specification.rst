@@ -2772,8 +2772,11 @@ each 0.1 mW moves x4 by about one point and idle by about 1.5 points.
 +----+-------------------------------------+--------------------+-------------------------------------------------+-------+
 
 P1 to P4 and P8 are layout changes, switched on by the grade's power
-variant (section 15.4), so no RTL change is needed, and ``[frozen]`` keeps
-the logic with the ports. P8 was added after the review of section 15.3
+variant (section 15.4), so no RTL change is needed and the synthesized
+netlist is release 1.5's. ``[frozen]`` holds release 1.5's ports, pins, pin
+order and outline; its logic kind is left out, since the scan chains are
+stitched anew in each layout's clock-tree order, and sign-off's
+equivalence holds the final netlist to the shared synthesized one. P8 was added after the review of section 15.3
 (design review, H3), which found that the delay cells ahead of the
 free-running branches run in every workload. P1 rests on two facts of the tree. A root gate
 passes its clock only while open, so delay behind it costs power only in
@@ -2938,4 +2941,6 @@ flops, BIST names a stuck bit in each of the ten memories, and lanes 1 to
 3's memory pins stay quiet in x4. ``signoff run
 signoff/zuera_160_power.toml --release`` on the record's commit (266cecf)
 ended in ``SIGNOFF PASS`` with 32 checks, the record's 18 figures among
-them.
+them. The kit's DRC runner with its extra rules and the stricter antenna
+deck found no marker in the own cells and wires, and the same 3,655 in the
+kit's pads, bond pads and SRAMs as on release 1.5.

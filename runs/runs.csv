@@ -88,3 +88,4 @@ pr160-r5,e89d78b,final,0.199,0.000,0.074,,0,,antenna repair on the detailed rout
 pr160-r6,working copy before 89b4e04,final,0.098,0.000,0.095,,0,,the link receiver's port registers keep their delay: clocks pass; sign-off setup +0.078 under the 0.10 aim; x4 41.4/41.7% idle 8.6/8.9%
 pr160-r7,89b4e04,final,0.187,0.000,0.099,,0,517944,ECO setup repair to 0.15 ns: sign-off setup +0.193 hold +0.096 clocks pass; x4 41.4/41.7% idle 8.6/8.9%; board idle bit set 0.643 mW; final DEF 081b4101
 release-1.6,266cecf,signoff,0.193,0.000,0.096,,0,517944,clean clone of d9b9e97: make signoff-160-power --record rebuilt 1.1 eb95d4d2 1.2 d882dab7 1.4 567481e2 1.5 4cdec616 byte for byte and the variant (081b4101 as pr160-r7); views 4/4 own checks 8/8 kit models 3/3 board power IR antenna margin 175.9 of 200 pass; SIGNOFF PASS 31 with the record (266cecf); --release there SIGNOFF PASS 32 (record 18/18); sign-off IR 0.117/0.074%; clean clone of d9b9e97 rebuilt the 1.3 DEF (d8f339ed)
+kit-decks-1.6,266cecf,drc,,,,,0,,release 1.6 GDS (31f9e469; DEF 081b4101): kit runner with extra rules 5157 s and stricter antenna deck 643 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 4 Pad.d1R 2 M2.c1 2240 off-grid pins in kit cells, as releases 1.4 and 1.5; lowered-limit antenna margin worst 175.9 of 200 (nor2_1 input, net2864)
