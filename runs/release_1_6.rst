@@ -126,12 +126,24 @@ x4 / full       43.8%                   41.4%                   44.1%           
 Idle / full     12.5%                   8.6%                    12.7%                   8.9%
 =============== ======================= ======================= ======================= =======================
 
-Every workload is lower at both corners. By unit at the slow corner (full /
-x4 / idle, mW), the clock trunk fell from 0.390 to 0.216, the link from
-0.814 / 0.725 / 0.202 to 0.770 / 0.679 / 0.169 and the registers' unit from
-0.069 / 0.069 / 0.057 to 0.047 / 0.047 / 0.036, while the distributor rose
-from 0.287 / 0.265 to 0.347 / 0.324 with the delay cells behind its two
-gates. The clock power by tree part is in specification section 15.5: the
+Every workload is lower at both corners. By unit at the slow corner, in mW
+(full / x4 / idle; a tree buffer counts to the unit whose sinks it alone
+drives):
+
+============== ======================= =======================
+Unit           Release 1.5             Release 1.6
+============== ======================= =======================
+Lane 0         1.045 / 1.045 / 0.006   0.997 / 0.997 / 0.006
+Lanes 1 to 3   3.209 / 0.021 / 0.018   3.195 / 0.025 / 0.018
+Link           0.814 / 0.725 / 0.202   0.770 / 0.679 / 0.169
+Clock trunk    0.390 / 0.390 / 0.390   0.216 / 0.216 / 0.216
+Distributor    0.287 / 0.265 / 0.004   0.347 / 0.324 / 0.004
+Registers      0.069 / 0.069 / 0.057   0.047 / 0.047 / 0.036
+Other units    0.094 / 0.092 / 0.077   0.070 / 0.068 / 0.055
+============== ======================= =======================
+
+The distributor rose with the delay cells behind its two gates, which open
+on every record in full load and x4. The clock power by tree part is in specification section 15.5: the
 trunks and the forwarded clock give 0.22 mW of the 0.25 mW saved in every
 workload.
 
