@@ -2775,48 +2775,49 @@ P1 to P4 and P8 are layout changes, switched on by the grade's power
 variant (section 15.4), so no RTL change is needed and the synthesized
 netlist is release 1.5's. ``[frozen]`` holds release 1.5's ports, pins, pin
 order and outline; its logic kind is left out, since the scan chains are
-stitched anew in each layout's clock-tree order, and sign-off's
-equivalence holds the final netlist to the shared synthesized one. P8 was added after the review of section 15.3
-(design review, H3), which found that the delay cells ahead of the
-free-running branches run in every workload. P1 rests on two facts of the tree. A root gate
-passes its clock only while open, so delay behind it costs power only in
-the cycles in which its unit works, and the registers behind it see the
-same clock edge either way. The trunk's own delay to the earliest gate
-(0.92 ns on release 1.5) is set by the 1.2 mm from the pad. P1 returns each
-moved load to the clock of the tree that the tree builder made for the new
-placement, which is not release 1.5's tree.
+stitched anew in each layout's clock-tree order, and sign-off's equivalence
+holds the final netlist to the shared synthesized one. P8 was added after
+the review of section 15.3 (design review, H3), which found that the delay
+cells ahead of the free-running branches run in every workload. P1 rests on
+two facts of the tree. A root gate passes its clock only while open, so
+delay behind it costs power only in the cycles in which its unit works, and
+the registers behind it see the same clock edge either way. The trunk's own
+delay to the earliest gate (0.92 ns on release 1.5) is set by the 1.2 mm
+from the pad. P1 returns each moved load to the clock of the tree that the
+tree builder made for the new placement, which is not release 1.5's tree.
 
 15.4 Plan and aims
 ------------------
 
 The grade's power variant (``make LEVEL=zuera_160 VARIANT=power``, settings
 ``flow/levels/zuera_160_power.tcl`` added to the grade's) builds P1 to P4
-from release 1.5's netlist and floorplan. The clock tree stage takes the
-tree builder's tree, notes for every gate on a trunk the clock at the first
-pin behind it, and moves the gate to the earliest trunk net whose driver
-stands within 400 um and that ends with at most seven loads. It then sizes
-the trunk buffers to their new loads, the smallest that keeps 0.15 ns of
-slew at the slow corner (up to ``sg13g2_buf_16``, or the stage stops), and
-puts delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, ``sg13g2_buf_2``
-and ``sg13g2_buf_1``) behind the gate, each step the cell that ends nearest
-the aim without passing it by more than half the tolerance, until that
-pin's clock is within 50 ps of its aim, and where the steps end outside
-half of it one added cell takes the size that ends nearest. The smallest
-cell gives about 70 ps at the slow corner, and about 100 ps where it drives
-the ``lnk_out_clk`` pad, so 50 ps is the tolerance that the steps reach on
-every gate. The stage prints every moved load's error and stops when one
-ends outside. Free-running branches and registers on the trunk (a
-synchronizer's two stages move as one group) keep the earliest tap's clock
-with no cell ahead of them (P8), and the hold repair pads the paths from
-them. A branch that clocks a port register named in the settings keeps its
-delay, since sign-off holds the registers of one port group to 0.5 ns of
-skew: the link receiver's captures of ``lnk_in_valid`` and ``lnk_in_sop``,
-which stand on a free branch beside the slot words behind the gates. The
-ECO stage repairs setup to 0.15 ns on the corner-scaled wires, which ends
-about 0.02 ns above sign-off's own figure, for its aim of 0.10 ns. Where every moved gate arrives late by the same amount, that common
-shift is kept, so the balance between the trees stays. The ECO stage then
-repairs the detailed routes to 12% under every antenna limit (section
-15.5).
+and P8 from release 1.5's netlist and floorplan. The clock tree stage takes
+the tree builder's tree, notes for every gate on a trunk the clock at the
+first pin behind it, and moves the gate to the earliest trunk net whose
+driver stands within 400 um and that ends with at most seven loads. It then
+sizes the trunk buffers to their new loads, the smallest that keeps 0.15 ns
+of slew at the slow corner (up to ``sg13g2_buf_16``, or the stage stops),
+and puts delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``,
+``sg13g2_buf_2`` and ``sg13g2_buf_1``) behind the gate, each step the cell
+that ends nearest the aim without passing it by more than half the
+tolerance, until that pin's clock is within 50 ps of its aim, and where the
+steps end outside half of it one added cell takes the size that ends
+nearest. The smallest cell gives about 70 ps at the slow corner, and about
+100 ps where it drives the ``lnk_out_clk`` pad, so 50 ps is the tolerance
+that the steps reach on every gate. The stage prints every moved load's
+error and stops when one ends outside. Free-running branches and registers
+on the trunk (a synchronizer's two stages move as one group) keep the
+earliest tap's clock with no cell ahead of them (P8), and the hold repair
+pads the paths from them. A branch that clocks a port register named in the
+settings keeps its delay, since sign-off holds the registers of one port
+group to 0.5 ns of skew: the link receiver's captures of ``lnk_in_valid``
+and ``lnk_in_sop``, which stand on a free branch beside the slot words
+behind the gates. The ECO stage repairs setup to 0.15 ns on the
+corner-scaled wires, which ends about 0.02 ns above sign-off's own figure,
+for its aim of 0.10 ns. Where every moved gate arrives late by the same
+amount, that common shift is kept, so the balance between the trees stays.
+The ECO stage then repairs the detailed routes to 12% under every antenna
+limit (section 15.5).
 
 The aims are those of the release: x4 at most 42.5% and idle at most 11.0%
 of full load at both corners, with no workload higher than release 1.5's.
