@@ -528,11 +528,13 @@ The table lists every finding.
      - Each step takes the cell that ends nearest the aim without passing
        it by more than the tolerance, down to ``sg13g2_buf_1``. The stage
        prints every moved load's error and stops with an error when one
-       ends outside the tolerance, which is 40 ps, since the smallest cell
-       gives about 70 ps at the slow corner. Registers on one trunk net
-       move as one group behind one chain.
-     - clock stage log of run pr160-r3 (every error within 40 ps); run
-       record of release 1.6, clock at the moved gates on extracted wires
+       ends outside the tolerance, which is 50 ps, since the smallest cell
+       gives about 70 ps at the slow corner and about 100 ps where it
+       drives the ``lnk_out_clk`` pad; where the steps end outside half of
+       it, one added cell takes the size that ends nearest. Registers on
+       one trunk net move as one group behind one chain.
+     - clock stage logs of runs pr160-r4 to r7 (every error within 50 ps;
+       run pr160-r3 stopped at 30 ps and 40 ps on four and one loads)
    * - H2
      - The trunk buffers were sized to 0.15 ns of slew at their loads, but
        on run pr160-r2 eight loads on one sg13g2_buf_8 at 600 to 700 um
