@@ -533,8 +533,9 @@ The table lists every finding.
        drives the ``lnk_out_clk`` pad; where the steps end outside half of
        it, one added cell takes the size that ends nearest. Registers on
        one trunk net move as one group behind one chain.
-     - clock stage logs of runs pr160-r4 to r7 (every error within 50 ps;
-       run pr160-r3 stopped at 30 ps and 40 ps on four and one loads)
+     - clock stage logs of runs pr160-r4 to r7 (every error within 50 ps);
+       the stage stopped once at 30 ps on four loads and once at 40 ps on
+       the forwarded clock's gate before the tolerance was set
    * - H2
      - The trunk buffers were sized to 0.15 ns of slew at their loads, but
        on run pr160-r2 eight loads on one sg13g2_buf_8 at 600 to 700 um
