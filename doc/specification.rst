@@ -2945,3 +2945,217 @@ ended in ``SIGNOFF PASS`` with 32 checks, the record's 18 figures among
 them. The kit's DRC runner with its extra rules and the stricter antenna
 deck found no marker in the own cells and wires, and the same 3,655 in the
 kit's pads, bond pads and SRAMs as on release 1.5.
+
+16. Release 1.7: the derivative with margin
+===========================================
+
+Release 1.7 is the two-lane derivative of section 12 with margin on hold,
+antennas and x4 power: release 1.3's netlist, function, die, pads and pin
+order at 140 MHz, with a new clock structure and placement of the seldom
+open clock gates. Release 1.3 stays buildable and signed off as it is. The
+power check, its workloads, windows and corners are release 1.3's (sections
+12.10 and 12.15), so that both releases stand on one method.
+
+16.1 Where the derivative's clock power goes
+--------------------------------------------
+
+``make LEVEL=zuera_two_lane check-clock-power`` books the clock power of
+release 1.3's layout by tree part, as section 15.1 describes for the grade.
+The figures below are at the slow corner in mW, on the release layout
+rebuilt by ``make two-lane`` (final DEF sha256 d8f339ed..., extracted
+wires).
+
+========================================= ===== ======= ======= ======= ======= ========= ========= =========
+Part                                      Cells Wire    Full    x4      Idle    Idle wire Idle pins Idle cell
+                                                (mm)
+========================================= ===== ======= ======= ======= ======= ========= ========= =========
+``core_clk`` trunk, pad to the root gates 9     3.37    0.131   0.131   0.131   0.063     0.019     0.050
+``core_clk`` free-running branches        6     0.50    0.049   0.049   0.049   0.011     0.014     0.024
+``core_clk`` root gates                   14    0.58    0.046   0.035   0.021   0.000     0.000     0.021
+``core_clk`` trees below the root gates   127   18.88   0.841   0.343   0.000
+``core_clk`` leaf gates and below         708   79.92   1.329   0.375   0.000
+``lnk_in_clk`` trunk                      14    4.98    0.141   0.141   0.141   0.063     0.016     0.062
+``lnk_in_clk`` free-running branches      10    1.22    0.049   0.049   0.049   0.018     0.011     0.020
+``lnk_in_clk`` root gates                 10    0.48    0.021   0.021   0.011   0.000     0.000     0.011
+``lnk_in_clk`` gated trees and leaves     259   26.53   0.114   0.113   0.000
+``lnk_out_clk``, gate to the output pad   2     0.38    0.013   0.013   0.013   0.004     0.005     0.004
+``spi_sclk`` tree                         17    3.32    0.007   0.007   0.007   0.004     0.000     0.002
+All clock trees                                         2.740   1.278   0.423   0.164     0.065     0.194
+Registers on free-running clocks (51)                   0.112   0.112   0.103
+========================================= ===== ======= ======= ======= ======= ========= ========= =========
+
+At the typical corner the same parts draw 3.502, 1.632 and 0.539 mW in
+full load, x4 and idle, of which the ``core_clk`` trunk is 0.166 mW, its
+free branches 0.063 mW, the ``lnk_in_clk`` trunk 0.178 mW and its free
+branches 0.062 mW. At the slow corner the free-running parts (both trunks,
+their free branches, the forwarded clock and the SPI tree) draw 0.39 mW in
+every workload, and with the closed root gates' own power they make 0.42 of
+idle's 0.55 mW.
+
+The ``core_clk`` trunk runs 0.9 mm from the north pad down the spine to the
+root gates' column at the core centre (881, 1162 um) through a
+``sg13g2_buf_8``, and from there through a chain of seven buffers, four of
+them ``sg13g2_buf_8``, to depth 8. The test clock gates take their clock at
+depth 2, the lanes' and the list's root gates at depth 3, the distributor,
+BIST, both FIFO gates of the core side and the register file's demand gate
+at depth 5, the streamer at 7 and the register file's two record count
+gates and the distributor's track gate at 8 and 9. The free-running
+branches hang at depths 9 and 10. The chain beyond the lanes' tap draws
+0.098 mW at the slow corner in every workload. Part of it is the tree
+builder's balancing at the centre, and part is wire to four gates that the
+placer put beside their registers, 0.3 to 0.5 mm north-east of the centre:
+the entry FIFO's write side (1,235, 1,406 um), the register file's demand
+gate (1,094, 1,546 um) and its two record count gates (about 1,100, 1,650
+um). The first two stay closed in full load and x4, and the record count
+gates clock 4 and 28 registers.
+
+The ``lnk_in_clk`` trunk runs from the west pad (140, 1,122 um) to its test
+multiplexer at the centre and from there to the transmitter's gate and the
+output clock stop by the east pads, and back west to the link receiver's
+slot gates at 470 to 500 um, whose clock passes 1.0 and 1.2 mm of
+``sg13g2_buf_8`` wire (0.045 mW) after it has reached the centre. The slot
+gates take their clock at depth 9 and 10 and the record FIFO's write side at
+depth 6. The transmitter's registers and the output clock stop already
+stand beside the output pads, and the forwarded clock is 0.38 mm long.
+
+The root gates' trees in full load are listed below at the slow corner in
+mW. Both lanes' root gates and the list root gate stay open in full load.
+
+============================== ========= ===== ======= ======= ======= =========
+Root gate                      Registers Cells Wire mm Tree    Leaf    Registers
+============================== ========= ===== ======= ======= ======= =========
+Lane 0                         753       207   27.40   0.282   0.570   0.639
+Lane 1                         753       203   23.11   0.231   0.541   0.638
+Merger and lists               633       196   24.95   0.238   0.136   0.169
+Distributor                    128       30    2.93    0.056   0.047   0.086
+Distributor track gate         16        3     0.20    0.019   0.000   0.071
+Record FIFO read side          69        39    2.64    0.013   0.036   0.042
+Record FIFO write side (link)  425       151   16.65   0.013   0.034   0.039
+Link receiver frame            50        22    2.26    0.040   0.003   0.010
+============================== ========= ===== ======= ======= ======= =========
+
+In x4 lane 0's tree draws 0.28 mW above its leaf gates, 0.12 mW of it in
+three ``sg13g2_buf_16`` that carry the clock 2.3 mm from the centre column
+to the lane's memories, since the lane's pipeline holds a nibble record for
+seven cycles and records come every 5.6 (section 12.15).
+
+16.2 Units
+----------
+
+The units table of section 12.10 at the slow corner for release 1.3 (own
+power check, mW) is listed below. The clock trunk unit holds the tree
+buffers that drive more than one unit, the merger's and lists' tree among
+them, and the units add up to the total within the rounding.
+
+============== ======== ======== ======== ==========
+Unit           Full     x4       Idle     x4 / full
+============== ======== ======== ======== ==========
+Lane 0         1.717    1.042    0.006    61%
+Lane 1         1.636    0.008    0.005    0%
+Link           0.685    0.606    0.152    88%
+Clock trunk    0.490    0.307    0.307    63%
+Distributor    0.352    0.257    0.007    73%
+Merger         0.373    0.012    0.001    3%
+Other units    0.161    0.079    0.068    49%
+All            5.415    2.312    0.546    42.7%
+============== ======== ======== ======== ==========
+
+Power that x4 pays as full load does (the free-running parts, the link,
+the distributor and lane 0's nibble 0) sets the ratio. A saving on a
+free-running part counts in every workload, so 0.1 mW moves x4 by about 1.1
+points and idle by about 1.9 points at the slow corner.
+
+16.3 Candidates
+---------------
+
+The changes of section 15.3 are judged below for the derivative's
+floorplan, with two that its figures add (P9 and P10). Savings are
+estimated at the slow corner from release 1.3's figures, in mW for full
+load, x4 and idle.
+
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| #   | Change                              | Saving (mW, full / | Cost                                            | Taken |
+|     |                                     | x4 / idle)         |                                                 |       |
++=====+=====================================+====================+=================================================+=======+
+| P1  | Trunk delay behind the gates on     | 0.03 / 0.03 / 0.05 | delay cells behind the distributor's two gates, | yes   |
+|     | ``core_clk``                        | (half the chain's  | open in full load and x4 (about 0.015); the     |       |
+|     |                                     | 0.098, less the    | gates' enables meet a clock up to 1 ns earlier  |       |
+|     |                                     | cells behind)      |                                                 |       |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P2  | Transmitter and output clock stop   | 0                  | none; they already stand beside the output pads | no    |
+|     | beside the output pads              |                    |                                                 |       |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P3  | P1 on ``lnk_in_clk``: the slot and  | 0.04 / 0.04 / 0.05 | delay cells behind the slot, frame and write    | yes   |
+|     | frame gates tap the trunk before it | (2.2 mm of         | side gates, open on every record (about 0.01)   |       |
+|     | reaches the centre                  | ``buf_8`` wire)    |                                                 |       |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P4  | Trunk buffers sized to their loads  | about 0.01         | slew at the trunks' loads held at 0.15 ns (slow)| yes   |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P5  | Link test multiplexer beside the    | about 0            | the multiplexer already stands between the      | no    |
+|     | receiver                            |                    | receiver and the transmitter                    |       |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P6  | Root gates nearer the clock pad     | 0.02 / 0.02 / 0.02 | both lanes' trees 0.4 mm longer, full load      | no    |
+|     |                                     |                    | higher                                          |       |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P7  | Gate the free-running registers     | up to 0.10 in idle | synchronizers and pad captures; RTL change      | no    |
+|     | (RTL)                               |                    |                                                 |       |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P8  | Free-running branches keep the      | 0.02 / 0.02 / 0.02 | their registers clock ahead of those that read  | yes   |
+|     | early clock of P1 and P3            | (delay cells       | them; the hold repair pads those paths; the     |       |
+|     |                                     | avoided)           | link receiver's port captures keep their delay  |       |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P9  | Seldom open gates in the root       | 0.04 / 0.04 / 0.04 | the entry FIFO's write side and the demand      | yes   |
+|     | gates' column: the entry FIFO's     | (the rest of the   | gate's trees 0.4 mm longer (closed in full load |       |
+|     | write side, the register file's     | chain beyond the   | and x4); the record count gates' trees longer   |       |
+|     | demand and record count gates       | lanes' tap)        | (32 registers, once a record and once in 16)    |       |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+| P10 | Lane 0's gate beside its lane       | 0 / 0 / -0.05      | the 2.3 mm to the lane moves from the gated     | no    |
+|     |                                     |                    | tree into the trunk, which also runs in idle;   |       |
+|     |                                     |                    | x4 runs both                                    |       |
++-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
+
+P1, P3, P4, P8 and P9 are layout changes, so no RTL change is needed and the
+synthesized netlist is release 1.3's. Together they are estimated at 0.13
+to 0.15 mW at the slow corner in every workload, which gives x4 about 41.3%
+and idle about 7.5% at the slow corner, against release 1.3's 42.7% and
+10.1%.
+
+Two margins are taken with them. Hold at the fast corner was +0.048 ns on
+release 1.3, on a path from a counter memory's entry word register to the
+same memory's ``A_DIN[13]`` in scan shift (lane 1, memory 1). The memory's
+hold time at the fast corner is 0.38 ns, and the path holds no hold cell:
+clock to output 0.15 ns, two gates and two buffers. The memory port gate's
+climb up the tree, which buys that hold without cells, stopped two and
+three levels up on nets with more than eight loads, where the grade's
+settings pass over such nets (section 14.4). The flow then repaired hold to
+0.08 ns on its plain extraction and read +0.064 ns after the reroute, while
+sign-off takes 0.88 times that capacitance at the fast corner and read
++0.048 ns. The release's layout therefore lets the climb pass over full
+nets towards a goal of 0.15 ns, times every corner on sign-off's scaled
+capacitance, and repairs hold to 0.10 ns with later rounds to 0.08 ns, for
+an aim of 0.07 ns. The stricter antenna deck's worst gate was 197.9 of 200,
+on a hold buffer's input between a slot word and the record FIFO, which
+the ECO stage routes again after the global-route repair. The ECO stage
+repairs the detailed routes to 12% under every limit, as on the grade
+(section 15.4).
+
+16.4 Plan and aims
+------------------
+
+The derivative's power variant (``make LEVEL=zuera_two_lane
+VARIANT=power``, settings ``flow/levels/zuera_two_lane_power.tcl`` added to
+the derivative's) builds P1, P3, P4, P8 and P9 and the two margins from
+release 1.3's netlist and floorplan, with the clock tree stage of section
+15.4 unchanged. The four seldom open gates join the root gates' column at
+the centre before global placement, so that their enable logic is placed
+beside them, and the tree builder's tree then needs no chain to reach them.
+The link receiver's captures of ``lnk_in_valid`` and ``lnk_in_sop`` keep
+their delay (section 15.4).
+
+The aims are the release's: setup at least +0.30 ns and hold at least +0.07
+ns in both modes, x4 at most 41.5% and idle at most 8.5% at both corners
+with no workload higher than release 1.3's, the board's idle supply with
+``CTRL.OUT_CLK_STOP`` set at most 0.60 mW, and the stricter antenna deck's
+worst gate at most 180 of 200. The ratios of every routed layout of the
+release are listed, so that their spread is seen against the 45% and 15%
+limits.
