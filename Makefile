@@ -25,6 +25,7 @@ PICTURE_zuera         = doc/layout.png
 PICTURE_zuera_two_lane = doc/layout_two_lane.png
 PICTURE_zuera_160     = doc/layout_160.png
 PICTURE_zuera_160_power = doc/layout_160_power.png
+PICTURE_zuera_two_lane_power = doc/layout_two_lane_power.png
 
 DESIGN  = $(DESIGN_$(LEVEL))
 PICTURE = $(PICTURE_$(LEVEL)$(if $(VARIANT),_$(VARIANT)))
@@ -109,11 +110,13 @@ include tools/checks.mk
 
 # The release 1.2 rules take rtl/ and the four-lane constraints as release
 # 1.1's sources, which they are only at that level. Release 1.4 is a metal
-# patch on release 1.2's layout. The 160 MHz grade's rules call its level.
+# patch on release 1.2's layout. The 160 MHz grade's rules and those of the
+# derivative's release 1.7 call their levels.
 ifeq ($(LEVEL),zuera)
 include tools/eco.mk
 include tools/metal_eco.mk
 include tools/grade.mk
+include tools/two_lane_power.mk
 endif
 
 # final netlist runs on the kit's cell models, and the two-lane bench's own

@@ -26,7 +26,11 @@ report_scenes eco_before
 # repaired here on extracted wires alone. The margin covers the 12% less
 # wire capacitance that sign-off takes at the fast corner, which cost a
 # padded path 4 to 8 ps, with the specification's aim of 0.05 ns on top.
+# A level with a higher aim sets its own margin (eco_hold_margin).
 set hold_margin 0.08
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+}
 
 proc cell_places {} {
   set places [dict create]
@@ -197,6 +201,9 @@ report_scenes eco_round1
 # most. A repair of the whole design to the floor at that point added about
 # 200 cells.
 set hold_floor 0.06
+if {[info exists eco_hold_floor]} {
+  set hold_floor $eco_hold_floor
+}
 for {set round 2} {$round <= 4 && [worst_hold] < $hold_floor} {incr round} {
   set short {}
   foreach scene $scenes {

@@ -192,8 +192,12 @@ proc place_root_gates {stage} {
   set gate_y [expr {([microns [tcl::mathfunc::max {*}$lower_top]] \
                      + [microns [tcl::mathfunc::min {*}$upper_bottom]]) / 2.0}]
 
-  set root_gates [get_cells -filter "ref_name =~ sg13g2_slgcp*" \
-                    {*u_root_gate* u_core.u_list_root_gate*}]
+  # A level may add gates that seldom open, so that the trunk ends here.
+  set patterns {*u_root_gate* u_core.u_list_root_gate*}
+  if {[info exists ::root_gate_additions]} {
+    set patterns [concat $patterns $::root_gate_additions]
+  }
+  set root_gates [get_cells -filter "ref_name =~ sg13g2_slgcp*" $patterns]
   puts "$stage: [llength $root_gates] root gates at [format {%.1f %.1f} $gate_x $gate_y]"
   set row_height [microns [[[lindex [$block getRows] 0] getBBox] dy]]
   set offset 0
