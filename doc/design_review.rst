@@ -42,6 +42,12 @@ cases worked on the plan's first routed layout with every part of the
 plan in (run pr160-r2), timed at the corner-scaled parasitics and compared
 with release 1.5's layout. That review found H1 to H4.
 
+The plan of release 1.7, the derivative with margin (specification,
+section 16), was reviewed in the same way, with its cases worked on the
+plan's first layout with every part of it in (run tl17-r2), timed at the
+corner-scaled parasitics and compared with release 1.3's layout. That
+review found K1 to K4.
+
 Each fault is listed below with its failing case, severity, the fix taken
 into the specification or the scripts, and the bench run, script or run
 that covers it. Bench runs are named by their ``+test`` argument.
@@ -574,6 +580,58 @@ The table lists every finding.
      - Section 15 states the release's measured insertion, register
        window and gate clocks at both corners in place of "unchanged".
      - own clock check in both modes; sign-off clocks and slack
+   * - K1
+     - Section 16.2 gave 1.9 points of idle for 0.1 mW saved on a
+       free-running part, where the saving also comes off full load and
+       moves idle by 1.7 points at the slow corner. Section 16.3's savings
+       added up to 0.14 / 0.14 / 0.17 mW, not the 0.13 to 0.15 mW stated,
+       and run tl17-r2 saved 0.081 / 0.108 / 0.112 mW (idle 8.1% against
+       the estimated 7.5%), as the distributor's two gated trees rose from
+       0.075 to 0.115 mW in full load against the 0.015 mW estimated.
+     - minor
+     - Rule and sums corrected; section 16.5 gives each layout's measured
+       figures and the distributor's cost.
+     - ``check-power`` and ``check-clock-power`` on every layout of the
+       release
+   * - K2
+     - Section 16.3 said that P3 lets the link receiver's slot gates tap
+       the trunk before it reaches the centre. Every trunk net that the
+       clock stage lets them take lies behind the link test multiplexer at
+       the centre, 597 to 621 um from them against the 400 um reach, so on
+       run tl17-r2 slots 1 to 3 kept the tree builder's tap at 1.777 ns,
+       behind two buffers that serve only them (0.017 mW in idle).
+     - minor
+     - Section 16.3 describes the slot gates as built. The multiplexer in
+       the west box (P5, run tl17-r3) brought them within reach but
+       lengthened the link trunk by 0.5 mm and raised idle from 8.1 to
+       8.4%, so it was not taken.
+     - runs tl17-r2 and tl17-r3, ``check-clock-power``
+   * - K3
+     - P4 holds 0.15 ns of slew at the trunks' loads at the slow corner,
+       but sizes on placement estimates. On run tl17-r2 at 1.12 times the
+       extracted capacitance a load behind a sized free-branch buffer read
+       0.158 ns, and the ``core_clk`` pad's net 0.154 ns (release 1.3:
+       0.144 ns), since the first trunk buffer was taken up to
+       ``sg13g2_buf_16``, whose input loads the pad more.
+     - minor
+     - The derivative sizes to 0.14 ns on estimates. Section 16.5 gives
+       the slews on the release layout at 1.12 times the capacitance, the
+       pad's own net apart, as its load is the first buffer's input.
+     - STA query of the trunk slews on the release layout
+   * - K4
+     - The memory port gates' climb counts the nets it passes over against
+       its limit of four levels, so on run tl17-r2 six of ten ports ended
+       under the 0.15 ns goal before repair and three under zero (lane 0
+       memory 0 port A -0.001 ns, the list memories -0.052 and -0.124 ns).
+       The aim of +0.07 ns was then met by the ECO stage's margin alone,
+       with 446 hold cells against release 1.3's 437.
+     - minor
+     - The derivative's climb walks up to six levels. On the release
+       layout (run tl17-r4) the list ports end at +0.031 and +0.021 ns
+       before repair and lane 0 memory 0's port A at -0.001 ns, whose next
+       net up is 455 um away, so section 16.3 states that the ECO stage's
+       margin of 0.10 ns gives the rest of the aim.
+     - clock stage log of the release layout; sign-off slack
 
 3. Checked and not taken as faults
 ==================================
@@ -620,3 +678,16 @@ quiet pins with the delay cells behind the lane gates, the static drop with
 the moved trees (0.221% at 1.25 times full load), the output and input
 link timing, scan shift and capture with the test gates moved, and fanout
 and crossings were worked through on run pr160-r2 and hold.
+
+In the plan of release 1.7 the ratios at both corners (every workload
+below release 1.3's), hold at the fast corner in both modes with the early
+free branches (+0.110 ns func, +0.083 ns shift on run tl17-r2), release
+1.3's hold path and its cause, the port skew of the link inputs' captures
+(0.122 ns against 0.5 ns), the moved gates' enables (worst the list root
+gate, +1.140 ns setup at the slow corner; the gates moved to the centre
+column +1.272 ns and more), lane 1's quiet memory pins in x4, the static
+drop at 1.25 times full load (0.137% against release 1.3's 0.108%),
+insertion (2.504 ns func, 2.572 ns shift), removal at the fast corner, the
+restore tolerance, scan chain balance, capture timing and the board's idle
+supply with the bit set (0.558 mW) were worked through on run tl17-r2 and
+hold.

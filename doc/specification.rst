@@ -3062,8 +3062,9 @@ All            5.415    2.312    0.546    42.7%
 
 Power that x4 pays as full load does (the free-running parts, the link,
 the distributor and lane 0's nibble 0) sets the ratio. A saving on a
-free-running part counts in every workload, so 0.1 mW moves x4 by about 1.1
-points and idle by about 1.9 points at the slow corner.
+free-running part counts in every workload, full load included, so 0.1 mW
+moves x4 by about 1.1 points and idle by about 1.7 points at the slow
+corner.
 
 16.3 Candidates
 ---------------
@@ -3085,11 +3086,13 @@ load, x4 and idle.
 | P2  | Transmitter and output clock stop   | 0                  | none; they already stand beside the output pads | no    |
 |     | beside the output pads              |                    |                                                 |       |
 +-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
-| P3  | P1 on ``lnk_in_clk``: the slot and  | 0.04 / 0.04 / 0.05 | delay cells behind the slot, frame and write    | yes   |
-|     | frame gates tap the trunk before it | (2.2 mm of         | side gates, open on every record (about 0.01)   |       |
-|     | reaches the centre                  | ``buf_8`` wire)    |                                                 |       |
+| P3  | P1 on ``lnk_in_clk``: the frame,    | 0.04 / 0.04 / 0.05 | delay cells behind the gates that open on every | yes   |
+|     | write side and output gates take    | (2.2 mm of         | record (about 0.01); the slot gates keep their  |       |
+|     | earlier trunk nets                  | ``buf_8`` wire)    | tap (see below)                                 |       |
 +-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
 | P4  | Trunk buffers sized to their loads  | about 0.01         | slew at the trunks' loads held at 0.15 ns (slow)| yes   |
+|     |                                     |                    | on the routed wires, sized to 0.14 ns on        |       |
+|     |                                     |                    | estimates (K3)                                  |       |
 +-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
 | P5  | Link test multiplexer beside the    | about 0            | the multiplexer already stands between the      | no    |
 |     | receiver                            |                    | receiver and the transmitter                    |       |
@@ -3115,10 +3118,18 @@ load, x4 and idle.
 +-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
 
 P1, P3, P4, P8 and P9 are layout changes, so no RTL change is needed and the
-synthesized netlist is release 1.3's. Together they are estimated at 0.13
-to 0.15 mW at the slow corner in every workload, which gives x4 about 41.3%
-and idle about 7.5% at the slow corner, against release 1.3's 42.7% and
-10.1%.
+synthesized netlist is release 1.3's. The table's savings add up to 0.14 /
+0.14 / 0.17 mW at the slow corner, which gives x4 about 41.2% and idle about
+7.4% there, against release 1.3's 42.7% and 10.1%. The review found these
+estimates high (design review, K1): the delay cells behind the
+distributor's two gates cost about 0.04 mW in full load, not 0.015, and the
+measured figures of each layout are those of section 16.5. The link
+receiver's slot gates keep the tree builder's tap, since every trunk net
+that they could take lies behind the link test multiplexer at the centre,
+more than 400 um from them, and a net ahead of the multiplexer would bypass
+the test clock (K2). A layout with the multiplexer in the west box
+(P5) lengthened the link trunk by 0.5 mm and raised idle, so P5 stays out
+(section 16.5).
 
 Two margins are taken with them. Hold at the fast corner was +0.048 ns on
 release 1.3, on a path from a counter memory's entry word register to the
@@ -3133,7 +3144,9 @@ sign-off takes 0.88 times that capacitance at the fast corner and read
 +0.048 ns. The release's layout therefore lets the climb pass over full
 nets towards a goal of 0.15 ns, times every corner on sign-off's scaled
 capacitance, and repairs hold to 0.10 ns with later rounds to 0.08 ns, for
-an aim of 0.07 ns. The stricter antenna deck's worst gate was 197.9 of 200,
+an aim of 0.07 ns. The nets passed over count against the climb's levels,
+so it may walk six (design review, K4); where a port's next net up is out
+of reach or the goal is not met, the ECO stage's margin gives the rest. The stricter antenna deck's worst gate was 197.9 of 200,
 on a hold buffer's input between a slot word and the record FIFO, which
 the ECO stage routes again after the global-route repair. The ECO stage
 repairs the detailed routes to 12% under every limit, as on the grade
