@@ -234,7 +234,7 @@ probes: $(addprefix sim-,$(PROBE_RUNS))
 CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check \
            eco-bench signoff-eco-sources signoff-metal-eco-sources two-lane-sources two-lane-probes two-lane-placed \
            grade-sdc-cases grade-160-sources grade-160-probes grade-160-placed \
-           clock-power-cases antenna-margin-cases grade-160-power-placed
+           clock-power-cases antenna-margin-cases grade-160-power-placed two-lane-power-placed
 
 # The two-lane derivative: its sources and bench, its own probe runs, and its
 # flow through placement with the placed checks, equivalence of the placed
