@@ -95,3 +95,19 @@ zuera_two_lane,setup_slack_ns,1.02876
 zuera_two_lane,synth_cells,11604
 zuera_two_lane,timed_endpoints,24988
 zuera_two_lane,wire_length_um,1.38086e+06
+zuera_two_lane_power,bench_dropped_records,0
+zuera_two_lane_power,bench_link_cycles_per_record,4
+zuera_two_lane_power,bench_lost_entries,0
+zuera_two_lane_power,cell_area_um2,366962
+zuera_two_lane_power,core_area_um2,1.57372e+06
+zuera_two_lane_power,die_area_um2,4.1025e+06
+zuera_two_lane_power,excepted_endpoints,8574
+zuera_two_lane_power,exceptions,21
+zuera_two_lane_power,hold_slack_ns,0.111431
+zuera_two_lane_power,max_delays_ns,7.142
+zuera_two_lane_power,period_ns,7.142
+zuera_two_lane_power,power_mw,27.1708
+zuera_two_lane_power,setup_slack_ns,1.14389
+zuera_two_lane_power,synth_cells,11604
+zuera_two_lane_power,timed_endpoints,24987
+zuera_two_lane_power,wire_length_um,1.36699e+06
