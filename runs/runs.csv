@@ -89,3 +89,9 @@ pr160-r6,working copy before 89b4e04,final,0.098,0.000,0.095,,0,,the link receiv
 pr160-r7,89b4e04,final,0.187,0.000,0.099,,0,517944,ECO setup repair to 0.15 ns: sign-off setup +0.193 hold +0.096 clocks pass; x4 41.4/41.7% idle 8.6/8.9%; board idle bit set 0.643 mW; final DEF 081b4101
 release-1.6,266cecf,signoff,0.193,0.000,0.096,,0,517944,clean clone of d9b9e97: make signoff-160-power --record rebuilt 1.1 eb95d4d2 1.2 d882dab7 1.4 567481e2 1.5 4cdec616 byte for byte and the variant (081b4101 as pr160-r7); views 4/4 own checks 8/8 kit models 3/3 board power IR antenna margin 175.9 of 200 pass; SIGNOFF PASS 31 with the record (266cecf); --release there SIGNOFF PASS 32 (record 18/18); sign-off IR 0.117/0.074%; clean clone of d9b9e97 rebuilt the 1.3 DEF (d8f339ed)
 kit-decks-1.6,266cecf,drc,,,,,0,,release 1.6 GDS (31f9e469; DEF 081b4101): kit runner with extra rules 5157 s and stricter antenna deck 643 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 4 Pad.d1R 2 M2.c1 2240 off-grid pins in kit cells, as releases 1.4 and 1.5; lowered-limit antenna margin worst 175.9 of 200 (nor2_1 input, net2864)
+tl17-r1,working copy before 264cecd,final,1.042,0.000,0.090,,0,,derivative power variant: P1 P3 P4 P8 with corner-scaled repairs and hold margin 0.10 and antenna repair to 12%; core trunk 0.131->0.107 mW and link trunk 0.141->0.071 mW (slow); x4 41.9/42.0% idle 8.2/8.4%; the chain stays for four gates north-east of the centre
+tl17-r2,264cecd,final,1.110,0.000,0.083,,0,,P9 (seldom open gates in the root column) and the port climb over full nets: 14 of 15 core trunk loads moved and 12 buffers removed; x4 41.1/41.3% idle 8.0/8.1%; sign-off slack clocks electrical frozen pass (setup +1.152 hold +0.097); antenna margin 175.2 of 200; board idle bit set 0.558 mW; the reviewed layout (K1 to K4)
+tl17-r3,working copy after 9646b7b,final,1.065,0.000,0.098,,0,,review fixes with the link test multiplexer in the west box (P5): link trunk 3.17->3.65 mm and 0.079->0.099 mW; x4 41.0/41.2% idle 8.3/8.4%; not taken
+tl17-r4,b107fb9,final,1.146,0.000,0.108,,0,366962,trunk buffers sized to 0.14 ns and the port climb up to six levels (K3 K4): x4 41.1/41.2% idle 8.0/8.2%; list ports +0.031/+0.021 ns before repair; antenna margin 175.9 of 200; whole sign-off in the working copy 29 passed with power and IR waiting for macro_mw (setup +1.144 hold +0.111); final DEF 806ed6ed; release layout
+release-1.7,ebb69f9,signoff,1.144,0.000,0.111,,0,366962,clean clone of d554540: make signoff-two-lane-power --record rebuilt 1.3 byte for byte (d8f339ed) and built the variant (806ed6ed as tl17-r4); views 4/4 own checks 8/8 kit models 3/3 board power (idle bit set 0.560 mW) IR antenna margin 175.9 of 200 pass; release 1.3 power board power and IR again on the counted basis; SIGNOFF PASS 31 with the record (ebb69f9); --release there SIGNOFF PASS 32 (record 18/18); sign-off IR 0.078/0.060% (release 1.3 on the same basis 0.075/0.060%); clean clone of 264cecd rebuilt 1.1 1.2 1.3 1.4 1.5 1.6 DEFs byte for byte
+kit-decks-1.7,ebb69f9,drc,,,,,0,,GDS of tl17-r4 (DEF 806ed6ed): kit runner with extra rules 3051 s and stricter antenna deck 485 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 42 Pad.d1R 2 M2.c1 2240 off-grid pins in kit cells as release 1.3; lowered-limit antenna margin worst 175.9 of 200 (nand2_1 input on u_core.u_mbist.bist_port_b)
