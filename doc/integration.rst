@@ -917,3 +917,73 @@ so it reaches its pad through 0.5 mm of wire instead of 1.8 mm; the output
 link's setup at the slow corner stays above +1.9 ns and its hold at the
 fast corner at +0.115 ns. The hand-off views are written into
 ``build/zuera_160_power/views`` and checked as section 9 describes.
+
+14. Release 1.7 of the derivative
+=================================
+
+Release 1.7 is a new layout of the two-lane derivative with margin on
+hold, antennas and x4 power (Zuera-RA specification, section 16). It is
+built by ``make two-lane-power`` and signed off by ``make
+signoff-two-lane-power``, and keeps release 1.3's die, pad ring, pin order,
+netlist, register map and timing at the ports, so it takes the same package
+and board, and section 11 holds unchanged but for the figures below, which
+come from the release layout (run tl17-r4).
+
+14.1 Supplies
+-------------
+
+The mean power and current of each supply are listed below as in section
+11.3, with the SRAMs counted access by access (section 10.3). The VDD
+figures rest on the SRAMs' abstract views and are estimates.
+
+========= ===== ======== ========= ========= =========== =========== ==========
+Workload  Bit   Corner   VDD (mW)  VDD (mA)  IOVDD (mW)  IOVDD (mA)  Total (mW)
+========= ===== ======== ========= ========= =========== =========== ==========
+Full      clear typical  14.549    12.12     17.406      5.27        31.955
+x4        clear typical  4.744     3.95      17.382      5.27        22.126
+Idle      clear typical  0.563     0.47      17.372      5.26        17.935
+Stream    clear typical  27.833    23.19     41.806      12.67       69.639
+Full      set   typical  14.546    12.12     0.085       0.03        14.631
+x4        set   typical  4.741     3.95      0.035       0.01        4.776
+Idle      set   typical  0.560     0.47      0.000       0.00        0.560
+Stream    set   typical  27.865    23.22     41.356      12.53       69.221
+Full      clear slow     11.995    11.11     14.054      4.68        26.049
+x4        clear slow     3.898     3.61      14.035      4.68        17.933
+Idle      clear slow     0.464     0.43      14.026      4.68        14.491
+Stream    clear slow     23.097    21.39     33.739      11.25       56.836
+Full      set   slow     11.993    11.11     0.069       0.02        12.062
+x4        set   slow     3.896     3.61      0.029       0.01        3.925
+Idle      set   slow     0.462     0.43      0.000       0.00        0.462
+Stream    set   slow     23.122    21.41     33.376      11.13       56.498
+========= ===== ======== ========= ========= =========== =========== ==========
+
+Against release 1.3 on the same basis the core supply falls by about 0.09
+mW in full load, 0.13 mW in x4 and 0.14 mW at idle at the typical corner,
+and the idle supply with the bit set from 0.698 to 0.560 mW. BIST's list
+pass draws 18.61 mW of core power at the typical corner and 15.59 mW at the
+slow corner, 1.28 and 1.30 times full load (release 1.3: 18.80 and 15.75
+mW), and the entry stream stays the largest core load, about 23 mA at the
+typical corner. The static drops on this basis are listed in the
+specification, section 16.6.
+
+14.2 Clocks
+-----------
+
+The insertion delays from each clock pad at the slow corner are listed
+below.
+
+================ ====== ===================== ========================
+Clock            Mode   Insertion (ns)        Limit
+================ ====== ===================== ========================
+``core_clk``     func   1.291 to 2.412        3.5 ns at the latest pin
+``core_clk``     shift  1.291 to 2.504        3.5 ns at the latest pin
+``lnk_in_clk``   func   1.257 to 2.310        none
+``spi_sclk``     func   1.145 to 1.279        none
+================ ====== ===================== ========================
+
+The earliest pins are the free-running synchronizers, which release 1.7
+clocks ahead of the gated trees (specification, section 15.3, P8). The
+output link's setup at the slow corner stays above +1.9 ns and its hold at
+the fast corner at +0.128 ns (release 1.3: +0.118 ns). The hand-off views
+are written into ``build/zuera_two_lane_power/views`` and checked as
+section 9 describes.

@@ -422,3 +422,92 @@ bench is a patched copy of the locked one, which fails at 6.25 ns, and at
 6.25 ns the two clocks meet at five phases only, which one own workload run
 at 6.21 ns widens; both hold for release 1.6 too.
 
+
+6. Release 1.6, power recovery of the grade
+===========================================
+
+6.1 Change
+----------
+
+Release 1.6 is a new layout of the 160 MHz grade with less power in the x4
+and idle workloads: release 1.5's netlist, die, pad ring and pin order,
+with the clock trunks' balancing moved behind the gates and the output
+link's units beside the output pads (Zuera-RA specification, section 15).
+``make grade-160-power`` builds it and ``make signoff-160-power`` signs it
+off.
+
+6.2 Targets and results
+-----------------------
+
+The figures below come from run pr160-r7, the layout that ``make
+grade-160-power`` builds from commit d9b9e97, with the own checks and
+sign-off of ``make signoff-160-power`` there (record in commit 266cecf).
+Its SRAMs are counted access by access, and power and IR figures are
+estimates.
+
+============================ ================================================ =======================================
+Target                       Limit                                            Measured
+============================ ================================================ =======================================
+Setup / hold, both modes     at least 0 / 0 ns (aim +0.10 / +0.05 ns)         +0.193 / +0.096 ns
+Latest ``core_clk`` pin      at most 3.5 ns                                   2.813 ns func, 2.957 ns shift
+Link cycles per record       at most 4.0, 0 dropped, 0 lost (bench 6.25 ns)   4.0, 0 dropped, 0 lost
+Lane input to list write     at most 10 core cycles                           10
+Idle / x4 ratio              at most 15% / 45% (aim 11.0% / 42.5%)            8.6 / 41.4% typical, 8.9 / 41.7% slow
+Standard-cell power          no workload above release 1.5's                  full / x4 / idle 7.060 / 2.925 / 0.610
+                                                                              mW typical, 5.643 / 2.356 / 0.502 mW slow
+Board power at idle, bit set at most 1.0 mW (aim 0.85 mW)                     0.643 mW (release 1.5: 0.934 mW)
+Own IR, SRAMs counted        at most 1.6% at 1.25 times full load, BIST and   0.204 / 0.150%; 0.289 / 0.213%;
+                             the entry stream                                 0.333 / 0.226% (VDD / VSS)
+Sign-off IR at full load     at most 1.6% per rail, SRAMs counted             0.117% VDD, 0.074% VSS
+Stricter antenna deck        worst gate at most 180 of 200                    175.9 of 200 (release 1.5: 199.4)
+Die, pads and pin order      release 1.5's, held by ``[frozen]``              the same (frozen passes)
+Cells                        at most 62,000                                   15,572 logic cells (release 1.5: 15,572)
+DRC, LVS and other sign-off  pass                                             pass
+Kit's extra rules            no marker in own layout                          none in own layout (kit cells' 3,655 as 1.5)
+============================ ================================================ =======================================
+
+6.3 Open after release 1.6
+--------------------------
+
+Release 1.6's ``[frozen]`` table holds release 1.5's ports, pins, pin order
+and outline, not its logic, which read 4,867 changes in one try, led by the
+scan tails: the chains are stitched in each layout's clock-tree order, so
+most registers take another scan input. Both releases synthesize to one
+netlist (sha256 1bb01abb...), which sign-off's equivalence proves the final
+netlist against. Release 1.6 clocks the free-running synchronizers up to
+1.3 ns ahead of the gated trees and pads their paths for hold, and its
+static drop at 1.25 times the entry stream rose from 0.321 to 0.333% with
+less power, as the trunk's last buffers and the delay cells stand at the
+core centre (specification, section 15.5). Its sign-off SRAM figure
+(``macro_mw``) is release 1.5's.
+
+7. Release 1.7, the derivative with margin
+==========================================
+
+7.1 Change
+----------
+
+Release 1.7 is a new layout of the two-lane derivative with margin on hold,
+antennas and x4 power: release 1.3's netlist, die, pad ring and pin order,
+with the clock trunks' balancing moved behind the gates, the seldom open
+gates in the root gates' column, the memory port gates' climb over full
+nets and the hold and antenna repairs to margins (Zuera-RA specification,
+section 16). ``make two-lane-power`` builds it and ``make
+signoff-two-lane-power`` signs it off; its figures are in the README and in
+section 16.6 of the specification.
+
+7.2 Open after release 1.7
+--------------------------
+
+The link receiver's slot gates keep the tree builder's tap behind the
+link test multiplexer at the centre (design review, K2), lane 0 memory 0's
+port A gets its hold from the ECO stage's margin alone (K4), and the clock
+pads' own nets read 0.154 and 0.162 ns of slew at the slow corner (K3).
+Release 1.7's ``[frozen]`` table holds release 1.3's ports, pins, pin order
+and outline, not its logic, which read 3,435 changes in one try, led by the
+scan tails; both releases synthesize to one netlist (sha256 b560f411...).
+Its static drops at full load and the entry stream rose by 0.01 to 0.03
+points against release 1.3's on the counted basis, with the top buffer of
+lane 0's root gate tree the worst pin. Its sign-off counts one SRAM figure
+for the four counter memories, so each lane's pair is split about 0.26 mW
+each way.

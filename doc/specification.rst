@@ -3172,3 +3172,130 @@ with no workload higher than release 1.3's, the board's idle supply with
 worst gate at most 180 of 200. The ratios of every routed layout of the
 release are listed, so that their spread is seen against the 45% and 15%
 limits.
+
+16.5 Layouts
+------------
+
+Each layout below is a full run of the variant from release 1.3's netlist
+(runs/, "Release 1.7"). The ratios are the own power check's at the typical
+and slow corners; every run's workloads are below release 1.3's at both
+corners, so each ratio counts.
+
+========= ================================================= ============= ============
+Run       Change                                            x4 / full     Idle / full
+========= ================================================= ============= ============
+tl-r7     release 1.3                                       42.5 / 42.7%  10.0 / 10.1%
+tl17-r1   P1, P3, P4, P8, hold and antenna margins          41.9 / 42.0%  8.2 / 8.4%
+tl17-r2   P9 and the port climb over full nets              41.1 / 41.3%  8.0 / 8.1%
+tl17-r3   review fixes with the link multiplexer west (P5)  41.0 / 41.2%  8.3 / 8.4%
+tl17-r4   review fixes K3 and K4 (release layout)           41.1 / 41.2%  8.0 / 8.2%
+========= ================================================= ============= ============
+
+Over the four routed layouts of the variant x4 spans 41.0 to 42.0% at the
+slow corner and idle 8.1 to 8.4%, so x4 keeps 3.8 points of margin to the
+45% limit against a spread of 1.0 point, and idle 6.8 points against 0.3.
+Run tl17-r1 left x4 at 42.0%, above the aim, because the ``core_clk``
+chain stayed to reach the four gates north-east of the centre; P9 took it
+away in run tl17-r2.
+
+The clock power of each part before and after is listed below at the slow
+corner in mW (``check-clock-power`` on release 1.3's layout and on run
+tl17-r4, extracted wires).
+
+========================================= ======================= =======================
+Part                                      Release 1.3             Release 1.7
+                                          full / x4 / idle        full / x4 / idle
+========================================= ======================= =======================
+``core_clk`` trunk                        0.131 / 0.131 / 0.131   0.082 / 0.082 / 0.082
+``core_clk`` free-running branches        0.049 / 0.049 / 0.049   0.046 / 0.046 / 0.046
+``core_clk`` root gates                   0.046 / 0.035 / 0.021   0.036 / 0.031 / 0.021
+``core_clk`` gated trees and leaves       2.170 / 0.718 / 0.000   2.205 / 0.708 / 0.000
+``lnk_in_clk`` trunk                      0.141 / 0.141 / 0.141   0.079 / 0.079 / 0.079
+``lnk_in_clk`` free-running branches      0.049 / 0.049 / 0.049   0.051 / 0.051 / 0.051
+``lnk_in_clk`` root gates                 0.021 / 0.021 / 0.011   0.020 / 0.020 / 0.011
+``lnk_in_clk`` gated trees and leaves     0.114 / 0.113 / 0.000   0.135 / 0.135 / 0.000
+``lnk_out_clk``, gate to the output pad   0.013 / 0.013 / 0.013   0.016 / 0.016 / 0.016
+``spi_sclk`` tree                         0.007 / 0.007 / 0.007   0.007 / 0.007 / 0.007
+All clock trees                           2.740 / 1.278 / 0.423   2.677 / 1.174 / 0.314
+========================================= ======================= =======================
+
+The two trunks give 0.11 mW in every workload. The gated trees take back
+0.06 mW in full load and 0.01 mW in x4, in the core's trees on the new
+placement and the delay cells behind the link's frame and write side
+gates, and the distributor's unit rose from 0.352 / 0.257 to 0.392 / 0.285
+mW in full load and x4 with the delay cells behind its two gates (design
+review, K1). The units table of section 16.2 on the release layout reads,
+in mW at the slow corner: lane 0 1.659 / 0.989 / 0.006, lane 1 1.669 /
+0.008 / 0.005, link 0.679 / 0.604 / 0.134, clock trunk 0.369 / 0.217 /
+0.217, distributor 0.392 / 0.285 / 0.004, merger 0.392 / 0.014 / 0.001 and
+the other units 0.185 / 0.087 / 0.068 (full / x4 / idle).
+
+The release layout's timing by class on wires at 1.12 (slow) and 0.88 times
+(fast) their capacitance is: counter memory read data +1.146 ns, list
+memory read data +1.285 ns, memory inputs and port gate enables +1.485 ns,
+the trunk gates' enables +1.206 ns (list root gate), counter loop +1.193
+ns, and at the fast corner hold +0.116 ns at the memory inputs (release
+1.3: +0.049 ns), +0.136 ns at the output link, +0.108 ns at the link
+inputs in scan shift and +0.131 ns on the other core paths. The slew at
+every load of a sized trunk buffer is at most 0.135 ns at the slow corner
+on 1.12 times the capacitance. The pads' own nets read 0.154 ns on
+``core_clk`` (release 1.3: 0.144 ns), as their load is the first trunk
+buffer's input, now a ``sg13g2_buf_16``, and 0.162 ns on ``lnk_in_clk``.
+
+The memory port gates climbed three to five levels; lane 0 memory 0's port
+A stopped three levels up at -0.001 ns before repair, whose next net is
+455 um away, and the ECO stage's hold repair padded it and the other
+ports to the 0.10 ns margin. The stricter deck with lowered limits (``make
+two-lane-antenna-margin``) reads a worst gate of 175.9 of 200 (88.0%) on
+the release layout, input B of a ``sg13g2_nand2_1`` on BIST's port select
+at 676, 1,577 um, against 197.9 on release 1.3.
+
+16.6 Release
+------------
+
+Release 1.7 is the layout of run tl17-r4, which ``make two-lane-power``
+builds from a clean checkout (final DEF sha256 806ed6ed...). Its sign-off
+(``make signoff-two-lane-power`` with ``--record`` on a clean clone of
+commit d554540) rebuilt release 1.3 byte for byte on the way, took release
+1.3's power, board power and drops again on the counted SRAM basis, and
+passed every check, and the own checks with it. The main figures are listed
+below against release 1.3's; the standard cells are given as full load /
+x4 / idle, and the drops as VDD / VSS on the counted basis.
+
+================================= ======================== ========================
+Figure                            Release 1.3              Release 1.7
+================================= ======================== ========================
+x4 / full, typical and slow       42.5%, 42.7%             41.1%, 41.2%
+Idle / full, typical and slow     10.0%, 10.1%             8.0%, 8.2%
+Standard cells, typical (mW)      6.763 / 2.876 / 0.673    6.673 / 2.741 / 0.535
+Standard cells, slow (mW)         5.415 / 2.312 / 0.546    5.345 / 2.204 / 0.436
+Board power at idle, bit set      0.698 mW                 0.560 mW
+Setup, slow / hold, fast          +1.029 / +0.048 ns       +1.144 / +0.111 ns
+Latest ``core_clk``, func / shift 2.118 / 2.635 ns         2.412 / 2.504 ns
+Stricter antenna deck, worst gate 197.9 of 200             175.9 of 200
+Sign-off IR at full load          0.075% / 0.060%          0.078% / 0.060%
+Own IR, 1.25 times full load      0.135% / 0.128%          0.163% / 0.135%
+Own IR, 1.25 times BIST           0.158% / 0.128%          0.156% / 0.123%
+Own IR, 1.25 times the stream     0.220% / 0.204%          0.238% / 0.204%
+Cells, final layout               16,419 standard cells    16,334 standard cells
+================================= ======================== ========================
+
+Every aim of the release is met: setup and hold above +0.30 and +0.07 ns in
+both modes, x4 and idle under 41.5% and 8.5% at both corners with every
+workload lower than release 1.3's, the board's idle supply with the bit set
+under 0.60 mW, and the stricter antenna deck's worst gate under 180 of 200.
+The synthesized netlist is release 1.3's, 10,951 logic cells. The final
+layout holds 80 more clock buffers (1,136), 35 delay cells behind gates,
+43 fewer hold cells (473) and 51 fewer repair buffers (2,408) than release
+1.3's, with the fill, tap, pad and macro cells left out of the counts. The
+four scan chains hold 965, 965, 964 and 964 flops, BIST names a stuck bit
+in each of the six memories, and lane 1's memory pins stay quiet in x4. The
+drops at full load and the stream rose by 0.01 to 0.03 points, as the top
+buffer of lane 0's root gate tree between the lane's memories became the
+worst pin, and every drop stays under 0.24%. The kit's DRC runner with its
+extra rules and the stricter antenna deck found no marker in the own cells
+and wires, and the same 3,693 in the kit's pads, bond pads and SRAMs as on
+release 1.3.
+``signoff run signoff/zuera_two_lane_power.toml --release`` on the
+record's commit (ebb69f9) ended in ``SIGNOFF PASS`` with 32 checks, the
+record's 18 figures among them.
