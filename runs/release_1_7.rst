@@ -323,9 +323,8 @@ On the way the clone rebuilt release 1.3's final DEF byte for byte
 (d8f339ed...). A clean clone of commit 264cecd, which holds every change of
 this release to the flow scripts of all levels, rebuilt releases 1.1, 1.2, 1.3,
 1.4, 1.5 and 1.6 byte for byte (eb95d4d2..., d882dab7..., d8f339ed...,
-567481e2..., 4cdec616..., 081b4101...). CI (``.ci/run`` on a clean clone,
-empty HOME) passed 23 of 23 steps in 7.0 minutes on the tree of commit
-14126eb before its record was taken in (commit c4a8005 then), with the
+567481e2..., 4cdec616..., 081b4101...). CI (``.ci/run`` on a clean clone of
+commit be36b4f, empty HOME) passed 23 of 23 steps in 7.0 minutes, with the
 variant's flow through placement.
 
 10. Picture
