@@ -3117,6 +3117,20 @@ load, x4 and idle.
 |     |                                     |                    | x4 runs both                                    |       |
 +-----+-------------------------------------+--------------------+-------------------------------------------------+-------+
 
+The taken changes cost little in insertion, hold cells and setup, by
+estimate from release 1.3's tree. P1, P3 and P9 return every moved gate's
+first load to the tree builder's clock within 50 ps, so the gated trees'
+insertion stays within that of the tree builder's tree on the new
+placement (2.1 to 2.6 ns against the 3.5 ns limit). P8 clocks the 26
+free-running ``core_clk`` registers and 24 ``lnk_in_clk`` registers up to
+about 1 ns early, which the hold repair pays with a few tens of cells on
+their paths; the port climb over full nets takes cells off the memory
+inputs, where most of release 1.3's 516 hold cells stand. The moved gates'
+enables meet a clock up to 1 ns earlier against setup slack of +1.24 ns or
+more at the slow corner, and the ports that climb further lose setup at
+the memory inputs, where release 1.3 kept +1.27 ns. Section 16.5 gives the
+measured figures.
+
 P1, P3, P4, P8 and P9 are layout changes, so no RTL change is needed and the
 synthesized netlist is release 1.3's. The table's savings add up to 0.14 /
 0.14 / 0.17 mW at the slow corner, which gives x4 about 41.2% and idle about
