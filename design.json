@@ -5,6 +5,7 @@
     "rtl/clock_mux.sv",
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_control.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/pad_in.sv",
@@ -32,6 +33,7 @@
     "rtl/spi_slave.sv",
     "rtl/regs.sv",
     "rtl/scan_tail.sv",
+    "rtl/out_clock_stop.sv",
     "rtl/zuera_core.sv",
     "rtl/zuera.sv"
   ],

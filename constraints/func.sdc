@@ -120,11 +120,12 @@ set link_to_core [get_cells [list \
   *u_record_fifo.u_fifo.wr_gray* \
   *u_record_fifo.u_fifo.storage* \
   *u_entry_fifo.u_fifo.rd_gray* \
-  *u_link_reset.stage2*]]
+  *u_link_reset.stage2* \
+  *u_fifo_link_reset.stage2*]]
 
-# The snapshot answer, Gray pointers and the link reset cross into the core by
-# synchronizers. Record words and counter copies are held until a
-# synchronized pointer or answer covers them.
+# The snapshot answer, Gray pointers and the states of the link resets cross
+# into the core by synchronizers. Record words and counter copies are held
+# until a synchronized pointer or answer covers them.
 set_max_delay $crossing_max -ignore_clock_latency -from $link_to_core -to [get_clocks core_clk]
 # crossing into core_clk, captured by synchronizers or held words
 set_false_path -hold -from $link_to_core -to [get_clocks core_clk]
@@ -139,10 +140,12 @@ set core_to_link [get_cells [list \
   *u_entry_fifo.u_fifo.storage* \
   *u_regs.snapshot_request* \
   *u_regs.ctrl_core_rst* \
-  *u_regs.ctrl_link_rst*]]
+  *u_regs.ctrl_link_rst* \
+  *u_regs.ctrl_out_clk_stop*]]
 
-# Gray pointers, entry words and the snapshot request cross into the link
-# domain as above. The soft reset bits assert the link reset synchronizers asynchronously.
+# Gray pointers, entry words, the snapshot request and the control bits cross
+# into the link domain as above. The soft reset bits and CTRL.OUT_CLK_STOP
+# are taken by two-stage synchronizers.
 set_max_delay $crossing_max -ignore_clock_latency -from $core_to_link -to [get_clocks lnk_in_clk]
 # crossing into lnk_in_clk, captured by synchronizers or held words
 set_false_path -hold -from $core_to_link -to [get_clocks lnk_in_clk]

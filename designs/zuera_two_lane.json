@@ -1,40 +1,41 @@
 {
   "top": "zuera",
   "files": [
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/clock_mux.sv",
-    "build/eco/rtl/bit_sync.sv",
-    "build/eco/rtl/reset_sync.sv",
-    "build/eco/rtl/sram_2p_256x32.sv",
-    "build/eco/rtl/sram_1p_256x64.sv",
-    "build/eco/rtl/pad_in.sv",
-    "build/eco/rtl/pad_out.sv",
-    "build/eco/rtl/pad_supply_vdd.sv",
-    "build/eco/rtl/pad_supply_vss.sv",
-    "build/eco/rtl/pad_supply_iovdd.sv",
-    "build/eco/rtl/pad_supply_iovss.sv",
-    "build/eco/rtl/gray_counter.sv",
-    "build/eco/rtl/async_fifo.sv",
-    "build/eco/rtl/mapper.sv",
-    "build/eco/rtl/counter_pipe.sv",
-    "build/eco/rtl/folder.sv",
-    "build/eco/rtl/lane.sv",
-    "build/eco/rtl/distributor.sv",
-    "build/eco/rtl/merger.sv",
-    "build/eco/rtl/list_store.sv",
-    "build/eco/rtl/streamer.sv",
-    "build/eco/rtl/mbist.sv",
-    "build/eco/rtl/link_rx.sv",
-    "build/eco/rtl/record_fifo.sv",
-    "build/eco/rtl/entry_fifo.sv",
-    "build/eco/rtl/link_tx.sv",
-    "build/eco/rtl/link_snapshot.sv",
-    "build/eco/rtl/spi_slave.sv",
-    "build/eco/rtl/regs.sv",
-    "build/eco/rtl/scan_tail.sv",
-    "build/eco/rtl/out_clock_stop.sv",
-    "build/eco/rtl/zuera_core.sv",
-    "build/eco/rtl/zuera.sv"
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/bit_sync.sv",
+    "rtl/reset_sync.sv",
+    "rtl/reset_control.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/pad_in.sv",
+    "rtl/pad_out.sv",
+    "rtl/pad_supply_vdd.sv",
+    "rtl/pad_supply_vss.sv",
+    "rtl/pad_supply_iovdd.sv",
+    "rtl/pad_supply_iovss.sv",
+    "rtl/gray_counter.sv",
+    "rtl/async_fifo.sv",
+    "rtl/mapper.sv",
+    "rtl/counter_pipe.sv",
+    "rtl/folder.sv",
+    "rtl/lane.sv",
+    "rtl/distributor.sv",
+    "rtl/merger.sv",
+    "rtl/list_store.sv",
+    "rtl/streamer.sv",
+    "rtl/mbist.sv",
+    "rtl/link_rx.sv",
+    "rtl/record_fifo.sv",
+    "rtl/entry_fifo.sv",
+    "rtl/link_tx.sv",
+    "rtl/link_snapshot.sv",
+    "rtl/spi_slave.sv",
+    "rtl/regs.sv",
+    "rtl/scan_tail.sv",
+    "rtl/out_clock_stop.sv",
+    "rtl/zuera_core.sv",
+    "rtl/zuera.sv"
   ],
   "inc": [],
   "clocks": [
@@ -97,8 +98,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/release_1_2.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

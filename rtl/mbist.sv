@@ -65,8 +65,10 @@ module mbist #(
   assign enabled      = lane_en[LANES-1:0];
   assign clear_wanted = |(pending_clear & enabled);
 
+  // A BIST request that waits behind a clear is busy at once, and the clear
+  // still shows as clearing until it ends.
   assign hold     = (state != IDLE) | pending_bist | clear_wanted;
-  assign clearing = hold & ~busy;
+  assign clearing = (state == CLEAR) | (hold & ~busy);
 
   // ---------------------------------------------------------------------------
   // Root clock gate
@@ -244,7 +246,7 @@ module mbist #(
   // streamer, each from a register of its own.
   logic busy_next;
 
-  assign busy_next = (state_next == MARCH) | (pending_bist_next & (state_next != CLEAR));
+  assign busy_next = (state_next == MARCH) | pending_bist_next;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

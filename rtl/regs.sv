@@ -17,6 +17,7 @@ module regs #(
   output logic [31:0] ack_rdata,
   output logic        ctrl_core_rst,
   output logic        ctrl_link_rst,
+  output logic        ctrl_out_clk_stop,
   output logic [3:0]  lane_en,
   output logic [23:0] thresh,
   output logic [23:0] geom,
@@ -90,6 +91,7 @@ module regs #(
   logic read_clk;
   logic regs_clk;
   logic regs_demand;
+  logic copy_due;
   logic events_in;
   logic events_held;
   logic core_running;
@@ -108,7 +110,7 @@ module regs #(
 
   // Open while a request, a command pulse or an event is in hand. The gate
   // is placed beside the registers, not on the spine with the root gates.
-  assign regs_demand = request | cmd_clear | cmd_bist_start | ~core_running | events_in | events_held;
+  assign regs_demand = request | cmd_clear | cmd_bist_start | ~core_running | events_in | events_held | copy_due;
 
   clock_gate u_demand_gate (
     .clk         (clk),
@@ -129,10 +131,14 @@ module regs #(
   // ---------------------------------------------------------------------------
 
   // A read of a link counter first asks the link domain for a copy of all
-  // four and answers once the copy is back. The held words do not change
-  // while the answer toggle is synchronized.
+  // four. The copy is taken into the core when its answer toggle has been
+  // synchronized, and reads are answered from the core's copy, so a read
+  // that times out returns the last copy whole while a late one lands.
   logic       link_address;
   logic       answer_sync;
+  logic       answer_seen;
+  logic       copy_clk;
+  logic [3:0][15:0] link_copy;
   logic       snapshot_pending;
   logic       snapshot_wait;
   logic       snapshot_timeout;
@@ -148,7 +154,8 @@ module regs #(
   );
 
   assign link_address     = req_addr[6:2] == ADDRESS_LINK_MALFORMED[6:2];
-  assign snapshot_pending = snapshot_request ^ answer_sync;
+  assign copy_due         = answer_sync ^ answer_seen;
+  assign snapshot_pending = snapshot_request ^ answer_seen;
   assign snapshot_timeout = wait_cycles == SNAPSHOT_WAIT_LIMIT;
   assign snapshot_done    = snapshot_wait & (~snapshot_pending | ~link_ready | snapshot_timeout);
   assign read_take        = read_strobe & (~link_address | snapshot_done);
@@ -169,6 +176,24 @@ module regs #(
       snapshot_wait <= 1'b0;
     else if (read_strobe & link_address)
       snapshot_wait <= 1'b1;
+  end
+
+  clock_gate u_copy_gate (
+    .clk         (regs_clk),
+    .enable      (copy_due),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  // the held words are still while the answer crosses
+  always_ff @(posedge copy_clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      answer_seen <= 1'b0;
+      link_copy   <= '0;
+    end else begin
+      answer_seen <= answer_sync;
+      link_copy   <= link_held;
+    end
   end
 
   clock_gate u_wait_gate (
@@ -208,11 +233,13 @@ module regs #(
 
   always_ff @(posedge config_clk or negedge por_rst_n) begin
     if (!por_rst_n) begin
-      ctrl_core_rst <= 1'b0;
-      ctrl_link_rst <= 1'b0;
+      ctrl_core_rst     <= 1'b0;
+      ctrl_link_rst     <= 1'b0;
+      ctrl_out_clk_stop <= 1'b0;
     end else if (req_addr == ADDRESS_CTRL) begin
-      ctrl_core_rst <= req_wdata[0];
-      ctrl_link_rst <= req_wdata[1];
+      ctrl_core_rst     <= req_wdata[0];
+      ctrl_link_rst     <= req_wdata[1];
+      ctrl_out_clk_stop <= req_wdata[2];
     end
   end
 
@@ -481,7 +508,7 @@ module regs #(
   always_comb begin
     case (req_addr)
       ADDRESS_ID:               read_value = ID_VALUE;
-      ADDRESS_CTRL:             read_value = {30'd0, ctrl_link_rst, ctrl_core_rst};
+      ADDRESS_CTRL:             read_value = {29'd0, ctrl_out_clk_stop, ctrl_link_rst, ctrl_core_rst};
       ADDRESS_LANE_EN:          read_value = {28'd0, lane_en};
       ADDRESS_STATUS:           read_value = status;
       ADDRESS_BIST_RESULT:      read_value = {14'd0, bist_result};
@@ -495,10 +522,10 @@ module regs #(
       ADDRESS_UNIT_ENTRIES:     read_value = {16'd0, unit_entries};
       ADDRESS_CELL_ENTRIES:     read_value = {16'd0, cell_entries};
       ADDRESS_UNMAPPED:         read_value = {16'd0, unmapped};
-      ADDRESS_LINK_MALFORMED:   read_value = {16'd0, link_held[0]};
-      ADDRESS_LINK_RESET_DROPS: read_value = {16'd0, link_held[1]};
-      ADDRESS_LINK_OVERFLOW:    read_value = {16'd0, link_held[2]};
-      ADDRESS_ENTRIES_SENT:     read_value = {16'd0, link_held[3]};
+      ADDRESS_LINK_MALFORMED:   read_value = {16'd0, link_copy[0]};
+      ADDRESS_LINK_RESET_DROPS: read_value = {16'd0, link_copy[1]};
+      ADDRESS_LINK_OVERFLOW:    read_value = {16'd0, link_copy[2]};
+      ADDRESS_ENTRIES_SENT:     read_value = {16'd0, link_copy[3]};
       default:                  read_value = 32'd0;
     endcase
   end

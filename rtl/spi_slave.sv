@@ -33,6 +33,10 @@ module spi_slave (
   logic        read_request;
   logic        write_request;
   logic        ack_sync;
+  logic        handshake_idle;
+  logic        read_launch;
+  logic        write_launch;
+  logic        read_launched;
   logic        read_answered;
   logic [31:0] read_word;
 
@@ -68,8 +72,10 @@ module spi_slave (
       address_shift <= {address_shift[5:0], mosi};
   end
 
-  // read data loads at bit 15 and leaves while write data shifts in
-  assign read_answered = ~write_frame & (ack_sync == req_toggle);
+  // Read data loads at bit 15 and leaves while write data shifts in. Only
+  // the answer to this frame's own request is returned, since an older
+  // answer also leaves the toggles equal.
+  assign read_answered = ~write_frame & read_launched & (ack_sync == req_toggle);
   assign read_word     = read_answered ? ack_rdata : 32'd0;
 
   always_ff @(posedge sclk or negedge frame_rst_n) begin
@@ -101,6 +107,20 @@ module spi_slave (
   assign read_request  = (bit_count == BIT_ADDRESS_LAST) & ~write_frame;
   assign write_request = (bit_count == BIT_DATA_LAST) & write_frame;
 
+  // A request is launched only once the previous one has been answered, so
+  // the request words never change under the core. While core_clk is
+  // stopped the first request waits, and later ones are dropped.
+  assign handshake_idle = ack_sync == req_toggle;
+  assign read_launch    = read_request & handshake_idle;
+  assign write_launch   = write_request & handshake_idle;
+
+  always_ff @(posedge sclk or negedge frame_rst_n) begin
+    if (!frame_rst_n)
+      read_launched <= 1'b0;
+    else if (read_launch)
+      read_launched <= 1'b1;
+  end
+
   // Held under the reset pin alone, so cs_n rising right after bit 47
   // cannot disturb a write that the core has yet to take.
   always_ff @(posedge sclk or negedge rst_n) begin
@@ -108,11 +128,11 @@ module spi_slave (
       req_toggle <= 1'b0;
       req_write  <= 1'b0;
       req_addr   <= '0;
-    end else if (read_request) begin
+    end else if (read_launch) begin
       req_toggle <= ~req_toggle;
       req_write  <= 1'b0;
       req_addr   <= {address_shift[5:0], mosi};
-    end else if (write_request) begin
+    end else if (write_launch) begin
       req_toggle <= ~req_toggle;
       req_write  <= 1'b1;
       req_addr   <= address_shift;
@@ -122,7 +142,7 @@ module spi_slave (
   always_ff @(posedge sclk or negedge rst_n) begin
     if (!rst_n)
       req_wdata <= '0;
-    else if (write_request)
+    else if (write_launch)
       req_wdata <= {data_shift[30:0], mosi};
   end
 

@@ -51,58 +51,33 @@ module zuera_core #(
     .clk         (spi_clk)
   );
 
-  assign lnk_out_clk = lnk_clk;
-
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
 
   logic ctrl_core_rst;
   logic ctrl_link_rst;
+  logic ctrl_out_clk_stop;
   logic por_rst_n;
   logic core_rst_n;
   logic link_rst_n;
-  logic fifo_core_rst_n;
   logic fifo_link_rst_n;
+  logic record_read_rst_n;
+  logic entry_write_rst_n;
 
-  reset_sync u_por_reset (
-    .clk         (core_clk),
-    .async_rst_n (rst_n),
-    .test_mode   (test_mode),
-    .test_rst_n  (rst_n),
-    .rst_n       (por_rst_n)
-  );
-
-  reset_sync u_core_reset (
-    .clk         (core_clk),
-    .async_rst_n (rst_n & ~ctrl_core_rst),
-    .test_mode   (test_mode),
-    .test_rst_n  (rst_n),
-    .rst_n       (core_rst_n)
-  );
-
-  reset_sync u_link_reset (
-    .clk         (lnk_clk),
-    .async_rst_n (rst_n & ~ctrl_link_rst),
-    .test_mode   (test_mode),
-    .test_rst_n  (rst_n),
-    .rst_n       (link_rst_n)
-  );
-
-  reset_sync u_fifo_core_reset (
-    .clk         (core_clk),
-    .async_rst_n (rst_n & ~ctrl_core_rst & ~ctrl_link_rst),
-    .test_mode   (test_mode),
-    .test_rst_n  (rst_n),
-    .rst_n       (fifo_core_rst_n)
-  );
-
-  reset_sync u_fifo_link_reset (
-    .clk         (lnk_clk),
-    .async_rst_n (rst_n & ~ctrl_core_rst & ~ctrl_link_rst),
-    .test_mode   (test_mode),
-    .test_rst_n  (rst_n),
-    .rst_n       (fifo_link_rst_n)
+  reset_control u_resets (
+    .core_clk          (core_clk),
+    .lnk_clk           (lnk_clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .ctrl_core_rst     (ctrl_core_rst),
+    .ctrl_link_rst     (ctrl_link_rst),
+    .por_rst_n         (por_rst_n),
+    .core_rst_n        (core_rst_n),
+    .link_rst_n        (link_rst_n),
+    .fifo_link_rst_n   (fifo_link_rst_n),
+    .record_read_rst_n (record_read_rst_n),
+    .entry_write_rst_n (entry_write_rst_n)
   );
 
   logic link_ready;
@@ -156,7 +131,7 @@ module zuera_core #(
     .wr_full     (record_full),
     .wr_in_reset (record_in_reset),
     .rd_clk      (core_clk),
-    .rd_rst_n    (fifo_core_rst_n),
+    .rd_rst_n    (record_read_rst_n),
     .rd_pop      (record_pop),
     .rd_valid    (record_valid),
     .rd_data     (record_data)
@@ -227,6 +202,7 @@ module zuera_core #(
     .ack_rdata             (ack_rdata),
     .ctrl_core_rst         (ctrl_core_rst),
     .ctrl_link_rst         (ctrl_link_rst),
+    .ctrl_out_clk_stop     (ctrl_out_clk_stop),
     .lane_en               (lane_en),
     .thresh                (thresh),
     .geom                  (geom),
@@ -507,6 +483,8 @@ module zuera_core #(
   logic        tx_valid;
   logic [63:0] tx_data;
 
+  // The link reset holds the streamer at once, while the entry FIFO's write
+  // side waits for the link side to enter reset.
   streamer u_streamer (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
@@ -526,13 +504,13 @@ module zuera_core #(
     .fifo_push     (entry_push),
     .fifo_data     (entry_data),
     .fifo_full     (entry_full),
-    .fifo_in_reset (entry_in_reset)
+    .fifo_in_reset (entry_in_reset | ctrl_link_rst)
   );
 
   entry_fifo u_entry_fifo (
     .scan_en     (scan_en),
     .wr_clk      (core_clk),
-    .wr_rst_n    (fifo_core_rst_n),
+    .wr_rst_n    (entry_write_rst_n),
     .wr_push     (entry_push),
     .wr_data     (entry_data),
     .wr_full     (entry_full),
@@ -544,11 +522,25 @@ module zuera_core #(
     .rd_data     (tx_data)
   );
 
+  // forwarded clock, stopped between entries when CTRL.OUT_CLK_STOP is set
+  logic tx_start_ready;
+
+  out_clock_stop u_out_clock_stop (
+    .clk           (lnk_clk),
+    .rst_n         (link_rst_n),
+    .scan_en       (scan_en),
+    .stop_request  (ctrl_out_clk_stop),
+    .entry_waiting (tx_valid),
+    .beat_valid    (lnk_out_valid),
+    .start_ready   (tx_start_ready),
+    .out_clk       (lnk_out_clk)
+  );
+
   link_tx u_link_tx (
     .clk        (lnk_clk),
     .rst_n      (link_rst_n),
     .scan_en    (scan_en),
-    .fifo_valid (tx_valid),
+    .fifo_valid (tx_valid & tx_start_ready),
     .fifo_pop   (tx_pop),
     .fifo_data  (tx_data),
     .out_valid  (lnk_out_valid),
