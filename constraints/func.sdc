@@ -139,13 +139,13 @@ set core_to_link [get_cells [list \
   *u_entry_fifo.u_fifo.wr_gray* \
   *u_entry_fifo.u_fifo.storage* \
   *u_regs.snapshot_request* \
-  *u_regs.ctrl_core_rst* \
-  *u_regs.ctrl_link_rst* \
+  *u_resets.link_request* \
+  *u_resets.core_request* \
   *u_regs.ctrl_out_clk_stop*]]
 
-# Gray pointers, entry words, the snapshot request and the control bits cross
-# into the link domain as above. The soft reset bits and CTRL.OUT_CLK_STOP
-# are taken by two-stage synchronizers.
+# Gray pointers, entry words, the snapshot request, the soft reset requests
+# and CTRL.OUT_CLK_STOP cross into the link domain as above. The requests
+# and the bit are taken by two-stage synchronizers.
 set_max_delay $crossing_max -ignore_clock_latency -from $core_to_link -to [get_clocks lnk_in_clk]
 # crossing into lnk_in_clk, captured by synchronizers or held words
 set_false_path -hold -from $core_to_link -to [get_clocks lnk_in_clk]

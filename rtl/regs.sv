@@ -493,6 +493,10 @@ module regs #(
   logic        core_ready;
   logic [31:0] status;
   logic [31:0] read_value;
+  logic [3:0][15:0] link_word;
+
+  // the link counters read 0 while the link domain is in reset
+  assign link_word = link_ready ? link_copy : '0;
 
   // core reset seen through a register rather than read as data
   always_ff @(posedge regs_clk or negedge core_rst_n) begin
@@ -522,10 +526,10 @@ module regs #(
       ADDRESS_UNIT_ENTRIES:     read_value = {16'd0, unit_entries};
       ADDRESS_CELL_ENTRIES:     read_value = {16'd0, cell_entries};
       ADDRESS_UNMAPPED:         read_value = {16'd0, unmapped};
-      ADDRESS_LINK_MALFORMED:   read_value = {16'd0, link_copy[0]};
-      ADDRESS_LINK_RESET_DROPS: read_value = {16'd0, link_copy[1]};
-      ADDRESS_LINK_OVERFLOW:    read_value = {16'd0, link_copy[2]};
-      ADDRESS_ENTRIES_SENT:     read_value = {16'd0, link_copy[3]};
+      ADDRESS_LINK_MALFORMED:   read_value = {16'd0, link_word[0]};
+      ADDRESS_LINK_RESET_DROPS: read_value = {16'd0, link_word[1]};
+      ADDRESS_LINK_OVERFLOW:    read_value = {16'd0, link_word[2]};
+      ADDRESS_ENTRIES_SENT:     read_value = {16'd0, link_word[3]};
       default:                  read_value = 32'd0;
     endcase
   end

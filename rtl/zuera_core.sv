@@ -64,6 +64,9 @@ module zuera_core #(
   logic fifo_link_rst_n;
   logic record_read_rst_n;
   logic entry_write_rst_n;
+  logic link_ready;
+  logic record_hold;
+  logic entry_hold;
 
   reset_control u_resets (
     .core_clk          (core_clk),
@@ -77,18 +80,10 @@ module zuera_core #(
     .link_rst_n        (link_rst_n),
     .fifo_link_rst_n   (fifo_link_rst_n),
     .record_read_rst_n (record_read_rst_n),
-    .entry_write_rst_n (entry_write_rst_n)
-  );
-
-  logic link_ready;
-
-  bit_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_link_ready_sync (
-    .clk      (core_clk),
-    .rst_n    (por_rst_n),
-    .async_in (link_rst_n),
-    .sync_out (link_ready)
+    .entry_write_rst_n (entry_write_rst_n),
+    .link_ready        (link_ready),
+    .record_hold       (record_hold),
+    .entry_hold        (entry_hold)
   );
 
   // ---------------------------------------------------------------------------
@@ -260,7 +255,7 @@ module zuera_core #(
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .fifo_valid    (record_valid),
+    .fifo_valid    (record_valid & ~record_hold),
     .fifo_data     (record_data),
     .fifo_pop      (record_pop),
     .hold          (hold),
@@ -483,8 +478,6 @@ module zuera_core #(
   logic        tx_valid;
   logic [63:0] tx_data;
 
-  // The link reset holds the streamer at once, while the entry FIFO's write
-  // side waits for the link side to enter reset.
   streamer u_streamer (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
@@ -504,7 +497,7 @@ module zuera_core #(
     .fifo_push     (entry_push),
     .fifo_data     (entry_data),
     .fifo_full     (entry_full),
-    .fifo_in_reset (entry_in_reset | ctrl_link_rst)
+    .fifo_in_reset (entry_in_reset | entry_hold)
   );
 
   entry_fifo u_entry_fifo (
