@@ -48,10 +48,16 @@ set free_sinks [dict create \
     u_core.u_entry_fifo.u_fifo.g_rd_pointer_sync*
     u_core.u_record_fifo.u_fifo.u_read_side_gate.*
     u_core.u_record_fifo.u_fifo.g_wr_pointer_sync*
-    u_core.u_por_reset.stage*
-    u_core.u_core_reset.stage*
-    u_core.u_fifo_core_reset.stage*
-    u_core.u_link_ready_sync.*
+    u_core.u_resets.u_por_reset.stage*
+    u_core.u_resets.u_core_reset.stage*
+    u_core.u_resets.u_record_read_reset.stage*
+    u_core.u_resets.u_entry_write_reset.stage*
+    u_core.u_resets.u_fifo_link_sync.*
+    u_core.u_resets.u_link_ready_sync.*
+    u_core.u_resets.link_request*
+    u_core.u_resets.core_request*
+    u_core.u_resets.record_read_reset*
+    u_core.u_resets.entry_write_reset*
     u_core.u_regs.u_request_sync.*
     u_core.u_regs.u_answer_sync.*
     u_core.u_lnk_clock_mux.u_mux}] \
@@ -61,8 +67,11 @@ set free_sinks [dict create \
     u_core.u_link_rx.beat_*
     u_core.u_record_fifo.u_fifo.u_write_side_gate.*
     u_core.u_record_fifo.u_fifo.g_rd_pointer_sync*
-    u_core.u_link_reset.stage*
-    u_core.u_fifo_link_reset.stage*
+    u_core.u_resets.u_link_por_reset.stage*
+    u_core.u_resets.u_link_rst_sync.*
+    u_core.u_resets.u_core_rst_sync.*
+    u_core.u_resets.u_link_reset.stage*
+    u_core.u_resets.u_fifo_link_reset.stage*
     u_core.u_link_snapshot.u_request_sync.*
     u_core.u_link_snapshot.u_copy_gate.*}] \
   link_east_sinks [list [expr {$core_right - $sink_width}] $core_right {

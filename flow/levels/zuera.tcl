@@ -33,8 +33,16 @@ set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set memory_hold_goal    0.10                ;# ns, macro inputs without hold cells
 set memory_climb_max    4                   ;# clock levels a port gate moves up
 set memory_climb_reach  400.0               ;# um, port gate to the nearest cell of its new net
+set memory_climb_skip   1                   ;# a full or far net does not end the climb
+set memory_setup_floor  0.0                 ;# ns, slow setup left at the port and its gate's enable
 set input_hold_goal     0.0                 ;# ns, behind the input pads
+set corner_cap_scale    {1.12 0.88}         ;# extracted capacitance at the slow and fast corners, as sign-off
+set eco_setup_margin    0.10                ;# ns, setup repair on extracted wires in the ECO stage
 set padded_inputs       {scan_in* lnk_in_data* lnk_in_valid lnk_in_sop spi_cs_n spi_mosi}
+
+# The list memories' straps reach the bars of both array halves from the grid
+# stage on: width, spacing, offset.
+set list_grid_straps    {4.0 1.62 5.15}
 
 set counter_macro       RM_IHPSG13_2P_256x32_c2_bm_bist
 set list_macro          RM_IHPSG13_1P_256x64_c2_bm_bist
