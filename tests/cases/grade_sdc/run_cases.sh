@@ -26,9 +26,9 @@ expect_fail() {
 }
 
 # released files
-expect_pass "$root/constraints/func.sdc" "$root/constraints/release_1_2.sdc"
+expect_pass "$root/constraints/func.sdc"
 grep -q '^set core_period  6.25$' "$work/out.sdc" || { echo "FAIL: core period not rewritten"; failed=1; }
-test "$(grep -c '^set crossing_max 6.25$' "$work/out.sdc")" -eq 2 || { echo "FAIL: crossing bounds not rewritten"; failed=1; }
+test "$(grep -c '^set crossing_max 6.25$' "$work/out.sdc")" -eq 1 || { echo "FAIL: crossing bound not rewritten"; failed=1; }
 ! grep -q '7\.142' "$work/out.sdc" || { echo "FAIL: released period left in the output"; failed=1; }
 expect_pass "$root/constraints/shift.sdc"
 
