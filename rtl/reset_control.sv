@@ -168,10 +168,11 @@ module reset_control (
     .rst_n       (entry_write_rst_n)
   );
 
-  // While a request is out, the distributor takes no record and the
-  // streamer writes no entry: a head loaded across the link side's pointer
-  // jump is cleared by the read side's reset before either could use it.
-  assign record_hold = ctrl_link_rst | link_request | core_request | record_read_reset;
+  // From the take of a soft reset until its request is done, the
+  // distributor takes no record and the streamer writes no entry: a head
+  // loaded across the link side's pointer jump is cleared by the read
+  // side's reset before either could use it.
+  assign record_hold = ctrl_core_rst | ctrl_link_rst | link_request | core_request | record_read_reset;
   assign entry_hold  = ctrl_link_rst | link_request | core_request;
 
 endmodule
