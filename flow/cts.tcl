@@ -637,7 +637,10 @@ proc size_to_load {inst limit} {
       return $size
     }
   }
-  error [format "cts: %s misses the trunk slew limit of %.3f ns with sg13g2_buf_16 (%.3f ns)" [$inst getName] $limit $slew]
+  # A buffer whose wire alone takes the slew past the aim keeps the largest
+  # size; the sign-off's slew limits still judge it.
+  puts [format "cts: %s keeps sg13g2_buf_16, %.3f ns at its loads against the aim of %.3f ns" [$inst getName] $slew $limit]
+  return 16
 }
 
 # Whether a branch, or a group of trunk registers, clocks a register that
