@@ -1,5 +1,5 @@
 # ===========================================================================
-# zuera.toml  Sign-off configuration of the zuera level
+# zuera.toml  Sign-off configuration of the four-lane chip
 # ===========================================================================
 
 include = "signoff/zuera.limits.toml"
@@ -55,6 +55,18 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The power analysis books an SRAM's clock energy times the chance that its
+# enables are high, which the gated port clocks already hold, so a counter
+# memory's read counts at its duty squared (Zuera-RA integration notes,
+# section 10.3). Each entry adds, per instance of the macro, the power that
+# the counted accesses give above the analysis's figure over this check's
+# own run at the typical corner (make four-lane-sram-signoff). One figure
+# serves all eight counter memories, so memory 0 reads about 0.2 mW high and
+# memory 1 as much low; each lane's pair is right.
+[power]
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.653
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.001
+
 [[timing.macro_pin]]
 name = ["u_pad_e_lnk_out_*.u_pad/pad", "u_pad_n_scan_out_*.u_pad/pad", "u_pad_s_spi_miso.u_pad/pad"]
 reason = "The board's 10 pF lies above the output pads' Liberty limit of 0.7 to 2.6 pF, within their tables."
@@ -97,6 +109,7 @@ reason = "SPI frame and request registers are reset by rst_n alone, released whi
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core.u_resets.*"]
 modes = ["func"]
 reason = "Chip reset pin, released through two-stage reset synchronizers in each domain."
 
@@ -105,10 +118,19 @@ scheme = "other"
 from = ["spi_cs_n"]
 reason = "Chip select resets the SPI frame logic and is released while spi_sclk is low (SPI mode 0)."
 
+# The soft resets reach the link domain only through these synchronizers;
+# the link resets are then asserted from their outputs.
 [[crossing]]
-scheme = "reset"
-from = ["u_core.u_regs.ctrl_core_rst", "u_core.u_regs.ctrl_link_rst"]
-reason = "Soft reset bits, taken into the link domain by its reset synchronizers."
+scheme = "synchroniser"
+from = ["u_core.u_resets.core_request", "u_core.u_resets.link_request"]
+to = ["u_core.u_resets.u_core_rst_sync.*", "u_core.u_resets.u_link_rst_sync.*"]
+reason = "Soft reset requests, taken into the link domain by two-stage synchronizers ahead of its reset synchronizers."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.ctrl_out_clk_stop"]
+to = ["u_core.u_out_clock_stop.u_stop_sync.*"]
+reason = "CTRL.OUT_CLK_STOP, a static control bit, taken into the link domain by the output clock stop unit."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -128,7 +150,8 @@ reason = "Link counter snapshot request and answer toggles."
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_link_snapshot.held*"]
-reason = "Link counter copies, loaded with the answer toggle and read only once it is synchronized."
+to = ["u_core.u_regs.link_copy*"]
+reason = "Link counter copies, taken into the core's copy only when the answer toggle has been synchronized."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -137,13 +160,14 @@ reason = "SPI request and answer toggles."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_link_reset.stage2"]
-reason = "Link domain reset state, read into the core as LINK_READY."
+from = ["u_core.u_resets.u_link_reset.stage2", "u_core.u_resets.u_fifo_link_reset.stage2"]
+reason = "Link domain reset states, read into the core as LINK_READY and as the order of the FIFO resets."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_record_fifo.u_fifo.storage*", "u_core.u_entry_fifo.u_fifo.storage*"]
-reason = "FIFO words, loaded only once the synchronized write pointer covers them."
+to = ["u_core.u_record_fifo.u_fifo.rd_data*", "u_core.u_entry_fifo.u_fifo.rd_data*"]
+reason = "FIFO words, loaded into the head only once the synchronized write pointer covers them."
 
 [[crossing]]
 scheme = "qualified"
@@ -154,6 +178,41 @@ from = [
   "u_core.u_regs.ack_rdata",
 ]
 reason = "SPI request and answer words, held until the toggle that follows them is synchronized."
+
+# ---------------------------------------------------------------------------
+# Clock-stop bench
+# ---------------------------------------------------------------------------
+
+# The locked bench holds CTRL.OUT_CLK_STOP at its reset value; this bench
+# sets it and checks the stopped clock at the pins. Its copy (make
+# clock-stop-bench-copy) expects the link resets a request register and a
+# synchronizer later than the locked bench does, as the soft resets now
+# reach the link domain (Zuera-RA specification, section 2.2).
+[[extra_bench]]
+top = "out_clock_tb"
+files = ["tb/bench_report.sv", "tb/link_source.sv", "tb/spi_host.sv", "build/clock_stop_tb/out_clock_tb.sv"]
+plusargs = [
+  "+test=sparse",
+  "+test=backlog",
+  "+test=phases",
+  "+test=rst_n",
+  "+test=link_rst",
+  "+test=core_rst",
+  "+test=test_mode",
+  "+test=bit_clear",
+]
+
+# ---------------------------------------------------------------------------
+# Port runs
+# ---------------------------------------------------------------------------
+
+# The locked bench keeps core_clk running and never meets a BIST command
+# behind a clear; this bench stops core_clk between SPI frames and times a
+# CMD.BIST_START into a clear, and reads the answers at the pins.
+[[extra_bench]]
+top = "zuera_ports_tb"
+files = ["tb/bench_report.sv", "tb/spi_host.sv", "tests/ports/zuera_ports_tb.sv"]
+plusargs = ["+test=stopped_clock", "+test=bist_behind_clear"]
 
 # ---------------------------------------------------------------------------
 # Faults

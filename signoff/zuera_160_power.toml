@@ -1,5 +1,5 @@
 # ===========================================================================
-# zuera_160_power.toml  Sign-off configuration of release 1.6
+# zuera_160_power.toml  Sign-off configuration of the 160 MHz release
 # ===========================================================================
 
 include = "signoff/zuera_160.limits.toml"
@@ -111,6 +111,7 @@ reason = "SPI frame and request registers are reset by rst_n alone, released whi
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core.u_resets.*"]
 modes = ["func"]
 reason = "Chip reset pin, released through two-stage reset synchronizers in each domain."
 
@@ -119,10 +120,19 @@ scheme = "other"
 from = ["spi_cs_n"]
 reason = "Chip select resets the SPI frame logic and is released while spi_sclk is low (SPI mode 0)."
 
+# The soft resets reach the link domain only through these synchronizers;
+# the link resets are then asserted from their outputs.
 [[crossing]]
-scheme = "reset"
-from = ["u_core.u_regs.ctrl_core_rst", "u_core.u_regs.ctrl_link_rst"]
-reason = "Soft reset bits, taken into the link domain by its reset synchronizers."
+scheme = "synchroniser"
+from = ["u_core.u_resets.core_request", "u_core.u_resets.link_request"]
+to = ["u_core.u_resets.u_core_rst_sync.*", "u_core.u_resets.u_link_rst_sync.*"]
+reason = "Soft reset requests, taken into the link domain by two-stage synchronizers ahead of its reset synchronizers."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.ctrl_out_clk_stop"]
+to = ["u_core.u_out_clock_stop.u_stop_sync.*"]
+reason = "CTRL.OUT_CLK_STOP, a static control bit, taken into the link domain by the output clock stop unit."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -142,7 +152,8 @@ reason = "Link counter snapshot request and answer toggles."
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_link_snapshot.held*"]
-reason = "Link counter copies, loaded with the answer toggle and read only once it is synchronized."
+to = ["u_core.u_regs.link_copy*"]
+reason = "Link counter copies, taken into the core's copy only when the answer toggle has been synchronized."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -151,18 +162,14 @@ reason = "SPI request and answer toggles."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_regs.ctrl_out_clk_stop"]
-reason = "CTRL.OUT_CLK_STOP, a static control bit, taken into the link domain by the output clock stop unit."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_link_reset.stage2"]
-reason = "Link domain reset state, read into the core as LINK_READY."
+from = ["u_core.u_resets.u_link_reset.stage2", "u_core.u_resets.u_fifo_link_reset.stage2"]
+reason = "Link domain reset states, read into the core as LINK_READY and as the order of the FIFO resets."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_record_fifo.u_fifo.storage*", "u_core.u_entry_fifo.u_fifo.storage*"]
-reason = "FIFO words, loaded only once the synchronized write pointer covers them."
+to = ["u_core.u_record_fifo.u_fifo.rd_data*", "u_core.u_entry_fifo.u_fifo.rd_data*"]
+reason = "FIFO words, loaded into the head only once the synchronized write pointer covers them."
 
 [[crossing]]
 scheme = "qualified"
@@ -175,15 +182,24 @@ from = [
 reason = "SPI request and answer words, held until the toggle that follows them is synchronized."
 
 # ---------------------------------------------------------------------------
+# Port runs
+# ---------------------------------------------------------------------------
+
+# The locked bench keeps core_clk running and never meets a BIST command
+# behind a clear; this bench stops core_clk between SPI frames and times a
+# CMD.BIST_START into a clear, and reads the answers at the pins.
+[[extra_bench]]
+top = "zuera_ports_tb"
+files = ["tb/bench_report.sv", "tb/spi_host.sv", "tests/ports/zuera_ports_tb.sv"]
+plusargs = ["+test=stopped_clock +period_ns=6.25", "+test=bist_behind_clear +period_ns=6.25"]
+
+# ---------------------------------------------------------------------------
 # Faults
 # ---------------------------------------------------------------------------
 
-# The fault patches rtl/, which this configuration reads only through the
-# patched copy, so the copy is made again before the latency probe runs on
-# it at the grade's core period.
+# The latency probe runs on the patched RTL at the grade's core period.
 [[fault]]
 patch = "tests/faults/late_list_write.patch"
-build = "make eco-rtl"
 command = "make LEVEL=zuera_160 sim-workload RESULTS=build/fault_late_list_write_160"
 says = "not written within 10 core cycles"
 
@@ -193,9 +209,11 @@ says = "not written within 10 core cycles"
 
 # The locked bench holds CTRL.OUT_CLK_STOP at its reset value; this bench
 # sets it and checks the stopped clock at the pins. Its grade copy (make
-# grade-160-bench) spaces the start-delay records by a multiple of the
-# clocks' phase repeat of at least 10 us, since at 6.25 ns the repeat
-# itself, 50 ns, is shorter than an entry.
+# grade-160-bench) expects the link resets a request register and a
+# synchronizer later than the locked bench does, as the soft resets now
+# reach the link domain (Zuera-RA specification, section 2.2), and spaces the start-delay records by a multiple
+# of the clocks' phase repeat of at least 10 us, since at 6.25 ns the
+# repeat itself, 50 ns, is shorter than an entry.
 [[extra_bench]]
 top = "out_clock_tb"
 files = ["tb/bench_report.sv", "tb/link_source.sv", "tb/spi_host.sv", "build/zuera_160_tb/out_clock_tb.sv"]
@@ -214,10 +232,11 @@ plusargs = [
 # Drop-in for the four-lane chip
 # ---------------------------------------------------------------------------
 
-# Release 1.6 is a new layout of release 1.5's logic for the same package,
-# pad ring and board, so it keeps release 1.5's ports, pad places, pin order
-# and outline. Its placement, clock trees and wires are its own.
+# The power variant is a second layout of the grade's netlist for the same
+# package, pad ring and board, so it keeps the base layout's ports, pad
+# places, pin order and outline. Its placement, clock trees and wires are
+# its own.
 [frozen]
 start = "build/zuera_160/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "Power recovery of the 160 MHz grade for the same package, pad ring and board: ports, pins, pin order and outline are release 1.5's; cells, clock trees and wires are laid out anew."
+reason = "Power recovery of the 160 MHz grade for the same package, pad ring and board: ports, pins, pin order and outline are the base layout's; cells, clock trees and wires are laid out anew."
