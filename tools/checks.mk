@@ -319,18 +319,14 @@ checks:
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
-# Board power of a derived level
+# Board power
 # ---------------------------------------------------------------------------
 
-# At the zuera level eco-board-power is release 1.2's rule in eco.mk. A
-# derived level has the clock stop in its RTL and takes the same runs on its
-# own layout. It has no earlier release, so the bit-clear runs of the power
-# bench are held against those of the level's bench instead.
-ifneq ($(LEVEL),zuera)
+# The level has no earlier release to compare with, so the bit-clear runs of
+# the power bench are held against those of the level's bench instead.
 .PHONY: eco-board-power
 eco-board-power:
 	@status=0; \
 	$(MAKE) --no-print-directory -f Makefile -f tools/eco_power.mk board-power || status=1; \
 	$(MAKE) --no-print-directory -f Makefile -f tools/eco_power.mk board-power-bench || status=1; \
 	exit $$status
-endif

@@ -1,31 +1,19 @@
 # ===========================================================================
-# eco_power.mk  Board power of release 1.2 with the clock stop
+# eco_power.mk  Board power with the forwarded clock stop
 # ===========================================================================
 # Used beside the Makefile: make -f Makefile -f tools/eco_power.mk TARGET
 
-# At the zuera level, the release 1.2 layout unless RESULTS is given.
-# RESULTS itself keeps the Makefile's value, because with the ECO folder in
-# it the Makefile's stage rules clash with those of the ECO build. A derived
-# level is built with the clock stop, so its own layout is taken.
-BOARD_LAYOUT_zuera          = $(if $(filter file,$(origin RESULTS)),build/zuera_eco,$(RESULTS))
-BOARD_LAYOUT_zuera_two_lane = $(RESULTS)
-BOARD_LAYOUT_zuera_160      = $(RESULTS)
-BOARD_LAYOUT                = $(BOARD_LAYOUT_$(LEVEL))
-ifeq ($(origin CHECK_NETLIST),file)
-CHECK_NETLIST = $(BOARD_LAYOUT)/$(FINAL_DB:.odb=.v)
-CHECK_DB      = $(BOARD_LAYOUT)/$(FINAL_DB)
-CHECK_SPEF    = $(BOARD_LAYOUT)/$(FINAL_DB:.odb=.spef)
-endif
+# Every level's layout has the clock stop in its RTL and is taken as built.
+BOARD_LAYOUT = $(RESULTS)
 
 BOARD_POWER      = $(CHECKS)/board_power
 BOARD_RUNS       = $(BOARD_POWER)/runs
-BOARD_REFERENCE_zuera = build/zuera
-BOARD_REFERENCE ?= $(BOARD_REFERENCE_$(LEVEL))
+BOARD_REFERENCE ?=
 BOARD_BENCH      = tb/bench_report.sv tb/link_source.sv tb/link_sink.sv tb/spi_host.sv tb/out_clock_power_tb.sv
 BOARD_BENCH_TOP  = out_clock_power_tb
 BOARD_PAD_LIB    = $(filter $(PLATFORM)/lib/sg13g2_io_%,$(POWER_LIBS_$(1)))
 
-# release 1.2 targets
+# board targets
 BOARD_IDLE_LIMIT_MW       = 1.0
 BOARD_X4_IO_LIMIT_MW      = 2.0
 BOARD_REFERENCE_TOLERANCE = 0.02

@@ -4,20 +4,20 @@
 
 # Called at the zuera level. The grade's own steps run in a second make at
 # LEVEL=zuera_160, where the level's stage and check rules apply.
-# GRADE_VARIANT=power takes the helper steps below to release 1.6, the
-# grade's power variant, in its own results, checks and configuration.
+# GRADE_VARIANT=power takes the helper steps below to the grade's power
+# variant, its release, in its own results, checks and configuration.
 GRADE_LEVEL   = zuera_160
 GRADE_VARIANT ?=
 GRADE_NAME    = $(GRADE_LEVEL)$(if $(GRADE_VARIANT),_$(GRADE_VARIANT))
 GRADE_RESULTS = build/$(GRADE_NAME)
 GRADE_CONFIG  = signoff/$(GRADE_NAME).toml
-GRADE_LABEL   = $(if $(GRADE_VARIANT),release_1_6,release_1_5)
+GRADE_LABEL   = $(GRADE_NAME)
 GRADE_SIGNOFF_ARGS ?=
 GRADE_MAKE    = $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) $(if $(GRADE_VARIANT),VARIANT=$(GRADE_VARIANT))
 GRADE_PNR     = laypnr -exit -no_splash -threads 4
 
 .PHONY: grade-160 grade-160-bench grade-160-sources grade-160-probes grade-160-placed grade-160-timing grade-160-board-power \
-        grade-160-ir grade-160-ir-stream grade-160-supply-vias grade-160-sram-signoff grade-160-kit-decks grade-160-antenna-margin signoff-160 \
+        grade-160-ir grade-160-ir-stream grade-160-supply-vias grade-160-sram-signoff grade-160-kit-decks grade-160-antenna-margin \
         grade-160-power grade-160-power-placed signoff-160-power
 
 # The clock-stop bench takes the phase repeat of the core and link clocks
@@ -25,9 +25,9 @@ GRADE_PNR     = laypnr -exit -no_splash -threads 4
 GRADE_BENCH_DIR = build/$(GRADE_LEVEL)_tb
 GRADE_BENCH     = $(GRADE_BENCH_DIR)/out_clock_tb.sv
 
-$(GRADE_BENCH): tb/out_clock_tb.sv tests/grade_160/out_clock_tb.patch
+$(GRADE_BENCH): $$(CLOCK_STOP_TB) tests/grade_160/out_clock_tb.patch
 	rm -rf $(GRADE_BENCH_DIR) && mkdir -p $(GRADE_BENCH_DIR)/tb
-	cp tb/out_clock_tb.sv $(GRADE_BENCH_DIR)/tb/
+	cp $(CLOCK_STOP_TB) $(GRADE_BENCH_DIR)/tb/
 	cd $(GRADE_BENCH_DIR) && patch -p1 --forward --no-backup-if-mismatch --reject-file=- \
 	  < $(CURDIR)/tests/grade_160/out_clock_tb.patch
 	mv $(GRADE_BENCH_DIR)/tb/out_clock_tb.sv $@
@@ -36,20 +36,19 @@ grade-160-bench: $(GRADE_BENCH)
 
 # from a clean checkout to GDS, views and picture
 grade-160: $(GRADE_BENCH)
-	$(MAKE) --no-print-directory LEVEL=zuera eco-rtl
 	$(GRADE_MAKE) views picture
 
 # sources, bench and lock at 6.25 ns, for continuous integration
-grade-160-sources: eco-rtl $(GRADE_BENCH)
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/$(GRADE_LEVEL)_sources
+grade-160-sources: $(GRADE_BENCH)
+	signoff run signoff/$(GRADE_LEVEL)_power.toml --only lock,design,bench --out build/signoff/$(GRADE_LEVEL)_sources
 
 # The link and core clocks at 10 and 6.25 ns meet at five phases only, so
 # one workload also runs at 6.21 ns, where their edges sweep the period.
-grade-160-probes: eco-rtl
+grade-160-probes:
 	$(GRADE_MAKE) probes
 	$(GRADE_MAKE) sim-workload CORE_PERIOD=6.21 RESULTS=build/$(GRADE_LEVEL)_phases
 
-grade-160-placed: eco-rtl
+grade-160-placed:
 	$(GRADE_MAKE) synth place placed-checks equivalence early floorplan-check
 
 # scenes and output link ports on the final wires
@@ -116,41 +115,20 @@ grade-160-kit-decks:
 grade-160-antenna-margin:
 	scripts/antenna_margin.sh $(GRADE_RESULTS)/6_final.gds $(GRADE_DECKS)/margin 90 $(GRADE_RESULTS)/6_final.def
 
-# Release 1.4's final DEF is the frozen table's reference, so it is built
-# first. Every step runs even when one of them fails.
-signoff-160: grade-160
-	@status=0; \
-	$(MAKE) --no-print-directory LEVEL=zuera metal-finish || status=1; \
-	for step in check-views checks kit-models; do \
-	  echo "=== $$step"; $(GRADE_MAKE) $$step || { status=1; echo "=== $$step failed"; }; \
-	done; \
-	for step in grade-160-timing grade-160-supply-vias grade-160-board-power grade-160-ir; do \
-	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
-	done; \
-	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_ARGS) || status=1; \
-	exit $$status
-
 # ---------------------------------------------------------------------------
-# Release 1.6: the grade's power variant
+# The grade's power variant, its release
 # ---------------------------------------------------------------------------
 
 grade-160-power: $(GRADE_BENCH)
-	$(MAKE) --no-print-directory LEVEL=zuera eco-rtl
 	$(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) VARIANT=power views picture
 
-grade-160-power-placed: eco-rtl
+grade-160-power-placed:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) VARIANT=power synth place placed-checks equivalence early floorplan-check
 
-# Release 1.5's final DEF is the frozen table's reference. Releases 1.4 (with
-# 1.1 and 1.2 on the way) and 1.5 are rebuilt, and release 1.5's power and
-# clock power are taken again beside release 1.6's. Every step runs even
-# when one of them fails.
+# The base layout's final DEF is the frozen table's reference, so it is
+# built first. Every step runs even when one of them fails.
 signoff-160-power: grade-160 grade-160-power
 	@status=0; \
-	$(MAKE) --no-print-directory LEVEL=zuera metal-finish || status=1; \
-	for step in check-power check-clock-power; do \
-	  echo "=== release 1.5 $$step"; $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) $$step || { status=1; echo "=== $$step failed"; }; \
-	done; \
 	for step in check-views checks check-clock-power kit-models; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) VARIANT=power $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \

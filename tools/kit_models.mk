@@ -6,7 +6,7 @@
 KIT_DIR_zuera              = build/kit_models
 KIT_DIR_zuera_two_lane     = build/kit_models_two_lane
 KIT_DIR_zuera_160          = build/kit_models_160
-KIT_NETLIST_zuera          = build/zuera_eco/6_final.v
+KIT_NETLIST_zuera          = $(RESULTS)/6_final.v
 KIT_NETLIST_zuera_two_lane = $(RESULTS)/6_final.v
 KIT_NETLIST_zuera_160      = $(RESULTS)/6_final.v
 
@@ -135,7 +135,7 @@ kit-scan: $(KIT_DIR)/netlist.sum
 # ---------------------------------------------------------------------------
 
 KIT_CLOCK_STOP_RUNS  ?= $(shell sed -n 's/^CLOCK_STOP_RUNS *= *//p' tools/eco_tests.mk)
-KIT_CLOCK_STOP_BENCH  = tb/bench_report.sv tb/link_source.sv tb/spi_host.sv tb/out_clock_tb.sv
+KIT_CLOCK_STOP_BENCH  = tb/bench_report.sv tb/link_source.sv tb/spi_host.sv $(CLOCK_STOP_TB)
 
 kit-clock-stop-run-%:
 	@$(call kit_sim,$(KIT_DIR)/clock_stop/$*.log,$(KIT_CLOCK_STOP_BENCH) $(KIT_DIR)/clock_stop/probe.sv \

@@ -1,18 +1,18 @@
 # ===========================================================================
-# two_lane_power.mk  Build and sign-off of the derivative's release 1.7
+# two_lane_power.mk  Build and sign-off of the two-lane derivative
 # ===========================================================================
 
-# Called at the zuera level. Release 1.7 is the derivative's power variant
-# (VARIANT=power at LEVEL=zuera_two_lane), a second layout of release 1.3's
-# netlist. The helper steps below take release 1.7 by default and release
-# 1.3 with TWO_LANE_VARIANT= given empty, so that both stand on one method.
+# Called at the zuera level. The derivative's release is its power variant
+# (VARIANT=power at LEVEL=zuera_two_lane), a second layout of the level's
+# netlist. The helper steps below take the power variant by default and the
+# base layout with TWO_LANE_VARIANT= given empty.
 TWO_LANE_LEVEL    = zuera_two_lane
 TWO_LANE_VARIANT ?= power
 TWO_LANE_NAME     = $(TWO_LANE_LEVEL)$(if $(TWO_LANE_VARIANT),_$(TWO_LANE_VARIANT))
 TWO_LANE_RESULTS  = build/$(TWO_LANE_NAME)
 TWO_LANE_CHECKS   = build/checks_two_lane$(if $(TWO_LANE_VARIANT),_$(TWO_LANE_VARIANT))
 TWO_LANE_CONFIG   = signoff/$(TWO_LANE_NAME).toml
-TWO_LANE_LABEL    = $(if $(TWO_LANE_VARIANT),release_1_7,release_1_3)
+TWO_LANE_LABEL    = $(TWO_LANE_NAME)
 TWO_LANE_MAKE     = $(MAKE) --no-print-directory LEVEL=$(TWO_LANE_LEVEL) $(if $(TWO_LANE_VARIANT),VARIANT=$(TWO_LANE_VARIANT))
 TWO_LANE_PNR      = laypnr -exit -no_splash -threads 4
 TWO_LANE_SIGNOFF_ARGS ?=
@@ -21,11 +21,10 @@ TWO_LANE_SIGNOFF_ARGS ?=
         two-lane-supply-vias two-lane-sram-signoff two-lane-kit-decks two-lane-antenna-margin signoff-two-lane-power
 
 # from a clean checkout to GDS, views and picture
-two-lane-power:
-	$(MAKE) --no-print-directory LEVEL=zuera eco-rtl
+two-lane-power: $$(CLOCK_STOP_TB)
 	$(MAKE) --no-print-directory LEVEL=$(TWO_LANE_LEVEL) VARIANT=power views picture
 
-two-lane-power-placed: eco-rtl
+two-lane-power-placed:
 	$(MAKE) --no-print-directory LEVEL=$(TWO_LANE_LEVEL) VARIANT=power synth place placed-checks equivalence early floorplan-check
 
 # scenes and output link ports on the final wires
@@ -91,17 +90,10 @@ two-lane-kit-decks:
 two-lane-antenna-margin:
 	scripts/antenna_margin.sh $(TWO_LANE_RESULTS)/6_final.gds $(TWO_LANE_DECKS)/margin 90 $(TWO_LANE_RESULTS)/6_final.def
 
-# Release 1.3's final DEF is the frozen table's reference, so it is built
-# first, and its power, clock power, board supplies and drops are taken
-# again beside release 1.7's. Every step runs even when one of them fails.
+# The base layout's final DEF is the frozen table's reference, so it is
+# built first. Every step runs even when one of them fails.
 signoff-two-lane-power: two-lane two-lane-power
 	@status=0; \
-	for step in check-power check-clock-power; do \
-	  echo "=== release 1.3 $$step"; $(MAKE) --no-print-directory LEVEL=$(TWO_LANE_LEVEL) $$step || { status=1; echo "=== $$step failed"; }; \
-	done; \
-	for step in two-lane-board-power two-lane-ir; do \
-	  echo "=== release 1.3 $$step"; $(MAKE) --no-print-directory TWO_LANE_VARIANT= $$step || { status=1; echo "=== $$step failed"; }; \
-	done; \
 	for step in check-views checks check-clock-power kit-models; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory LEVEL=$(TWO_LANE_LEVEL) VARIANT=power $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \

@@ -7,7 +7,6 @@ TWO_LANE_DESIGN  = designs/zuera_two_lane.json
 TWO_LANE_THREADS = 4
 TWO_LANE_TIMEOUT = 900
 
-# the design file names the patched copy that eco-rtl writes
 TWO_LANE_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TWO_LANE_DESIGN)"))["files"]))')
 TWO_LANE_BENCH   = tb/bench_report.sv tb/link_source.sv tb/link_sink.sv tb/spi_host.sv tb/zuera_two_lane_tb.sv
 TWO_LANE_FAULTS  = tests/two_lane/bist_faults.sv
@@ -25,7 +24,7 @@ two-lane-tests: two-lane-bist-faults two-lane-probes
 
 # make two-lane-sim-NAME runs +test=NAME with the latency probe bound in;
 # a comma list runs several. The probe's figures follow BENCH PASS.
-two-lane-sim-%: build/eco/design.json
+two-lane-sim-%: $(TWO_LANE_DESIGN)
 	@mkdir -p $(TWO_LANE_DIR)/logs
 	@timeout $(TWO_LANE_TIMEOUT) $(TWO_LANE_SIM) $(TWO_LANE_RTL) tb/models/kit_cells.sv $(SRAM_MODELS) $(TWO_LANE_BENCH) \
 	  $(TWO_LANE_PROBES) --top zuera_two_lane_tb +test=$* > $(TWO_LANE_DIR)/logs/$*.log 2>&1; \
@@ -42,7 +41,7 @@ two-lane-sim-%: build/eco/design.json
 # measured, so that a run without the probe bound in fails here.
 TWO_LANE_PROBE_RUNS = workload x4 random fold_interaction,nibble_fold
 
-two-lane-probes: build/eco/design.json
+two-lane-probes: $(TWO_LANE_DESIGN)
 	@failed=0; \
 	for run in $(TWO_LANE_PROBE_RUNS); do \
 	  $(MAKE) --no-print-directory -f Makefile -f tools/two_lane_tests.mk two-lane-sim-$$run || failed=1; \
@@ -60,7 +59,7 @@ two-lane-probes: build/eco/design.json
 # The injector forces the macros' pins by name, so this run stays out of
 # the sign-off bench. Each of the six runs must name its port alone, and
 # the last run with the bits released must read 0.
-two-lane-bist-faults: build/eco/design.json
+two-lane-bist-faults: $(TWO_LANE_DESIGN)
 	@mkdir -p $(TWO_LANE_DIR)/logs
 	@timeout $(TWO_LANE_TIMEOUT) $(TWO_LANE_SIM) $(TWO_LANE_RTL) tb/models/kit_cells.sv $(SRAM_MODELS) $(TWO_LANE_BENCH) \
 	  $(TWO_LANE_FAULTS) --top zuera_two_lane_tb +test=bist_faults > $(TWO_LANE_DIR)/logs/bist_faults.log 2>&1; \
