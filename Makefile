@@ -14,10 +14,10 @@ CONFIG    = signoff/$(LEVEL)$(if $(VARIANT),_$(VARIANT)).toml
 # Levels
 # ---------------------------------------------------------------------------
 
-# zuera is the released four-lane chip. zuera_two_lane is the same top at two
-# lanes, and zuera_160 the four-lane chip's 160 MHz speed grade, both built
-# from the release 1.2 copy of the RTL that eco-rtl makes. The grade's power
-# variant (VARIANT=power) is a second layout of the same level and netlist.
+# zuera is the four-lane chip. zuera_two_lane is the same top at two lanes,
+# and zuera_160 the four-lane chip's 160 MHz speed grade. Each of the two has
+# a power variant (VARIANT=power), a second layout of the same netlist, which
+# is the level's release.
 DESIGN_zuera          = design.json
 DESIGN_zuera_two_lane = designs/zuera_two_lane.json
 DESIGN_zuera_160      = designs/zuera_160.json
@@ -42,8 +42,9 @@ CORE_PERIOD := $(call design_field,print([clock["period_ns"] for clock in design
 CLOCKS    = core_clk lnk_in_clk spi_sclk
 
 # The layout scripts read one functional SDC and take shift.sdc from its
-# folder, so a level with more than one functional file gets them joined.
-ifeq ($(SDC_LIST),constraints/func.sdc)
+# folder, so a level with more than one functional file gets them joined,
+# and the speed grade gets its own period written in.
+ifeq ($(SDC_LIST)$(filter zuera_160,$(LEVEL)),constraints/func.sdc)
 FUNC_SDC  = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 else
@@ -76,7 +77,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: all two-lane grade-sdc-cases clock-power-cases antenna-margin-cases cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
-        signoff signoff-sources probes early ci clean two-lane-sources two-lane-placed FORCE
+        signoff level-signoff signoff-sources probes early ci clean two-lane-sources two-lane-placed FORCE
 
 all: synth
 
@@ -108,16 +109,17 @@ synth_SETTINGS       = $(strip $(TOP) $(PLATFORM) $(PDK_ROOT) $(DEFINES))
 include tools/tools.mk
 include tools/checks.mk
 
-# The release 1.2 rules take rtl/ and the four-lane constraints as release
-# 1.1's sources, which they are only at that level. Release 1.4 is a metal
-# patch on release 1.2's layout. The 160 MHz grade's rules and those of the
-# derivative's release 1.7 call their levels.
+# The release rules of the three levels are called at the zuera level and
+# call their levels.
 ifeq ($(LEVEL),zuera)
-include tools/eco.mk
-include tools/metal_eco.mk
+include tools/four_lane.mk
 include tools/grade.mk
 include tools/two_lane_power.mk
 endif
+
+# the forwarded clock stop's bench and mutants, the port runs and the unit
+# benches of the crossings
+include tools/tests.mk
 
 # final netlist runs on the kit's cell models, and the two-lane bench's own
 # runs
@@ -155,13 +157,8 @@ $(RESULTS)/constraints/shift.sdc: constraints/shift.sdc
 	cp $< $@
 endif
 
-# A level's RTL copy under build/ is made by eco-rtl at the zuera level.
-$(filter build/%,$(RTL)):
-	@echo "$@ is missing: make eco-rtl makes the RTL copy of level $(LEVEL)"; exit 1
-
 # the two-lane derivative from a clean checkout to GDS, views and picture
 two-lane:
-	$(MAKE) --no-print-directory LEVEL=zuera eco-rtl
 	$(MAKE) --no-print-directory LEVEL=zuera_two_lane views picture
 
 # ---------------------------------------------------------------------------
@@ -204,10 +201,11 @@ picture: $(RESULTS)/$(FINAL_DB)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# everything from a clean checkout: GDS, hand-off views, own checks, sign-off
-# The views are built first; their checks, the own checks and the sign-off
-# run all run even when one of them fails.
-signoff: finish $(RESULTS)/views/stamp
+# A level's layout from a clean checkout: GDS, hand-off views, own checks,
+# sign-off. The views are built first; their checks, the own checks and the
+# sign-off run all run even when one of them fails. At the zuera level,
+# make signoff runs the release steps of all three levels (four_lane.mk).
+level-signoff: finish $(RESULTS)/views/stamp
 	@status=0; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -217,7 +215,11 @@ signoff: finish $(RESULTS)/views/stamp
 early: $(RESULTS)/$(PLACED_DB)
 	signoff run $(CONFIG) --early $(RESULTS)/$(PLACED_DB:.odb=.def)
 
-signoff-sources:
+ifneq ($(LEVEL),zuera)
+signoff: level-signoff
+endif
+
+signoff-sources: $(CLOCK_STOP_TB)
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # ---------------------------------------------------------------------------
@@ -232,17 +234,17 @@ PROBE_RUNS = workload x4 idle,lone_events bist_faults
 probes: $(addprefix sim-,$(PROBE_RUNS))
 
 CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check \
-           eco-bench signoff-eco-sources signoff-metal-eco-sources two-lane-sources two-lane-probes two-lane-placed \
+           clock-stop-tests port-tests unit-fault-tests two-lane-sources two-lane-probes two-lane-placed \
            grade-sdc-cases grade-160-sources grade-160-probes grade-160-placed \
            clock-power-cases antenna-margin-cases grade-160-power-placed two-lane-power-placed
 
 # The two-lane derivative: its sources and bench, its own probe runs, and its
 # flow through placement with the placed checks, equivalence of the placed
 # netlist and the early sign-off.
-two-lane-sources: eco-rtl
-	signoff run signoff/zuera_two_lane.toml --only lock,design,bench --out build/signoff/zuera_two_lane_sources
+two-lane-sources: $(CLOCK_STOP_TB)
+	signoff run signoff/zuera_two_lane_power.toml --only lock,design,bench --out build/signoff/zuera_two_lane_sources
 
-two-lane-placed: eco-rtl
+two-lane-placed:
 	$(MAKE) --no-print-directory LEVEL=zuera_two_lane synth place placed-checks equivalence early floorplan-check
 
 grade-sdc-cases:
