@@ -58,11 +58,13 @@ The chip is brought up in the order below.
 1. ``rst_n`` is held low while the supplies come up and the clocks start.
    The reset takes effect at once, and each clock domain leaves it on the
    second rising edge of its own clock after ``rst_n`` rises, so
-   ``core_clk`` and ``lnk_in_clk`` must both run. The testbench holds
-   ``rst_n`` low for 12 ``lnk_in_clk`` cycles, and no shorter pulse was
-   simulated. During reset ``lnk_out_clk`` runs (release 1.2 from the second
-   rising edge of ``lnk_in_clk`` after ``rst_n`` falls) and ``lnk_out_valid``,
-   ``lnk_out_sop``, ``scan_out`` and ``spi_miso`` are low.
+   ``core_clk`` and ``lnk_in_clk`` must both run. ``rst_n`` must stay low
+   for at least 20 ns, which covers its paths inside the chip, bounded to
+   one core period, and the least reset pulse of the flip-flops (Zuera-RA
+   specification, section 2.2). During reset ``lnk_out_clk`` runs from the
+   second rising edge of ``lnk_in_clk`` after ``rst_n`` falls, and
+   ``lnk_out_valid``, ``lnk_out_sop``, ``scan_out`` and ``spi_miso`` are
+   low.
 2. The host keeps ``spi_cs_n`` high until ``rst_n`` has risen. A frame can
    start at once after that.
 3. The host writes ``LANE_EN`` with a bit for each DQ nibble in use, then
@@ -99,9 +101,16 @@ Clock          Pad   Frequency         Requirement
 ============== ===== ================= ===========================================================
 
 The 160 MHz speed grade runs ``core_clk`` at up to 160 MHz with the other
-two clocks unchanged (section 12). A read over SPI is answered by the core
-within a few ``core_clk`` cycles. If ``core_clk`` is stopped, the read
-returns 0.
+two clocks unchanged (section 12). An SPI request is answered by the core
+within a few ``core_clk`` cycles. At the frame spacing of the Zuera-RA
+interface, section 4.2, no request is dropped while ``core_clk`` runs at
+45 MHz or more. If ``core_clk`` is stopped, the first request waits and is
+carried out when the clock runs again, and a read in that frame returns 0.
+Every later request is dropped until that one has been answered, so a read
+returns 0 and a write is lost. A soft reset written while ``lnk_in_clk`` is
+stopped resets the link side only once the clock runs again, and until then
+the core takes no record and sends no entry (Zuera-RA interface, section
+8.12), so the host waits for ``STATUS.LINK_READY`` as after any reset.
 
 4. Link timing at the pins
 ==========================

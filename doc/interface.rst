@@ -231,17 +231,32 @@ and is sampled by the host at the edge of bit 16.
 
 A request crosses into the core as a toggle with its address and data held
 in registers that only ``rst_n`` resets, so raising ``spi_cs_n`` right after
-bit 47 cannot disturb a write. The core takes the request about three core
-cycles after the edge that raised it and answers with a toggle, which the
-slave synchronizes on ``spi_sclk`` before it loads the read data at bit 15.
-A read of a link counter (0x10 to 0x13) is answered once the link domain has
-copied the link counters, about ten core cycles after the core takes the
-request. If no copy has come back within 24 core cycles, as when
-``lnk_in_clk`` is stopped, the core answers with the last copy taken. Both
-answers reach the slave before bit 15 with ``spi_sclk`` at up to 20 MHz.
-A read whose answer has not come back by bit 15, as when ``core_clk`` is
-stopped, returns 0. Frames must be at least 8 ``spi_sclk`` periods apart,
-with ``spi_cs_n`` high for at least one period between them.
+bit 47 cannot disturb a write. The slave launches a request (at bit 7 for a
+read, at bit 47 for a write) only when the previous request has been
+answered. The core takes the request about three core cycles after the edge
+that launched it and answers with a toggle, which the slave synchronizes on
+``spi_sclk`` before it loads the read data at bit 15. A read of a link
+counter (0x10 to 0x13) is answered once a fresh copy of the link counters
+has come back from the link domain, 6 to 11 core cycles after the core takes
+the request at 140 MHz with ``lnk_in_clk`` at 100 MHz. If no copy has come
+back within 24 core cycles, as when ``lnk_in_clk`` is stopped, the core
+answers with the last copy taken (section 5.3). Both answers reach the slave
+before bit 15 with ``spi_sclk`` at up to 20 MHz and ``core_clk`` at 100 MHz
+or more. A read returns data only if its own frame launched the request and
+the answer came back by bit 15. Otherwise it returns 0.
+
+While ``core_clk`` is stopped, the first request waits and is carried out
+when the clock runs again. Every later request is dropped until that one has
+been answered, so a read returns 0 and a write is lost.
+
+Frames must be at least 8 ``spi_sclk`` periods apart, with ``spi_cs_n`` high
+for at least one period between them. A request is answered within 28 core
+cycles of the edge that launched it, and within 4 unless it reads a link
+counter. At this spacing the answer is therefore back before the next frame
+launches its request, and no request is dropped, while ``core_clk`` runs at
+45 MHz or more (7 MHz or more if no link counter is read). Below that, a
+frame that follows a link counter read whose frame ended after bit 7 can be
+dropped.
 
 5. Registers
 ============
@@ -250,10 +265,10 @@ with ``spi_cs_n`` high for at least one period between them.
 -------
 
 Registers are 32 bits wide and addressed by a 7-bit word address. Reads of
-an unlisted address return 0, and writes to it or to a read-only register
-are ignored. No read has a side effect. In the tables below, the core reset
-is ``rst_n`` or ``CTRL.CORE_RST`` and the link reset is ``rst_n`` or
-``CTRL.LINK_RST``.
+``CMD`` and of an unlisted address return 0, and writes to an unlisted
+address or to a read-only register are ignored. No read has a side effect.
+In the tables below, the core reset is ``rst_n`` or ``CTRL.CORE_RST`` and
+the link reset is ``rst_n`` or ``CTRL.LINK_RST``.
 
 The registers are listed below.
 
@@ -304,7 +319,8 @@ Register        Bits     Field             Reset         Meaning
 ``CMD``         [0]      CLEAR             --            1 clears the counter memories of the enabled lanes
 ``CMD``         [1]      BIST_START        --            1 starts memory BIST
 ``STATUS``      [0]      CORE_READY        0             core out of reset, no clear, no BIST
-``STATUS``      [1]      CLEARING          0             a clear is requested or running
+``STATUS``      [1]      CLEARING          0             a clear is running, or requested while no BIST
+                                                         is requested or running
 ``STATUS``      [2]      BIST_BUSY         0             BIST is requested or running
 ``STATUS``      [3]      BIST_DONE         0             BIST has ended; cleared by BIST_START
 ``STATUS``      [4]      BIST_FAIL         0             any bit of ``BIST_RESULT``
@@ -333,12 +349,12 @@ Register        Bits     Field             Reset         Meaning
 =============== ======== ================= ============= ===================================================
 
 ``ID`` reads 0x5A52_0004, ``THRESH`` resets to 0x0004_0808 and ``GEOM`` to
-0x0055_3F6C. A threshold written as 0 acts as 1, and one written as 255 acts
-as 254. The thresholds are used as in the Zuera-RA specification,
-section 3.4, and the ``GEOM`` fields as in section 3.2. ``STATUS`` bits 0
-to 4 and 8 to 11 are reset by the core reset, and bit 5 follows the link
-reset. A ``CMD`` write with both bits set runs BIST and then the clear that
-follows it.
+0x0055_3F6C. A threshold written as 0 acts as 1 and one written as 255 acts
+as 254, and both read back as written. The thresholds are used as in the
+Zuera-RA specification, section 3.4, and the ``GEOM`` fields as in section
+3.2. ``STATUS`` bits 0 to 4 and 8 to 11 are reset by the core reset, and bit
+5 follows the link reset. A ``CMD`` write with both bits set runs BIST and
+then the clear that follows it.
 
 On the two-lane product (Zuera-RA specification, section 12) ``ID`` reads
 0x5A52_0002, and ``LANE_EN`` bits 3 and 2, ``STATUS`` bits 11 and 10 and
@@ -351,13 +367,18 @@ which maps all 16 banks within those limits.
 5.3 Status counters
 -------------------
 
-The status counters are listed below. Every counter is read-only and
-resets to 0. Core counters count in the core domain. Link counters count in
-the link domain, and a read of one of them has the link domain copy all four
-(section 4.2). The copy is taken in a link cycle between the core taking the
-request and its answer, so the value read can include events up to about
-70 ns after the request was taken. While the link domain is in reset the
-link counters read 0.
+The status counters are listed below. Every counter is read-only and resets
+to 0. Core counters count in the core domain. Link counters count in the
+link domain, and the core keeps its own copy of all four, which every read
+of 0x10 to 0x13 returns. A read of a link counter has the link domain take a
+fresh copy (section 4.2) on the third rising edge of ``lnk_in_clk`` after
+the core takes the request, or the fourth if a synchronizer resolves late.
+The copy holds the events counted before that edge, 20 to 40 ns after the
+take at 100 MHz, and is loaded into the core whole once its answer has been
+synchronized. A read whose copy has not come back within 24 core cycles
+returns the last copy taken, whole. A copy still on its way when the next
+read comes serves that read, which asks for no new copy. While
+``STATUS.LINK_READY`` is 0 every link counter reads 0.
 
 ===================== ====== ========== ==================================================
 Name                  Width  At the top Counts
@@ -385,9 +406,11 @@ skipped marker counts in ``MARKERS`` and in ``SKIPPED_MARKERS``.
 
 A write takes effect when the core takes the request. A record already past
 the mapper keeps the ``THRESH`` and ``GEOM`` values it was mapped and
-decided with. A read returns the whole register as it stands in the core
-cycle in which the core takes the request, except a link counter, which is
-read from the copy described in section 5.3.
+decided with. At two lanes each nibble record keeps the values in force
+when it is mapped, so a write can reach the odd nibble records of a record
+and not its even ones. A read returns the whole register as it stands in
+the core cycle in which the core takes the request, except a link counter,
+which is read from the copy described in section 5.3.
 
 6. Resets
 =========
@@ -404,19 +427,21 @@ section 2.2.
 +-----------------------+------------------------------------------------------------------+
 | ``CTRL.CORE_RST``     | The core datapath, both list memories' pointers, the marker      |
 |                       | queues, the core status counters, ``BIST_RESULT``,               |
-|                       | ``STATUS.BIST_DONE`` and both crossing FIFOs are reset.          |
-|                       | Configuration is kept, and a ``CMD`` write has no effect. While  |
-|                       | the bit is set the link receiver discards every record and       |
-|                       | counts it in ``LINK_RESET_DROPS``, and the entry FIFO is held    |
-|                       | empty. An entry already taken by the transmitter is sent to its  |
-|                       | last beat. When the bit is released, the counter memories of the |
-|                       | enabled lanes are cleared.                                       |
+|                       | ``STATUS.BIST_DONE`` and both crossing FIFOs are reset, the      |
+|                       | FIFOs' link sides first (section 8.12). Configuration is kept,   |
+|                       | and a ``CMD`` write has no effect. While the bit is set the link |
+|                       | receiver discards every record and counts it in                  |
+|                       | ``LINK_RESET_DROPS``, and the entry FIFO is held empty. An entry |
+|                       | taken by the transmitter before the entry FIFO's link side       |
+|                       | enters reset is sent to its last beat. When the bit is released, |
+|                       | the counter memories of the enabled lanes are cleared.           |
 +-----------------------+------------------------------------------------------------------+
 | ``CTRL.LINK_RST``     | The link receiver and transmitter, the link status counters and  |
 |                       | both crossing FIFOs are reset. A beat or entry in progress is    |
 |                       | cut off, and entries waiting in the entry FIFO are lost. The     |
 |                       | core sees an empty record FIFO, and the streamer holds its       |
-|                       | entries in the lists until the entry FIFO accepts again.         |
+|                       | entries in the lists until the entry FIFO accepts again. The     |
+|                       | link counters read 0 (section 5.3).                              |
 +-----------------------+------------------------------------------------------------------+
 | ``spi_cs_n`` high     | Only the SPI bit counter and shift registers are reset. A write  |
 |                       | request already launched (after bit 47) is completed.            |
@@ -520,7 +545,8 @@ a clear or BIST in progress is handled as in sections 8.8 and 8.9.
 The read takes all 32 bits in one core cycle. A counter that changes in
 that cycle reads as its old or its new value, never a mix of the two, and
 which of the two is free. ``RECORDS`` is read whole. A link counter is
-read from a copy of all 16 bits, taken as given in section 5.3.
+read from the core's copy of all four counters, which is loaded whole as
+given in section 5.3.
 
 8.8 BIST started during traffic
 -------------------------------
@@ -537,9 +563,12 @@ set, ``BIST_RESULT`` is valid, and the enabled lanes are cleared (section
 8.9). Records are taken again once ``STATUS.CORE_READY`` is 1.
 
 A ``CMD.BIST_START`` written while BIST is requested or running is ignored.
-One written during a clear waits for the clear to end, with
-``STATUS.CLEARING`` set meanwhile. A ``CMD.CLEAR`` written during BIST is
-covered by the clear that follows BIST.
+One written during a clear waits for the clear to end. It takes effect as
+above when it is taken, so ``STATUS.BIST_BUSY`` is 1 and both lists and the
+marker queues are emptied at once, while ``STATUS.CLEARING`` stays 1 until
+the clear ends. With every lane enabled and active, a ``STATUS`` read during
+the wait gives 0xF26 (0x326 at two lanes). A ``CMD.CLEAR`` written during
+BIST is covered by the clear that follows BIST.
 
 8.9 A counter clear started during traffic
 ------------------------------------------
@@ -555,7 +584,9 @@ clear then writes zero into every word of the counter memories of the
 enabled lanes in 256 cycles, and records are taken again from the cycle
 after it ends. The lists, the marker queues and the output link are not
 affected. A clear requested while one runs follows it as a second clear.
-With no lane enabled, a clear takes no cycle and discards nothing.
+Requests that arrive during one clear are merged into one second clear,
+which covers every lane that they name and that is still enabled. With no
+lane enabled, a clear takes no cycle and discards nothing.
 
 8.10 A LANE_EN write during traffic
 -----------------------------------
@@ -590,33 +621,69 @@ and which of the two is free.
 ---------------------------------
 
 The core enters reset as soon as the write takes effect, with the effects
-listed in section 6. Records in the lanes, the lists and the
-FIFOs are lost without being counted. While the bit is set,
-``STATUS`` reads 0x020 with the link running, the core counters read 0,
-and no new entry leaves on the output link.
+listed in section 6, and from that edge the core takes no record and
+writes no entry. Records in the lanes, the lists and the FIFOs are lost
+without being counted. The reset reaches the link domain as a request
+loaded on the next rising edge of ``core_clk``. The link sides of both
+crossing FIFOs enter reset just after the second rising edge of
+``lnk_in_clk`` after that edge, or the third if the synchronizer resolves
+late, and their core sides follow three or four core cycles later.
+Counting the rising edges of ``lnk_in_clk`` from the request's edge, a
+record whose last beat is sampled on edge 1 or earlier is lost without
+being counted, and one sampled on edge 3 or later counts in
+``LINK_RESET_DROPS``. One sampled on edge 2 is either lost or counted, and
+which of the two is free. Up to edge 2 (edge 3 if the synchronizer resolves
+late) the transmitter can still take one entry that was written into the
+entry FIFO before the take, and it sends that entry whole. While the bit is set, ``STATUS`` reads 0x020 with the link running,
+the core counters read 0, and no other entry leaves on the output link.
 
 When a write of 0 is taken, the core leaves reset on the second rising edge
-of ``core_clk``, and the clear of the enabled lanes follows at once. A
-record that completes before the record FIFO's write side has left reset
-counts in ``LINK_RESET_DROPS``. Records taken during the clear count in
-``CLEAR_DROPS``, and those taken after it are processed. An SPI access in
-the first cycle after the release, a ``CMD`` write included, is taken
-normally.
+of ``core_clk``, and the clear of the enabled lanes follows at once. The
+request ends on the next rising edge of ``core_clk``, once the link side
+has been seen in reset. The core sides of the crossing FIFOs leave reset on
+the fourth rising edge of ``core_clk`` after the take, and their link sides
+on the fourth rising edge of ``lnk_in_clk`` after the request's last edge,
+or the fifth if the synchronizer resolves late. Counting edges from that
+edge, a record whose last beat is sampled on edge 4 or earlier counts in
+``LINK_RESET_DROPS``, and one sampled on edge 6 or later is taken. One
+sampled on edge 5 is either counted or taken, and which of the two is
+free. Records taken during the clear count in ``CLEAR_DROPS``, and those
+taken after it are processed. An SPI access in the first cycle after the
+release, a ``CMD`` write included, is taken normally.
+
+If ``lnk_in_clk`` is stopped, or so slow that the link side has not yet
+been seen in reset, the request stays set after a write of 0, so the link
+side is still reset once the clock runs. Until it has been, the core takes
+no record and writes no entry, although ``STATUS.CORE_READY`` may already
+read 1. With the clock running again at 100 MHz, the link side enters reset
+just after its second rising edge and leaves it on the sixth, the core
+sides are reset and released within five link cycles of the restart, and
+records and entries move again about ten link cycles after it. The same
+holds for ``CTRL.LINK_RST`` (section 8.13), with ``STATUS.LINK_READY``
+falling and rising as the link side does.
 
 8.13 CTRL.LINK_RST in mid-traffic
 ---------------------------------
 
-The link domain enters reset at once, with the effects listed in section 6.
-A record in progress and the records in the record FIFO are lost without
-being counted, and records arriving while the bit is set are ignored and
-not counted. An entry in progress is cut off, and up to four entries in
-the entry FIFO are lost without being counted. The core keeps running, so
-its lists fill and may lose cell entries, which are counted as usual.
+The streamer writes no entry and the distributor takes no record once the
+write is taken, and the record FIFO's read side enters reset on the next
+rising edge of ``core_clk``, where the request to the link domain is
+loaded. The link domain enters reset just after the second rising edge of
+``lnk_in_clk`` after the request's edge, or the third if the synchronizer
+resolves late, with the effects listed in section 6. A record
+in progress and the records in the record FIFO are lost without being
+counted, and records arriving while the bit is set are ignored and not
+counted. An entry in progress is cut off, and up to four entries in the
+entry FIFO are lost without being counted. The core keeps running, so its
+lists fill and may lose cell entries, which are counted as usual.
 ``STATUS.LINK_READY`` is 0 and the link counters read 0.
 
-When a write of 0 is taken, the link domain leaves reset on the second
-rising edge of ``lnk_in_clk``, and ``STATUS.LINK_READY`` follows within
-three core cycles. Records sent after ``LINK_READY`` reads 1 are taken. A
+When a write of 0 is taken, the request ends on the next rising edge of
+``core_clk`` once ``STATUS.LINK_READY`` has been seen at 0, and the link
+domain leaves reset on the fourth rising edge of ``lnk_in_clk`` after that
+edge, or the fifth if the synchronizer resolves late. ``STATUS.LINK_READY``
+follows within three core cycles. A write made while ``lnk_in_clk`` is
+stopped takes effect once it runs, as in section 8.12. Records sent after ``LINK_READY`` reads 1 are taken. A
 record that starts while the link domain is leaving reset is taken or
 discarded as in section 8.11. The streamer resumes with the oldest entry
 waiting in the lists, and ``ENTRIES_SENT`` counts from 0.

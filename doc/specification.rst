@@ -57,22 +57,105 @@ Clock           Source          Period       Logic
 ``lnk_out_clk`` runs whenever ``lnk_in_clk`` runs, in reset too. Release
 1.2 can stop it between entries (section 11).
 
+The SPI slave hands each request to the core as a toggle, with the address
+and data in registers that only ``rst_n`` resets, and the core answers with
+a toggle of its own, which the slave synchronizes on ``spi_sclk``. The slave
+launches a request only when the previous one has been answered, so those
+registers never change while the core may read them. While ``core_clk`` is
+stopped, the first request therefore waits and is carried out when the
+clock runs again, and later requests are dropped until it has been answered
+(Zuera-RA interface, section 4.2).
+
 2.2 Resets
 ----------
 
-``rst_n`` is asynchronous and active low. Each clock domain asserts its reset
-asynchronously and releases it on its own clock through a two-stage reset
-synchronizer. The SPI shift logic is the exception: it is held in reset while
-``rst_n`` is low or ``spi_cs_n`` is high, and leaves reset at the falling edge
-of ``spi_cs_n`` (``spi_sclk`` is low then in mode 0). A synchronizer on
-``spi_sclk`` would lose the first bits, because that clock runs only inside
-transfers. The host keeps ``spi_cs_n`` high until ``rst_n`` has risen.
+``rst_n`` is asynchronous and active low, and must stay low for at least
+20 ns. It clears every register at once, through the reset synchronizers
+and, in the SPI slave, directly in the request registers. Every path from
+the pin is bounded to one core period (7.142 ns) at the slow corner and
+timed at sign-off (section 7). A reset pin of the kit's flip-flops needs a
+low pulse of at most 4.14 ns at the slow corner, the ``min_pulse_width`` of
+``RESET_B`` of ``sg13g2_dfrbp_1`` and ``sg13g2_sdfrbp_1`` at the largest
+input transition of the Liberty tables (2.51 ns), and 0.85 ns at 0.52 ns.
+The 20 ns limit covers that path, the shrink of the pulse on its way and
+the pulse width, with margin.
+
+Each clock domain asserts its reset asynchronously and releases it on its
+own clock through a two-stage reset synchronizer. The SPI shift logic is the
+exception: it is held in reset while ``rst_n`` is low or ``spi_cs_n`` is
+high, and leaves reset at the falling edge of ``spi_cs_n`` (``spi_sclk`` is
+low then in mode 0). A synchronizer on ``spi_sclk`` would lose the first
+bits, because that clock runs only inside transfers. The host keeps
+``spi_cs_n`` high until ``rst_n`` has risen.
 
 Two soft reset bits in ``CTRL`` (Zuera-RA interface, section 5.2) reset the
 core and the link domains alone. Configuration registers are reset by
-``rst_n`` only, so they stay readable and writable during a soft reset. A
-reset of either side of a crossing FIFO clears both sides. No port accepts a
-transfer while the logic behind it is in reset.
+``rst_n`` only, so they stay readable and writable during a soft reset. Both
+soft resets reset both sides of each crossing FIFO, in the order given
+below. No port accepts a transfer while the logic behind it is in reset.
+
+The reset synchronizers and the order of the soft resets are held in the
+unit ``reset_control`` (instance ``u_resets`` of ``zuera_core``). Its resets
+are listed below.
+
+===================== ============== ================================ ======================================
+Reset                 Clock          Asserted by                      Logic
+===================== ============== ================================ ======================================
+``por_rst_n``         ``core_clk``   ``rst_n``                        configuration, SPI request handshake,
+                                                                      core copy of the link counters
+``core_rst_n``        ``core_clk``   ``rst_n``, ``CORE_RST``          distributor, lanes, merger, lists,
+                                                                      streamer, BIST, core counters
+``link_rst_n``        ``lnk_in_clk`` ``rst_n``, ``LINK_RST``          receiver, transmitter, link counters,
+                                     synchronized                     clock stop unit
+``fifo_link_rst_n``   ``lnk_in_clk`` ``rst_n``, either soft reset     link sides of both crossing FIFOs
+                                     synchronized
+``record_read_rst_n`` ``core_clk``   ``rst_n``, ``LINK_RST`` one      record FIFO read side
+                                     cycle later, ``CORE_RST`` after
+                                     the link side
+``entry_write_rst_n`` ``core_clk``   ``rst_n``, either soft reset     entry FIFO write side
+                                     after the link side
+===================== ============== ================================ ======================================
+
+Each soft reset reaches the link domain as a request, a register on
+``core_clk`` loaded on the edge after the take of the ``CTRL`` write. The
+request follows its bit and, once the bit is cleared, stays set until the
+core has seen the link side in reset through a synchronizer (``LINK_READY``
+for ``CTRL.LINK_RST``, the link sides of the FIFOs for ``CTRL.CORE_RST``).
+A bit set and cleared while ``lnk_in_clk`` is stopped or slow therefore
+still resets the link side once the clock runs. The requests pass
+two-stage synchronizers on ``lnk_in_clk``, so the link resets assert just
+after a rising edge of that clock, the second after the request's edge, or
+the third if the first stage resolves late. After the request ends they
+also pass the reset synchronizer, and end on the fourth or fifth rising
+edge after its last edge.
+
+A side of a crossing FIFO whose pointer the other side synchronizes enters
+reset only while that side is in reset or idle, with nothing pushed or
+popped, because a pointer that jumps to zero in front of a running
+synchronizer can read as any count. The core sides therefore keep the order
+below.
+
+* The entry FIFO's write side enters reset only after its link side has,
+  under either soft reset. A register on ``core_clk`` asserts it on the
+  third rising edge after the link side's reset, once that reset has come
+  back through a synchronizer (the fourth if it resolves late).
+* Under ``CTRL.CORE_RST`` the record FIFO's read side waits for the link
+  side in the same way.
+* Under ``CTRL.LINK_RST`` the record FIFO's read side enters reset on the
+  first rising edge of ``core_clk`` after the take, ahead of the link side,
+  and stays in reset until the link side has been seen in reset. This is
+  the one exception to the order. The link side may see a wrong read
+  pointer for the one to three link cycles before its own reset, which has
+  no lasting effect, because that reset then clears all that the side
+  holds and counts.
+* From the take of either bit until its request has ended, the distributor
+  takes no record and the streamer writes no entry. A head that the record
+  FIFO's read side loads across the link side's pointer jump is cleared by
+  that side's own reset before the distributor could take it.
+* After the write of 0, both core sides leave reset on the fourth rising
+  edge of ``core_clk`` after the take, or once the link side has been seen
+  in reset if that is later, while the link sides are still in reset and
+  hold their pointers at zero.
 
 What each reset alone does is given in the Zuera-RA interface, section 6,
 and its outcome in mid-traffic in section 8 of that document.
@@ -224,10 +307,12 @@ lanes, on port A, in 256 cycles (1.83 us). It runs:
 * when BIST ends, for the lanes whose ``LANE_EN`` bit is set.
 
 A clear with no lane to clear takes no cycle. A request that arrives during
-a clear waits for it to end. Records taken during a clear are discarded and
-counted in ``CLEAR_DROPS`` (section 3.1). Step markers leave the counts as
-they are, so counts build up over the steps of one device, and the host
-clears them between devices.
+a clear waits for it to end. Requests that arrive during one clear are
+merged into one second clear of every lane that they name and that is still
+enabled. Records taken during a clear are discarded and counted in
+``CLEAR_DROPS`` (section 3.1). Step markers leave the counts as they are, so
+counts build up over the steps of one device, and the host clears them
+between devices.
 
 3.7 Merger and unit room
 ------------------------
@@ -300,8 +385,11 @@ access in every cycle, which draws more core supply current than full load
 (Zuera-RA integration notes, section 10.2).
 
 Records taken while BIST runs are discarded and counted in ``CLEAR_DROPS``.
-BIST overwrites the list memories, so when it starts both lists and the
-marker queues are emptied, and what they held is lost without being counted.
+BIST overwrites the list memories, so both lists and the marker queues are
+emptied when the command is taken, and what they held is lost without being
+counted. ``STATUS.BIST_BUSY`` is 1 from that take. A command that waits
+behind a clear is busy and empties the lists in the same way, and the clear
+shows in ``STATUS.CLEARING`` until it ends.
 The lost and skipped counts of the step in progress are kept and reported in
 its marker entry. When BIST ends, the enabled lanes are cleared (section 3.6),
 ``STATUS.BIST_DONE`` is set and ``BIST_RESULT`` holds one fail bit per port.
@@ -339,7 +427,10 @@ synchronizer.
 
 The link status counters are not synchronized into the core in every cycle.
 An SPI read of one of them requests a copy from the link domain, which
-answers within the SPI turnaround (Zuera-RA interface, section 5.3).
+answers within the SPI turnaround. The registers keep a copy of all four
+counters in the core, loaded through a gate of its own in the cycle after
+the answer toggle has been synchronized, and every read of a link counter
+is answered from that copy (Zuera-RA interface, section 5.3).
 
 Each memory port has its own clock gate, and its clock, ``MEN``, ``REN`` and
 ``WEN`` are active only in cycles with an access. An inactive lane receives
@@ -899,6 +990,37 @@ register gate enable held high fails the gate probe in the ``idle`` run. A
 wrong expected ``BIST_RESULT`` fails ``bist_faults`` on the RTL and on the
 netlist.
 
+Two more benches drive the chip at its ports and two drive single units.
+The port bench is a sign-off bench of its own (``make port-tests`` runs it
+at both lane counts and at 7.142 and 6.25 ns). The unit benches model the
+spread of a register clear or of a copy's bits in the bench, which a
+simulation without delays cannot show, and sweep it across the capture edge
+(``make unit-fault-tests``). They are listed below.
+
+===================== =======================================================================
+Bench and run         What it shows
+===================== =======================================================================
+``stopped_clock``     With ``core_clk`` stopped low, two reads of ``ID`` return 0, two
+                      ``THRESH`` writes leave only the first to be carried out when the clock
+                      runs again, and reads and writes work normally after the restart
+                      (Zuera-RA interface, section 4.2).
+``bist_behind_clear`` A ``CMD.BIST_START`` taken 20 to 40 core cycles into the clear that
+                      follows BIST reads 0xF26 (0x326 at two lanes) in the next frame, and
+                      BIST runs once the clear ends (interface, section 8.8).
+``tb_reset_order``    ``CTRL.CORE_RST`` set at 200 phases of a link period, with the head
+                      register's clear spread over 1.5 ns after a 0.4 ns clock-to-output:
+                      every entry leaves whole and was written, no link edge falls inside a
+                      link-side clear, and each FIFO side enters reset in the order of
+                      section 2.2.
+``tb_link_copy``      205 link counter reads that time out while a late copy lands within
+                      3 ns of the read's capture edge, with the copy's bits spread over
+                      1.5 ns: each returns the last copy or the new one whole.
+===================== =======================================================================
+
+Each of the four fails on the RTL of releases 1.2 to 1.7. The port runs
+read the stale ``STATUS`` (0xF21, 0x321) and 0xF22 (0x322). The reset order
+bench sees 30 never-written entries and the copy bench 70 mixed reads.
+
 10.3 Own checks
 ---------------
 
@@ -935,26 +1057,25 @@ Capture timing         Setup at the slow corner and hold at the fast corner in t
                        corner's extracted wires (section 11.7)
 ====================== ==============================================================
 
-Release 1.2 adds the checks below (``make signoff-eco``).
+The forwarded clock stop adds the checks below (``make clock-stop-tests``,
+``make clock-stop-gates`` and the board power steps of ``make signoff``).
 
 ====================== ==============================================================
 Check                  What it shows
 ====================== ==============================================================
-Clock-stop bench       Eight runs on the patched RTL, in the simulator and as the
-                       sign-off builds the bench, check the rules of section 11 at
-                       the pins with a receiver on the rising edges, and no phase
-                       at the pad under half the link period; a probe of the state
-                       gate in the own runs holds its clock off with the bit clear
-                       and on in scan shift
-Edge-for-edge          The run that never sets the bit gives the same port values at
-comparison             every change on release 1.1 and release 1.2, once the first
-                       reset has acted
-Clock-stop mutants     Every single mutant of the new and changed RTL lines fails a
-                       run, or is shown to change no output
-Clock-stop netlist     The eight runs pass on the final netlist of release 1.2
+Clock-stop bench       Eight runs, in the simulator and as the sign-off builds the
+                       bench, check the rules of section 11 at the pins with a
+                       receiver on the rising edges, and no phase at the pad under
+                       half the link period; a probe of the state gate in the own
+                       runs holds its clock off with the bit clear and on in scan
+                       shift. The bench is a copy of the locked one that expects the
+                       link resets one synchronizer later (section 2.2)
+Clock-stop mutants     Every single mutant of ``out_clock_stop`` fails a run, or is
+                       shown to change no output
+Clock-stop netlist     The eight runs pass on the level's final netlist
 Board power            Both supplies in the three workloads and an entry stream, with
-                       the bit set and clear, against release 1.1 and the release 1.2
-                       targets
+                       the bit set and clear; the bit-clear runs of the power bench
+                       give the locked bench's power
 ====================== ==============================================================
 
 10.4 Mutants that survive
@@ -1082,13 +1203,14 @@ Bit cleared during the postamble     No change at the pins, except that a clear 
 ``CTRL.LINK_RST``, in mid-entry or   The entry is cut off and the clock runs during the reset as
 not                                  for ``rst_n``; the bit keeps the value written with
                                      ``LINK_RST``; once the link domain has left reset (the
-                                     second rising edge of ``lnk_in_clk`` after the release) the
-                                     clock gives exactly six rising edges and then stops if the
-                                     bit is set and no entry waits
-``CTRL.CORE_RST``                    An entry already in the transmitter is sent to its last
-                                     beat with its postamble; the gate is not reset, so the clock
-                                     then stops if the bit is set, since the entry FIFO stays
-                                     empty
+                                     fourth or fifth rising edge of ``lnk_in_clk`` after the
+                                     request ends, section 2.2) the clock gives exactly six rising
+                                     edges and then stops if the bit is set and no entry waits
+``CTRL.CORE_RST``                    An entry in the transmitter, including one that it takes
+                                     before the entry FIFO's link side enters reset, is sent to
+                                     its last beat with its postamble; the gate is not reset, so
+                                     the clock then stops if the bit is set, since the entry
+                                     FIFO stays empty
 First entry after ``rst_n`` or       The clock has run through the reset, so an entry that waits
 ``CTRL.LINK_RST``                    within five link cycles of the release starts at once; a
                                      later one gets the preamble
