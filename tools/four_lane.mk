@@ -3,8 +3,8 @@
 # ===========================================================================
 
 # Called at the zuera level, where the four-lane chip's stage and check
-# rules apply. make signoff runs the release steps of all three levels, one
-# after the other, and fails if any of them fails.
+# rules apply. make signoff runs the release steps of all three levels and
+# fails if any of them fails.
 FOUR_LANE_RESULTS = build/zuera
 FOUR_LANE_CHECKS  = build/checks
 FOUR_LANE_CONFIG  = signoff/zuera.toml
@@ -13,7 +13,8 @@ FOUR_LANE_PNR     = laypnr -exit -no_splash -threads 4
 FOUR_LANE_SIGNOFF_ARGS ?=
 
 .PHONY: four-lane four-lane-timing four-lane-board-power four-lane-ir four-lane-ir-stream four-lane-supply-vias \
-        four-lane-sram-signoff four-lane-kit-decks four-lane-antenna-margin signoff-four-lane signoff
+        four-lane-sram-signoff four-lane-kit-decks four-lane-antenna-margin signoff-four-lane-checks \
+        signoff-four-lane signoff
 
 # from a clean checkout to GDS, views and picture
 four-lane: $$(CLOCK_STOP_TB)
@@ -82,21 +83,30 @@ four-lane-kit-decks:
 four-lane-antenna-margin:
 	scripts/antenna_margin.sh $(FOUR_LANE_RESULTS)/6_final.gds $(FOUR_LANE_DECKS)/margin 90 $(FOUR_LANE_RESULTS)/6_final.def
 
-# the four-lane chip from a clean checkout: every step runs even when one of
-# them fails
-signoff-four-lane: four-lane
+# the four-lane chip's layout, views and own checks from a clean checkout:
+# every step runs even when one of them fails
+signoff-four-lane-checks: four-lane
 	@status=0; \
 	for step in check-views checks kit-models clock-stop-gates four-lane-timing four-lane-supply-vias \
 	            four-lane-board-power four-lane-ir four-lane-antenna-margin; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
+	exit $$status
+
+signoff-four-lane:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-four-lane-checks || status=1; \
 	signoff run $(FOUR_LANE_CONFIG) $(FOUR_LANE_SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# every level, one whole sign-off at a time
+# Every level: the three levels' layouts and own checks side by side, each
+# level's output printed whole when it ends, then one sign-off run at a time.
 signoff:
 	@status=0; \
-	for step in signoff-four-lane signoff-160-power signoff-two-lane-power; do \
-	  echo "====== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "====== $$step failed"; }; \
-	done; \
+	$(MAKE) --no-print-directory clock-stop-bench-copy || status=1; \
+	$(MAKE) --no-print-directory -j3 --output-sync=target \
+	  signoff-four-lane-checks signoff-160-power-checks signoff-two-lane-power-checks || status=1; \
+	signoff run $(FOUR_LANE_CONFIG) $(FOUR_LANE_SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/zuera_160_power.toml $(GRADE_SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/zuera_two_lane_power.toml $(TWO_LANE_SIGNOFF_ARGS) || status=1; \
 	exit $$status

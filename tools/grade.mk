@@ -18,7 +18,7 @@ GRADE_PNR     = laypnr -exit -no_splash -threads 4
 
 .PHONY: grade-160 grade-160-bench grade-160-sources grade-160-probes grade-160-placed grade-160-timing grade-160-board-power \
         grade-160-ir grade-160-ir-stream grade-160-supply-vias grade-160-sram-signoff grade-160-kit-decks grade-160-antenna-margin \
-        grade-160-power grade-160-power-placed signoff-160-power
+        grade-160-power grade-160-power-placed signoff-160-power-checks signoff-160-power
 
 # The clock-stop bench takes the phase repeat of the core and link clocks
 # as its spacing, 50 ns at 6.25 ns; the grade's copy takes a multiple of it.
@@ -127,7 +127,7 @@ grade-160-power-placed:
 
 # The base layout's final DEF is the frozen table's reference, so it is
 # built first. Every step runs even when one of them fails.
-signoff-160-power: grade-160 grade-160-power
+signoff-160-power-checks: grade-160 grade-160-power
 	@status=0; \
 	for step in check-views checks check-clock-power kit-models; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory LEVEL=$(GRADE_LEVEL) VARIANT=power $$step || { status=1; echo "=== $$step failed"; }; \
@@ -135,5 +135,10 @@ signoff-160-power: grade-160 grade-160-power
 	for step in grade-160-timing grade-160-supply-vias grade-160-board-power grade-160-ir grade-160-antenna-margin; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory GRADE_VARIANT=power $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
+	exit $$status
+
+signoff-160-power:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-160-power-checks || status=1; \
 	signoff run signoff/$(GRADE_LEVEL)_power.toml $(GRADE_SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -18,7 +18,8 @@ TWO_LANE_PNR      = laypnr -exit -no_splash -threads 4
 TWO_LANE_SIGNOFF_ARGS ?=
 
 .PHONY: two-lane-power two-lane-power-placed two-lane-timing two-lane-board-power two-lane-ir two-lane-ir-stream \
-        two-lane-supply-vias two-lane-sram-signoff two-lane-kit-decks two-lane-antenna-margin signoff-two-lane-power
+        two-lane-supply-vias two-lane-sram-signoff two-lane-kit-decks two-lane-antenna-margin \
+        signoff-two-lane-power-checks signoff-two-lane-power
 
 # from a clean checkout to GDS, views and picture
 two-lane-power: $$(CLOCK_STOP_TB)
@@ -92,7 +93,7 @@ two-lane-antenna-margin:
 
 # The base layout's final DEF is the frozen table's reference, so it is
 # built first. Every step runs even when one of them fails.
-signoff-two-lane-power: two-lane two-lane-power
+signoff-two-lane-power-checks: two-lane two-lane-power
 	@status=0; \
 	for step in check-views checks check-clock-power kit-models; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory LEVEL=$(TWO_LANE_LEVEL) VARIANT=power $$step || { status=1; echo "=== $$step failed"; }; \
@@ -100,5 +101,10 @@ signoff-two-lane-power: two-lane two-lane-power
 	for step in two-lane-timing two-lane-supply-vias two-lane-board-power two-lane-ir two-lane-antenna-margin; do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
 	done; \
+	exit $$status
+
+signoff-two-lane-power:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-two-lane-power-checks || status=1; \
 	signoff run signoff/$(TWO_LANE_LEVEL)_power.toml $(TWO_LANE_SIGNOFF_ARGS) || status=1; \
 	exit $$status
