@@ -48,6 +48,12 @@ plan's first layout with every part of it in (run tl17-r2), timed at the
 corner-scaled parasitics and compared with release 1.3's layout. That
 review found K1 to K4.
 
+The reset order of release 1.8 and its three other RTL changes (the SPI
+request handshake, ``BIST_BUSY`` behind a clear and the core's copy of the
+link counters; specification, section 2.2) were reviewed from the
+requirements, the interface and the RTL, with the cases simulated on the
+units. That review found M1 to M5.
+
 Each fault is listed below with its failing case, severity, the fix taken
 into the specification or the scripts, and the bench run, script or run
 that covers it. Bench runs are named by their ``+test`` argument.
@@ -632,6 +638,48 @@ The table lists every finding.
        net up is 455 um away, so section 16.3 states that the ECO stage's
        margin of 0.10 ns gives the rest of the aim.
      - clock stage log of the release layout; sign-off slack
+   * - M1
+     - ``CTRL.LINK_RST`` set and cleared while ``lnk_in_clk`` was stopped
+       reset and released the record FIFO's read side although the link
+       side never went through reset. After the restart the read side took
+       11 stored records again, ``LINK_READY`` stayed 1 and the entries
+       waiting to be sent were sent.
+     - serious
+     - Each soft reset reaches the link domain as a request that stays set
+       until the core has seen the link side in reset, and the core sides
+       follow the request.
+     - ``tb_reset_order`` runs ``link_stop``, ``link_slow``
+   * - M2
+     - A ``CTRL.CORE_RST`` whose link-side reset landed after the core sides
+       had been released (link clock stopped after one edge, or at 500 kHz)
+       jumped the record FIFO's write pointer in front of the running
+       distributor, which took three never-written records.
+     - serious
+     - The request of M1, and the distributor and streamer held from the
+       take until the request has ended.
+     - ``tb_reset_order`` runs ``core_stop_after_edge``,
+       ``link_stop_after_edge``, ``core_slow``
+   * - M3
+     - ``CTRL.CORE_RST`` set and cleared while ``lnk_in_clk`` was stopped
+       never reset the entry FIFO, and four entries written before the
+       reset left after it.
+     - moderate
+     - The request of M1.
+     - ``tb_reset_order`` run ``core_stop``
+   * - M4
+     - Section 2.2 said that the distributor takes no record in core reset,
+       but it took one whole record on the first core edge after the take,
+       before its hold, which followed the request register, had risen.
+     - minor
+     - The hold includes the ``CTRL`` bits themselves.
+     - ``tb_reset_order`` run ``core_backlog`` (no record taken in core
+       reset)
+   * - M5
+     - Interface 5.2 defined ``CLEARING`` as a clear requested or running,
+       but a clear requested during BIST reads 0 until BIST ends (0xF24).
+     - minor
+     - The field's meaning states the exception.
+     - interface, section 5.2
 
 3. Checked and not taken as faults
 ==================================
@@ -691,3 +739,11 @@ insertion (2.504 ns func, 2.572 ns shift), removal at the fast corner, the
 restore tolerance, scan chain balance, capture timing and the board's idle
 supply with the bit set (0.558 mW) were worked through on run tl17-r2 and
 hold.
+
+In the RTL of release 1.8 sixty ``CTRL`` values (each bit alone, both, one
+held while the other changes) at the SPI frame spacing with core periods of
+6.25 to 10 ns and link periods of 10 to 40 ns, a 20 ns ``rst_n`` pulse
+inside either soft reset, 400 random SPI frames at the least spacing with
+``core_clk`` at 20 to 160 MHz (and stopped), BIST started during a clear,
+and the link counter copy after timed-out reads and link resets were
+worked through in simulation and hold.

@@ -493,10 +493,39 @@ with the clock trunks' balancing moved behind the gates, the seldom open
 gates in the root gates' column, the memory port gates' climb over full
 nets and the hold and antenna repairs to margins (Zuera-RA specification,
 section 16). ``make two-lane-power`` builds it and ``make
-signoff-two-lane-power`` signs it off; its figures are in the README and in
-section 16.6 of the specification.
+signoff-two-lane-power`` signs it off.
 
-7.2 Open after release 1.7
+7.2 Targets and results
+-----------------------
+
+The figures below come from run tl17-r4, the layout that ``make
+two-lane-power`` builds from commit d554540, with the own checks and
+sign-off of ``make signoff-two-lane-power`` there (record in commit
+ebb69f9), its SRAMs counted access by access.
+
+============================ ================================================ =======================================
+Target                       Limit                                            Measured
+============================ ================================================ =======================================
+Setup / hold, both modes     at least 0 / 0 ns (aim +0.30 / +0.07 ns)         +1.144 / +0.111 ns (release 1.3: +1.029 / +0.048)
+Latest ``core_clk`` pin      at most 3.5 ns                                   2.412 ns func, 2.504 ns shift
+Link cycles per record       at most 4.0, 0 dropped, 0 lost; lane input to    4.0, 0 dropped, 0 lost; 10 cycles
+                             list write at most 10 core cycles
+Idle / x4 ratio              at most 15% / 45% (aim 8.5% / 41.5%)             8.0 / 41.1% typical, 8.2 / 41.2% slow
+                                                                              (release 1.3: 10.0 / 42.5%, 10.1 / 42.7%)
+Standard-cell power          no workload above release 1.3's                  full / x4 / idle 6.673 / 2.741 / 0.535
+                                                                              mW typical, 5.345 / 2.204 / 0.436 mW slow
+Board power at idle, bit set at most 1.0 mW (aim 0.60 mW)                     0.560 mW (release 1.3: 0.698 mW)
+Own IR, SRAMs counted        at most 1.6% at 1.25 times full load, BIST and   0.163 / 0.135%; 0.156 / 0.123%;
+                             the entry stream                                 0.238 / 0.204% (VDD / VSS)
+Sign-off IR at full load     at most 1.6% per rail, SRAMs counted             0.078% VDD, 0.060% VSS (1.3: 0.075 / 0.060%)
+Stricter antenna deck        worst gate at most 180 of 200                    175.9 of 200 (release 1.3: 197.9)
+Die, pads and pin order      release 1.3's, held by ``[frozen]``              the same (frozen passes)
+Cells                        at most 46,000                                   10,951 logic cells, as release 1.3
+DRC, LVS and other sign-off  pass                                             pass
+Kit's extra rules            no marker in own layout                          none in own layout (kit cells' 3,693 as 1.3)
+============================ ================================================ =======================================
+
+7.3 Open after release 1.7
 --------------------------
 
 The link receiver's slot gates keep the tree builder's tap behind the

@@ -3435,3 +3435,58 @@ release 1.3.
 ``signoff run signoff/zuera_two_lane_power.toml --release`` on the
 record's commit (ebb69f9) ended in ``SIGNOFF PASS`` with 32 checks, the
 record's 18 figures among them.
+
+17. Release 1.8: the mended RTL at every level
+==============================================
+
+Release 1.8 lays out the four-lane chip, the 160 MHz grade and the
+two-lane derivative anew from one RTL, which holds the forwarded clock stop
+of section 11 and four changes of function, each stated where its function
+is described: the SPI slave's request handshake (section 2.1), the soft
+resets' path into the link domain and the order of the crossing FIFOs'
+sides (section 2.2), ``BIST_BUSY`` and the lists' flush from the take of
+``CMD.BIST_START`` (section 4), and the core's copy of the link counters
+(section 5.1). The die, pad ring, pin order, clocks, modes and limits of
+each level are unchanged.
+
+17.1 Cost
+---------
+
+At four lanes synthesis gives 5,438 registers, 80 more than release 1.5's
+netlist. The link counter copy takes 64 of them, and its answer register,
+the SPI slave's launch flag and 14 in the reset order take the rest. Those
+14 run on the free clocks, as synchronizers and the requests' registers
+must: the two link-domain synchronizers of the requests and the link
+side's power-on reset synchronizer, the core's synchronizer of the FIFO
+link side's reset, the two request registers, the FIFO sides' two reset
+registers and the second core-side reset synchronizer. The boxes of free
+registers by the core centre and the west pads (section 9.3) hold them
+with the other free-running sinks.
+
+17.2 Layouts
+------------
+
+The four-lane chip is a new run of its level. Its settings are those of the
+grade's base layout (section 14.4) at 140 MHz: repairs on wires at 1.12 and
+0.88 times the extracted capacitance, setup repair to 0.10 ns in the ECO
+stage, the memory port gates' climb over full nets with no negative setup
+left, the list memories' straps over both array halves from the grid stage
+(release 1.4's change, section 13.2), and antenna repair on the detailed
+routes to 12% under the limits (section 15.5). Releases 1.2 and 1.4 reached
+the four-lane layout by two ECOs on release 1.1's; the new run needs
+neither.
+
+The grade and the derivative are their power variants (sections 15 and 16)
+with their settings unchanged. One rule of the clock stage changed: a trunk
+buffer that no size brings under the slew aim, because its wire alone takes
+the slew past it, keeps ``sg13g2_buf_16`` and is reported, where the stage
+stopped before. On the derivative one leaf buffer of the link clock's trunk,
+reaching 370 um west and the output link's gates to the east, reads 0.157 ns
+at its loads on estimates against the 0.14 ns aim.
+
+A run of the four-lane chip with the grade's power variant settings (run
+zp-t1) left one short after detailed routing, which the router did not
+resolve in its iterations, and it was not pursued. The runs and their
+figures are in the run record of release 1.8, and the release's figures in
+the README.
+
