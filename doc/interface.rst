@@ -627,7 +627,8 @@ without being counted. The reset reaches the link domain as a request
 loaded on the next rising edge of ``core_clk``. The link sides of both
 crossing FIFOs enter reset just after the second rising edge of
 ``lnk_in_clk`` after that edge, or the third if the synchronizer resolves
-late, and their core sides follow three or four core cycles later.
+late, and their core sides follow on the third rising edge of ``core_clk``
+after that, or the fourth if that synchronizer resolves late.
 Counting the rising edges of ``lnk_in_clk`` from the request's edge, a
 record whose last beat is sampled on edge 1 or earlier is lost without
 being counted, and one sampled on edge 3 or later counts in

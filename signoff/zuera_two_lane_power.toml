@@ -65,12 +65,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # memory's read counts at its duty squared (Zuera-RA integration notes,
 # section 10.3). Each entry adds, per instance of the macro, the power that
 # the counted accesses give above the analysis's figure over this check's
-# own run on release 1.7's layout at the typical corner (make
-# two-lane-sram-signoff: counted 5.330 mW, analysed 0.911 mW over the four
-# counter memories). One figure serves all four, so memory 0 reads about
-# 0.26 mW high and memory 1 as much low; each lane's pair is right. The list
-# memories' count is below the analysis (0.003 against 0.025 mW), and an
-# entry must be above zero, so they take 0.001 mW.
+# own run at the typical corner (make two-lane-sram-signoff: counted 5.330
+# mW, analysed 0.910 mW over the four counter memories). One figure serves
+# all four, so memory 0 reads about 0.26 mW high and memory 1 as much low;
+# each lane's pair is right. The list memories' count is below the analysis
+# (0.003 against 0.025 mW), and an entry must be above zero, so they take
+# 0.001 mW.
 [power]
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.105
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.001
