@@ -44,5 +44,9 @@ set padded_inputs       {scan_in* lnk_in_data* lnk_in_valid lnk_in_sop spi_cs_n 
 # stage on: width, spacing, offset.
 set list_grid_straps    {4.0 1.62 5.15}
 
+# The detailed routes are repaired to a margin under the antenna limits, so
+# that the stricter deck's worst gate stays at or under 180 of 200.
+set antenna_route_margin 12                  ;# percent under each limit
+
 set counter_macro       RM_IHPSG13_2P_256x32_c2_bm_bist
 set list_macro          RM_IHPSG13_1P_256x64_c2_bm_bist
