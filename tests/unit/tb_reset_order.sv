@@ -546,7 +546,7 @@ module tb_reset_order;
       #0.01;
       record_read_entries++;
       if (ctrl_link_rst === 1'b1)
-        check(3, fifo_link_rst_n === 1'b1 && when <= link_set_time + 2.0 * CORE_PERIOD + 0.01,
+        check(3, fifo_link_rst_n === 1'b1 && when <= link_set_time + CORE_PERIOD + 0.01,
               $sformatf("record FIFO read side entered reset %0.3f ns after the link reset was set, not ahead of its write side",
                         when - link_set_time));
       else
