@@ -51,6 +51,11 @@ $(eval $(call pnr_stage,5_route,flow/route.tcl,$(ROUTED_DB)))
 $(eval $(call pnr_stage,5_eco,flow/eco.tcl,$(ECO_DB)))
 $(eval $(call pnr_stage,6_finish,flow/finish.tcl,$(FINAL_DB)))
 
+# the final stage writes its GDS beside its database, so that a parallel
+# make waits for the stage rather than finding no rule for the GDS
+$(RESULTS)/$(FINAL_DB:.odb=.gds): $(RESULTS)/$(FINAL_DB)
+	@test -s $@ || { echo "the final stage left no $@"; exit 1; }
+
 # the placement writes its netlist beside its database
 $(RESULTS)/$(PLACED_DB:.odb=.v): $(RESULTS)/$(PLACED_DB)
 	@test -s $@ || { echo "the placement left no $@"; exit 1; }
