@@ -60,9 +60,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # memory's read counts at its duty squared (Zuera-RA integration notes,
 # section 10.3). Each entry adds, per instance of the macro, the power that
 # the counted accesses give above the analysis's figure over this check's
-# own run at the typical corner (make four-lane-sram-signoff). One figure
-# serves all eight counter memories, so memory 0 reads about 0.2 mW high and
-# memory 1 as much low; each lane's pair is right.
+# own run at the typical corner (make four-lane-sram-signoff: counted 5.474
+# mW, analysed 0.252 mW over the eight counter memories). One figure serves
+# all eight, so memory 0 reads about 0.2 mW high and memory 1 as much low;
+# each lane's pair is right.
 [power]
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.653
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.001
