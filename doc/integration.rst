@@ -996,3 +996,44 @@ output link's setup at the slow corner stays above +1.9 ns and its hold at
 the fast corner at +0.128 ns (release 1.3: +0.118 ns). The hand-off views
 are written into ``build/zuera_two_lane_power/views`` and checked as
 section 9 describes.
+
+15. Release 1.8
+===============
+
+Release 1.8 builds the four-lane chip, the 160 MHz grade and the two-lane
+derivative anew from one mended RTL (Zuera-RA specification, section 17).
+Each keeps its die, pad ring, pin order, register map and timing at the
+ports, so it takes the same package and board. Three behaviours that a
+board's host sees differ from earlier releases: an SPI request made while
+``core_clk`` is stopped waits, and later ones are dropped (section 3);
+``STATUS.BIST_BUSY`` is 1 from the take of ``CMD.BIST_START``, also while
+the command waits behind a clear (Zuera-RA interface, section 8.8); and a
+soft reset written while ``lnk_in_clk`` is stopped takes effect in the link
+domain once the clock runs (interface, section 8.12).
+
+The mean core supply at the typical corner is listed below for each level
+with ``CTRL.OUT_CLK_STOP`` set, the SRAMs counted access by access as in
+section 10.3. The figures rest on the SRAMs' abstract views and are
+estimates, and come from the release layouts' own board power runs.
+
+=========== ========= ======== ======== ======== ========
+Level       Workload  VDD (mW) VDD (mA) IOVDD    Total
+                                        (mW)     (mW)
+=========== ========= ======== ======== ======== ========
+Four-lane   Full      14.710   12.26    0.085    14.796
+Four-lane   x4        4.922    4.10     0.035    4.958
+Four-lane   Idle      0.848    0.71     0.000    0.848
+Four-lane   Stream    29.530   24.61    41.496   71.026
+Grade       Full      14.910   12.42    0.085    14.995
+Grade       x4        4.926    4.10     0.035    4.961
+Grade       Idle      0.675    0.56     0.000    0.675
+Grade       Stream    29.646   24.71    41.493   71.139
+Two-lane    Full      14.409   12.01    0.085    14.495
+Two-lane    x4        4.779    3.98     0.035    4.815
+Two-lane    Idle      0.643    0.54     0.000    0.643
+Two-lane    Stream    27.726   23.11    41.350   69.076
+=========== ========= ======== ======== ======== ========
+
+The entry stream stays the largest core load at every level, about 25 mA
+at the typical corner.
+

@@ -112,8 +112,8 @@ ignored while ``lnk_out_valid`` is low.
 specification, section 2.1). ``lnk_out_valid`` and ``lnk_out_sop`` are low
 while the link domain is in reset.
 
-In release 1.2, with ``CTRL.OUT_CLK_STOP`` set, ``lnk_out_clk`` stops low
-while no entry is sent. The receiver then sees these edges:
+With ``CTRL.OUT_CLK_STOP`` set, ``lnk_out_clk`` stops low while no entry is
+sent. The receiver then sees these edges:
 
 * two rising edges with ``lnk_out_valid`` low ahead of the edge that
   captures the first beat of an entry that starts after a stop;
@@ -312,8 +312,7 @@ Register        Bits     Field             Reset         Meaning
 ``CTRL``        [0]      CORE_RST          0             1 holds the core in reset (section 6)
 ``CTRL``        [1]      LINK_RST          0             1 holds the link domain in reset (section 6)
 ``CTRL``        [2]      OUT_CLK_STOP      0             1 stops ``lnk_out_clk`` while no entry is sent
-                                                         (section 3.1); release 1.2 only, reads 0 on
-                                                         release 1.1
+                                                         (section 3.1); reads 0 on release 1.1
 ``LANE_EN``     [3:0]    lane enables      0             bit *i* enables lane *i*; bits from ``LANES`` up
                                                          read 0
 ``CMD``         [0]      CLEAR             --            1 clears the counter memories of the enabled lanes

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_history.rst  Zuera-RA releases 1.0 to 1.5 and their figures
+.. release_history.rst  Zuera-RA releases 1.0 to 1.8 and their figures
 .. ===========================================================================
 
 ========================
@@ -11,7 +11,9 @@ with its core at 140 MHz. Release 1.2 is built on release 1.1's final
 database and release 1.4 on release 1.2's. Release 1.3 is the two-lane
 derivative, level ``zuera_two_lane``, built from release 1.2's RTL.
 Release 1.5 is the four-lane chip's 160 MHz grade, level ``zuera_160``, on
-release 1.4's die and pads.
+release 1.4's die and pads. Releases 1.6 and 1.7 are new layouts of the
+grade and of the derivative, and release 1.8 lays out all three levels anew
+from one mended RTL. Releases 1.1 to 1.7 are built at commit 55adc76.
 
 1. Releases 1.0 and 1.1
 =======================
@@ -540,3 +542,48 @@ points against release 1.3's on the counted basis, with the top buffer of
 lane 0's root gate tree the worst pin. Its sign-off counts one SRAM figure
 for the four counter memories, so each lane's pair is split about 0.26 mW
 each way.
+
+8. Release 1.8, the mended RTL at every level
+=============================================
+
+8.1 Change
+----------
+
+Release 1.8 mends four faults of the RTL of releases 1.2 to 1.7 and lays
+out the four-lane chip, the grade and the derivative anew from it
+(Zuera-RA specification, section 17). A second SPI read made while
+``core_clk`` was stopped returned the answer of the read made before the
+stop; ``STATUS.BIST_BUSY`` read 0 while a ``CMD.BIST_START`` waited behind a
+clear; ``CTRL.CORE_RST`` cleared the entry FIFO's head bit by bit while the
+transmitter could take it, so a never-written entry could leave; and a
+link counter read that timed out could return a mix of an old and a late
+copy. The RTL of releases 1.2 to 1.7 fails the port and unit benches that
+show each (specification, section 10.2), and the mended RTL passes them.
+Release 1.2's clock stop is now part of ``rtl/``, and the four-lane chip's
+new run replaces the two ECOs of releases 1.2 and 1.4, whose scripts and
+patches stay in the tree and run at commit 55adc76. ``make signoff`` builds,
+checks and signs off all three levels. The run record of release 1.8 gives
+the runs, the review and the sign-off lines.
+
+8.2 Targets and results
+-----------------------
+
+Release 1.8's figures are listed in the README, section 2, from the release
+run at the record's commit.
+
+8.3 Open after release 1.8
+--------------------------
+
+Idle power rose at every level against the release each layout replaces,
+by 1.8 points of the idle ratio on the four-lane chip, 0.6 on the grade and
+1.4 on the derivative at the typical corner, and the derivative's x4 ratio
+by 1.4 points, so release 1.7's aims for the derivative (8.5% and 41.5%) are
+missed. The reset order adds 14 registers on the free clocks. On the
+derivative at the slow corner the registers on the free clocks draw 0.029
+mW more in idle than on release 1.7 and the free-running branches 0.034 mW
+more (``check-clock-power``), while the trunks stay within 0.004 mW. The four-lane chip's new run uses the
+grade's base settings, and what else separates its idle power from release
+1.4's has not been analysed. The grade's sign-off setup slack is +0.095 ns
+against its aim of +0.10 ns. The kit's extra DRC rules and its stricter
+antenna deck were not run on release 1.8's GDS.
+

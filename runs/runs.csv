@@ -95,3 +95,11 @@ tl17-r3,working copy after 9646b7b,final,1.065,0.000,0.098,,0,,review fixes with
 tl17-r4,b107fb9,final,1.146,0.000,0.108,,0,366962,trunk buffers sized to 0.14 ns and the port climb up to six levels (K3 K4): x4 41.1/41.2% idle 8.0/8.2%; list ports +0.031/+0.021 ns before repair; antenna margin 175.9 of 200; whole sign-off in the working copy 29 passed with power and IR waiting for macro_mw (setup +1.144 hold +0.111); final DEF 806ed6ed; release layout
 release-1.7,ebb69f9,signoff,1.144,0.000,0.111,,0,366962,clean clone of d554540: make signoff-two-lane-power --record rebuilt 1.3 byte for byte (d8f339ed) and built the variant (806ed6ed as tl17-r4); views 4/4 own checks 8/8 kit models 3/3 board power (idle bit set 0.560 mW) IR antenna margin 175.9 of 200 pass; release 1.3 power board power and IR again on the counted basis; SIGNOFF PASS 31 with the record (ebb69f9); --release there SIGNOFF PASS 32 (record 18/18); sign-off IR 0.078/0.060% (release 1.3 on the same basis 0.075/0.060%); clean clone of 264cecd rebuilt 1.1 1.2 1.3 1.4 1.5 1.6 DEFs byte for byte
 kit-decks-1.7,ebb69f9,drc,,,,,0,,GDS of tl17-r4 (DEF 806ed6ed): kit runner with extra rules 3051 s and stricter antenna deck 485 s; 0 markers in own layout; 833 Pad.fR 576 Pad.kR 42 Pad.d1R 2 M2.c1 2240 off-grid pins in kit cells as release 1.3; lowered-limit antenna margin worst 175.9 of 200 (nand2_1 input on u_core.u_mbist.bist_port_b)
+z18-r1,working copy after 4277596,final,0.661,0.000,0.065,,0,,four-lane from the first mended RTL with the grade's base settings and the list straps from the grid stage; sign-off partial 22 passed (setup +0.717 hold +0.087); bench groups waited for the benches' copies
+z18-r3,working copy after 11c17ce,final,0.418,0.000,0.078,,0,,four-lane on the second reset order; x4 42.8/43.2% idle 12.2/12.4%; board idle bit set 0.848 mW; lowered-limit antenna run 195.8 of 200 (6 gates above 180)
+zp-t1,working copy after 11c17ce,route,,,,,1,,four-lane with the grade's power variant settings: one detailed-route violation left in every iteration and the extraction refused the shorted nets; not pursued
+z18-r4,2e08db7,final,0.418,0.000,0.078,,0,1479335,z18-r3 with antenna repair to 12% under the limits: lowered-limit antenna run 175.8 of 200; release layout
+g18-r1,working copy after 4277596,final,0.832,0.000,0.069,,0,,grade power variant timed at 7.142 ns: the Makefile took the grade's single functional SDC for the four-lane one; the grade's own file is now written
+g18-r4,working copy after 11c17ce,final,0.090,0.000,0.068,,0,1478063,grade power variant on the second reset order: x4 41.5/41.8% idle 9.2/9.4%; board idle bit set 0.675 mW; antenna margin 175.9 of 200; sign-off setup +0.095 hold +0.077 (record check aside); release layout
+tl18-r4,working copy after 11c17ce,cts,,,,,,,derivative power variant: the clock stage stopped on a link trunk leaf buffer at 0.157 ns with sg13g2_buf_16 against the 0.14 ns aim
+tl18-r5,481054b,final,1.144,0.000,0.100,,0,943552,tl18-r4 with the buffer kept at sg13g2_buf_16 and reported: x4 42.5/42.7% idle 9.4/9.6%; board idle bit set 0.643 mW; antenna margin 175.3 of 200; sign-off setup +1.147 hold +0.104 (record check aside); release layout
