@@ -1011,7 +1011,11 @@ Bench and run         What it shows
                       register's clear spread over 1.5 ns after a 0.4 ns clock-to-output:
                       every entry leaves whole and was written, no link edge falls inside a
                       link-side clear, and each FIFO side enters reset in the order of
-                      section 2.2.
+                      section 2.2. Seven runs then set and clear either soft reset with
+                      ``lnk_in_clk`` stopped, stopped after one edge or at 500 kHz, and
+                      behind a full record FIFO: no record is taken twice, never written or
+                      in core reset, every soft reset resets the link side once the clock
+                      runs, the entry FIFO is emptied, and traffic resumes.
 ``tb_link_copy``      205 link counter reads that time out while a late copy lands within
                       3 ns of the read's capture edge, with the copy's bits spread over
                       1.5 ns: each returns the last copy or the new one whole.
@@ -1019,7 +1023,10 @@ Bench and run         What it shows
 
 Each of the four fails on the RTL of releases 1.2 to 1.7. The port runs
 read the stale ``STATUS`` (0xF21, 0x321) and 0xF22 (0x322). The reset order
-bench sees 30 never-written entries and the copy bench 70 mixed reads.
+bench sees 30 never-written entries and the copy bench 70 mixed reads. The
+reset order bench's seven later runs fail on the first order of release
+1.8's design, in which the requests followed the ``CTRL`` bits alone (design
+review, M1 to M4).
 
 10.3 Own checks
 ---------------
@@ -1123,6 +1130,26 @@ lane. The own runs therefore catch it, and the locked bench alone does
 not.
 Mutants of the new unit are judged by the project's own mutation run on
 the clock-stop bench (section 10.3), where none survives.
+
+Release 1.8's RTL moves the draw again. On the four-lane chip and the grade
+it leaves three survivors, the ``scan_tail`` mutant and two of the reset
+order, and on the derivative also the BIST word gate's test enable and bit
+3 of BIST's pass count, as on release 1.7. The two of the reset order are
+listed below.
+
+============================================ ==================================================
+Mutant                                       Reason
+============================================ ==================================================
+Second stage of ``u_record_read_reset``      The record FIFO's read side then enters reset one
+without its reset                            core cycle later under ``CTRL.LINK_RST``, while the
+                                             distributor is held from the take, so no port shows
+                                             it. The reset order bench holds that reset to the
+                                             first core edge after the take and fails on it.
+``record_read_reset`` stuck at 0 in the      The term is redundant while the read side's reset
+distributor's hold                           asserts at once: on the edge where the request ends,
+                                             that reset clears the head before the next edge, so
+                                             the hold without the term lets nothing through.
+============================================ ==================================================
 
 A mutant that holds the registers' root gate open changes power and no
 value. Only the register-gate probe of the own RTL runs fails on it, and the
