@@ -28,10 +28,11 @@ two-lane-power: $$(CLOCK_STOP_TB)
 two-lane-power-placed:
 	$(MAKE) --no-print-directory LEVEL=$(TWO_LANE_LEVEL) VARIANT=power synth place placed-checks equivalence early floorplan-check
 
-# scenes and output link ports on the final wires
+# scenes and output link ports on the final wires; the derivative's
+# functional constraints are func.sdc itself
 two-lane-timing:
 	@mkdir -p $(TWO_LANE_RESULTS)/reports $(TWO_LANE_RESULTS)/logs
-	RESULTS=$(TWO_LANE_RESULTS) PLATFORM=$(PLATFORM) SDC=$(TWO_LANE_RESULTS)/constraints/func.sdc THREADS=4 \
+	RESULTS=$(TWO_LANE_RESULTS) PLATFORM=$(PLATFORM) SDC=constraints/func.sdc THREADS=4 \
 	  LEVEL=$(TWO_LANE_LEVEL) VARIANT=$(TWO_LANE_VARIANT) LABEL=$(TWO_LANE_LABEL) LAYOUT=$(TWO_LANE_RESULTS)/6_final \
 	  $(TWO_LANE_PNR) -log $(TWO_LANE_RESULTS)/logs/two_lane_timing.log eco/timing.tcl > /dev/null
 	@grep -h "^$(TWO_LANE_LABEL):" $(TWO_LANE_RESULTS)/logs/two_lane_timing.log | tee $(TWO_LANE_RESULTS)/reports/two_lane_timing.txt
