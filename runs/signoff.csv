@@ -2,19 +2,19 @@ name,figure,value
 zuera,bench_dropped_records,0
 zuera,bench_link_cycles_per_record,4
 zuera,bench_lost_entries,0
-zuera,cell_area_um2,518060
+zuera,cell_area_um2,522841
 zuera,core_area_um2,2.53582e+06
 zuera,die_area_um2,5.59581e+06
-zuera,excepted_endpoints,11556
+zuera,excepted_endpoints,11848
 zuera,exceptions,19
-zuera,hold_slack_ns,0.073362
+zuera,hold_slack_ns,0.09812
 zuera,max_delays_ns,7.142
 zuera,period_ns,7.142
-zuera,power_mw,22.2466
-zuera,setup_slack_ns,0.588697
-zuera,synth_cells,16468
-zuera,timed_endpoints,35109
-zuera,wire_length_um,2.26141e+06
+zuera,power_mw,27.573
+zuera,setup_slack_ns,0.529846
+zuera,synth_cells,16577
+zuera,timed_endpoints,35633
+zuera,wire_length_um,2.20963e+06
 zuera_160,bench_dropped_records,0
 zuera_160,bench_link_cycles_per_record,4
 zuera_160,bench_lost_entries,0
@@ -34,19 +34,19 @@ zuera_160,wire_length_um,2.17564e+06
 zuera_160_power,bench_dropped_records,0
 zuera_160_power,bench_link_cycles_per_record,4
 zuera_160_power,bench_lost_entries,0
-zuera_160_power,cell_area_um2,517944
+zuera_160_power,cell_area_um2,521569
 zuera_160_power,core_area_um2,2.53582e+06
 zuera_160_power,die_area_um2,5.59581e+06
-zuera_160_power,excepted_endpoints,11570
-zuera_160_power,exceptions,21
-zuera_160_power,hold_slack_ns,0.096445
+zuera_160_power,excepted_endpoints,11846
+zuera_160_power,exceptions,19
+zuera_160_power,hold_slack_ns,0.076842
 zuera_160_power,max_delays_ns,6.25
 zuera_160_power,period_ns,6.25
-zuera_160_power,power_mw,27.602
-zuera_160_power,setup_slack_ns,0.193148
-zuera_160_power,synth_cells,16484
-zuera_160_power,timed_endpoints,35151
-zuera_160_power,wire_length_um,2.23779e+06
+zuera_160_power,power_mw,27.6357
+zuera_160_power,setup_slack_ns,0.095298
+zuera_160_power,synth_cells,16601
+zuera_160_power,timed_endpoints,35633
+zuera_160_power,wire_length_um,2.28878e+06
 zuera_eco,bench_dropped_records,0
 zuera_eco,bench_link_cycles_per_record,4
 zuera_eco,bench_lost_entries,0
@@ -98,16 +98,16 @@ zuera_two_lane,wire_length_um,1.38086e+06
 zuera_two_lane_power,bench_dropped_records,0
 zuera_two_lane_power,bench_link_cycles_per_record,4
 zuera_two_lane_power,bench_lost_entries,0
-zuera_two_lane_power,cell_area_um2,366962
+zuera_two_lane_power,cell_area_um2,372124
 zuera_two_lane_power,core_area_um2,1.57372e+06
 zuera_two_lane_power,die_area_um2,4.1025e+06
-zuera_two_lane_power,excepted_endpoints,8574
-zuera_two_lane_power,exceptions,21
-zuera_two_lane_power,hold_slack_ns,0.111431
+zuera_two_lane_power,excepted_endpoints,8850
+zuera_two_lane_power,exceptions,19
+zuera_two_lane_power,hold_slack_ns,0.104296
 zuera_two_lane_power,max_delays_ns,7.142
 zuera_two_lane_power,period_ns,7.142
-zuera_two_lane_power,power_mw,27.1708
-zuera_two_lane_power,setup_slack_ns,1.14389
-zuera_two_lane_power,synth_cells,11604
-zuera_two_lane_power,timed_endpoints,24987
-zuera_two_lane_power,wire_length_um,1.36699e+06
+zuera_two_lane_power,power_mw,27.1392
+zuera_two_lane_power,setup_slack_ns,1.14676
+zuera_two_lane_power,synth_cells,11681
+zuera_two_lane_power,timed_endpoints,25469
+zuera_two_lane_power,wire_length_um,1.38994e+06
