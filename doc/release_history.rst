@@ -585,5 +585,7 @@ more (``check-clock-power``), while the trunks stay within 0.004 mW. The four-la
 grade's base settings, and what else separates its idle power from release
 1.4's has not been analysed. The grade's sign-off setup slack is +0.095 ns
 against its aim of +0.10 ns. The kit's extra DRC rules and its stricter
-antenna deck were not run on release 1.8's GDS.
+antenna deck ran on the four-lane chip's GDS alone, with no marker in own
+cells or wires and the same 3,655 markers in the kit's pads, bond pads and
+SRAMs as release 1.4.
 

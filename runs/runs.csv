@@ -103,3 +103,5 @@ g18-r1,working copy after 4277596,final,0.832,0.000,0.069,,0,,grade power varian
 g18-r4,working copy after 11c17ce,final,0.090,0.000,0.068,,0,1478063,grade power variant on the second reset order: x4 41.5/41.8% idle 9.2/9.4%; board idle bit set 0.675 mW; antenna margin 175.9 of 200; sign-off setup +0.095 hold +0.077 (record check aside); release layout
 tl18-r4,working copy after 11c17ce,cts,,,,,,,derivative power variant: the clock stage stopped on a link trunk leaf buffer at 0.157 ns with sg13g2_buf_16 against the 0.14 ns aim
 tl18-r5,481054b,final,1.144,0.000,0.100,,0,943552,tl18-r4 with the buffer kept at sg13g2_buf_16 and reported: x4 42.5/42.7% idle 9.4/9.6%; board idle bit set 0.643 mW; antenna margin 175.3 of 200; sign-off setup +1.147 hold +0.104 (record check aside); release layout
+release-1.8,6abe4f9,signoff,0.530,0.000,0.098,,0,1479335,clean clone of ec0c24d: make signoff --record built the three layouts byte for byte as z18-r4 g18-r4 tl18-r5 (DEF d1d7d374 fbcb87f7 13f6c7f2); views 4/4 own checks 8/8 kit models 3/3 board power IR antenna margins (175.8 175.9 175.3 of 200) pass; two-lane-timing failed on a stale constraint path and passed in the same clone with c55fe4b; SIGNOFF PASS zuera 30 (setup +0.530 hold +0.098) zuera_160_power 31 (+0.095/+0.077) zuera_two_lane_power 31 (+1.147/+0.104); --release on 6abe4f9: zuera 31 zuera_160_power 32 zuera_two_lane_power 32 (record 18/18 each)
+kit-decks-1.8,6abe4f9,drc,,,,,0,,four-lane GDS of z18-r4 (DEF d1d7d374): kit runner with extra rules 6189 s and stricter antenna deck 847 s; 0 markers in own layout; 3655 in kit cells as release 1.4; grade and derivative GDS not run
