@@ -184,6 +184,10 @@ caught.
    SIGNOFF PASS zuera_160_power: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS zuera_two_lane_power: 32 passed; not applicable: rebuilt, levels
 
+CI (``.ci/run`` on a clean clone with an empty HOME) passed 23 of 23 steps
+on commit 953ab09 in 10.1 minutes, with the new steps clock-stop-tests,
+port-tests and unit-fault-tests.
+
 6. Not run
 ==========
 
