@@ -110,7 +110,11 @@ Every later request is dropped until that one has been answered, so a read
 returns 0 and a write is lost. A soft reset written while ``lnk_in_clk`` is
 stopped resets the link side only once the clock runs again, and until then
 the core takes no record and sends no entry (Zuera-RA interface, section
-8.12), so the host waits for ``STATUS.LINK_READY`` as after any reset.
+8.12). After ``CTRL.LINK_RST`` the host waits for ``STATUS.LINK_READY`` as
+after any reset. ``CTRL.CORE_RST`` leaves ``LINK_READY`` at 1, so after it
+the FPGA sends no record until the link side has left reset, which it does
+on the sixth rising edge of ``lnk_in_clk`` after the clock runs again at
+100 MHz.
 
 4. Link timing at the pins
 ==========================
