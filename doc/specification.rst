@@ -857,6 +857,8 @@ Metal5 (counters)       6.0 um    17.68 um     over the counter memories' supply
 Metal5 (lists)          5.1 um    11.24 um     over the list memories' supply bars
 ======================= ========= ============ ==========================================
 
+The two rings stand 5 um apart, the kit's space beside a TopMetal2 line
+wider than 5 um over a parallel run of more than 50 um (rule TM2.bR).
 The upright macros' Metal4 supply bars run east to west. Each Metal5 strap
 lies along the bars below it, is joined to them by Via4 and to the
 TopMetal1 straps above. A counter memory's straps cover the bars of both

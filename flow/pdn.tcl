@@ -26,9 +26,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring is strapped to the core supply pins of every pad. Only the five
 # core supply pairs (two east, one north, two south) bring current in, and
 # the pad ring's own rails join the other pads to them.
+# The two rings stand 5 um apart, the kit's space beside a TopMetal2 line
+# wider than 5 um over a run of more than 50 um (rule TM2.bR).
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths 12.0 -spacings 3.0 -core_offsets 5.0 \
+  -widths 12.0 -spacings 5.0 -core_offsets 5.0 \
   -connect_to_pads
 
 # Rails end with their rows, so none crosses the monitor keep-out.
