@@ -77,7 +77,7 @@ $(shell test -d build || { test -L build && rm build; mkdir build; })
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PHONY: all two-lane grade-sdc-cases clock-power-cases antenna-margin-cases cases model-test synth floorplan place cts route eco finish picture placed-checks floorplan-check equivalence \
-        signoff level-signoff signoff-sources probes early ci clean two-lane-sources two-lane-placed FORCE
+        signoff level-signoff signoff-sources probes early ci clean two-lane-sources two-lane-placed wide-space-cases check-wide-space FORCE
 
 all: synth
 
@@ -236,7 +236,7 @@ probes: $(addprefix sim-,$(PROBE_RUNS))
 CI_STEPS = signoff-sources probes model-test synth place placed-checks equivalence early floorplan-check \
            clock-stop-tests port-tests unit-fault-tests two-lane-sources two-lane-probes two-lane-placed \
            grade-sdc-cases grade-160-sources grade-160-probes grade-160-placed \
-           clock-power-cases antenna-margin-cases grade-160-power-placed two-lane-power-placed
+           clock-power-cases antenna-margin-cases wide-space-cases grade-160-power-placed two-lane-power-placed
 
 # The two-lane derivative: its sources and bench, its own probe runs, and its
 # flow through placement with the placed checks, equivalence of the placed
@@ -255,6 +255,16 @@ clock-power-cases:
 
 antenna-margin-cases:
 	tests/cases/antenna_margin/run_cases.sh
+
+wide-space-cases:
+	tests/cases/wide_space/run_cases.sh
+
+# Space beside wide TopMetal2 lines on the final GDS. The kit's runner
+# passed a 3 um space between two 12 um lines, so this check takes its
+# place for rule TM2.bR.
+check-wide-space:
+	@test -s $(RESULTS)/6_final.gds || { echo "$@: no GDS at $(RESULTS)/6_final.gds"; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/wide_space.py $(RESULTS)/6_final.gds
 
 ci:
 	@passed=0; failed=0; \
