@@ -43,7 +43,8 @@ BENCH_CASES := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"
 LANES       := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)")).get("defines", {}).get("ZUERA_LANES", 4))')
 SCAN_CHAINS := $(shell awk '$$1 == "set" && $$2 == "scan_chains" { print $$3 }' $(LEVEL_SETTINGS) < /dev/null)
 
-CHECK_STEPS = check-scan check-known check-bist check-clock check-floorplan-final check-power check-x4-quiet check-capture
+CHECK_STEPS = check-scan check-known check-bist check-clock check-floorplan-final check-power check-x4-quiet check-capture \
+              check-wide-space
 
 .PHONY: checks clock-trace check-capture $(CHECK_STEPS)
 
