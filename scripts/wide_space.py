@@ -71,6 +71,16 @@ if not polygons:
 # and against itself, which takes a notch between two wide arms of one
 # polygon. A narrow arm beside a wide arm of the same polygon is not
 # checked, because the wide part shares its edges with the polygon.
+def projection(first, second):
+    # length of the second edge's shadow on the first
+    length = first.length()
+    unit_x, unit_y = first.dx() / length, first.dy() / length
+    def along(point):
+        return (point.x - first.p1.x) * unit_x + (point.y - first.p1.y) * unit_y
+    low, high = sorted((along(second.p1), along(second.p2)))
+    return max(0.0, min(high, length) - max(low, 0.0))
+
+
 boxes = [polygon.bbox() for polygon in polygons]
 markers = {}
 wide_count = 0
@@ -90,10 +100,8 @@ for index, polygon in enumerate(polygons):
     for pair in pairs.each():
         box = pair.bbox()
         key = (box.left, box.bottom, box.right, box.top)
-        first, second = pair.first, pair.second
-        gap = pair.distance()
-        along = max(abs(first.dx()), abs(first.dy()), abs(second.dx()), abs(second.dy()))
-        markers[key] = (box.center().x * dbu, box.center().y * dbu, gap * dbu, along * dbu)
+        markers[key] = (box.center().x * dbu, box.center().y * dbu, pair.distance() * dbu,
+                        projection(pair.first, pair.second) * dbu)
 
 # ---------------------------------------------------------------------------
 # Report

@@ -42,6 +42,7 @@ check apart_3um     1 "TM2.bR at (100.00, 13.50): 3.00 um over 200.00 um" "$work
 check run_40um      0 "WIDE SPACE PASS: 0 markers"                    "$work/run_40um.gds"
 check run_50_5um    1 "WIDE SPACE FAIL: 1 markers"                    "$work/run_50_5um.gds"
 check offset_run    0 "WIDE SPACE PASS: 0 markers"                    "$work/offset_run.gds"
+check offset_60um   1 "TM2.bR at (70.00, 13.50): 3.00 um over 60.00 um" "$work/offset_60um.gds"
 check vertical_3um  1 "TM2.bR at (13.50, 150.00): 3.00 um over 300.00 um" "$work/vertical_3um.gds"
 check notch_3um     1 "TM2.bR at (106.00, 13.50): 3.00 um over 188.00 um" "$work/notch_3um.gds"
 
