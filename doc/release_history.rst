@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_history.rst  Zuera-RA releases 1.0 to 1.8 and their figures
+.. release_history.rst  Zuera-RA releases 1.0 to 1.9 and their figures
 .. ===========================================================================
 
 ========================
@@ -13,7 +13,9 @@ derivative, level ``zuera_two_lane``, built from release 1.2's RTL.
 Release 1.5 is the four-lane chip's 160 MHz grade, level ``zuera_160``, on
 release 1.4's die and pads. Releases 1.6 and 1.7 are new layouts of the
 grade and of the derivative, and release 1.8 lays out all three levels anew
-from one mended RTL. Releases 1.1 to 1.7 are built at commit 55adc76.
+from one mended RTL. Release 1.9 sets the core rings of all three 5 um
+apart. Releases 1.1 to 1.7 are built at commit 55adc76 and release 1.8 at
+commit 1803894.
 
 1. Releases 1.0 and 1.1
 =======================
@@ -589,3 +591,36 @@ antenna deck ran on the four-lane chip's GDS alone, with no marker in own
 cells or wires and the same 3,655 markers in the kit's pads, bond pads and
 SRAMs as release 1.4.
 
+9. Release 1.9, the core rings 5 um apart
+=========================================
+
+9.1 Change
+----------
+
+On release 1.8 the core's VDD and VSS rings, 12 um wide, ran 3 um apart,
+and their TopMetal2 sides on the north and south broke the kit's rule
+TM2.bR (5 um beside a line wider than 5 um over a parallel run of more
+than 50 um) over their whole run of 1,299.76 um on the four-lane chip and
+the grade and 1,037.20 um on the derivative. Neither the sign-off's DRC
+nor the kit's runner marks that space. Release 1.9 sets the rings 5 um
+apart at every level (specification, section 9.6), and each level's own
+checks hold the final GDS to the rule with ``scripts/wide_space.py``. The
+run record of release 1.9 gives the runs.
+
+9.2 Targets and results
+-----------------------
+
+Release 1.9's figures are listed in the README, section 2. Against
+release 1.8 the placement, clock trees and detailed routes of the
+four-lane chip are unchanged. The ECO stage's hold repair sized 14 cells
+otherwise, since the extraction counts the nets' capacitance to the
+moved ring. The grade's sign-off hold slack fell from +0.077 to +0.074 ns
+and the four-lane chip's latest ``core_clk`` pins moved from 2.851 and
+3.114 ns to 2.845 and 3.115 ns (func and shift). Every other figure of the
+README's table stands as on release 1.8.
+
+9.3 Open after release 1.9
+--------------------------
+
+The items open after release 1.8 stay open. The wide-line check does not
+hold a narrow arm beside a wide arm of the same polygon to the rule.

@@ -105,3 +105,5 @@ tl18-r4,working copy after 11c17ce,cts,,,,,,,derivative power variant: the clock
 tl18-r5,481054b,final,1.144,0.000,0.100,,0,943552,tl18-r4 with the buffer kept at sg13g2_buf_16 and reported: x4 42.5/42.7% idle 9.4/9.6%; board idle bit set 0.643 mW; antenna margin 175.3 of 200; sign-off setup +1.147 hold +0.104 (record check aside); release layout
 release-1.8,6abe4f9,signoff,0.530,0.000,0.098,,0,1479335,clean clone of ec0c24d: make signoff --record built the three layouts byte for byte as z18-r4 g18-r4 tl18-r5 (DEF d1d7d374 fbcb87f7 13f6c7f2); views 4/4 own checks 8/8 kit models 3/3 board power IR antenna margins (175.8 175.9 175.3 of 200) pass; two-lane-timing failed on a stale constraint path and passed in the same clone with c55fe4b; SIGNOFF PASS zuera 30 (setup +0.530 hold +0.098) zuera_160_power 31 (+0.095/+0.077) zuera_two_lane_power 31 (+1.147/+0.104); --release on 6abe4f9: zuera 31 zuera_160_power 32 zuera_two_lane_power 32 (record 18/18 each)
 kit-decks-1.8,6abe4f9,drc,,,,,0,,four-lane GDS of z18-r4 (DEF d1d7d374): kit runner with extra rules 6189 s and stricter antenna deck 847 s; 0 markers in own layout; 3655 in kit cells as release 1.4; grade and derivative GDS not run
+z18-again,1803894,final,0.530,0.000,0.098,,0,1479335,four-lane level rebuilt at release 1.8's commit: final DEF d1d7d374 as release 1.8; wide-line space check 2 markers of TM2.bR at (1012.56 359.50) and (1012.56 2399.90) 3.00 um over 1299.76 um
+release-1.9,7be9b6f,signoff,0.530,0.000,0.098,,0,1479355,clean clone of 7be9b6f (core rings 5 um apart): make signoff built DEF 8eec9fc6 5fa3bab8 58c03e0c; views 4/4 own checks 8/8 kit models 3/3 board power IR antenna margins (175.8 175.9 175.3 of 200) pass; SIGNOFF PASS zuera 31 (+0.530/+0.098) zuera_160_power 32 (+0.095/+0.074) zuera_two_lane_power 32 (+1.147/+0.104); check-wide-space at 2503ecb on the same GDS 0 markers at each level
